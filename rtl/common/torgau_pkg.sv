@@ -21,7 +21,7 @@ package torgau_pkg;
   localparam int SLOTS = PROCS * 32;
 
   // BUFFERS
-  localparam int WB_HEADERS = 2;        // write-buffer headers per partition, one credit each
+  localparam int WB_HEADERS = 3;        // write-buffer headers per partition, one credit each
   localparam int STAGING_DEPTH = 64;
 
   // TEST

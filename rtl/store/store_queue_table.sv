@@ -1,0 +1,41 @@
+// Queue number of every context of one processor, looked up by its done.
+module store_queue_table
+  import torgau_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    scan_en,
+
+  // WRITE
+  input  logic                    write_valid,
+  input  logic [CONTEXT_BITS-1:0] write_context,
+  input  logic [SOURCE_BITS-1:0]  write_queue,
+
+  // LOOKUP
+  input  logic [CONTEXT_BITS-1:0] read_context,
+  output logic [SOURCE_BITS-1:0]  read_queue
+);
+
+  logic [SOURCE_BITS-1:0] queue [CONTEXTS];
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_entry
+    logic                   entry_clk;
+    logic [SOURCE_BITS-1:0] held_queue;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (write_valid && write_context == CONTEXT_BITS'(c)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      held_queue <= write_queue;
+    end
+
+    assign queue[c] = held_queue;
+  end
+
+  // Contexts at or above CONTEXTS are never dealt, so the lookup may return any entry for them
+  assign read_queue = queue[read_context[$clog2(CONTEXTS)-1:0]];
+
+endmodule
