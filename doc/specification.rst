@@ -1,0 +1,738 @@
+=========================
+Torgau-ROB specification
+=========================
+
+Design
+======
+
+Torgau-ROB is the header dispatch and reorder block of the switch. It takes 1,024-bit header
+vectors from the parser, deals each one to one of 16 match-action processors, holds it in a
+context while the processor works on it, and sends it to the traffic manager in arrival order per
+source once the processor is done. It runs at 900 MHz in ASAP7.
+
+The switch needs 402 million headers/s at minimum packet size. The parser delivers at most one
+header every two cycles (450 million/s), and egress sends at most one header every two cycles, so
+the block has 12% of headroom at each end. Each processor sees about 25 million headers/s. With 32
+contexts a processor may keep a header for up to 1.27 us (1,146 cycles) on average before it runs
+out of contexts, and with 16 contexts for 0.64 us.
+
+The block has two levels:
+
+* ``torgau_rob`` (top) holds the dispatcher, the order tracker with the egress arbiter, egress
+  staging, and control and test.
+* ``context_store`` (partition) is hardened once and placed four times (``u_store0`` to
+  ``u_store3``). Store ``s`` serves processors ``4s`` to ``4s+3``.
+
+Every header is named by its slot, the global context number ``{processor[3:0], context[4:0]}``.
+The slot's store is ``slot[8:7]``, its local processor ``slot[6:5]`` and its context
+``slot[4:0]``. The source of a header (``prs_source``) is also its order queue, one of 64.
+
+Normal flow of one header:
+
+#. The dispatcher accepts beat 0 only when it has already chosen a target processor, allocates the
+   lowest free context of that processor, and sends both beats on the dispatch bus. With beat 0 it
+   sends an append (queue, slot, length, meta) to the order tracker.
+#. The store of that processor writes the header into the processor's SRAM pair and queues a start.
+#. The processor reads and writes its context through its request channel and ends with a done.
+#. The store forwards the done as a completion to the order tracker once every earlier request of
+   that processor has been performed.
+#. When the header is at the head of its queue and done, the egress arbiter grants the queue. The
+   store reads the header out, and egress staging sends it to the traffic manager.
+#. When beat 1 has left the egress port, the slot returns to the dispatcher's allocation map.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Relation
+   * - ``core_clk``
+     - 1.111 ns
+     - reference
+   * - ``axi_clk``
+     - 2.222 ns
+     - divided from ``core_clk`` outside the block, rising edges aligned
+   * - ``tck``
+     - 20 ns
+     - asynchronous to both
+
+The core and AXI domains are synchronous, so crossings between them are timed paths without
+synchronizers. Every crossing from ``tck`` ends in a two-flop synchronizer, and the multi-bit BIST
+status is captured only when the synchronized done is high. In ``shift`` and ``capture`` the tester
+drives ``core_clk`` and ``axi_clk`` at 10 ns and in phase, and ``tck`` stays at 20 ns. The four
+modes are ``func``, ``shift``, ``capture`` and ``bist``.
+
+Each reset (``core_rst_n``, ``axi_rst_n``, ``trst_n``) is asynchronous and active low, and acts
+alone. The core and AXI domains have a reset synchronizer each (asynchronous assertion, synchronous
+release), and every store has its own synchronizer on the raw ``core_rst_n``. Behind the
+synchronizers the resets are synchronous, because no ASAP7 scan flop has an asynchronous reset, and
+only control state is reset. The TAP is the exception (see below). Every
+``ready`` output of the block, and ``egr_valid`` and ``proc_start_valid``, is ANDed after its
+register with the synchronized reset of its domain. That reset falls as soon as the raw reset
+does, so no port accepts a transfer in the cycle in which a reset arrives.
+
+Core reset alone
+  Clears the dispatcher, the four stores, the order tracker, staging, the event counters, the BIST
+  controller and engines. Every header in the block is lost. The AXI slave keeps running, and reads
+  of core values return their reset values. The TAP is not affected. After release each store waits
+  4 cycles and then returns its write-buffer credits, so ``prs_ready`` stays low for at least 6
+  cycles after release. A TAP BIST request still held when the core reset ends starts one run.
+
+AXI reset alone
+  Clears the AXI slave only. A transaction in progress is dropped without a response. CONTROL
+  returns to its reset value, which enables dispatch again if software had disabled it, and
+  SCRATCH returns to 0. Core traffic goes on.
+
+TAP reset alone
+  ``trst_n`` clears the TAP state (Test-Logic-Reset), the instruction register (IDCODE),
+  ``test_mode``, the BIST request and TDO asynchronously, with or without ``tck``. The core and AXI
+  domains are not affected, and a BIST run in progress finishes. Clearing the request is a falling
+  edge, which starts nothing. These TAP flops are non-scan and have asynchronous clears, because
+  IEEE 1149.1 resets the TAP without ``tck``, and a synchronous clear would leave ``test_mode`` set
+  while ``tck`` is stopped.
+
+Floorplan
+=========
+
+The partition outline is derived from the first flow synthesis of ``context_store``, at 52%
+utilization. The cell figures come from that synthesis and from the scan swap estimate, so the
+outline is checked again on the placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - synthesized cells
+     - 5,880
+   * - scan flop swap (SDFHx1 for DFFHQN)
+     - 705
+   * - port buffers and tap cells
+     - 630
+   * - 8 fakeram7_64x256 (33.25 x 46.8 um)
+     - 12,449
+   * - total
+     - 19,664
+   * - core at 52%
+     - 37,815
+
+The die is 246.672 x 155.520 um with a 1.08 um core margin, so the core is 244.512 x 153.360 um
+(37,498 um2, 52.4%). We chose the aspect ratio so that the top comes out twice as wide as tall.
+
+The top is built around the 2x2 partition array:
+
+* width: a 24 um west band, two partitions, a 12 um channel, and an east band of a fifth of the
+  die width, so W = (24 + 2 x 246.672 + 12) / 0.8 = 661.7 um, rounded to 661.824 um on the grid,
+* height: W / 2 = 330.48 um on the grid, which holds two partition rows and a 12 um channel
+  (323.04 um),
+* keep-out: the north-east corner, 132.4 x 66.1 um (a fifth of each side). Placement and every
+  routing and cut layer are blocked there, and rows are cut back to its edge.
+
+The north row (``u_store0``, ``u_store1``) is placed MX and the south row (``u_store2``,
+``u_store3``) R0, so processor pins face the north and south edges and the inner edges face the
+channel. ``u_store1`` ends west of the keep-out. The east band under the keep-out holds the order
+tracker, the arbiter, staging and the egress output. The four staging SRAMs stack against the east
+edge with their pins facing west, and the four link regfiles sit in a row along the south edge.
+The west band holds the dispatcher, the AXI slave, the TAP, the BIST controller and the reset
+synchronizers.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - west
+     - parser, AXI, TAP, scan, clocks and resets
+   * - north
+     - processors 0 to 7
+   * - south
+     - processors 8 to 15
+   * - east
+     - egress
+
+In the partition's own frame the processor pins are on the south edge, the completion, egress
+request and test pins on the north (inner) edge, and the dispatch and return buses enter on the
+west edge and leave on the east edge, within 70 um of the inner edge. A 512-bit bus can't cross a
+12 um channel, so the wide buses go through the partitions: the west band feeds the dispatch bus
+into ``u_store0`` and ``u_store2``, which forward it registered to their east neighbours, and the
+return bus runs from each west store through its east neighbour to the east band. The feedthrough
+registers of the stores at the row ends are unused, which is the cost of one hardened partition.
+
+The horizontal channel carries completions (16 x 12 wires), egress requests, read holds, credits,
+appends, context frees and test control, about 300 wires against about 430 tracks on M4 and M6.
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power from a bump array at
+50 um pitch over the block outside the keep-out. The partition grid ends in M6 straps, which are
+its power pins, and the top reaches them with M7.
+
+Units and data flow
+===================
+
+Dispatcher
+----------
+
+The dispatcher sits in the west band. ``prs_ready`` comes from a register and is high for beat 0
+only when a target is chosen, that processor has a free context, its store has a credit, and
+dispatch is neither held nor disabled. For beat 1 it is high while beat 1 of the current header is
+due. The target is the next processor after the last one in the dealing order 0, 4, 8, 12, 1, 5,
+9, 13, 2, 6, 10, 14, 3, 7, 11, 15, among processors with a free context whose store has a credit.
+Busy processors are masked as in the output-busy lines of iRGRR/PM (*iRGRR/PM: a new high-speed
+crossbar packet scheduling scheme*, section 3). At full rate the order gives each store one header
+every 8 cycles, which is longer than its credit loop.
+
+The target choice takes two stages. The first registers, per processor, whether a free context
+exists. That stage lags the allocation map by one cycle, so the processor that took a header in the
+previous cycle is left out for one cycle. It is last in the dealing order then, and the next beat
+0 is two cycles away, so nothing is lost.
+
+The allocation map has 512 bits. A context is set at beat 0 and cleared by ``free_valid`` from
+staging. Only contexts below ``CONTEXTS`` are used. Credits count write-buffer headers per store,
+one taken at beat 0 and one returned with each ``dsp_credit`` pulse. ``idle`` is registered and
+high when no context is allocated and no header is half taken.
+
+Context store
+-------------
+
+Each processor owns an SRAM pair (A and B). Every cycle a pair does exactly one of: an egress read
+(one beat from A and B), a dispatch write (one beat to A and B), or one processor access (A for
+even words, B for odd words). The priority is:
+
+#. egress read,
+#. processor request, while a done of that processor waits (only the requests it counts),
+#. dispatch write,
+#. processor request.
+
+Dispatch beats whose ``dsp_in_proc[3:2]`` equals the store number are written into a free slot of
+the write buffer (``WB_HEADERS`` = 3 headers) straight from ``dsp_in``, in parallel with the
+feedthrough register. A processor's headers are written in arrival order, and different processors
+proceed in parallel. When beat 1 issues, the slot is freed and owes a credit. In the next cycle the
+queue table entry is written and the start FIFO of the processor is pushed. Start is valid 4 cycles
+after beat 0 is on ``dsp_in`` when nothing blocks.
+
+A processor request is accepted into a two-entry queue with registered ready, at one per cycle
+sustained. A read returns ``proc_rsp_valid`` 4 cycles after acceptance when not blocked, and
+responses come in request order.
+
+A done is accepted (its ready is a register) and counts the requests still pending at that moment,
+including one accepted in the same cycle. With a count of 0 the done goes from the pins through the
+32:1 queue-table lookup into the completion lane register in the same cycle. Otherwise it waits,
+its counted requests outrank dispatch writes, and the lane register is loaded in the cycle in which
+the last counted request issues. At most one done per processor waits, and the done channel opens
+again one cycle after the forward.
+
+``read_hold[p]`` is a register. It rises in the cycle after the fourth cycle in which a dispatch
+write for processor ``p`` was ready and lost its pair, and falls one cycle after the last beat 1 of
+the processor's backlog issues. The arbiter grants no queue whose head lies in a processor with
+``read_hold`` high, so the write gets the pair within a bounded time.
+
+The store also carries the return path. A west store (``ret_east`` = 0) puts its own beats on
+``ret_out`` in cycle 6 of the completion-to-egress table. An east store delays its own beats one
+more register and passes the west neighbour's beats through its return register, so both stores of
+a row deliver in cycle 7 and the row bus never carries two beats in one cycle.
+
+Order tracker and egress arbiter
+--------------------------------
+
+The 64 order queues are linked lists in four link regfiles, one per store, with one entry per slot.
+Head, tail, nonempty and head-done of each queue are flops, and every slot has a completion map bit
+and a head marker bit. A completion sets its map bit, and sets the head-done flag of its queue if
+the slot's marker is set. The arbiter is a 64-way round robin over queues that are nonempty with a
+done head, following the packet-mode rule of iRGRR/PM (section 3) and the pointer rule of iSLIP
+(*Research of an iSLIP scheduling algorithm and its implementation*, section 2): the grant holds
+egress for both beats of the header, and the pointer moves past the granted queue only on a grant.
+A grant is issued only while ``stg_ready`` is high, so every grant issued is accepted. The search
+starts after the last granted queue and wraps, and starts at queue 0 after reset. Queues skipped
+for ``read_hold``, and queues without a done head, do not move the pointer.
+
+Any two grants are at least two cycles apart, and one queue is granted at most every third cycle
+(see `Order tracker loop and hazards`_). The grant reads the head's regfile entry with the read
+address straight from the arbiter, so the regfile's own input register is the grant register.
+
+Egress staging
+--------------
+
+Returned beats arrive in cycle 7 of the completion-to-egress table. A first beat bypasses into the
+egress output register only when nothing older is staged, read or queued. Otherwise the header is
+written to staging, beat 0 in SRAMs 0 and 1 and beat 1 in SRAMs 2 and 3, 64 headers in all, and its
+slot is kept in flops (64 x 9 bits). The staging words have no room for the sideband, so it is read
+again from the link regfile (``sbr_valid``, ``sbr_slot``) before the staged header leaves. The
+context stays allocated until then, so its entry can't be overwritten. Headers leave in grant
+order. ``stg_ready`` is registered and counts headers granted but not yet arrived. ``free_valid``
+and ``header_out`` pulse when beat 1 transfers at egress.
+
+Control and test
+----------------
+
+The AXI4-Lite slave runs on ``axi_clk`` and holds control, counters, BIST control and the 40
+per-macro BIST results. The event counters (headers in, headers out, egress stall cycles) run on
+``core_clk``. The BIST controller, on ``core_clk``, starts the March engines from AXI or the TAP.
+The TAP runs on ``tck``. The registers and instructions are given in the interface specification.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Where
+   * - context store, 2 per processor
+     - fakeram7_64x256 (33.25 x 46.8 um)
+     - 32
+     - 8 per partition
+   * - order links and sideband
+     - fakeregfile_128x64 (8.36 x 33.6 um)
+     - 4
+     - top, east band
+   * - egress staging
+     - fakeram7_64x256
+     - 4
+     - top, east band
+
+Every macro sits behind a wrapper with its BIST mux. The kit ships no usable simulation model, so
+the project's models are written from the LEF pins. A read at the edge of a write to the same
+regfile word returns the old word. All macro timing is typical-only, so every figure that depends
+on it is an estimate.
+
+.. list-table:: Context SRAM layout (context c of a processor)
+   :header-rows: 1
+
+   * - Header bits
+     - SRAM word
+     - Beat
+     - Processor word
+   * - [255:0]
+     - A[2c]
+     - 0
+     - 0
+   * - [511:256]
+     - B[2c]
+     - 0
+     - 1
+   * - [767:512]
+     - A[2c+1]
+     - 1
+     - 2
+   * - [1023:768]
+     - B[2c+1]
+     - 1
+     - 3
+
+.. list-table:: Link regfile entry (regfile of store ``slot[8:7]``, address ``slot[6:0]``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [8:0]
+     - link, next slot of the queue
+   * - [14:9]
+     - source
+   * - [28:15]
+     - length
+   * - [60:29]
+     - meta
+   * - [63:61]
+     - spare, written 0
+
+A new entry is written whole with its link pointing to its own slot. A self link marks the tail, so
+the head advance recognizes the last header without the tail flops, and a stale link from the
+slot's previous use is never followed. The old tail's link is written one cycle later with a mask
+on bits [8:0] alone.
+
+Staging word ``i`` holds one header across the four staging SRAMs: beat 0 in SRAMs 0 and 1, beat 1
+in SRAMs 2 and 3, each 256 bits.
+
+SRAM pins are on the left edge (M4) and need 50 ps of hold. Address, enable and write enable are
+launched from flops beside the pins, and the SRAM ``clk`` and regfile ``wclk`` pins are tapped
+early from the register tree, so no hold buffers are needed there. Data inputs have no flop beside
+the SRAM and meet hold by wire. The regfile ``rclk`` stays on the normal tree, because its read
+address comes straight from the arbiter.
+
+Completion to egress
+====================
+
+From a done at the processor pins to the first egress beat takes exactly 8 cycles when the header
+is at its queue's head and egress is idle. There is no spare cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Where
+     - Work
+   * - 0
+     - store
+     - done at the pins, pending-request count, queue-table lookup, completion lane register
+   * - 1
+     - channel, east band
+     - map bit and head-done flag set
+   * - 2
+     - east band
+     - arbitration, grant registered, regfile read address
+   * - 3
+     - channel, store
+     - ``erq`` from the grant register through the priority select into the address and enable
+       flops beside the SRAMs, regfile data gives sideband and link
+   * - 4
+     - store
+     - SRAM captures beat 0, beat 1 through the priority select
+   * - 5
+     - store
+     - SRAM data (218 ps) through the processor select into the return register (west store) or
+       the delay register (east store)
+   * - 6
+     - row
+     - west store's beat into the east store's return register, east store's own beat moves on
+   * - 7
+     - east band
+     - bypass into the egress output register
+   * - 8
+     - port
+     - first beat valid at ``egr_data``
+
+Beat 1 follows one cycle behind. Two store inputs reach their first register through logic, the
+done through the queue lookup and ``erq`` through the priority select. Their budgets are in
+`Sizes and margins`_.
+
+Order tracker loop and hazards
+==============================
+
+Cycle G is the arbitration cycle (cycle 2 above).
+
+.. list-table:: Grant loop
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - G
+     - Requests are head-done and not ``read_hold`` of the head's processor. Round robin picks a
+       queue, the head slot goes straight to the regfile read address. Grant, slot and
+       ``erq_valid`` are registered at the end of G.
+   * - G+1
+     - ``grt_*`` and ``erq_*`` come out of flops, the regfile gives the sideband and the link. The
+       head moves to the link, or to the append of this cycle, or the queue empties. The new
+       head's marker is set, the old head's map bit, marker and the queue's head-done are cleared.
+       No grant is issued in G+1.
+   * - G+2
+     - Lookup: head-done is set at the end of G+2 if the new head's map bit is set. A completion of
+       the new head in G+2 finds its marker already set and sets head-done through its lane.
+   * - G+3
+     - The queue can be granted again.
+
+.. list-table:: Append
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - A
+     - Nonempty and tail are read, and the tail becomes the new slot. On an empty queue the head
+       becomes the new slot and its marker is set. The write register takes the whole entry.
+   * - A+1
+     - The regfile writes the new entry. On a nonempty queue the write register takes the old
+       tail's address and the link mask. On an empty queue the map bit of the new slot is looked up.
+   * - A+2
+     - The regfile writes the old tail's link. The next append can come here at the earliest.
+
+The head x of queue q can be granted in cycle t when t >= A+2 (A is the append of x), t >= Gp+3
+(Gp is the grant of the previous header of q) and t >= C+1 (C is the cycle the completion of x
+reaches the tracker, which may come before A). A lone queue with done headers is granted every
+third cycle, so its next header leaves one cycle after the previous header's last beat.
+
+Hazards and how each is handled:
+
+* **Completion before append.** The completion sets the map bit in any case. An append to an empty
+  queue looks the bit up in A+1, and a completion in A+1 hits the marker set at the end of A. In
+  this design the append leaves the dispatcher with beat 0, so the race can't happen, but the
+  tracker handles it.
+* **Append to a queue whose only header is being granted.** In G the append links the old tail and
+  the head advance takes the link from a link note (below). In G+1 the head advance sees the self
+  link and takes the appended slot as the new head at once. In G+2 the queue is already empty and
+  the append is an ordinary one.
+* **Stale link read.** The old tail's link reaches the regfile at the end of A+2, and a read at that
+  edge returns the old word, so grants in A, A+1 and A+2 read a self link. Each linking append is
+  kept as a note (old tail, new slot) for three cycles, and at the head advance a note whose old
+  tail equals the granted slot overrides the regfile link. At most one note can match. The first
+  architecture had no bypass for this case, and the pipeline model found it (see `Protocol models`_).
+* **Completion of the new head in its lookup cycle.** Handled by setting the marker one cycle
+  before the lookup, as above.
+* **Two writes of one append.** Always one cycle apart, and appends are at least two cycles apart,
+  so the single write port of a regfile is never contended.
+* **Grant read and sideband re-read on one regfile.** The grant wins. ``sbr_ack`` is given in every
+  cycle without a grant, so a re-read waits at most one cycle.
+* **Sixteen completions in one cycle.** Each lane reads the marker of its own slot and ORs into
+  head-done, with no logic shared between lanes, so all 16 are taken every cycle.
+* **Map bit and marker before a slot is dealt again.** Both are cleared at the end of G+1, and a slot
+  is freed only after its beat 1 has left egress (G+7 at the earliest).
+
+Sizes and margins
+=================
+
+Write-buffer depth
+------------------
+
+The credit loop of the far store (``u_store1`` or ``u_store3``) runs from beat 0 at the parser port
+to the next beat 0 that can use the returned credit. It assumes the dispatcher counts a credit
+pulse in cycle x at the end of x, chooses the target in x+1, and accepts beat 0 in x+2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - c0
+     - beat 0 accepted at the parser port, one credit taken
+   * - c1
+     - beat 0 in the dispatcher's bus register, ``dsp_in`` of the near store
+   * - c2
+     - beat 0 in the near store's feedthrough register, written into a far-store slot
+   * - c3
+     - beat 0 through the priority select, beat 1 into the slot
+   * - c4
+     - beat 1 issued, slot freed, credit flop set
+   * - c5
+     - ``dsp_credit`` high
+   * - c6
+     - credit counted, target chosen, ``prs_ready`` registered
+   * - c7
+     - next beat 0 accepted with this credit
+
+The unblocked loop is L0 = 7 cycles (6 for a near store). Every cycle that a beat loses its SRAM
+pair adds one. The most a header can lose is W = 10 cycles: 4 lost cycles of any cause before
+``read_hold`` rises, 2 cycles for an egress read granted in the cycle before the arbiter saw
+``read_hold``, and 2 cycles for each of two dones that wait with two counted requests each. So the
+loop is at most L = 17 cycles.
+
+At full rate a store receives one header every 8 cycles and its four processors take turns, so a
+header never waits behind another header of the same processor. With N buffer headers the credit of
+header i must be back before header i+N is due, so L <= 8N.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - L
+     - N = 2 (16 cycles)
+     - N = 3 (24 cycles)
+   * - no contention
+     - 7
+     - 9 spare
+     - 17 spare
+   * - back-to-back egress reads, ``read_hold``
+     - 13
+     - 3 spare
+     - 11 spare
+   * - and two waiting dones
+     - 17
+     - 1 short
+     - 7 spare
+
+We use ``WB_HEADERS`` = 3. The bound holds only while the arbiter masks with ``read_hold``
+combinationally in its arbitration cycle. Each register added on ``read_hold`` at the top adds 2
+lost cycles to W.
+
+Port budgets
+------------
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - parser
+     - ``core_clk``
+     - 500 ps
+     - 500 ps (``prs_ready``)
+   * - processors
+     - ``core_clk``
+     - 445 ps
+     - 445 ps
+   * - egress
+     - ``core_clk``
+     - 610 ps (``egr_ready``)
+     - 610 ps
+   * - AXI
+     - ``axi_clk``
+     - 1,110 ps
+     - 1,110 ps
+   * - TAP
+     - ``tck``
+     - 10 ns
+     - 10 ns, against the falling edge for ``tap_tdo``
+   * - scan
+     - ``core_clk``
+     - 222 ps
+     - 222 ps
+
+TDO changes on the falling edge of ``tck`` and the outside samples it a full period later, so its
+output delay counts against the falling edge. That exception is written with its reason in the
+top SDC. Scan ports take a fifth of the functional core period in every mode.
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - Ports
+     - Delay
+     - Reason
+   * - processor inputs and outputs
+     - 470 ps
+     - top budget of 445 ps plus 25 ps for the top's port buffer and edge wiring
+   * - dispatch and return buses
+     - 610 ps in and out
+     - register to register between neighbours, 500 ps on each side and 110 ps in the channel
+   * - completion, credit and hold lanes (outputs)
+     - 780 ps
+     - the lanes cross the block to the tracker and dispatcher, so the top takes 750 ps
+   * - ``erq_*`` (inputs)
+     - 555 ps
+     - the grant register is up to 450 um away in the east band
+   * - scan
+     - 610 ps
+     -
+
+The done path (pin, count, 32:1 lookup, lane register) arrived at 814 ps and the ``erq`` path at
+932 ps with a 445 ps input delay, in the store's own synthesis with ideal clocks and no wires
+(slack +256 ps and +126 ps). With the 555 ps ``erq`` budget the slack falls to about +16 ps before
+wires, so this path must be watched after placement.
+
+Cells
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Plan estimate
+     - Locked ceiling
+     - Measured so far
+   * - ``context_store``
+     - 25,000
+     - 50,000
+     - 26,235 cells, 9,653 flops (unit synthesis, yosys and abc, no scan)
+   * - ``torgau_rob``
+     - 17,000
+     - 34,000
+     - not measured as a whole. The order tracker alone gave 22,580 cells in its unit synthesis.
+
+Synthesis may reach 1.5 times the ceiling. Port buffers at the top (about 10,000) are not logic
+cells. The plan's top estimate is low: the order tracker alone is above it, and the maps, queue
+state, parser and egress registers and staging flops come to about 8,800 flops. The top count will
+be recorded from the first flow synthesis. Until then 17,000 is the plan's first estimate and is
+known to be low. The unit figures come from quick yosys and abc runs on unplaced netlists, not from
+the flow.
+
+Static IR drop
+--------------
+
+The limit is 3% per rail at 1.25 times the power of the sustained full-rate workload. Static drop
+scales with current, so that is 2.4% at the workload's power. The levels' drops add, so we share
+it out as 1.6% for the top and 0.8% for each partition. Each SRAM and regfile counts 4 mW, which is
+160 mW for the 40 macros. Both shares are first estimates from the plan until the workload run
+gives the activity and the grid is analyzed.
+
+Other targets
+-------------
+
+SLVT cells stay under 35% of cells and hold buffers under 10% of cell area, at each level. Chain
+lengths are within 2% of each other at each level and scan wire averages under 5 um. Top channels
+are no wider than 12 um. Throughput is measured by the top testbench's sustained run as
+``headers_per_us`` and must be at least 402.
+
+Test and BIST
+=============
+
+Full scan with clock gating uses 80 chains: 16 in each partition (``scan_in[16s+15:16s]``) and 16
+at the top (``scan_in[79:64]``). The flow swaps every flop to SDFHx1 of its Vt and stitches the
+chains by placement with its own script, because the stock scan insertion adds no lockup latches. A
+DLLx1 lockup latch ends every partition chain and sits wherever a top chain passes between the core
+and AXI domains. Clock gates are ICGx1 behind a wrapper with the test enable on SE. The reset
+synchronizers and the TAP stay out of the chains. In ``shift`` and ``capture`` the TAP's SCAN_MODE
+instruction holds ``test_mode``, which passes the raw resets around the synchronizers.
+
+March BIST covers all 40 macros at 900 MHz. Each of the six engines (one per store, one for
+staging, one for the link regfiles) runs March C- over its memories in parallel: up(w0), up(r0,w1),
+up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with solid backgrounds, 10N operations. It covers
+stuck-at, transition, address-decoder and inter-word coupling faults, not intra-word coupling.
+
+A run goes as follows:
+
+#. A start from AXI (CONTROL.BIST_START) or the TAP (BIST_RUN) while idle sets busy and holds
+   dispatch. The parser port closes after the current header.
+#. After a 4-cycle guard the controller waits for the dispatcher to be idle. No context is then
+   allocated, so every queue is empty and every header has left egress.
+#. One start pulse goes to all six engines.
+#. When all six report done, the fail bits are loaded, done rises, and busy and the dispatch hold
+   fall.
+
+With the dispatcher already idle a run takes 1 + 4 + 1 + 1,281 + 1 = 1,288 core cycles (1.431 us),
+set by the link regfiles (N = 128). The SRAM engines take 641 cycles. A drain adds the time until
+every allocated context has left egress. With egress blocked the run waits until the traffic
+manager takes the headers, or until a core reset.
+
+Scan shift and BIST must also pass in simulation on the final netlist.
+
+Protocol models
+===============
+
+Two Murphi models check the ordering protocol, run by ``make model`` with rumur outside CI. Each
+model has a drain: traffic stops at any point and every later step is taken as early as possible, so
+a drain that stops moving with a context still allocated is a deadlock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time
+   * - messages
+     - 2 processors x 2 contexts, 2 queues, channels one message deep
+     - 39,817,202
+     - 217 s
+   * - pipeline
+     - 2 processors with 2 and 1 contexts, 2 queues
+     - 522,134
+     - 58 s
+
+Times are for 4 threads. Both models report no error.
+
+The messages model has the dispatcher, context store, processor, order tracker and egress exchange
+dispatch, append, start, request, done, completion, grant, read and free messages. Each path keeps
+order and different paths are independent, and a message that a state doesn't expect is an error.
+It checks that a context has one owner and is never dealt while allocated, that a header leaves
+with its processor's last write and in the arrival order of its source, and that nothing deadlocks.
+
+The pipeline model follows the order tracker and one SRAM pair cycle by cycle, with the tables
+above and the store's priority, done rule and ``read_hold``. The processor may present a write and
+its done in the same cycle, the append may be held so that completions come before appends, and the
+arbiter may grant any eligible queue or none.
+
+What the models decided:
+
+* A done counts every request of its processor accepted up to and including its own cycle. Without
+  that rule both models fail: a write is performed after its completion was sent, or a header leaves
+  without the processor's write.
+* The plan's stalls and bypasses are not enough for the stale link read. With an append one cycle
+  before the grant of its old tail, the grant reads the self link and the head advance skips the
+  appended header. The link notes were added for this.
+* Setting the new head's marker at the head advance is what makes a completion in the lookup cycle
+  safe. Set with the lookup, that completion is lost and the queue deadlocks.
+* A completion may reach the tracker before its append, and the tracker must accept it.
+* A self link marks the tail, and both writes of an append go one cycle apart.
+
+What they leave out:
+
+* The pipeline model has 2 + 1 contexts instead of 2 + 2 (that size ran past five minutes), lets one
+  processor act per cycle, raises ``read_hold`` after 2 lost cycles instead of 4, and has one
+  write-buffer header per processor without credits.
+* Reads and responses, staging, the sideband re-read, the return bus, BIST and resets are not
+  modelled, nor the 8-cycle bound or round-robin fairness.
+* Only fixed points of a drain count as deadlock. A drain that cycles forever would not be seen.
+
+Each counterexample is a testbench run, listed with the design review.
