@@ -107,7 +107,7 @@ var
   arrival: array [queue_t] of order_t;
   draining: boolean;
 
--- HELPERS
+-- FUNCTIONS
 function proc_of(s: slot_t): proc_t;
 begin
   return s / CONTEXTS;
