@@ -2,9 +2,9 @@ include = "signoff/context_store.limits.toml"
 design = "designs/context_store.json"
 
 [files]
-synth = "build/flow/context_store/results/asap7/context_store/base/1_synth.v"
-odb = "build/flow/context_store/results/asap7/context_store/base/6_final.odb"
-gds = "build/flow/context_store/results/asap7/context_store/base/6_final.gds"
+synth = "build/flow-context_store/results/asap7/context_store/base/1_2_yosys.v"
+odb = "build/flow-context_store/results/asap7/context_store/base/6_final.odb"
+gds = "build/flow-context_store/results/asap7/context_store/base/6_final.gds"
 
 # MACROS
 [[macro]]
@@ -16,9 +16,77 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/context_store.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/context_store.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/context_store.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/context_store.sdc"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# PORT BUDGETS
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "dsp_*"
+input_ns = [0.0, 0.61]
+output_ns = [0.0, 0.61]
+
+[[timing.port]]
+name = "ret_*"
+input_ns = [0.0, 0.61]
+output_ns = [0.0, 0.61]
+
+[[timing.port]]
+name = "bist_start"
+input_ns = [0.0, 0.61]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.61]
+output_ns = [0.0, 0.61]
+
+[[timing.port]]
+name = "erq_*"
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "cmp_*"
+output_ns = [0.0, 0.78]
+
+[[timing.port]]
+name = "dsp_credit"
+output_ns = [0.0, 0.78]
+
+[[timing.port]]
+name = "read_hold*"
+output_ns = [0.0, 0.78]
+
+[[timing.port]]
+name = "bist_done"
+output_ns = [0.0, 0.78]
+
+[[timing.port]]
+name = "bist_fail*"
+output_ns = [0.0, 0.78]

@@ -2,11 +2,10 @@ include = "signoff/torgau_rob.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/torgau_rob/results/asap7/torgau_rob/base/1_synth.v"
-odb = "build/flow/torgau_rob/results/asap7/torgau_rob/base/6_final.odb"
-gds = "build/flow/torgau_rob/results/asap7/torgau_rob/base/6_final.gds"
+synth = "build/flow-torgau_rob/results/asap7/torgau_rob/base/1_2_yosys.v"
+odb = "build/flow-torgau_rob/results/asap7/torgau_rob/base/6_final.odb"
+gds = "build/flow-torgau_rob/results/asap7/torgau_rob/base/6_final.gds"
 
-# MACROS
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
@@ -17,9 +16,26 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "context_store"
-lef = "build/flow/context_store/results/asap7/context_store/base/context_store.lef"
-gds = "build/flow/context_store/results/asap7/context_store/base/6_final.gds"
-lib = { slow = "build/flow/context_store/results/asap7/context_store/base/context_store_slow.lib", fast = "build/flow/context_store/results/asap7/context_store/base/context_store_fast.lib" }
+lef = "build/flow-context_store/results/asap7/context_store/base/context_store.lef"
+gds = "build/flow-context_store/results/asap7/context_store/base/6_final.gds"
+lib = { slow = "build/flow-context_store/results/asap7/context_store/base/context_store_slow.lib", typical = "build/flow-context_store/results/asap7/context_store/base/context_store_typical.lib", fast = "build/flow-context_store/results/asap7/context_store/base/context_store_fast.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/torgau_rob.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/torgau_rob.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/torgau_rob.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/torgau_rob.sdc"]
 
 # SCAN
 [[inserted]]
@@ -27,3 +43,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# PORT BUDGETS
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.222]
+output_ns = [0.0, 0.222]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8

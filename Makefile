@@ -1,0 +1,46 @@
+# Torgau-ROB build and check targets. Long runs go under build/, which may be a link.
+
+SIGNOFF ?= signoff
+LEVELS := context_store torgau_rob
+FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
+
+.PHONY: ci bench early flow-ci model signoff views units clean
+
+# CONTINUOUS INTEGRATION
+# The partition is placed and held to its floorplan targets; both levels run their bench and
+# their early constraint checks.
+ci: bench flow-ci early
+
+bench:
+	$(SIGNOFF) run signoff/context_store.toml --only lock,design,bench --out build/signoff/ci-context_store
+	$(SIGNOFF) run signoff/torgau_rob.toml --only lock,design,bench --out build/signoff/ci-torgau_rob
+
+flow-ci:
+	$(FLOW) place-context_store
+
+early:
+	$(SIGNOFF) run signoff/context_store.toml --early build/flow-context_store/results/asap7/context_store/base/3_3_place_gp.odb
+	$(FLOW) synth-torgau_rob
+	$(SIGNOFF) run signoff/torgau_rob.toml --early build/flow-torgau_rob/results/asap7/torgau_rob/base/1_synth.v
+
+# ORDER PROTOCOL MODELS
+model:
+	$(MAKE) --no-print-directory -f model/model.mk
+
+# FLOW STAGES
+synth-% floorplan-% place-% check-% clean-%:
+	$(FLOW) $@
+
+views:
+	$(FLOW) views-context_store
+
+# FULL SIGN-OFF
+# Hours long; its failures are the next work.
+signoff:
+	$(FLOW) place-context_store
+	$(FLOW) place-torgau_rob
+	$(SIGNOFF) run signoff/context_store.toml
+	$(SIGNOFF) run signoff/torgau_rob.toml
+
+clean:
+	rm -rf build/flow-* build/signoff

@@ -1,0 +1,60 @@
+STORE_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME = context_store
+export PLATFORM = asap7
+
+# SOURCES
+export VERILOG_FILES = $(STORE_REPO)/rtl/common/torgau_pkg.sv \
+  $(STORE_REPO)/rtl/common/reset_sync.sv \
+  $(STORE_REPO)/rtl/common/clock_gate.sv \
+  $(STORE_REPO)/rtl/common/sram_64x256.sv \
+  $(STORE_REPO)/rtl/common/march_engine.sv \
+  $(sort $(wildcard $(STORE_REPO)/rtl/store/*.sv))
+export SDC_FILE = $(STORE_REPO)/constraints/context_store.sdc
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# CORNERS
+# Synthesis maps at the slow corner; repair sees both.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Only the partition's typical view is written at this corner.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+# Adders are left to ABC, because the platform's map uses the weak HAxp5 and FAx1 cells, which
+# are otherwise barred.
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# FLOORPLAN
+# Outline at 52% utilization of the placed netlist: 5,880 um2 of synthesized cells, 705 um2 more
+# for the scan swap, about 630 um2 of port buffers and taps, and 12,449 um2 of SRAMs. The die is
+# 1.6 times as wide as tall less 2 um, which makes the top twice as wide as tall.
+export DIE_AREA = 0 0 246.672 155.520
+export CORE_AREA = 1.080 1.080 245.592 154.440
+export FOOTPRINT_TCL = $(STORE_REPO)/flow/scripts/context_store_pins.tcl
+export MACRO_PLACEMENT_TCL = $(STORE_REPO)/flow/scripts/context_store_macros.tcl
+export POST_FLOORPLAN_TCL = $(STORE_REPO)/flow/scripts/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(STORE_REPO)/flow/scripts/context_store_pdn.tcl
+export POST_PDN_TCL = $(STORE_REPO)/flow/scripts/supply_checks.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(STORE_REPO)/flow/scripts/placed_checks.tcl
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 15
+export TNS_END_PERCENT = 100

@@ -1,0 +1,62 @@
+FLOW_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_DESIGNS := context_store torgau_rob
+
+# The platform overwrites DONT_USE_CELLS from a design's config, so the list goes on the command
+# line. DFFHQx4 has no scan twin, and every flop must become an SDFHx1.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Four threads each, so that two runs share the machine and repeat exactly.
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_REPO)/flow/$(1)/config.mk \
+  WORK_HOME=$(FLOW_REPO)/build/flow-$(1) \
+  NUM_CORES=4 \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+results = $(FLOW_REPO)/build/flow-$(1)/results/asap7/$(1)/base
+STORE_RESULTS := $(FLOW_REPO)/build/flow-context_store/results/asap7/context_store/base
+STORE_VIEWS := $(STORE_RESULTS)/context_store.lef $(STORE_RESULTS)/context_store_slow.lib \
+  $(STORE_RESULTS)/context_store_typical.lib $(STORE_RESULTS)/context_store_fast.lib
+
+SYNTH_TARGETS := $(addprefix synth-,$(FLOW_DESIGNS))
+FLOORPLAN_TARGETS := $(addprefix floorplan-,$(FLOW_DESIGNS))
+PLACE_TARGETS := $(addprefix place-,$(FLOW_DESIGNS))
+CHECK_TARGETS := $(addprefix check-,$(FLOW_DESIGNS))
+CLEAN_TARGETS := $(addprefix clean-,$(FLOW_DESIGNS))
+
+.PHONY: $(SYNTH_TARGETS) $(FLOORPLAN_TARGETS) $(PLACE_TARGETS) $(CHECK_TARGETS) $(CLEAN_TARGETS) views-context_store
+
+# STAGES
+$(SYNTH_TARGETS): synth-%:
+	$(call orfs,$*) synth
+
+$(FLOORPLAN_TARGETS): floorplan-%:
+	$(call orfs,$*) floorplan
+
+# Global placement is the last stage that CI runs, and the floorplan check closes it.
+$(PLACE_TARGETS): place-%:
+	$(call orfs,$*) 3_3_place_gp
+	$(call orfs,$*) run RUN_SCRIPT=$(FLOW_REPO)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(call results,$*)/3_3_place_gp.odb
+
+$(CHECK_TARGETS): check-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(FLOW_REPO)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(call results,$*)/3_3_place_gp.odb
+
+# PARTITION VIEWS
+views-context_store: place-context_store
+	$(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk $(STORE_VIEWS)
+
+# Each corner's Liberty is written in a session of its own, because with several corners loaded the
+# fast view takes the slow clock-to-output.
+$(STORE_VIEWS) &: $(STORE_RESULTS)/3_3_place_gp.odb $(FLOW_REPO)/constraints/context_store.sdc
+	for corner in slow typical fast; do \
+	  $(call orfs,context_store) run RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_SOURCE=$(STORE_RESULTS)/3_3_place_gp.odb VIEW_CORNER=$$corner || exit 1; \
+	done
+
+# The top reads the partition as a black box with its views.
+synth-torgau_rob floorplan-torgau_rob place-torgau_rob: views-context_store
+
+$(CLEAN_TARGETS): clean-%:
+	rm -rf $(FLOW_REPO)/build/flow-$*

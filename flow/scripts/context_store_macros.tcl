@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] macro_checks.tcl]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die dx]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+
+# SRAMS BY PROCESSOR
+# Names sort as processor, then SRAM A before B, so the eight instances fall into four pairs.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    lappend srams [$inst getName]
+  }
+}
+set srams [lsort -dictionary $srams]
+if {[llength $srams] != 8} {
+  error "expected 8 SRAMs, found [llength $srams]"
+}
+
+# COLUMNS
+# Each processor's pair is stacked at the east side of its quarter, B at the core's south edge
+# and A above it. Pins face west into the processor's logic, and the dispatch and return
+# buses run in the band above the stacks.
+set processors 4
+set span [expr {$width / $processors}]
+set sram_width 33.25
+set sram_height 46.8
+set stack_gap 2.16
+for {set processor 0} {$processor < $processors} {incr processor} {
+  set x [expr {($processor + 1) * $span - ($width - $core_right) - $sram_width}]
+  set b_y $core_bottom
+  set a_y [expr {$core_bottom + $sram_height + $stack_gap}]
+  place_macro -macro_name [lindex $srams [expr {2 * $processor}]] -location [list $x $a_y] -orientation R0
+  place_macro -macro_name [lindex $srams [expr {2 * $processor + 1}]] -location [list $x $b_y] -orientation R0
+}
+
+check_macros {R0}

@@ -1,0 +1,67 @@
+source [file join [file dirname [info script]] macro_checks.tcl]
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+proc instances_of {master_name count} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names] != $count} {
+    error "expected $count instances of $master_name, found [llength $names]"
+  }
+  return [lsort -dictionary $names]
+}
+
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+
+# PARTITION ARRAY
+# Two rows of two with a 12 um channel between them and between the columns. The north row is
+# mirrored so that its processor pins face the north edge and its inner edge faces the channel.
+# Origins are set exactly so that every partition pin lands on a top track: x on the M5 pitch,
+# y on the M4 pitch, and a mirrored copy half an M4 pitch off it, which takes 24 nm from the
+# channel between the rows.
+set stores [instances_of context_store 4]
+set store_master [[$block findInst [lindex $stores 0]] getMaster]
+set store_width [ord::dbu_to_microns [$store_master getWidth]]
+set store_height [ord::dbu_to_microns [$store_master getHeight]]
+set pitch 0.048
+set west_band 24.0
+set channel 12.0
+set south_y [expr {round(($die_height - 2 * $store_height - $channel) / 2 / $pitch) * $pitch}]
+set north_y [expr {$south_y + $store_height + $channel - $pitch / 2}]
+set east_x [expr {round(($west_band + $store_width + $channel) / $pitch - 0.5) * $pitch}]
+place_macro -macro_name [lindex $stores 0] -location [list $west_band $north_y] -orientation MX -exact
+place_macro -macro_name [lindex $stores 1] -location [list $east_x $north_y] -orientation MX -exact
+place_macro -macro_name [lindex $stores 2] -location [list $west_band $south_y] -orientation R0 -exact
+place_macro -macro_name [lindex $stores 3] -location [list $east_x $south_y] -orientation R0 -exact
+
+# EAST BAND
+# Staging SRAMs stack against the east edge with their pins facing west into the egress logic.
+# The link regfiles sit in a row along the south edge, each with a 10 um gap of tracker logic on
+# its pin side, clear of the return buses that enter higher up.
+set east_band [expr {$die_width - $die_width / 5}]
+set sram_width 33.25
+set sram_height 46.8
+set regfile_width 8.36
+set regfile_height 33.6
+set staging_x [expr {$core_right - $sram_width}]
+set staging_y [expr {$core_bottom + $regfile_height + 4}]
+foreach sram [instances_of fakeram7_64x256 4] {
+  place_macro -macro_name $sram -location [list $staging_x $staging_y] -orientation R0
+  set staging_y [expr {$staging_y + $sram_height + 2.16}]
+}
+set regfile_x [expr {$east_band + 10}]
+foreach regfile [instances_of fakeregfile_128x64 4] {
+  place_macro -macro_name $regfile -location [list $regfile_x $core_bottom] -orientation R0
+  set regfile_x [expr {$regfile_x + $regfile_width + 10}]
+}
+
+check_macros {R0 MX}

@@ -1,0 +1,77 @@
+source [file join [file dirname [info script]] pin_slots.tcl]
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_height [ord::dbu_to_microns [$die dy]]
+set keepout_y [expr {$die_height - $die_height / 5}]
+
+# PROCESSOR PINS
+# Each processor port lands on the die edge straight across from the partition pin that it feeds,
+# on the same layer, so the top wire is a short stub through the port buffer.
+set placed 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match proc_* $name]} {
+    continue
+  }
+  set partition_pin ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "context_store"} {
+      set partition_pin $iterm
+    }
+  }
+  if {$partition_pin eq ""} {
+    error "$name reaches no partition pin"
+  }
+  set box [$partition_pin getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  if {[ord::dbu_to_microns [$box yMin]] > $die_height / 2} {
+    set y [expr {$die_height - 0.2}]
+  } else {
+    set y 0.2
+  }
+  place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.4}
+  incr placed
+}
+puts "Processor pins: $placed placed across from their partition pins"
+
+# WEST EDGE
+# Parser beside the dispatcher between the two partition rows' dispatch inputs, AXI and TAP
+# below, scan above, clocks and resets in between.
+set parser {}
+foreach base {prs_valid prs_ready prs_last prs_source prs_length prs_meta prs_data} {
+  lappend parser {*}[bus_bits $base]
+}
+set control {}
+foreach base {s_axi_awaddr s_axi_awvalid s_axi_awready s_axi_wdata s_axi_wstrb s_axi_wvalid s_axi_wready
+              s_axi_bresp s_axi_bvalid s_axi_bready s_axi_araddr s_axi_arvalid s_axi_arready s_axi_rdata
+              s_axi_rresp s_axi_rvalid s_axi_rready tck trst_n tap_tms tap_tdi tap_tdo} {
+  lappend control {*}[bus_bits $base]
+}
+set clocks {}
+foreach base {core_rst_n axi_rst_n core_clk axi_clk} {
+  lappend clocks {*}[bus_bits $base]
+}
+set scan {}
+foreach base {scan_en scan_in scan_out} {
+  lappend scan {*}[bus_bits $base]
+}
+set middle [expr {$die_height / 2}]
+place_edge_pins $control left 8 80 {M4 M6}
+place_edge_pins $parser left 95 [expr {$middle - 8}] {M4 M6}
+place_edge_pins $clocks left [expr {$middle - 4}] [expr {$middle + 4}] {M4}
+place_edge_pins $scan left [expr {$middle + 20}] [expr {$die_height - 8}] {M4 M6}
+
+# EAST EDGE
+# Egress leaves below the keep-out, level with the staging SRAMs.
+set egress {}
+foreach base {egr_valid egr_ready egr_last egr_source egr_length egr_meta egr_data} {
+  lappend egress {*}[bus_bits $base]
+}
+place_edge_pins $egress right 40 [expr {$keepout_y - 20}] {M4 M6}
+
+foreach bterm [$block getBTerms] {
+  if {![llength [$bterm getBPins]]} {
+    error "port [$bterm getName] has no pin"
+  }
+}

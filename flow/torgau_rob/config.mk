@@ -1,0 +1,61 @@
+TOP_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+STORE_VIEWS := $(TOP_REPO)/build/flow-context_store/results/asap7/context_store/base
+
+export DESIGN_NAME = torgau_rob
+export PLATFORM = asap7
+
+# SOURCES
+# The context stores are read as a black box, with the views of the placed partition.
+export VERILOG_FILES = $(TOP_REPO)/rtl/common/torgau_pkg.sv \
+  $(filter-out %/torgau_pkg.sv,$(sort $(wildcard $(TOP_REPO)/rtl/common/*.sv))) \
+  $(sort $(wildcard $(TOP_REPO)/rtl/top/*.sv))
+export SDC_FILE = $(TOP_REPO)/constraints/torgau_rob.sdc
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  $(STORE_VIEWS)/context_store.lef
+MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(STORE_VIEWS)/context_store_slow.lib
+
+# CORNERS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(STORE_VIEWS)/context_store_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(STORE_VIEWS)/context_store_fast.lib
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+# Adders are left to ABC, because the platform's map uses the weak HAxp5 and FAx1 cells, which
+# are otherwise barred.
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# FLOORPLAN
+# Twice as wide as tall: a 24 um west band, two partitions and a 12 um channel, and an east band
+# of a fifth of the width under a keep-out of a fifth of the width and height.
+export DIE_AREA = 0 0 661.824 330.480
+export CORE_AREA = 1.080 1.080 660.744 329.400
+export FOOTPRINT_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_REPO)/flow/scripts/scan_swap.tcl
+export SCAN_EXCLUDE = u_tap.*
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_pdn.tcl
+export POST_PDN_TCL = $(TOP_REPO)/flow/scripts/supply_checks.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_REPO)/flow/scripts/placed_checks.tcl
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 15
+export TNS_END_PERCENT = 100
