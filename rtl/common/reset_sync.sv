@@ -9,6 +9,9 @@ module reset_sync (
   logic stage1_n;
   logic stage2_n;
 
+  // Kept, because synthesis would otherwise merge synchronizers of the same reset that are
+  // placed in different regions of the block.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n_raw) begin
     if (!rst_n_raw) begin
       stage1_n <= 1'b0;

@@ -2,7 +2,7 @@
 package torgau_pkg;
 
   // SIZING
-  localparam int CONTEXTS = 32;         // contexts per processor, 16 to 32
+  localparam int CONTEXTS = 16;         // contexts per processor, 16 to 32
   localparam int PROCS = 16;
   localparam int STORES = 4;
   localparam int PROCS_PER_STORE = 4;

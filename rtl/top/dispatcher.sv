@@ -119,6 +119,33 @@ module dispatcher
     end
   end
 
+  // TAKE REGISTER
+  // The map is updated one cycle after beat 0 from a registered copy of the take, because the
+  // accept term would otherwise fan out across the whole west band within the transfer cycle.
+  logic                take_q;
+  logic [PROCS-1:0]    take_proc_hot;
+  logic [CONTEXTS-1:0] take_context_hot;
+  logic [CONTEXTS-1:0] pending [PROCS];    // take not yet in the map
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_q <= 1'b0;
+    end else begin
+      take_q <= accept_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_proc_hot <= target_proc_hot;
+    take_context_hot <= target_context_hot;
+  end
+
+  always_comb begin
+    for (int p = 0; p < PROCS; p++) begin
+      pending[p] = (take_q && take_proc_hot[p]) ? take_context_hot : '0;
+    end
+  end
+
   // MAP UPDATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,7 +155,7 @@ module dispatcher
     end else begin
       for (int p = 0; p < PROCS; p++) begin
         for (int c = 0; c < CONTEXTS; c++) begin
-          if (accept_first && target_proc_hot[p] && target_context_hot[c]) begin
+          if (pending[p][c]) begin
             allocated[p][c] <= 1'b1;
           end else if (free_q_valid && free_q_slot == SLOT_BITS'(p * 32 + c)) begin
             allocated[p][c] <= 1'b0;
@@ -167,15 +194,23 @@ module dispatcher
   end
 
   // FREE CONTEXTS
-  // First stage of the target choice, registered per processor from the map.
+  // First stage of the target choice, registered per processor from the map and the take that
+  // has not reached it yet.
+  logic [CONTEXTS-1:0]     in_use [PROCS];
   logic [CONTEXT_BITS-1:0] lowest_free [PROCS];
   logic [PROCS-1:0]        has_free;
+
+  always_comb begin
+    for (int p = 0; p < PROCS; p++) begin
+      in_use[p] = allocated[p] | pending[p];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PROCS; p++) begin
       logic [31:0] free_bits;
       free_bits = '0;
-      free_bits[CONTEXTS-1:0] = ~allocated[p];
+      free_bits[CONTEXTS-1:0] = ~in_use[p];
       lowest_free[p] <= lowest_index32(free_bits);
     end
   end
@@ -185,7 +220,7 @@ module dispatcher
       has_free <= '0;
     end else begin
       for (int p = 0; p < PROCS; p++) begin
-        has_free[p] <= ~&allocated[p];
+        has_free[p] <= ~&in_use[p];
       end
     end
   end
@@ -262,18 +297,14 @@ module dispatcher
   end
 
   // CURRENT HEADER
-  // Bus and append registers load on the registered ready rather than on the
-  // transfer, which keeps prs_valid off their enables. They are read only
-  // under their valid bits.
-  logic                    load_first;
+  // Bus and append registers load whether or not a beat is taken, so that neither prs_valid nor
+  // ready_q drives their enables. They are read only under their valid bits.
   logic [PROC_BITS-1:0]    header_proc;
   logic [CONTEXT_BITS-1:0] header_context;
   logic [SOURCE_BITS-1:0]  header_queue;
 
-  assign load_first = ready_q & ~second_due;
-
   always_ff @(posedge clk) begin
-    if (load_first) begin
+    if (!second_due) begin
       header_proc <= target_proc;
       header_context <= target_context;
       header_queue <= prs_source;
@@ -297,13 +328,11 @@ module dispatcher
   end
 
   always_ff @(posedge clk) begin
-    if (ready_q) begin
-      bus_last <= second_due;
-      bus_proc <= second_due ? header_proc : target_proc;
-      bus_context <= second_due ? header_context : target_context;
-      bus_queue <= second_due ? header_queue : prs_source;
-      bus_data <= prs_data;
-    end
+    bus_last <= second_due;
+    bus_proc <= second_due ? header_proc : target_proc;
+    bus_context <= second_due ? header_context : target_context;
+    bus_queue <= second_due ? header_queue : prs_source;
+    bus_data <= prs_data;
   end
 
   assign dsp_valid = bus_valid;
@@ -329,7 +358,7 @@ module dispatcher
   end
 
   always_ff @(posedge clk) begin
-    if (load_first) begin
+    if (!second_due) begin
       append_queue <= prs_source;
       append_slot <= {target_proc, target_context};
       append_length <= prs_length;
@@ -344,9 +373,9 @@ module dispatcher
   assign app_meta = append_meta;
 
   // STATUS
-  // The map term lags one cycle, so idle also waits for the cycle after a
-  // beat 0. Once hold has been high for one cycle an idle dispatcher accepts
-  // nothing more.
+  // The map term lags a beat 0 by two cycles, so idle also waits for the take
+  // register and the header in progress. Once hold has been high for one cycle
+  // an idle dispatcher accepts nothing more.
   logic any_allocated;
   logic idle_q;
   logic header_in_q;
@@ -355,7 +384,7 @@ module dispatcher
     if (!rst_n) begin
       any_allocated <= 1'b0;
     end else begin
-      any_allocated <= 1'b0;
+      any_allocated <= take_q;
       for (int p = 0; p < PROCS; p++) begin
         if (|allocated[p]) begin
           any_allocated <= 1'b1;

@@ -12,20 +12,18 @@ module event_counters (
 );
 
   // EVENT REGISTERS
-  // Events are registered first, because egress_stall comes from the egr_ready pin
+  // egress_stall arrives registered from the east band, so it gets no second register and
+  // every event still reaches its counter one cycle after it.
   logic header_in_q;
   logic header_out_q;
-  logic egress_stall_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      header_in_q    <= 1'b0;
-      header_out_q   <= 1'b0;
-      egress_stall_q <= 1'b0;
+      header_in_q  <= 1'b0;
+      header_out_q <= 1'b0;
     end else begin
-      header_in_q    <= header_in;
-      header_out_q   <= header_out;
-      egress_stall_q <= egress_stall;
+      header_in_q  <= header_in;
+      header_out_q <= header_out;
     end
   end
 
@@ -46,7 +44,7 @@ module event_counters (
       if (header_out_q) begin
         headers_out_q <= headers_out_q + 32'd1;
       end
-      if (egress_stall_q) begin
+      if (egress_stall) begin
         stalls_q <= stalls_q + 32'd1;
       end
     end

@@ -381,6 +381,20 @@ module torgau_rob
     .bist_fail          (store_bist_fail[24 +: 8])
   );
 
+  // EAST BAND RESET
+  // The order tracker and staging have a synchronizer of their own beside them, because the
+  // west band's synchronized reset can't cross the block in one cycle. Both synchronizers
+  // assert at once, and the one-cycle release skew between them is covered by the stores'
+  // four-cycle credit delay.
+  logic east_rst_sync_n;
+
+  reset_sync u_east_reset (
+    .clk       (core_clk),
+    .rst_n_raw (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (east_rst_sync_n)
+  );
+
   // ORDER TRACKER AND ARBITER
   logic                     grt_valid;
   logic [SLOT_BITS-1:0]     grt_slot;
@@ -399,7 +413,7 @@ module torgau_rob
 
   order_tracker u_tracker (
     .clk          (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (east_rst_sync_n),
     .app_valid    (app_valid),
     .app_queue    (app_queue),
     .app_slot     (app_slot),
@@ -439,7 +453,7 @@ module torgau_rob
 
   egress_staging u_staging (
     .clk          (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (east_rst_sync_n),
     .scan_en      (scan_en),
     .ret_valid    ({row_ret_valid[3], row_ret_valid[1]}),
     .ret_last     ({row_ret_last[3], row_ret_last[1]}),
@@ -534,6 +548,19 @@ module torgau_rob
     .fail          (bist_fail)
   );
 
+  // EGRESS STALL
+  // Registered beside the egress port, because egr_ready arrives too late to reach the
+  // counters in the west band.
+  logic egress_stall_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!east_rst_sync_n) begin
+      egress_stall_q <= 1'b0;
+    end else begin
+      egress_stall_q <= egr_valid & ~egr_ready;
+    end
+  end
+
   // COUNTERS
   logic        counter_clear;
   logic [31:0] headers_in_count;
@@ -546,7 +573,7 @@ module torgau_rob
     .clear       (counter_clear),
     .header_in   (header_in),
     .header_out  (header_out),
-    .egress_stall(egr_valid & ~egr_ready),
+    .egress_stall(egress_stall_q),
     .headers_in  (headers_in_count),
     .headers_out (headers_out_count),
     .stalls      (stall_count)

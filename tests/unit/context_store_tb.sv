@@ -5,6 +5,7 @@ module context_store_tb;
 
   localparam int P = PROCS_PER_STORE;
   localparam int HEADER_BITS = 2 * BEAT_BITS;
+  localparam int RATE_HELD = CONTEXTS > 24 ? 24 : CONTEXTS - 1;   // finished contexts in the rate run
 
   // Context states
   localparam int FREE = 0;
@@ -656,19 +657,19 @@ module context_store_tb;
     $display("done_order: completion lag %0d cycles, read_hold high for %0d cycles", lag, hold_cycles);
   endtask
 
-  // One header every 8 cycles, the store's share at full rate, while 24 finished contexts of
-  // processor 0 keep its SRAM pair busy with egress reads.
+  // One header every 8 cycles, the store's share at full rate, while finished contexts of
+  // processor 0 (24, or all but one) keep its SRAM pair busy with egress reads.
   task automatic run_rate();
     auto_dispatch = 1'b1;
     dispatch_gap = 2;
     dispatch_proc_mask = 4'h1;
-    headers_left = 24;
+    headers_left = RATE_HELD;
     auto_egress = 1'b0;
     hold_completions = 1'b1;
     proc_auto[0] = 1'b1;
     proc_ops_max[0] = 0;
     wait_cycles(160);
-    if (held_list.size() != 24) fail($sformatf("%0d of 24 setup contexts completed", held_list.size()));
+    if (held_list.size() != RATE_HELD) fail($sformatf("%0d of %0d setup contexts completed", held_list.size(), RATE_HELD));
 
     hold_completions = 1'b0;
     ready_list = held_list;

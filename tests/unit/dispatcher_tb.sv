@@ -528,6 +528,17 @@ module dispatcher_tb;
     header_budget = offered + 1;
     wait_offered(200);
 
+    // Lone headers from an empty map: idle must fall with each beat 0 and stay low until its
+    // context is freed, although the map takes the header two cycles late
+    for (int lone = 0; lone < 4; lone++) begin
+      wait_cycles(60);
+      if (!idle) begin
+        fail("not idle with every context freed");
+      end
+      header_budget = offered + 1;
+      wait_offered(200);
+    end
+
     // Reset in mid-traffic, then an access right after release
     valid_percent = 100;
     header_budget = offered + 200;

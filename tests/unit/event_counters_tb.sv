@@ -86,6 +86,19 @@ module event_counters_tb;
     random_events(100);
     check(headers_in == expected_in && headers_out == expected_out && stalls == expected_stalls, "counts after clear");
 
+    // Lag per input: the stall comes registered from the egress port, the headers do not
+    @(negedge clk);
+    header_in = 1'b1;
+    egress_stall = 1'b1;
+    @(negedge clk);
+    header_in = 1'b0;
+    egress_stall = 1'b0;
+    check(stalls == expected_stalls + 1 && headers_in == expected_in, "stall counted one cycle after its input");
+    @(negedge clk);
+    check(headers_in == expected_in + 1, "header counted two cycles after its input");
+    expected_in++;
+    expected_stalls++;
+
     // Reset in mid-count, then counting from the first cycle after it
     header_in = 1'b1;
     egress_stall = 1'b1;
