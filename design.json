@@ -65,7 +65,6 @@
     "top": "torgau_tb",
     "files": [
       "tb/torgau_ref_model.sv",
-      "tb/processor_agent.sv",
       "tb/axi_master.sv",
       "tb/tap_master.sv",
       "tb/torgau_tb.sv"

@@ -43,7 +43,6 @@
       "rtl/top/torgau_rob.sv",
       "rtl/top/tracker_lowest_select.sv",
       "tb/torgau_ref_model.sv",
-      "tb/processor_agent.sv",
       "tb/axi_master.sv",
       "tb/tap_master.sv",
       "tb/torgau_tb.sv"

@@ -1,8 +1,6 @@
 `timescale 1ns/1ps
 
-module axi_master
-  import torgau_ref_model::*;
-(
+module axi_master (
   input  logic        clk,
   output logic [11:0] awaddr,
   output logic        awvalid,
@@ -26,11 +24,29 @@ module axi_master
   localparam int TIMEOUT = 600;    // axi_clk cycles, longer than any reset the bench applies
   localparam real SETTLE = 0.01;
 
-  scoreboard    board;
-  random_source random;
   int           writes;
   int           reads;
   int           ready_delay;   // cycles bready and rready stay low before a response is taken
+  int           errors;
+  string        last_error;
+  bit [31:0]    random_state = 32'h1;
+
+  // CHECKS AND RANDOM
+  function automatic void error(string text);
+    errors++;
+    last_error = text;
+  endfunction
+
+  function automatic bit [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(next_random() % 100) < percent;
+  endfunction
 
   initial begin
     awaddr = '0;
@@ -75,19 +91,19 @@ module axi_master
       // Address and data are free to change once taken
       if (address_taken) begin
         awvalid = 0;
-        awaddr = 12'(random.next());
+        awaddr = 12'(next_random());
         if (order == 1)
           wvalid = 1;
       end
       if (data_taken) begin
         wvalid = 0;
-        wdata = random.next();
-        wstrb = 4'(random.next());
+        wdata = next_random();
+        wstrb = 4'(next_random());
         if (order == 2)
           awvalid = 1;
       end
       if (cycles > TIMEOUT) begin
-        board.error($sformatf("AXI write to %h: address or data not taken", address));
+        error($sformatf("AXI write to %h: address or data not taken", address));
         awvalid = 0;
         wvalid = 0;
         return;
@@ -95,13 +111,13 @@ module axi_master
     end
 
     // Response, with bready held back now and then
-    bready = ready_delay == 0 && random.chance(60);
+    bready = ready_delay == 0 && chance(60);
     stalled = 0;
     cycles = 0;
     forever begin
       #(SETTLE);
       if (stalled && !bvalid)
-        board.error($sformatf("AXI write to %h: bvalid dropped before it was taken", address));
+        error($sformatf("AXI write to %h: bvalid dropped before it was taken", address));
       response_taken = bvalid && bready;
       stalled = bvalid && !bready;
       response = bresp;
@@ -112,9 +128,9 @@ module axi_master
         break;
       end
       if (!bready)
-        bready = cycles >= ready_delay && random.chance(50);
+        bready = cycles >= ready_delay && chance(50);
       if (cycles > TIMEOUT) begin
-        board.error($sformatf("AXI write to %h: no response", address));
+        error($sformatf("AXI write to %h: no response", address));
         response = 2'b11;
         bready = 0;
         return;
@@ -144,23 +160,23 @@ module axi_master
       cycles++;
       if (address_taken) begin
         arvalid = 0;
-        araddr = 12'(random.next());
+        araddr = 12'(next_random());
       end
       else if (cycles > TIMEOUT) begin
-        board.error($sformatf("AXI read of %h: address not taken", address));
+        error($sformatf("AXI read of %h: address not taken", address));
         arvalid = 0;
         return;
       end
     end
 
-    rready = ready_delay == 0 && random.chance(60);
+    rready = ready_delay == 0 && chance(60);
     stalled = 0;
     held = '0;
     cycles = 0;
     forever begin
       #(SETTLE);
       if (stalled && (!rvalid || rdata != held))
-        board.error($sformatf("AXI read of %h: read data changed before it was taken", address));
+        error($sformatf("AXI read of %h: read data changed before it was taken", address));
       data_taken = rvalid && rready;
       stalled = rvalid && !rready;
       held = rdata;
@@ -173,9 +189,9 @@ module axi_master
         break;
       end
       if (!rready)
-        rready = cycles >= ready_delay && random.chance(50);
+        rready = cycles >= ready_delay && chance(50);
       if (cycles > TIMEOUT) begin
-        board.error($sformatf("AXI read of %h: no data", address));
+        error($sformatf("AXI read of %h: no data", address));
         data = '0;
         response = 2'b11;
         rready = 0;
@@ -192,9 +208,9 @@ module axi_master
     bit [1:0]  response;
     read(address, data, response);
     if (response != expected_response)
-      board.error($sformatf("AXI read of %h: response %0d, expected %0d", address, response, expected_response));
+      error($sformatf("AXI read of %h: response %0d, expected %0d", address, response, expected_response));
     else if ((data & mask) != (expected & mask))
-      board.error($sformatf("AXI read of %h: %h, expected %h (mask %h)", address, data, expected, mask));
+      error($sformatf("AXI read of %h: %h, expected %h (mask %h)", address, data, expected, mask));
   endtask
 
   task automatic expect_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe = 4'hF,
@@ -202,7 +218,7 @@ module axi_master
     bit [1:0] response;
     write(address, data, strobe, response, order);
     if (response != expected_response)
-      board.error($sformatf("AXI write to %h: response %0d, expected %0d", address, response, expected_response));
+      error($sformatf("AXI write to %h: response %0d, expected %0d", address, response, expected_response));
   endtask
 
 endmodule

@@ -1,8 +1,6 @@
 `timescale 1ns/1ps
 
-module tap_master
-  import torgau_ref_model::*;
-(
+module tap_master (
   output logic tck,
   output logic trst_n,
   output logic tms,
@@ -20,9 +18,10 @@ module tap_master
   localparam real PHASE = 3.7;          // tck is asynchronous to the core clock
   localparam real SAMPLE_AHEAD = 0.5;
 
-  scoreboard    board;
-  random_source random;
   tap_state_e   state;
+  int           errors;
+  string        last_error;
+  bit [31:0]    random_state = 32'h1;
   bit         running;
   int         sequences;
 
@@ -42,6 +41,19 @@ module tap_master
         tck = ~tck;
     end
   end
+
+  // CHECKS AND RANDOM
+  function automatic void error(string text);
+    errors++;
+    last_error = text;
+  endfunction
+
+  function automatic bit chance(int percent);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return int'(random_state % 100) < percent;
+  endfunction
 
   function automatic tap_state_e next_state(tap_state_e current, bit mode);
     case (current)
@@ -90,7 +102,7 @@ module tap_master
         moved = 1;
     end
     if (moved)
-      board.error("TAP: tdo changed between falling edges");
+      error("TAP: tdo changed between falling edges");
 
     // Hold the final state while no sequence runs
     @(negedge tck);
@@ -100,7 +112,7 @@ module tap_master
 
     foreach (states_before[i])
       if (states_before[i] != SHIFT_DR && states_before[i] != SHIFT_IR && tdo_bits[i] !== 1'b0) begin
-        board.error($sformatf("TAP: tdo high in state %s", states_before[i].name()));
+        error($sformatf("TAP: tdo high in state %s", states_before[i].name()));
         break;
       end
   endtask
@@ -124,7 +136,7 @@ module tap_master
     int first;
 
     if (state != TEST_LOGIC_RESET && state != RUN_TEST_IDLE)
-      board.error($sformatf("TAP: instruction load from state %s", state.name()));
+      error($sformatf("TAP: instruction load from state %s", state.name()));
     if (state == TEST_LOGIC_RESET) begin
       tms_bits.push_back(0);
       tdi_bits.push_back(0);
@@ -151,7 +163,7 @@ module tap_master
     int first;
 
     if (state != TEST_LOGIC_RESET && state != RUN_TEST_IDLE)
-      board.error($sformatf("TAP: data shift from state %s", state.name()));
+      error($sformatf("TAP: data shift from state %s", state.name()));
     if (state == TEST_LOGIC_RESET) begin
       tms_bits.push_back(0);
       tdi_bits.push_back(0);
@@ -169,6 +181,41 @@ module tap_master
     result = '0;
     for (int i = 0; i < length; i++)
       result[i] = tdo_bits[first + i];
+  endtask
+
+  // Any TMS path from Test-Logic-Reset or Run-Test/Idle. Data bits go in at the edges taken in
+  // Shift-IR or Shift-DR, in order, and the TDO seen at those edges comes back the same way.
+  task automatic walk(input bit tms_bits[$], input bit [63:0] value, output bit [63:0] result,
+                      output int shifted);
+    tap_state_e start;
+    tap_state_e position;
+    bit         tdi_bits[$];
+    bit         tdo_bits[$];
+
+    start = state;
+    position = start;
+    shifted = 0;
+    foreach (tms_bits[i]) begin
+      if (position == SHIFT_DR || position == SHIFT_IR) begin
+        tdi_bits.push_back(value[shifted]);
+        shifted++;
+      end
+      else
+        tdi_bits.push_back(0);
+      position = next_state(position, tms_bits[i]);
+    end
+    run(tms_bits, tdi_bits, tdo_bits);
+
+    result = '0;
+    shifted = 0;
+    position = start;
+    foreach (tms_bits[i]) begin
+      if (position == SHIFT_DR || position == SHIFT_IR) begin
+        result[shifted] = tdo_bits[i];
+        shifted++;
+      end
+      position = next_state(position, tms_bits[i]);
+    end
   endtask
 
   // RESET PIN
@@ -195,12 +242,12 @@ module tap_master
     trst_n = 0;
     for (int i = 0; i < tck_cycles; i++) begin
       @(negedge tck);
-      tms = random.chance(50);
-      tdi = random.chance(50);
+      tms = chance(50);
+      tdi = chance(50);
       @(posedge tck);
       #(HALF_PERIOD - SAMPLE_AHEAD);
       if (tdo !== 1'b0)
-        board.error("TAP: tdo high while trst_n is low");
+        error("TAP: tdo high while trst_n is low");
     end
 
     // The first rising edge after release already moves to Run-Test/Idle

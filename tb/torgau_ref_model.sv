@@ -4,7 +4,7 @@ package torgau_ref_model;
 
   // SIZES
   localparam int PROCS = 16;
-  localparam int CONTEXTS = 32;
+  localparam int CONTEXTS = torgau_pkg::CONTEXTS;   // sizing parameter of the block
   localparam int QUEUES = 64;
   localparam int WORDS = 4;
   localparam int STAGING_HEADERS = 64;
@@ -13,8 +13,12 @@ package torgau_ref_model;
   // context choice is judged against the state of this many cycles before the decision.
   localparam int DEAL_WINDOW = 8;
 
-  // Headers a store can hold before it has written them, one dispatch credit each
+  // Headers a store can hold before it has written them, one dispatch credit each. While every
+  // processor has a free context, dealing gives a store one header in four, which its buffer
+  // always absorbs. Once a processor is full, several headers in a row may go to one store, whose
+  // buffer may then fill and pass its processors over.
   localparam int STORE_BUFFER_HEADERS = 3;
+  localparam int CROWDED_WINDOW = 40;
 
   localparam int SLOT_FREE = -1;
   localparam int SLOT_STARTED = -2;
@@ -105,7 +109,6 @@ package torgau_ref_model;
     bit          done;
     bit          left;
     bit          dropped;
-    bit          strict;        // no skip of a processor with a free context, whatever its store holds
   } header_t;
 
   typedef struct {
@@ -120,7 +123,6 @@ package torgau_ref_model;
     int          slot_header[PROCS][CONTEXTS];
     longint      cycle;
     int          epoch;
-    longint      epoch_start;
     int          errors;
     string       first_error;
     longint      first_error_cycle;
@@ -132,7 +134,7 @@ package torgau_ref_model;
     int          done_count;
     int          dealt[PROCS];
     int          identified_count;
-    bit          strict_dealing = 1;
+    int          buffer_skips;     // skips passed because the processor's store buffer was full
 
     function new();
       for (int p = 0; p < PROCS; p++)
@@ -153,7 +155,7 @@ package torgau_ref_model;
     function string describe(int id);
       header_t h;
       h = headers[id];
-      return $sformatf("header %0d (source %0d, proc %0d context_id %0d, accepted %0d, done %0d)",
+      return $sformatf("header %0d (source %0d, proc %0d context %0d, accepted %0d, done %0d)",
                        id, h.source, h.proc, h.context_id, h.accept_cycle, h.done ? h.done_cycle : -1);
     endfunction
 
@@ -181,7 +183,6 @@ package torgau_ref_model;
       headers[id].accept_cycle = cycle;
       headers[id].window_start = window_start;
       headers[id].epoch = epoch;
-      headers[id].strict = strict_dealing;
       source_fifo[headers[id].source].push_back(id);
       accepted_count++;
       outstanding++;
@@ -195,39 +196,39 @@ package torgau_ref_model;
     // PROCESSOR SIDE
     function void start(int proc, int context_id);
       if (context_id >= CONTEXTS) begin
-        error($sformatf("processor %0d started context_id %0d, beyond %0d contexts", proc, context_id, CONTEXTS));
+        error($sformatf("processor %0d started context %0d, beyond %0d contexts", proc, context_id, CONTEXTS));
         return;
       end
       if (slot_header[proc][context_id] >= 0)
-        error($sformatf("processor %0d context_id %0d started again before %s left",
+        error($sformatf("processor %0d context %0d started again before %s left",
                         proc, context_id, describe(slot_header[proc][context_id])));
       else if (slot_header[proc][context_id] == SLOT_STARTED)
-        error($sformatf("processor %0d context_id %0d started twice", proc, context_id));
+        error($sformatf("processor %0d context %0d started twice", proc, context_id));
       slot_header[proc][context_id] = SLOT_STARTED;
     endfunction
 
     function int identify(int proc, int context_id, bit [255:0] word0, int start_order, longint start_cycle);
       int id;
       if (!tag_valid(word0[63:0]) || word0[31:0] >= headers.size()) begin
-        error($sformatf("processor %0d context_id %0d: first read carries no header tag (%h)",
+        error($sformatf("processor %0d context %0d: first read carries no header tag (%h)",
                         proc, context_id, word0[63:0]));
         return -1;
       end
       id = int'(word0[31:0]);
       if (!headers[id].accepted || headers[id].dropped) begin
-        error($sformatf("processor %0d context_id %0d holds header %0d, which is not in the block",
+        error($sformatf("processor %0d context %0d holds header %0d, which is not in the block",
                         proc, context_id, id));
         return -1;
       end
       if (headers[id].proc >= 0) begin
-        error($sformatf("processor %0d context_id %0d holds %s, started already", proc, context_id, describe(id)));
+        error($sformatf("processor %0d context %0d holds %s, started already", proc, context_id, describe(id)));
         return -1;
       end
       if (!headers[id].complete_in)
-        error($sformatf("processor %0d context_id %0d started with header %0d before its beat 1 was taken",
+        error($sformatf("processor %0d context %0d started with header %0d before its beat 1 was taken",
                         proc, context_id, id));
       if (word0 != headers[id].data[255:0])
-        error($sformatf("processor %0d context_id %0d: word 0 of header %0d read %h, expected %h",
+        error($sformatf("processor %0d context %0d: word 0 of header %0d read %h, expected %h",
                         proc, context_id, id, word0, headers[id].data[255:0]));
       headers[id].proc = proc;
       headers[id].context_id = context_id;
@@ -362,7 +363,6 @@ package torgau_ref_model;
       dropped_count += lost;
       outstanding = 0;
       epoch++;
-      epoch_start = cycle;
       return lost;
     endfunction
 
@@ -396,11 +396,15 @@ package torgau_ref_model;
     endfunction
 
     // Round-robin dealing over processors with a free context, lowest free context first,
-    // judged after the run from the occupancy every header caused.
-    function void check_dealing(output int checked);
+    // judged after the run from the occupancy every header caused. With start_limit above zero,
+    // a header dealt while every processor had a free context must also start within that many
+    // cycles of its beat 0.
+    function void check_dealing(output int checked, input int start_limit);
       interval_t full[PROCS][$];
       interval_t busy[PROCS][CONTEXTS][$];
+      interval_t buffer_full[PROCS / 4][$];
       longint    events[PROCS][$];
+      longint    store_events[PROCS / 4][$];
       int        occupancy;
       longint    full_start;
       int        previous;
@@ -422,6 +426,8 @@ package torgau_ref_model;
             events[headers[id].proc].push_back(headers[id].left_cycle * 2 + 1);
           busy[headers[id].proc][headers[id].context_id].push_back('{headers[id].accept_cycle,
                                                                    headers[id].left_cycle});
+          store_events[headers[id].proc / 4].push_back(headers[id].accept_cycle * 2);
+          store_events[headers[id].proc / 4].push_back(headers[id].start_cycle * 2 + 1);
         end
       for (int p = 0; p < PROCS; p++) begin
         events[p].sort();
@@ -441,6 +447,26 @@ package torgau_ref_model;
         end
         if (occupancy >= CONTEXTS)
           full[p].push_back('{full_start, NEVER});
+      end
+
+      // A store holding as many unwritten headers as it has buffer slots takes no header, so its
+      // processors may be passed over. A header counts from beat 0 until its start.
+      for (int store = 0; store < PROCS / 4; store++) begin
+        store_events[store].sort();
+        occupancy = 0;
+        full_start = 0;
+        foreach (store_events[store][i]) begin
+          if (store_events[store][i] % 2 == 0) begin
+            occupancy++;
+            if (occupancy == STORE_BUFFER_HEADERS)
+              full_start = store_events[store][i] / 2;
+          end
+          else begin
+            if (occupancy == STORE_BUFFER_HEADERS)
+              buffer_full[store].push_back('{full_start, store_events[store][i] / 2});
+            occupancy--;
+          end
+        end
       end
 
       previous = -1;
@@ -467,8 +493,13 @@ package torgau_ref_model;
         high = headers[id].accept_cycle;
         skipped = deal_next(target);
         while (skipped != headers[id].proc) begin
+          if (!overlaps(full[skipped], low, high) && overlaps(buffer_full[skipped / 4], low, high) &&
+              skipped / 4 != headers[id].proc / 4 && crowded(full, low, high))
+            buffer_skips++;
           if (!overlaps(full[skipped], low, high) &&
-              !(!headers[id].strict && store_was_full(skipped / 4, low, high)) && reported < 8) begin
+              !(skipped / 4 != headers[id].proc / 4 && crowded(full, low, high) &&
+                overlaps(buffer_full[skipped / 4], low, high)) &&
+              reported < 8) begin
             error($sformatf("dealing: header %0d went to processor %0d after processor %0d, skipping processor %0d with a free context",
                             id, headers[id].proc, target, skipped));
             $display("  taken at cycle %0d, window from %0d, processor %0d last full until %0d",
@@ -482,9 +513,16 @@ package torgau_ref_model;
           end
           skipped = deal_next(skipped);
         end
+        if (start_limit > 0 && headers[id].start_cycle - headers[id].accept_cycle > start_limit &&
+            !crowded(full, low, high) && reported < 8) begin
+          error($sformatf("header %0d of processor %0d started %0d cycles after its beat 0 at cycle %0d, limit %0d",
+                          id, headers[id].proc, headers[id].start_cycle - headers[id].accept_cycle,
+                          headers[id].accept_cycle, start_limit));
+          reported++;
+        end
         for (int c = 0; c < headers[id].context_id; c++)
           if (!overlaps(busy[headers[id].proc][c], low, high) && reported < 8) begin
-            error($sformatf("dealing: header %0d took context_id %0d of processor %0d while context_id %0d was free",
+            error($sformatf("dealing: header %0d took context %0d of processor %0d while context %0d was free",
                             id, headers[id].context_id, headers[id].proc, c));
             reported++;
             break;
@@ -493,24 +531,10 @@ package torgau_ref_model;
       end
     endfunction
 
-    // A store that holds as many unwritten headers as it has buffer slots takes no header, so its
-    // processors may be passed over. A header counts from beat 0 until its start.
-    function bit store_was_full(int store, longint low, longint high);
-      int held;
-      for (longint t = low; t <= high; t++) begin
-        held = 0;
-        for (int id = headers.size() - 1; id >= 0; id--) begin
-          if (!headers[id].accepted)
-            continue;
-          if (headers[id].accept_cycle < t - 400)
-            break;
-          if (headers[id].proc >= 0 && headers[id].proc / 4 == store && headers[id].accept_cycle <= t &&
-              headers[id].start_cycle >= t)
-            held++;
-        end
-        if (held >= STORE_BUFFER_HEADERS)
+    function bit crowded(interval_t full[PROCS][$], longint low, longint high);
+      for (int p = 0; p < PROCS; p++)
+        if (overlaps(full[p], low - CROWDED_WINDOW, high))
           return 1;
-      end
       return 0;
     endfunction
 
@@ -530,5 +554,8 @@ package torgau_ref_model;
       return 0;
     endfunction
   endclass
+
+  // PROCESSOR AGENT
+  `include "processor_agent.svh"
 
 endpackage

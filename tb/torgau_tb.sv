@@ -2,7 +2,6 @@
 
 module torgau_tb;
   import torgau_ref_model::*;
-  import processor_agent_pkg::*;
 
   // REGISTER MAP
   localparam bit [11:0] REG_ID            = 12'h000;
@@ -29,6 +28,11 @@ module torgau_tb;
 
   // Completion to first egress beat, header at its queue's head and egress idle
   localparam int LATENCY_LIMIT = 8;
+
+  // Beat 0 to start with the start channel always ready and every processor dealt in turn: 6 cycles
+  // unblocked, plus at most 10 cycles that a dispatch write can lose at its SRAM pair
+  // (specification, write-buffer depth)
+  localparam int START_LIMIT = 16;
   localparam real THROUGHPUT_FLOOR = 402.0;   // headers per microsecond
 
   // CLOCKS AND RESETS
@@ -235,7 +239,6 @@ module torgau_tb;
   int             egress_headers;
   int             egress_stalls;
   int             bench_headers_in;
-  longint         last_egress_cycle;
 
   // Resets
   bit             drive_during_reset;
@@ -246,6 +249,9 @@ module torgau_tb;
 
   // Falling-edge requests for writes that go with their done
   bit             late_hook;
+
+  // Starts are checked against START_LIMIT
+  bit             start_bound_check;
 
   // Cycles from a core reset release to the first prs_ready
   longint         release_cycle;
@@ -293,13 +299,27 @@ module torgau_tb;
       parser_budget--;
   endfunction
 
-  // Processor of the last header taken since the last core reset, 15 if none, -1 if unknown.
-  function automatic int last_target();
-    for (int id = board.headers.size() - 1; id >= 0; id--)
-      if (board.headers[id].accepted && board.headers[id].epoch == board.epoch)
-        return board.headers[id].proc;
-    return PROCS - 1;
-  endfunction
+  // Sends one header, waits until it has left and returns the processor it went to, which sets
+  // the dealing order from there. The dispatcher may have chosen that target while processors
+  // were still full.
+  task automatic probe_target(output int target);
+    int id;
+    int waited;
+    id = board.headers.size();
+    source_script.push_back(QUEUES - 1);
+    parser_budget = 1;
+    parser_enable = 1;
+    waited = 0;
+    while ((board.headers.size() <= id || !board.headers[id].left) && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    parser_enable = 0;
+    parser_budget = -1;
+    target = board.headers.size() > id ? board.headers[id].proc : -1;
+    if (target < 0)
+      board.error("probe header was not started");
+  endtask
 
   // Predicts dealing with every context free when the processors in held keep every header and
   // the others always have a free context. Headers of held processors get sources of their own,
@@ -368,7 +388,6 @@ module torgau_tb;
   // EGRESS EDGE
   function automatic void egress_edge();
     bit [51:0] sideband;
-    int        id;
 
     sideband = {egr_source, egr_length, egr_meta};
     if (egress_stalled) begin
@@ -395,10 +414,9 @@ module torgau_tb;
         if (egr_source != egress_source0 || egr_length != egress_length0 || egr_meta != egress_meta0)
           board.error($sformatf("egress: sideband changed between beats (%0d %0d %h, then %0d %0d %h)",
                                 egress_source0, egress_length0, egress_meta0, egr_source, egr_length, egr_meta));
-        id = board.egress({egr_data, egress_beat0}, egress_source0, egress_length0, egress_meta0);
+        void'(board.egress({egr_data, egress_beat0}, egress_source0, egress_length0, egress_meta0));
         egress_second_beat = 0;
         egress_headers++;
-        last_egress_cycle = cycle;
       end
     end
 
@@ -537,6 +555,24 @@ module torgau_tb;
     end
     egr_ready <= egress_ready_now;
   endtask
+
+  // MASTER ERRORS
+  // The AXI and TAP masters count their own protocol errors, which join the scoreboard's here.
+  int axi_errors_seen;
+  int tap_errors_seen;
+
+  always @(posedge core_clk) begin
+    if (u_axi.errors != axi_errors_seen) begin
+      board.error(u_axi.last_error);
+      board.errors += u_axi.errors - axi_errors_seen - 1;
+      axi_errors_seen = u_axi.errors;
+    end
+    if (u_tap.errors != tap_errors_seen) begin
+      board.error(u_tap.last_error);
+      board.errors += u_tap.errors - tap_errors_seen - 1;
+      tap_errors_seen = u_tap.errors;
+    end
+  end
 
   // AXI RESET CHECK
   always @(posedge axi_clk) begin
@@ -726,6 +762,17 @@ module torgau_tb;
     u_axi.expect_read(REG_BIST_FAIL1, 32'h0, 32'hFF);
   endtask
 
+  // Longest time from beat 0 to the start of a header taken at or after first_cycle.
+  function automatic int start_delay_max(longint first_cycle);
+    int worst;
+    worst = 0;
+    foreach (board.headers[id])
+      if (board.headers[id].accepted && board.headers[id].proc >= 0 && board.headers[id].accept_cycle >= first_cycle &&
+          board.headers[id].start_cycle - board.headers[id].accept_cycle > worst)
+        worst = int'(board.headers[id].start_cycle - board.headers[id].accept_cycle);
+    return worst;
+  endfunction
+
   // RUN END
   task automatic finish_run();
     int checked;
@@ -735,7 +782,7 @@ module torgau_tb;
       return;
     finished = 1;
     board.check_start_order();
-    board.check_dealing(checked);
+    board.check_dealing(checked, start_bound_check ? START_LIMIT : 0);
     for (int p = 0; p < PROCS; p++) begin
       if (agents[p].reads.size() > 0)
         board.error($sformatf("processor %0d: %0d reads never answered", p, agents[p].reads.size()));
@@ -753,6 +800,8 @@ module torgau_tb;
              test, seed, board.accepted_count, board.left_count, board.dropped_count, checked, cycle);
     $display("run %s: %0d processor reads checked, fastest read data %0d cycles after its request", test, reads,
              latency);
+    $display("run %s: %0d processors passed over while their store buffer was full", test, board.buffer_skips);
+    $display("run %s: longest wait from beat 0 to start %0d cycles", test, start_delay_max(0));
     $display("FIGURE cycles %0d", cycle);
     if (board.errors > 0)
       $display("BENCH FAIL: %0d errors, first at cycle %0d: %s", board.errors, board.first_error_cycle,
@@ -780,6 +829,8 @@ module torgau_tb;
     longint window_start;
     real    microseconds;
     real    rate;
+
+    start_bound_check = 1;
 
     agents_policy(2, 2, 2, 16, 100);
     parser_enable = 1;
@@ -810,14 +861,28 @@ module torgau_tb;
     egress_mode = EGRESS_RANDOM;
     egress_percent = 60;
     parser_enable = 1;
-    wait_cycles(3000);
+    wait_cycles(1500);
+
+    // Starts held back on every processor, twice, so each queues a dozen of them
+    for (int p = 0; p < PROCS; p++)
+      agents[p].start_ready_percent = 0;
+    wait_cycles(450);
+    for (int p = 0; p < PROCS; p++)
+      agents[p].start_ready_percent = 70;
+    wait_cycles(600);
+    for (int p = 0; p < PROCS; p++)
+      agents[p].start_ready_percent = 0;
+    wait_cycles(300);
+    for (int p = 0; p < PROCS; p++)
+      agents[p].start_ready_percent = 70;
+    wait_cycles(300);
     end_traffic(6000, "order");
   endtask
 
   // LATE WRITE
   // Every processor outside free_set keeps its contexts, so the free ones receive every header,
   // and their SRAMs are busy with dispatch writes and egress reads around their last writes.
-  task automatic late_write_phase(bit [PROCS-1:0] free_set, string where);
+  task automatic late_write_phase(bit [PROCS-1:0] free_set, string where, inout int cases);
     int     waited;
     int     first_hit[PROCS];
     int     next_hits;
@@ -827,8 +892,16 @@ module torgau_tb;
     bit     near_egress;
     bit     near_dispatch;
     longint hit;
+    longint phase_start;
+    int     first_id;
+    int     span;
+    int     last;
+    bit     egress_busy[PROCS][];
+    bit     dispatch_busy[PROCS][];
 
     agents_policy(1, 1, 1, 2, 100);
+    hold_all(0);
+    probe_target(last);
     next_hits = 0;
     same_hits = 0;
     for (int p = 0; p < PROCS; p++) begin
@@ -839,7 +912,9 @@ module torgau_tb;
       next_hits -= agents[p].late_next_hits;
       same_hits -= agents[p].late_same_hits;
     end
-    script_sources(last_target(), 1600, ~free_set, 0, 47, 48, 63);
+    script_sources(last, 1600, ~free_set, 0, 47, 48, 63);
+    phase_start = cycle;
+    first_id = board.headers.size();
     late_hook = 1;
     parser_enable = 1;
 
@@ -852,29 +927,43 @@ module torgau_tb;
         if (!free_set[p] && agents[p].active < CONTEXTS)
           full = 0;
     end while (!full && waited < 4000);
-    if (!full)
+    if (!full) begin
       board.error($sformatf("late_write %s: the other processors did not fill their contexts", where));
+      for (int p = 0; p < PROCS; p++)
+        $display("  processor %0d: %0d contexts started, %0d ready, parser id %0d beat %0d valid %0d ready %0d outstanding %0d",
+                 p, agents[p].active, agents[p].count(JOB_READY), parser_id, parser_beat, parser_valid, prs_ready, board.outstanding);
+    end
     wait_cycles(800);
     end_traffic(8000, "late_write");
     late_hook = 0;
 
-    // Count the cases that met egress reads and dispatch writes of the same processor
+    // Count the cases that met egress reads and dispatch writes of the same processor, from
+    // maps of the cycles in which each processor had a header at egress or taken at the parser
     qualified = 0;
+    span = int'(cycle - phase_start) + 16;
+    for (int p = 0; p < PROCS; p++) begin
+      egress_busy[p] = new[span];
+      dispatch_busy[p] = new[span];
+    end
+    for (int id = first_id; id < board.headers.size(); id++)
+      if (board.headers[id].accepted && board.headers[id].proc >= 0) begin
+        dispatch_busy[board.headers[id].proc][board.headers[id].accept_cycle - phase_start] = 1;
+        for (longint t = board.headers[id].first_beat_cycle; t <= board.headers[id].left_cycle && t < cycle; t++)
+          egress_busy[board.headers[id].proc][t - phase_start] = 1;
+      end
     for (int p = 0; p < PROCS; p++) begin
       agents[p].late_next_percent = 0;
       agents[p].late_same_percent = 0;
       next_hits += agents[p].late_next_hits;
       same_hits += agents[p].late_same_hits;
       for (int i = first_hit[p]; i < agents[p].late_hit_cycles.size(); i++) begin
-        hit = agents[p].late_hit_cycles[i];
+        hit = agents[p].late_hit_cycles[i] - phase_start;
         near_egress = 0;
         near_dispatch = 0;
-        foreach (board.headers[id])
-          if (board.headers[id].proc == p) begin
-            if (board.headers[id].first_beat_cycle <= hit + 6 && board.headers[id].left_cycle >= hit - 6)
-              near_egress = 1;
-            if (board.headers[id].accept_cycle >= hit - 6 && board.headers[id].accept_cycle <= hit + 6)
-              near_dispatch = 1;
+        for (longint t = hit - 6; t <= hit + 6; t++)
+          if (t >= 0 && t < span) begin
+            near_egress |= egress_busy[p][t];
+            near_dispatch |= dispatch_busy[p][t];
           end
         if (near_egress && near_dispatch)
           qualified++;
@@ -882,7 +971,7 @@ module torgau_tb;
     end
     $display("late_write %s: %0d dones the cycle after their write, %0d with their write, %0d of them beside egress and dispatch traffic",
              where, next_hits, same_hits, qualified);
-    $display("FIGURE late_write_cases %0d", qualified);
+    cases += qualified;
     if (next_hits < 5)
       board.error($sformatf("late_write %s: fewer than 5 dones in the cycle after their write", where));
     if (same_hits < 5)
@@ -892,8 +981,14 @@ module torgau_tb;
   endtask
 
   task automatic test_late_write();
-    late_write_phase(PROCS'(1) << 5, "processor 5 alone");
-    late_write_phase(PROCS'(16'hF000), "store 3");
+    int cases;
+
+    start_bound_check = 1;
+    cases = 0;
+    late_write_phase(PROCS'(1) << 5, "processor 5 alone", cases);
+    for (int store = 0; store < 4; store++)
+      late_write_phase(PROCS'(16'hF) << (4 * store), $sformatf("store %0d", store), cases);
+    $display("FIGURE late_write_cases %0d", cases);
   endtask
 
   // DEALING
@@ -937,6 +1032,8 @@ module torgau_tb;
 
   task automatic test_dealing();
     int full_id;
+    int first_id;
+    int last_id;
     int waited;
     int active;
     int taken;
@@ -944,6 +1041,8 @@ module torgau_tb;
     int count9;
     int deviation_all;
     int deviation_two;
+
+    start_bound_check = 1;
 
     agents_policy(1, 1, 1, 8, 100);
     agents[3].hold_done = 1;
@@ -965,8 +1064,8 @@ module torgau_tb;
     agents[9].hold_done = 0;
     end_traffic(4000, "dealing");
 
-    // Window with all processors free: the first 20 rounds
-    deal_window(0, 320, PROCS, "with every processor free", deviation_all);
+    // Window with all processors free: the rounds before 3 and 9 come close to full
+    deal_window(0, PROCS * (CONTEXTS * 5 / 8), PROCS, "with every processor free", deviation_all);
 
     // Window after 3 and 9 took their 32nd header
     count3 = 0;
@@ -983,16 +1082,14 @@ module torgau_tb;
       end
     end
     if (full_id < 0)
-      board.error("dealing: processors 3 and 9 never held 32 headers");
+      board.error($sformatf("dealing: processors 3 and 9 never held %0d headers", CONTEXTS));
     else
       deal_window(full_id + 2 * DEAL_WINDOW, 14 * 20, 14, "with processors 3 and 9 full", deviation_two);
     $display("FIGURE dealing_deviation %0d", deviation_all > deviation_two ? deviation_all : deviation_two);
 
-    // Every context taken, so the parser port stalls, then completions oldest first. Frees now
-    // come in bursts from one store, so several headers in a row may go to one store and its
-    // buffer may fill, which passes its processors over.
-    board.strict_dealing = 0;
+    // Every context taken, so the parser port stalls, then completions oldest first
     hold_all(1);
+    first_id = board.headers.size();
     parser_enable = 1;
     waited = 0;
     do begin
@@ -1008,10 +1105,18 @@ module torgau_tb;
     wait_cycles(60);
     if (board.accepted_count > taken + 1)
       board.error("dealing: headers were taken with every context in use");
+
+    // Dones in dispatch order, one every 4 cycles, so that nearly every header is at the head
+    // of its queue when its done arrives, whichever context holds it
+    parser_enable = 0;
+    last_id = board.headers.size();
     for (int p = 0; p < PROCS; p++)
       agents[p].in_order = 1;
-    hold_all(0);
-    wait_cycles(500);
+    for (int id = first_id; id < last_id; id++)
+      if (board.headers[id].accepted && board.headers[id].proc >= 0 && !board.headers[id].done) begin
+        agents[board.headers[id].proc].release_count++;
+        wait_cycles(4);
+      end
     for (int p = 0; p < PROCS; p++)
       agents[p].in_order = 0;
     end_traffic(4000, "dealing with every context taken");
@@ -1031,6 +1136,8 @@ module torgau_tb;
     int     dones_before;
     longint done_cycle;
     int     latency;
+
+    start_bound_check = 1;
 
     agents_policy(1, 1, 1, 2, 100);
     hold_all(1);
@@ -1117,9 +1224,8 @@ module torgau_tb;
 
   // RESETS
   task automatic test_resets();
-    int     taken_before;
-    int     left_before;
-    bit [31:0] value;
+    int taken_before;
+    int left_before;
 
     agents_policy(4, 2, 2, 40, 90);
     parser_rate = 90;
@@ -1199,8 +1305,9 @@ module torgau_tb;
   task automatic test_backpressure();
     int waited;
     int left_at_release;
-    longint release_cycle;
     int drained;
+
+    start_bound_check = 1;
 
     agents_policy(2, 2, 2, 16, 100);
     egress_mode = EGRESS_HOLD;
@@ -1220,7 +1327,6 @@ module torgau_tb;
 
     // Release and count how many staged headers leave at full rate
     egress_mode = EGRESS_ALWAYS;
-    release_cycle = cycle;
     left_at_release = board.left_count;
     wait_cycles(2 * STAGING_HEADERS + 4);
     drained = board.left_count - left_at_release;
@@ -1244,6 +1350,8 @@ module torgau_tb;
   task automatic test_tap();
     bit [63:0] status;
     bit [63:0] result;
+    bit        path[$];
+    int        shifted;
     int        normal;
     int        bypassed;
     int        restored;
@@ -1260,6 +1368,39 @@ module torgau_tb;
     tap_load(4'b1001);
     tap_check_bypass("unused code 1001");
 
+    // IDCODE shifted in two parts around Pause-DR, then a capture with no shift
+    tap_load(IR_IDCODE);
+    path = {1'b1, 1'b0, 1'b0};
+    for (int i = 0; i < 12; i++)
+      path.push_back(i == 11);
+    path = {path, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0};
+    for (int i = 0; i < 20; i++)
+      path.push_back(i == 19);
+    path = {path, 1'b1, 1'b0};
+    u_tap.walk(path, 64'h0, result, shifted);
+    if (shifted != 32 || result[31:0] != IDCODE_VALUE)
+      board.error($sformatf("TAP: IDCODE through Pause-DR read %h in %0d bits", result[31:0], shifted));
+    path = {1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0};
+    u_tap.walk(path, 64'h0, result, shifted);
+    if (shifted != 0)
+      board.error("TAP: a path without Shift-DR shifted data");
+    tap_check_idcode("after a capture without shift");
+
+    // BYPASS loaded in two parts around Pause-IR, and a data shift ended from Exit2-DR
+    path = {1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0};
+    u_tap.walk(path, 64'hF, result, shifted);
+    if (shifted != 4 || result[3:0] != IR_CAPTURE)
+      board.error($sformatf("TAP: instruction through Pause-IR captured %b in %0d bits", result[3:0], shifted));
+    tap_check_bypass("BYPASS loaded through Pause-IR");
+    path = {1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0};
+    u_tap.walk(path, 64'h3, result, shifted);
+    if (shifted != 2 || result[1:0] != 2'b10)
+      board.error($sformatf("TAP: bypass through Pause-DR shifted %b", result[1:0]));
+    path = {1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0};
+    u_tap.walk(path, 64'h0, result, shifted);
+    tap_load(IR_IDCODE);
+    tap_check_idcode("after an instruction update from Exit2-IR");
+
     // SCAN_MODE passes the raw core reset around its synchronizers, so prs_ready returns
     // sooner after a core reset than in functional mode
     core_reset(20);
@@ -1270,6 +1411,12 @@ module torgau_tb;
     core_reset(20);
     wait_cycles(60);
     bypassed = ready_after_release;
+
+    // With scan_en low the block works as in capture mode
+    parser_budget = 48;
+    parser_enable = 1;
+    wait_cycles(200);
+    end_traffic(2000, "SCAN_MODE traffic");
     tap_load(IR_IDCODE);
     tap_check_idcode("after SCAN_MODE");
     core_reset(20);
@@ -1335,7 +1482,6 @@ module torgau_tb;
     bit [31:0] last_out;
     bit [11:0] address;
     bit [3:0]  strobe;
-    longint    closed_at;
     int        taken;
     int        waited;
 
@@ -1444,7 +1590,6 @@ module torgau_tb;
     wait_cycles(100);
     u_axi.expect_write(REG_CONTROL, 32'h0);
     parser_closed_check = 1;
-    closed_at = cycle;
     wait_cycles(300);
     parser_closed_check = 0;
     if (!prs_valid)
@@ -1548,26 +1693,33 @@ module torgau_tb;
   endtask
 
   // HOTSPOT
-  // Each round deals sixteen headers of sources 0 to 15 to one hot processor while every
+  // Each round deals one header of each of sources 0 to 15 to one hot processor while every
   // processor keeps its dones. The hot processor then completes them together, so sixteen queue
   // heads in one processor are granted back to back while headers keep arriving for all
-  // processors. The hot processor moves to another store every round.
+  // processors. With fewer than 20 contexts the burst shrinks so that the hot processor still
+  // has free contexts. The hot processor moves to another store every round.
   task automatic test_hotspot();
-    int hot_list[4] = '{0, 13, 6, 11};
+    int hot_list[8] = '{0, 13, 6, 11, 9, 2, 15, 4};
+    int heads;
     int hot;
     int last;
     int hot_count;
     int burst_first;
     int burst_last;
+    int burst_worst;
     int burst[$];
 
+    start_bound_check = 1;
+    burst_worst = 0;
+    heads = CONTEXTS >= 20 ? 16 : CONTEXTS - 4;
     agents_policy(1, 1, 1, 4, 100);
     foreach (hot_list[round]) begin
       hot = hot_list[round];
+      hold_all(0);
+      probe_target(last);
       hold_all(1);
-      last = last_target();
       hot_count = 0;
-      for (int k = 0; k < PROCS * PROCS; k++)
+      for (int k = 0; k < PROCS * heads; k++)
         if (deal_proc((deal_rank(last) + 1 + k) % PROCS) == hot) begin
           source_script.push_back(hot_count);
           hot_count++;
@@ -1576,7 +1728,7 @@ module torgau_tb;
           source_script.push_back(random.range(16, QUEUES - 1));
       source_low = 16;
       parser_enable = 1;
-      while (agents[hot].count(JOB_READY) < PROCS && cycle < 200000)
+      while (agents[hot].count(JOB_READY) < heads && cycle < 200000)
         @(posedge core_clk);
       source_script.delete();
 
@@ -1585,10 +1737,11 @@ module torgau_tb;
       for (int c = 0; c < CONTEXTS; c++)
         if (agents[hot].state[c] == JOB_READY && board.headers[agents[hot].header_id[c]].source < 16)
           burst.push_back(agents[hot].header_id[c]);
-      if (burst.size() != PROCS)
-        board.error($sformatf("hotspot: processor %0d holds %0d heads of sources 0 to 15", hot, burst.size()));
+      if (burst.size() != heads)
+        board.error($sformatf("hotspot: processor %0d holds %0d heads of sources 0 to 15, expected %0d", hot,
+                              burst.size(), heads));
       agents[hot].in_order = 1;
-      agents[hot].release_count = PROCS;
+      agents[hot].release_count = heads;
       wait_cycles(120);
       parser_enable = 0;
       burst_first = 0;
@@ -1601,22 +1754,22 @@ module torgau_tb;
         if (board.headers[burst[i]].left_cycle > burst_last && board.headers[burst[i]].left)
           burst_last = int'(board.headers[burst[i]].left_cycle);
       end
-      $display("hotspot round %0d: 16 heads in processor %0d left within %0d cycles", round, hot,
+      $display("hotspot round %0d: %0d heads in processor %0d left within %0d cycles", round, heads, hot,
                burst_last - burst_first + 1);
-      $display("FIGURE hotspot_burst_cycles %0d", burst_last - burst_first + 1);
+      if (burst_last - burst_first + 1 > burst_worst)
+        burst_worst = burst_last - burst_first + 1;
       agents[hot].in_order = 0;
       hold_all(0);
       wait_drained(4000, "hotspot");
       source_low = 0;
     end
+    $display("FIGURE hotspot_burst_cycles %0d", burst_worst);
     end_traffic(2000, "hotspot");
   endtask
 
   // MAIN
   initial begin
-    int           watchdog_us;
-    random_source axi_random;
-    random_source tap_random;
+    int watchdog_us;
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -1626,12 +1779,8 @@ module torgau_tb;
     random = new(64'(seed) * 64'h1_0000_0001);
     for (int p = 0; p < PROCS; p++)
       agents[p] = new(p, board, 64'(seed) + 64'h77);
-    axi_random = new(64'(seed) + 64'h1234);
-    tap_random = new(64'(seed) + 64'h5678);
-    u_axi.board = board;
-    u_axi.random = axi_random;
-    u_tap.board = board;
-    u_tap.random = tap_random;
+    u_axi.random_state = seed * 32'h9E37_79B1 + 32'h1234;
+    u_tap.random_state = seed * 32'h85EB_CA6B + 32'h5678;
 
     // Power-on reset of all three domains
     core_rst_n = 1;
@@ -1662,7 +1811,7 @@ module torgau_tb;
     case (test)
       "workload":     watchdog_us = 12;
       "order":        watchdog_us = 14;
-      "late_write":   watchdog_us = 14;
+      "late_write":   watchdog_us = 24;
       "dealing":      watchdog_us = 10;
       "latency":      watchdog_us = 10;
       "resets":       watchdog_us = 14;
@@ -1670,7 +1819,7 @@ module torgau_tb;
       "tap":          watchdog_us = 30;
       "axi":          watchdog_us = 16;
       "bist":         watchdog_us = 30;
-      "hotspot":      watchdog_us = 10;
+      "hotspot":      watchdog_us = 16;
       default: begin
         board.error($sformatf("unknown test %s", test));
         watchdog_us = 1;

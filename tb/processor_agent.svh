@@ -1,8 +1,3 @@
-`timescale 1ns/1ps
-
-package processor_agent_pkg;
-  import torgau_ref_model::*;
-
   typedef enum int {
     JOB_IDLE,
     JOB_IDENTIFY,    // read of word 0 due
@@ -166,7 +161,7 @@ package processor_agent_pkg;
 
       // Start channel
       if (start_stalled && !(start_valid_out && start_context_out == stalled_context))
-        board.error($sformatf("processor %0d: start of context_id %0d withdrawn before it was taken",
+        board.error($sformatf("processor %0d: start of context %0d withdrawn before it was taken",
                               proc, stalled_context));
       if (start_valid_out && start_ready)
         take_start(cycle, start_context_out);
@@ -180,7 +175,7 @@ package processor_agent_pkg;
         request_accepted(cycle);
       if (done_taken && !request_taken && req_valid && req_context == done_context &&
           state[done_context] == JOB_LATE_SAME) begin
-        board.error($sformatf("processor %0d: done of context_id %0d taken without the write presented with it",
+        board.error($sformatf("processor %0d: done of context %0d taken without the write presented with it",
                               proc, done_context));
         req_valid = 0;
         done_valid = 0;
@@ -226,7 +221,7 @@ package processor_agent_pkg;
       if (context_id >= CONTEXTS)
         return;
       if (state[context_id] != JOB_IDLE)
-        board.error($sformatf("processor %0d: context_id %0d started while the processor still works on it",
+        board.error($sformatf("processor %0d: context %0d started while the processor still works on it",
                               proc, context_id));
       state[context_id] = JOB_IDENTIFY;
       start_order[context_id] = start_count;
@@ -272,7 +267,7 @@ package processor_agent_pkg;
       reads_pending[entry.context_id]--;
       reads_checked++;
       if (data != entry.expected)
-        board.error($sformatf("processor %0d context_id %0d: read of word %0d of header %0d returned %h, expected %h",
+        board.error($sformatf("processor %0d context %0d: read of word %0d of header %0d returned %h, expected %h",
                               proc, entry.context_id, entry.index, header_id[entry.context_id], data,
                               entry.expected));
     endfunction
@@ -389,7 +384,7 @@ package processor_agent_pkg;
       c = done_context;
       done_valid = 0;
       if (state[c] != JOB_READY) begin
-        board.error($sformatf("processor %0d: done of context_id %0d in state %s", proc, c, state[c].name()));
+        board.error($sformatf("processor %0d: done of context %0d in state %s", proc, c, state[c].name()));
         return;
       end
       if (late_write_context == c && late_kind[c] == 1 && cycle == late_write_cycle + 1) begin
@@ -475,4 +470,3 @@ package processor_agent_pkg;
     endfunction
   endclass
 
-endpackage
