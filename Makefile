@@ -11,9 +11,10 @@ FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 # their early constraint checks.
 ci: bench flow-ci early
 
+# Mutants rebuild the bench once each, so they get most of the machine.
 bench:
-	$(SIGNOFF) run signoff/context_store.toml --only lock,design,bench --out build/signoff/ci-context_store
-	$(SIGNOFF) run signoff/torgau_rob.toml --only lock,design,bench --out build/signoff/ci-torgau_rob
+	$(SIGNOFF) run signoff/context_store.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci-context_store
+	$(SIGNOFF) run signoff/torgau_rob.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci-torgau_rob
 
 flow-ci:
 	$(FLOW) place-context_store
@@ -21,7 +22,7 @@ flow-ci:
 early:
 	$(SIGNOFF) run signoff/context_store.toml --early build/flow-context_store/results/asap7/context_store/base/3_3_place_gp.odb
 	$(FLOW) synth-torgau_rob
-	$(SIGNOFF) run signoff/torgau_rob.toml --early build/flow-torgau_rob/results/asap7/torgau_rob/base/1_synth.v
+	$(SIGNOFF) run signoff/torgau_rob.toml --early build/flow-torgau_rob/results/asap7/torgau_rob/base/1_2_yosys.v
 
 # ORDER PROTOCOL MODELS
 model:

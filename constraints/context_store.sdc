@@ -104,8 +104,16 @@ set scan_inputs [ports_matching {scan_in*}]
 set scan_outputs [ports_matching {scan_out*}]
 set_input_delay {*}$core_outside -max 610 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 610 $scan_outputs
-set_output_delay {*}$core_outside -min 0 $scan_outputs
+if {$mode in {shift capture}} {
+  set_output_delay {*}$core_outside -max 610 $scan_outputs
+  set_output_delay {*}$core_outside -min 0 $scan_outputs
+} else {
+  # Outside shift and capture scan_out carries no data. The lockup latch that ends each chain
+  # launches it on the falling edge, so its budget is counted against the falling edge, as for
+  # tap_tdo at the top, and repair spends nothing on a full-speed path that no one samples.
+  set_output_delay {*}$core_outside -clock_fall -max 610 $scan_outputs
+  set_output_delay {*}$core_outside -clock_fall -min 0 $scan_outputs
+}
 if {!$test_inputs_held} {
   # Scan enable changes only between shift and capture at 100 MHz. The flow times it against
   # core_clk from the edge itself so that its tree is buffered and its hold is repaired.

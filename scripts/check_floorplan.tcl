@@ -52,6 +52,34 @@ proc driving_port {net} {
   return ""
 }
 
+# Scan cells fed by a net through any buffers: flop SI pins, lockup latch D pins and output ports
+proc scan_sinks {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found [list PORT [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+        lappend found [list INST $inst]
+      }
+    }
+  }
+  return $found
+}
+
 # UTILIZATION
 # Standard cells, taps and macros over the core, as the sign-off placement figures count them.
 set used 0
@@ -324,8 +352,10 @@ if {$design ne "context_store"} {
 }
 
 # SCAN
-# Every flop outside the excluded ones is a scan flop on scan_en. Chains are counted once their
-# scan inputs are connected.
+# Every flop outside the excluded ones is a scan flop on scan_en, and every scan flop is on one of
+# 16 chains. Chains are walked from each scan input that feeds this level's own flops, from SI to
+# QN of a flop and from D to Q of a lockup latch. Scan inputs that feed a partition belong to its
+# chains.
 set scan_flops 0
 set stitched 0
 set plain 0
@@ -371,41 +401,63 @@ if {$off_enable} {
   pass "$scan_flops scan enables driven from scan_en over [dict size $enable_nets] nets"
 }
 if {$stitched == 0} {
-  puts "note scan chains are not stitched yet, so chain count and lengths are not checked"
+  fail "scan chains are not stitched"
 } else {
-  set chains 0
   set lengths {}
+  set chained 0
   foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
       continue
     }
-    set length 0
     set net [$bterm getNet]
-    while {$net ne "NULL"} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          incr length
-          set next [[[$iterm getInst] findITerm QN] getNet]
-        }
-      }
-      set net $next
-      if {$length > 1000000} {
+    set length 0
+    set last ""
+    set end ""
+    while {$net ne "NULL" && $length <= $scan_flops} {
+      set next [scan_sinks $net]
+      set cells [lsearch -all -inline -index 0 $next INST]
+      set ports [lsearch -all -inline -index 0 $next PORT]
+      if {[llength $cells] == 0} {
+        set end [lindex $ports 0 1]
         break
       }
+      if {[llength $cells] > 1} {
+        fail "chain from [$bterm getName] forks after $length flops"
+        break
+      }
+      set inst [lindex $cells 0 1]
+      if {[string match DLL* [[$inst getMaster] getName]]} {
+        set last latch
+        set net [[$inst findITerm Q] getNet]
+      } else {
+        set last flop
+        incr length
+        set net [[$inst findITerm QN] getNet]
+      }
     }
-    if {$length} {
-      incr chains
-      lappend lengths $length
+    if {$length == 0} {
+      continue
+    }
+    lappend lengths $length
+    incr chained $length
+    if {![string match scan_out* $end]} {
+      fail "chain from [$bterm getName] does not reach a scan output"
+    } elseif {$design eq "context_store" && $last ne "latch"} {
+      fail "chain from [$bterm getName] to $end does not end in a lockup latch"
     }
   }
   set wanted 16
-  if {$chains != $wanted} {
-    fail "$chains chains, not $wanted"
-  } elseif {([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) > 0.02 * [tcl::mathfunc::max {*}$lengths]} {
-    fail "chain lengths from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] differ by more than 2%"
+  set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
+  set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+  if {[llength $lengths] != $wanted} {
+    fail "[llength $lengths] chains, not $wanted"
+  } elseif {$longest - $shortest > 0.02 * $shortest} {
+    fail "chain lengths from $shortest to $longest differ by more than 2%"
   } else {
-    pass "$chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+    pass "[llength $lengths] chains of $shortest to $longest flops"
+  }
+  if {$chained != $scan_flops} {
+    fail "[expr {$scan_flops - $chained}] of $scan_flops scan flops on no chain"
   }
 }
 

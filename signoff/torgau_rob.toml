@@ -38,6 +38,11 @@ name = "bist"
 sdc = ["constraints/torgau_rob.sdc"]
 
 # SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches that the flow stitches at the end of every scan chain, and at the top where a chain passes from axi_clk to core_clk"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -58,3 +58,9 @@ export POST_GLOBAL_PLACE_TCL = $(STORE_REPO)/flow/scripts/placed_checks.tcl
 # REPAIR
 export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# Repair after the tree is left to the hook, which reads the SDC again so that the port delays
+# follow the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(STORE_REPO)/flow/scripts/cts_repair.tcl

@@ -1,27 +1,19 @@
+# SCAN CHAINS
+# The chains are stitched first, so that every scan input and scan output is driven when the
+# timing setup is checked. A stitch that misses its targets still leaves its database behind for
+# study, as a failed placement does.
+if {[catch {source [file join [file dirname [info script]] scan_stitch.tcl]} message]} {
+  orfs_write_db $::env(RESULTS_DIR)/3_3_place_gp-failed.odb
+  error $message
+}
+estimate_parasitics -placement
+
 # CONSTRAINTS
 # Every port must have a delay, every endpoint be timed, every register clocked and no loop left
-# open. Open scan inputs, and scan outputs that no chain drives yet, are counted apart, because the
-# chains are stitched after placement.
+# open.
 set faults 0
-set open_scan_inputs 0
-set open_scan_outputs 0
-set block [ord::get_db_block]
 foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
   set objects [lrange $error 1 end]
-  if {[string match "*unconstrained endpoint*" [lindex $error 0]]} {
-    set objects [lmap name $objects {
-      set pin [sta::find_pin $name]
-      if {$pin ne "NULL" && [$pin port_name] eq "SI" && [$pin net] eq "NULL"} {
-        incr open_scan_inputs
-        continue
-      }
-      if {$pin ne "NULL" && [$pin is_top_level_port] && [string match scan_out* $name]} {
-        incr open_scan_outputs
-        continue
-      }
-      set name
-    }]
-  }
   if {[llength $objects]} {
     puts "[lindex $error 0]"
     foreach name [lrange $objects 0 19] {
@@ -30,7 +22,7 @@ foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
     incr faults [llength $objects]
   }
 }
-puts "Timing setup: $faults faults, $open_scan_inputs open scan inputs and $open_scan_outputs scan outputs left for stitching"
+puts "Timing setup: $faults faults"
 if {$faults} {
   error "timing setup is incomplete"
 }

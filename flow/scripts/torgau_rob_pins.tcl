@@ -37,7 +37,9 @@ puts "Processor pins: $placed placed across from their partition pins"
 
 # WEST EDGE
 # Parser beside the dispatcher between the two partition rows' dispatch inputs, AXI and TAP
-# below, scan above, clocks and resets in between.
+# below, scan above, clocks and resets in between. The top's own chains run to the east band and
+# back, so their ports come first, next to the channel between the partition rows, which keeps
+# the stubs short. The partitions' scan ports follow.
 set parser {}
 foreach base {prs_valid prs_ready prs_last prs_source prs_length prs_meta prs_data} {
   lappend parser {*}[bus_bits $base]
@@ -52,10 +54,10 @@ set clocks {}
 foreach base {core_rst_n axi_rst_n core_clk axi_clk} {
   lappend clocks {*}[bus_bits $base]
 }
-set scan {}
-foreach base {scan_en scan_in scan_out} {
-  lappend scan {*}[bus_bits $base]
-}
+set scan_inputs [bus_bits scan_in]
+set scan_outputs [bus_bits scan_out]
+set scan [concat [lrange $scan_inputs 64 end] [lrange $scan_outputs 64 end] [bus_bits scan_en] \
+  [lrange $scan_inputs 0 63] [lrange $scan_outputs 0 63]]
 set middle [expr {$die_height / 2}]
 place_edge_pins $control left 8 80 {M4 M6}
 place_edge_pins $parser left 95 [expr {$middle - 8}] {M4 M6}

@@ -7,7 +7,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEW_SOURCE)
 
 # The views come from the project's SDC without drivers, because a driving cell on the clock port
-# would be counted into every arc. Derates are left to the level that reads the views.
+# would be counted into every arc. Derates are left to the level that reads the views. With no
+# mode set the SDC holds test_mode at 0 and leaves scan_en free, so the views keep the scan paths
+# but not the raw reset's bypass around the reset synchronizer.
 set ::env(SDC_PORT_DRIVERS) 0
 read_sdc [file join [file dirname [info script]] ../../constraints/$::env(DESIGN_NAME).sdc]
 unset_timing_derate
@@ -15,6 +17,28 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner -scene $view_corner \
-  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+set view_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner -scene $view_corner $view_file
+
+# RESET ARCS
+# An output arc from the raw reset or from test_mode would let the top time the reset straight
+# through the partition, so the view is refused if it has one.
+set stream [open $view_file]
+set pin ""
+set direction ""
+set reset_arcs {}
+while {[gets $stream line] >= 0} {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set direction ""
+  }
+  regexp {^\s*direction : (\w+);} $line -> direction
+  if {$direction eq "output" && [regexp {related_pin : "(core_rst_n|test_mode)"} $line -> from]} {
+    lappend reset_arcs "$from -> $pin"
+  }
+}
+close $stream
+if {[llength $reset_arcs]} {
+  file rename -force $view_file $view_file.refused
+  error "[llength $reset_arcs] output arcs from the raw reset or test_mode in the $view_corner view, first [lindex $reset_arcs 0]"
+}
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
