@@ -178,13 +178,17 @@ Parser
 * ``prs_ready`` for beat 0 is high only when a processor with a free context has been chosen, its
   store can take a header, and dispatch is enabled and not held for BIST. At full rate the block
   takes one header every two cycles.
+* Headers are dealt to processors in the order given in the specification (Units and data flow,
+  Dispatcher). A processor with a free context is skipped while its store has no write-buffer
+  credit, which can happen when most processors are full.
 
 Processors
 ----------
 
 * **Start.** The block offers each context it deals on the start channel, in dispatch order per
   processor, once the whole header is in the context. The processor owns the context from the
-  start transfer until its done transfer.
+  start transfer until its done transfer. Each processor has 16 contexts (0 to 15). The context
+  fields are 5 bits wide so that the block can also be built with up to 32.
 * **Requests.** A write replaces one 256-bit word of the context. A read returns the word on
   ``proc_rsp_valid`` at least 4 cycles after acceptance, and responses come in request order per
   processor. Reads see every earlier write of the same processor. The request queue holds two

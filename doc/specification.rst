@@ -12,9 +12,13 @@ source once the processor is done. It runs at 900 MHz in ASAP7.
 
 The switch needs 402 million headers/s at minimum packet size. The parser delivers at most one
 header every two cycles (450 million/s), and egress sends at most one header every two cycles, so
-the block has 12% of headroom at each end. Each processor sees about 25 million headers/s. With 32
-contexts a processor may keep a header for up to 1.27 us (1,146 cycles) on average before it runs
-out of contexts, and with 16 contexts for 0.64 us.
+the block has 12% of headroom at each end. Each processor sees about 25 million headers/s.
+
+Each processor has ``CONTEXTS`` = 16 contexts, so a processor may keep a header for about 0.64 us
+(573 cycles) on average before it runs out of contexts. The accepted range is 16 to 32. We chose 16
+because it comes nearest the planned cell counts (see `Cells`_). Slot numbers, the allocation map,
+the tracker's map and the context SRAMs keep room for 32 contexts, and contexts at or above
+``CONTEXTS`` are never dealt.
 
 The block has two levels:
 
@@ -66,13 +70,28 @@ drives ``core_clk`` and ``axi_clk`` at 10 ns and in phase, and ``tck`` stays at 
 modes are ``func``, ``shift``, ``capture`` and ``bist``.
 
 Each reset (``core_rst_n``, ``axi_rst_n``, ``trst_n``) is asynchronous and active low, and acts
-alone. The core and AXI domains have a reset synchronizer each (asynchronous assertion, synchronous
-release), and every store has its own synchronizer on the raw ``core_rst_n``. Behind the
-synchronizers the resets are synchronous, because no ASAP7 scan flop has an asynchronous reset, and
-only control state is reset. The TAP is the exception (see below). Every
-``ready`` output of the block, and ``egr_valid`` and ``proc_start_valid``, is ANDed after its
-register with the synchronized reset of its domain. That reset falls as soon as the raw reset
-does, so no port accepts a transfer in the cycle in which a reset arrives.
+alone. Every synchronizer asserts asynchronously and releases synchronously. The AXI domain has one
+synchronizer. The core domain has six, each on the raw ``core_rst_n``:
+
+* ``u_core_reset`` in the west band, for the dispatcher, the event counters, the BIST controller
+  and the BIST engines,
+* ``u_east_reset`` in the east band, for the order tracker, egress staging and the egress stall
+  register,
+* one in each store.
+
+Behind the synchronizers the resets are synchronous, because no ASAP7 scan flop has an asynchronous
+reset, and only control state is reset. The TAP is the exception (see below). Every ``ready``
+output of the block, and ``egr_valid`` and ``proc_start_valid``, is ANDed after its register with
+the output of its own synchronizer (``egr_valid`` with ``u_east_reset``). That output falls as soon
+as the raw reset does, so no port accepts a transfer in the cycle in which a reset arrives.
+
+The east band has its own synchronizer because a single one in the west band could not reach
+``egr_valid`` and the tracker registers, about 550 um away, in one cycle (-238.6 ps in
+``torgau_rob`` placement 1). The synchronizers of one domain can release one cycle apart. This is
+harmless because nothing crosses between the bands before the first header, and that header needs
+a credit, which a store sends no earlier than 4 cycles after its own release. ``reset_sync``
+carries a keep attribute, because synthesis would otherwise merge synchronizers with the same clock
+and reset.
 
 Core reset alone
   Clears the dispatcher, the four stores, the order tracker, staging, the event counters, the BIST
@@ -98,8 +117,11 @@ Floorplan
 =========
 
 The partition outline is derived from the first flow synthesis of ``context_store``, at 52%
-utilization. The cell figures come from that synthesis and from the scan swap estimate, so the
-outline is checked again on the placed database.
+utilization. That synthesis ran at 32 contexts with the stock adder map (44,613 cells), and the
+scan swap is an estimate. Both placements of the partition measured 51.1% on the placed database
+(run record *context_store placement 1 and 2*, 32 contexts). At 16 contexts without the adder map
+the partition synthesizes to 31,701 cells, so the outline has some room to spare. We keep it until
+RTL freeze and derive it again then.
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +158,9 @@ The north row (``u_store0``, ``u_store1``) is placed MX and the south row (``u_s
 channel. ``u_store1`` ends west of the keep-out. The east band under the keep-out holds the order
 tracker, the arbiter, staging and the egress output. The four staging SRAMs stack against the east
 edge with their pins facing west, and the four link regfiles sit in a row along the south edge.
-The west band holds the dispatcher, the AXI slave, the TAP, the BIST controller and the reset
-synchronizers.
+The west band holds the dispatcher, the AXI slave, the TAP, the BIST controller and the core and
+AXI reset synchronizers. The east band has its own core reset synchronizer (`Clocks, resets and
+modes`_).
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -180,18 +203,30 @@ dispatch is neither held nor disabled. For beat 1 it is high while beat 1 of the
 due. The target is the next processor after the last one in the dealing order 0, 4, 8, 12, 1, 5,
 9, 13, 2, 6, 10, 14, 3, 7, 11, 15, among processors with a free context whose store has a credit.
 Busy processors are masked as in the output-busy lines of iRGRR/PM (*iRGRR/PM: a new high-speed
-crossbar packet scheduling scheme*, section 3). At full rate the order gives each store one header
-every 8 cycles, which is longer than its credit loop.
+crossbar packet scheduling scheme*, section 3). While every processor has a free context, the
+order gives each store one header every 8 cycles at full rate, which is longer than its unblocked
+credit loop (`Write-buffer depth`_).
+
+The beat-0 accept is registered in the take register (``take_q``) together with the target's
+processor and context, and the allocation map is set from it one cycle later. This keeps
+``ready_q`` off the 512 map bits. Credits and the round-robin pointer are still updated on the
+accept itself.
 
 The target choice takes two stages. The first registers, per processor, whether a free context
-exists. That stage lags the allocation map by one cycle, so the processor that took a header in the
-previous cycle is left out for one cycle. It is last in the dealing order then, and the next beat
-0 is two cycles away, so nothing is lost.
+exists, and it reads the map together with the take not yet applied, so it sees every take as if
+the map were set at beat 0. That stage still lags by one cycle, so the processor that took a header
+in the previous cycle is left out for one cycle. It is last in the dealing order then, and the next
+beat 0 is two cycles away, so nothing is lost. A processor that is the only one eligible gets a
+header every 3 cycles.
 
-The allocation map has 512 bits. A context is set at beat 0 and cleared by ``free_valid`` from
-staging. Only contexts below ``CONTEXTS`` are used. Credits count write-buffer headers per store,
-one taken at beat 0 and one returned with each ``dsp_credit`` pulse. ``idle`` is registered and
-high when no context is allocated and no header is half taken.
+The allocation map has 512 bits. A context is set one cycle after beat 0 and cleared by
+``free_valid`` from staging. Only contexts below ``CONTEXTS`` are used. Credits count write-buffer
+headers per store, one taken at beat 0 and one returned with each ``dsp_credit`` pulse. ``idle`` is
+registered and high when no context is allocated, no take is pending and no header is half taken.
+
+The dispatch bus, header and append registers load in every cycle (the header and append copies
+while no beat 1 is due), because as enables they would put 589 loads on ``ready_q``. Every receiver
+qualifies every field with ``dsp_valid`` or ``app_valid``.
 
 Context store
 -------------
@@ -218,7 +253,7 @@ responses come in request order.
 
 A done is accepted (its ready is a register) and counts the requests still pending at that moment,
 including one accepted in the same cycle. With a count of 0 the done goes from the pins through the
-32:1 queue-table lookup into the completion lane register in the same cycle. Otherwise it waits,
+16:1 queue-table lookup into the completion lane register in the same cycle. Otherwise it waits,
 its counted requests outrank dispatch writes, and the lane register is loaded in the cycle in which
 the last counted request issues. At most one done per processor waits, and the done channel opens
 again one cycle after the forward.
@@ -268,7 +303,9 @@ Control and test
 
 The AXI4-Lite slave runs on ``axi_clk`` and holds control, counters, BIST control and the 40
 per-macro BIST results. The event counters (headers in, headers out, egress stall cycles) run on
-``core_clk``. The BIST controller, on ``core_clk``, starts the March engines from AXI or the TAP.
+``core_clk``. The egress stall event is registered beside the egress port, and the counter does
+not register it again, so the stall count keeps the same lag as the other counts. The BIST
+controller, on ``core_clk``, starts the March engines from AXI or the TAP.
 The TAP runs on ``tck``. The registers and instructions are given in the interface specification.
 
 Memories
@@ -535,6 +572,13 @@ We use ``WB_HEADERS`` = 3. The bound holds only while the arbiter masks with ``r
 combinationally in its arbitration cycle. Each register added on ``read_hold`` at the top adds 2
 lost cycles to W.
 
+The spacing of 8 cycles assumes that every processor has a free context. With 16 contexts, when
+most processors are full, the dealing order can send three headers in a row to one store, which
+then has no credit left. The dispatcher skips that store's processors until a credit returns, as
+the credit rule in `Dispatcher`_ says. A fourth buffer header would let one store take a header
+every two cycles, but it would cost about 1,100 flops per partition (an estimate), so we keep
+three.
+
 Port budgets
 ------------
 
@@ -597,35 +641,127 @@ top SDC. Scan ports take a fifth of the functional core period in every mode.
      -
 
 The done path (pin, count, 32:1 lookup, lane register) arrived at 814 ps and the ``erq`` path at
-932 ps with a 445 ps input delay, in the store's own synthesis with ideal clocks and no wires
-(slack +256 ps and +126 ps). With the 555 ps ``erq`` budget the slack falls to about +16 ps before
-wires, so this path must be watched after placement.
+932 ps with a 445 ps input delay, in the store's own unit synthesis at 32 contexts with ideal clocks
+and no wires (slack +256 ps and +126 ps). With the 555 ps ``erq`` budget the slack falls to about
+16 ps before wires. After global placement (``context_store`` placement 2) the ``erq`` path is
+the partition's worst and meets timing with 43.5 ps of slack.
+
+Placed timing
+-------------
+
+Our goal at global placement is a WNS of -56 ps or better, about 5% of the period. All figures
+below are at SS after global placement, with ideal clocks, placement parasitics and typical-only
+SRAM views, and the top reads the partition through its placed views, so every figure is an
+estimate. Nothing has been routed yet, and the partition has not been placed again at 16
+contexts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - CONTEXTS
+     - WNS (ps)
+     - TNS (ps)
+     - Goal
+   * - ``context_store`` placement 2
+     - 32
+     - +43.5
+     - 0
+     - met
+   * - ``torgau_rob`` placement 1
+     - 32
+     - -238.6
+     - -94,747.5
+     - missed
+   * - ``torgau_rob`` placement 2
+     - 16
+     - -1,575.8 (-351.5 without one net)
+     - -27,764.7
+     - missed
+
+The partition meets the goal and the top misses it. In ``torgau_rob`` placement 2 the worst figure
+is a single net (``u_dispatcher.dsp_data[488]`` to the stores, 134.6 fF) that global placement left
+unbuffered.
+The resize stage, which would buffer it, has not been run yet. In all 212 endpoints fail, 2 of
+them on that net, and the rest fall into these groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Endpoints
+     - Worst (ps)
+   * - ``prs_valid`` to the dispatcher's credit and handshake flops
+     - 49
+     - -351.5
+   * - parser sideband to the append registers
+     - 52
+     - -174.8
+   * - ``header_out`` to the headers-out counter
+     - 14
+     - -153.0
+   * - ``egr_ready`` into staging
+     - 27
+     - -133.3
+   * - ``prs_ready`` output
+     - 1
+     - -123.9
+   * - BIST ``engine_start``
+     - 1
+     - -117.4
+   * - raw ``core_rst_n`` to the outputs of ``u_store1`` and ``u_store3``
+     - 22
+     - -103.6
+
+The credit and handshake flops were placed about 300 um from the parser pins, near the stores'
+credit pins. The next RTL steps are:
+
+* move the credit and round-robin updates onto the take register, so that ``prs_valid`` reaches
+  only the handshake flops,
+* register the parser sideband at the pins, which delays the append by one cycle. This is safe
+  because a start comes at least 4 cycles after beat 0, so no completion can overtake the append,
+* decide staging's bypass and reads without ``egr_ready``, using a third skid entry so that the
+  drain stays at one beat per cycle,
+* register the BIST ``engine_start`` near the engines,
+* write the partition views with ``test_mode`` held at 0, so that the raw reset's scan bypass arc
+  leaves the partition's ready outputs.
 
 Cells
 -----
+
+Counts are Yosys ``stat`` of the flow's synthesized netlist, with macros and without the stock
+adder map, at 16 contexts.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Plan estimate
+     - Plan's first estimate
+     - Planned
      - Locked ceiling
-     - Measured so far
+     - Measured
    * - ``context_store``
      - 25,000
+     - about 31,700
      - 50,000
-     - 26,235 cells, 9,653 flops (unit synthesis, yosys and abc, no scan)
+     - 31,701 (first flow synthesis)
    * - ``torgau_rob``
      - 17,000
+     - about 39,200
      - 34,000
-     - not measured as a whole. The order tracker alone gave 22,580 cells in its unit synthesis.
+     - 39,165 (synthesis of ``torgau_rob`` placement 2)
 
-Synthesis may reach 1.5 times the ceiling. Port buffers at the top (about 10,000) are not logic
-cells. The plan's top estimate is low: the order tracker alone is above it, and the maps, queue
-state, parser and egress registers and staging flops come to about 8,800 flops. The top count will
-be recorded from the first flow synthesis. Until then 17,000 is the plan's first estimate and is
-known to be low. The unit figures come from quick yosys and abc runs on unplaced netlists, not from
-the flow.
+Both levels came out above the plan's first estimates, at 32 contexts (34,335 and 46,859) and at 16
+(31,701 and 40,143), as given in the run record *First synthesis and CONTEXTS*. With the stock
+adder map the first counts at 32 contexts were 44,613 and 50,813. Sixteen contexts come nearest
+the estimates, so we set ``CONTEXTS`` there and carry the measured sizes as the planned ones. The
+dispatcher's take register and the bus registers without enables then took the top from 40,143 to
+39,165 cells.
+
+The top estimate was low because it left out the order tracker's 512-bit completion map and head
+markers with their 16-lane decoders, the head and tail state of every queue, and the staging skid.
+The top is above its locked ceiling of 34,000 cells, but within the 1.5 times the ceiling that
+synthesis may reach. Port buffers at the top (about 10,000) are not logic cells.
 
 Static IR drop
 --------------
@@ -643,6 +779,57 @@ SLVT cells stay under 35% of cells and hold buffers under 10% of cell area, at e
 lengths are within 2% of each other at each level and scan wire averages under 5 um. Top channels
 are no wider than 12 um. Throughput is measured by the top testbench's sustained run as
 ``headers_per_us`` and must be at least 402.
+
+Verification
+============
+
+The top testbench is self-checking against a reference model and takes ``CONTEXTS`` from the
+package. It has 11 runs, and all of them pass at 16 contexts under the sign-off bench check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Result at 16 contexts
+   * - ``workload``
+     - sustained full-rate traffic, throughput and activity for power
+     - pass, 449.7 headers/us
+   * - ``order``
+     - arrival order per source, with starts held back
+     - pass
+   * - ``late_write``
+     - a write accepted in the cycle of its done leaves with the header
+     - pass
+   * - ``dealing``
+     - dealing order and headers per processor
+     - pass
+   * - ``latency``
+     - completion to egress and the grant loop of one queue
+     - pass
+   * - ``resets``
+     - each reset alone in mid-traffic, and an access in the first cycle after it
+     - pass
+   * - ``backpressure``
+     - staging filled to 64 headers, sidebands and context reuse
+     - pass
+   * - ``tap``
+     - TAP instructions and TDO timing
+     - pass
+   * - ``axi``
+     - registers and the AXI4-Lite protocol
+     - pass
+   * - ``bist``
+     - BIST from the TAP and AXI during traffic
+     - pass
+   * - ``hotspot``
+     - egress reads crowding one processor's SRAM pair
+     - pass
+
+The testbench checks dealing strictly only while every processor has free contexts. Once contexts
+are scarce, a skip of a processor whose store has no credit is the credit rule of the dispatcher
+(see `Write-buffer depth`_) and is not reported. Mutants and coverage have not yet been recorded at
+16 contexts.
 
 Test and BIST
 =============
