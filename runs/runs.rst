@@ -1,0 +1,82 @@
+Runs
+====
+
+Every figure is at SS (0.63 V, 100 C) with typical-only SRAM and regfile views, and at the top with
+the partition's placed views, so all of them are estimates. Hold, overflow and DRC are given only
+where the stage computes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`first_synthesis`
+     - synthesis, both levels
+     -
+     -
+     -
+     -
+     -
+     - 31,701 and 39,165 cells at CONTEXTS 16
+   * - :doc:`context_store_place_1`, run 1
+     - global placement (stopped in the hook)
+     - -109.8
+     - -1,535.2
+     -
+     -
+     -
+     - 51.1%
+   * - :doc:`context_store_place_1`, run 2
+     - global placement
+     - +43.5
+     - 0
+     -
+     -
+     -
+     - 51.1%
+   * - :doc:`context_store_place_3`
+     - global placement, chains stitched
+     - +21.7
+     - 0
+     -
+     -
+     -
+     - 50.0%
+   * - :doc:`context_store_route_1`
+     - global route (stopped)
+     - -165.2
+     - -2,257
+     - -167.9
+     - 47,611
+     - not run
+     - 18,766 um2 at resize
+   * - :doc:`torgau_rob_place_1`
+     - global placement
+     - -238.6
+     - -94,747.5
+     -
+     -
+     -
+     -
+   * - :doc:`torgau_rob_place_2`
+     - global placement
+     - -1,575.8 (-351.5 without one net)
+     - -27,764.7
+     -
+     -
+     -
+     -
+   * - :doc:`torgau_rob_place_3`
+     - global placement, chains stitched
+     - -1,253.7 (scan ports unbuffered)
+     - -39,483.0
+     -
+     -
+     -
+     - 77.3%
