@@ -242,7 +242,7 @@ The word index is ``address[11:2]``, and ``address[1:0]`` is ignored.
    * - 0x008
      - STATUS
      - RO
-     - 0
+     - 0x00000008
      - bit 0 BIST_BUSY, bit 1 BIST_DONE, bit 2 BIST_PASS (done and no fail bit), bit 3 IDLE
        (dispatcher idle)
    * - 0x010
