@@ -26,6 +26,8 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst); timing is 
 |---|---|---|---|
 | Throughput | at least 402 headers/us | 449.7 headers/us | testbench `workload`, CONTEXTS 16 |
 | Completion to first egress beat | at most 8 cycles | 8 cycles | testbench `latency` |
+| Coverage | 90% of lines and branches | 99.8% and 99.8% at each level | `signoff --only coverage` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | partition 28 of 30 and 19 of 20, top 30 of 30 and 17 of 20 | `make ci` in a clean clone |
 | Core clock, partition | 1.111 ns, WNS no worse than -56 ps at placement | +21.7 ps, TNS 0 | context_store placement 3 |
 | Core clock, top | 1.111 ns, WNS no worse than -56 ps at placement | -351.5 ps (-1,575.8 ps on one unbuffered net) | torgau_rob placement 2 |
 | Cells, partition | 25,000 planned, 50,000 ceiling | 31,701 | first synthesis |
@@ -54,6 +56,9 @@ The RTL behind these figures is that of commit 9a28c89.
   setup by 165 ps and hold by 168 ps, with far too many hold buffers.
 - No clock tree, routing, GDS or whole sign-off run exists yet at either level. Every such check
   stands in [signoff/pending](signoff/pending) with its reason.
+- Five surviving mutants still need better tests, though both levels pass the bars: the start
+  queue's handshake and entry enable, the write buffer's candidate select and read-hold compare,
+  and the March engine's last-address test.
 - The top's scan wire (4.83 um) has little margin against 5 um, on a straight-line estimate.
 - The partition outline was derived at 32 contexts and is 50.0% utilized at 16. It is derived again
   at RTL freeze.
