@@ -538,7 +538,7 @@ module context_store_tb;
     end
   end
 
-  // HELPERS FOR DIRECTED RUNS
+  // DIRECTED RUN TASKS
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
   endtask
