@@ -253,6 +253,14 @@ module torgau_tb;
   // Starts are checked against START_LIMIT
   bit             start_bound_check;
 
+  // Start contexts shown while proc_start_valid is low, and starts pending as core_rst_n falls
+  int             start_context_last[PROCS];
+  int             start_context_next[PROCS];
+  bit             start_valid_last[PROCS];
+  bit             start_context_primed;
+  bit [PROCS-1:0] reset_start_valid;
+  bit [PROCS*5-1:0] reset_start_context;
+
   // Cycles from a core reset release to the first prs_ready
   longint         release_cycle;
   int             ready_after_release;
@@ -456,6 +464,16 @@ module torgau_tb;
       bench_headers_in = 0;
     end
 
+    // A start pending as reset falls keeps its context over the first reset edge
+    if (core_reset_edges == 2)
+      for (int p = 0; p < PROCS; p++)
+        if (reset_start_valid[p] && proc_start_context[5*p +: 5] != reset_start_context[5*p +: 5])
+          board.error($sformatf("processor %0d: pending start context changed from %0d to %0d in the first reset cycle",
+                                p, reset_start_context[5*p +: 5], proc_start_context[5*p +: 5]));
+    if (core_reset_edges >= 2)
+      reset_start_valid = '0;
+    start_context_primed = 0;
+
     if (power_on_edges > 2 || core_reset_edges > 2) begin
       if (prs_ready || proc_req_ready != '0 || proc_done_ready != '0)
         board.error("a core ready output is high while core_rst_n is low");
@@ -474,6 +492,35 @@ module torgau_tb;
     end
     else
       parser_valid = 0;
+  endfunction
+
+  // START CONTEXT
+  // While proc_start_valid is low, proc_start_context may only move to the context of the
+  // next start that the processor is offered.
+  function automatic void start_context_edge();
+    int shown;
+    for (int p = 0; p < PROCS; p++) begin
+      shown = int'(proc_start_context[5*p +: 5]);
+      if (!start_context_primed)
+        start_context_next[p] = -1;
+      else begin
+        if (!proc_start_valid[p] && shown != start_context_last[p]) begin
+          if (start_context_next[p] >= 0 && start_context_next[p] != shown)
+            board.error($sformatf("processor %0d: idle start context moved from %0d to %0d before a start",
+                                  p, start_context_next[p], shown));
+          start_context_next[p] = shown;
+        end
+        if (proc_start_valid[p] && !start_valid_last[p]) begin
+          if (start_context_next[p] >= 0 && start_context_next[p] != shown)
+            board.error($sformatf("processor %0d: start of context %0d offered after context %0d was shown",
+                                  p, shown, start_context_next[p]));
+          start_context_next[p] = -1;
+        end
+      end
+      start_context_last[p] = shown;
+      start_valid_last[p] = proc_start_valid[p];
+    end
+    start_context_primed = 1;
   endfunction
 
   // CORE EDGE
@@ -502,6 +549,7 @@ module torgau_tb;
         if (ready_after_release < 0 && prs_ready)
           ready_after_release = int'(cycle - release_cycle);
         egress_edge();
+        start_context_edge();
         for (int p = 0; p < PROCS; p++)
           agents[p].step(cycle, proc_start_valid[p], int'(proc_start_context[5*p +: 5]), proc_req_ready[p],
                          proc_rsp_valid[p], proc_rsp_data[256*p +: 256], proc_done_ready[p]);
@@ -589,7 +637,7 @@ module torgau_tb;
       axi_reset_edges = 0;
   end
 
-  // HELPERS
+  // SUPPORT TASKS
   task automatic wait_cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -608,6 +656,8 @@ module torgau_tb;
   task automatic core_reset(int cycles);
     @(posedge core_clk);
     #(0.3);
+    reset_start_valid = proc_start_valid;
+    reset_start_context = proc_start_context;
     core_rst_n = 0;
     repeat (cycles) @(posedge core_clk);
     #(0.3);
@@ -1283,6 +1333,14 @@ module torgau_tb;
     // Core reset alone, with every core port busy; AXI and TAP keep working
     tap_load(IR_BYPASS);
     u_axi.expect_write(REG_SCRATCH, 32'hCAFE_0001);
+
+    // Queue starts, then take them freely so that reset falls with starts behind each head
+    for (int p = 0; p < PROCS; p++)
+      agents[p].start_ready_percent = 0;
+    wait_cycles(150);
+    for (int p = 0; p < PROCS; p++)
+      agents[p].start_ready_percent = 100;
+    wait_cycles(1);
     fork
       core_reset(120);
       begin
@@ -1294,6 +1352,8 @@ module torgau_tb;
       end
       tap_check_bypass("across a core reset");
     join
+    for (int p = 0; p < PROCS; p++)
+      agents[p].start_ready_percent = 90;
     $display("resets: %0d headers dropped by the core reset", board.dropped_count);
     wait_cycles(800);
     end_traffic(6000, "resets");
@@ -1699,7 +1759,7 @@ module torgau_tb;
   // processors. With fewer than 20 contexts the burst shrinks so that the hot processor still
   // has free contexts. The hot processor moves to another store every round.
   task automatic test_hotspot();
-    int hot_list[8] = '{0, 13, 6, 11, 9, 2, 15, 4};
+    int hot_list[16] = '{0, 13, 6, 11, 9, 2, 15, 4, 8, 5, 14, 3, 1, 10, 7, 12};
     int heads;
     int hot;
     int last;
@@ -1819,7 +1879,7 @@ module torgau_tb;
       "tap":          watchdog_us = 30;
       "axi":          watchdog_us = 16;
       "bist":         watchdog_us = 30;
-      "hotspot":      watchdog_us = 16;
+      "hotspot":      watchdog_us = 32;
       default: begin
         board.error($sformatf("unknown test %s", test));
         watchdog_us = 1;
