@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every figure is at SS (0.63 V, 100 C) with typical-only SRAM and regfile views, and at the top with
+The testbench, coverage and mutant figures are in :doc:`verification`. Every figure below is at SS (0.63 V, 100 C) with typical-only SRAM and regfile views, and at the top with
 the partition's placed views, so all of them are estimates. Hold, overflow and DRC are given only
 where the stage computes them.
 

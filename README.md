@@ -27,7 +27,7 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst); timing is 
 | Throughput | at least 402 headers/us | 449.7 headers/us | testbench `workload`, CONTEXTS 16 |
 | Completion to first egress beat | at most 8 cycles | 8 cycles | testbench `latency` |
 | Coverage | 90% of lines and branches | 99.8% and 99.8% at each level | `signoff --only coverage` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | partition 28 of 30 and 19 of 20, top 30 of 30 and 17 of 20 | `make ci` in a clean clone |
+| Mutants caught | 26 of 30, and 14 of 20 in control | partition 29 of 30 and 19 of 20, top 30 of 30 and 18 of 20 | `signoff --only mutants`, commit 08f47b0 |
 | Core clock, partition | 1.111 ns, WNS no worse than -56 ps at placement | +21.7 ps, TNS 0 | context_store placement 3 |
 | Core clock, top | 1.111 ns, WNS no worse than -56 ps at placement | -351.5 ps (-1,575.8 ps on one unbuffered net) | torgau_rob placement 2 |
 | Cells, partition | 25,000 planned, 50,000 ceiling | 31,701 | first synthesis |
@@ -56,9 +56,11 @@ The RTL behind these figures is that of commit 9a28c89.
   setup by 165 ps and hold by 168 ps, with far too many hold buffers.
 - No clock tree, routing, GDS or whole sign-off run exists yet at either level. Every such check
   stands in [signoff/pending](signoff/pending) with its reason.
-- Five surviving mutants still need better tests, though both levels pass the bars: the start
-  queue's handshake and entry enable, the write buffer's candidate select and read-hold compare,
-  and the March engine's last-address test.
+- Three mutants survive, though both levels pass the bars: the write buffer's read-hold compare
+  (needs a directed case with one waiting header in a given slot while egress reads hold its
+  processor), and two that appear to change no port (a start-queue entry enable that only matters
+  for pushes into consecutive entries, and the March engine's last-address test with fault-free
+  memory models). No proof has settled the last two.
 - The top's scan wire (4.83 um) has little margin against 5 um, on a straight-line estimate.
 - The partition outline was derived at 32 contexts and is 50.0% utilized at 16. It is derived again
   at RTL freeze.
@@ -67,7 +69,7 @@ The RTL behind these figures is that of commit 9a28c89.
 
     make ci
 
-This is what `.ci/run` calls. It runs `signoff run --only lock,design,bench,mutants` at both levels
+This is what `.ci/run` calls, about 40 minutes in a clean clone on this machine. It runs `signoff run --only lock,design,bench,mutants` at both levels
 (the partition is tested where it stands, inside the top's bench), the partition's flow through
 global placement with the floorplan check, and `signoff run --early` at both levels. Other targets:
 
