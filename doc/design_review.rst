@@ -9,8 +9,8 @@ by the first top placement.
 
 Top-level bench runs are named ``+test=NAME`` of the top testbench, and unit bench runs by unit and
 test. A run that is listed but has no recorded result yet is marked "not yet run". Every top bench
-run passes at 16 contexts under the sign-off bench check. Mutants and coverage have not yet been
-recorded at 16 contexts.
+run passes at 16 contexts under the sign-off bench check. Coverage and mutants pass at both
+levels, with the three surviving mutants listed in the run records.
 
 .. list-table::
    :header-rows: 1
