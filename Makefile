@@ -29,7 +29,7 @@ model:
 	$(MAKE) --no-print-directory -f model/model.mk
 
 # FLOW STAGES
-synth-% floorplan-% place-% check-% clean-%:
+synth-% floorplan-% place-% cts-% grt-% route-% final-% check-% clean-%:
 	$(FLOW) $@
 
 views:

@@ -23,8 +23,13 @@ FLOORPLAN_TARGETS := $(addprefix floorplan-,$(FLOW_DESIGNS))
 PLACE_TARGETS := $(addprefix place-,$(FLOW_DESIGNS))
 CHECK_TARGETS := $(addprefix check-,$(FLOW_DESIGNS))
 CLEAN_TARGETS := $(addprefix clean-,$(FLOW_DESIGNS))
+CTS_TARGETS := $(addprefix cts-,$(FLOW_DESIGNS))
+GRT_TARGETS := $(addprefix grt-,$(FLOW_DESIGNS))
+ROUTE_TARGETS := $(addprefix route-,$(FLOW_DESIGNS))
+FINAL_TARGETS := $(addprefix final-,$(FLOW_DESIGNS))
 
-.PHONY: $(SYNTH_TARGETS) $(FLOORPLAN_TARGETS) $(PLACE_TARGETS) $(CHECK_TARGETS) $(CLEAN_TARGETS) views-context_store
+.PHONY: $(SYNTH_TARGETS) $(FLOORPLAN_TARGETS) $(PLACE_TARGETS) $(CHECK_TARGETS) $(CLEAN_TARGETS) \
+  $(CTS_TARGETS) $(GRT_TARGETS) $(ROUTE_TARGETS) $(FINAL_TARGETS) views-context_store
 
 # STAGES
 $(SYNTH_TARGETS): synth-%:
@@ -38,6 +43,19 @@ $(PLACE_TARGETS): place-%:
 	$(call orfs,$*) 3_3_place_gp
 	$(call orfs,$*) run RUN_SCRIPT=$(FLOW_REPO)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(call results,$*)/3_3_place_gp.odb
+
+# Each later stage starts from the database of the one before.
+$(CTS_TARGETS): cts-%: place-%
+	$(call orfs,$*) cts
+
+$(GRT_TARGETS): grt-%: cts-%
+	$(call orfs,$*) 5_1_grt
+
+$(ROUTE_TARGETS): route-%: grt-%
+	$(call orfs,$*) route
+
+$(FINAL_TARGETS): final-%: route-%
+	$(call orfs,$*) finish
 
 $(CHECK_TARGETS): check-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(FLOW_REPO)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \

@@ -33,6 +33,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE =
 export ASAP7_USE_VT = LVT RVT SLVT
 
+# REPORTS
+# Stage reports come from the project's own hooks, and the stock metrics take minutes a stage.
+export SKIP_REPORT_METRICS = 1
+
 # FLOORPLAN
 # Outline at 52% utilization of the placed netlist: 5,880 um2 of synthesized cells, 705 um2 more
 # for the scan swap, about 630 um2 of port buffers and taps, and 12,449 um2 of SRAMs. The die is
@@ -63,4 +67,5 @@ export TNS_END_PERCENT = 100
 # Repair after the tree is left to the hook, which reads the SDC again so that the port delays
 # follow the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(STORE_REPO)/flow/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(STORE_REPO)/flow/scripts/cts_repair.tcl

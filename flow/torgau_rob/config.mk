@@ -33,6 +33,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE =
 export ASAP7_USE_VT = LVT RVT SLVT
 
+# REPORTS
+# Stage reports come from the project's own hooks, and the stock metrics take minutes a stage.
+export SKIP_REPORT_METRICS = 1
+
 # FLOORPLAN
 # Twice as wide as tall: a 24 um west band, two partitions and a 12 um channel, and an east band
 # of a fifth of the width under a keep-out of a fifth of the width and height.
@@ -64,4 +68,5 @@ export TNS_END_PERCENT = 100
 # Repair after the tree is left to the hook, which reads the SDC again so that the port delays
 # follow the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_REPO)/flow/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_REPO)/flow/scripts/cts_repair.tcl

@@ -238,7 +238,6 @@ module context_store
 
     store_queue_table u_queue_table (
       .clk           (core_clk),
-      .scan_en       (scan_en),
       .write_valid   (written_valid[p]),
       .write_context (written_context[p*CONTEXT_BITS +: CONTEXT_BITS]),
       .write_queue   (written_queue[p*SOURCE_BITS +: SOURCE_BITS]),
@@ -249,7 +248,6 @@ module context_store
     store_start_queue u_starts (
       .clk                (core_clk),
       .rst_n              (rst_n),
-      .scan_en            (scan_en),
       .push_valid         (written_valid[p]),
       .push_context       (written_context[p*CONTEXT_BITS +: CONTEXT_BITS]),
       .proc_start_valid   (proc_start_valid[p]),

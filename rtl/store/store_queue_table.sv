@@ -3,7 +3,6 @@ module store_queue_table
   import torgau_pkg::*;
 (
   input  logic                    clk,
-  input  logic                    scan_en,
 
   // WRITE
   input  logic                    write_valid,
@@ -17,19 +16,15 @@ module store_queue_table
 
   logic [SOURCE_BITS-1:0] queue [CONTEXTS];
 
+  // Entries are too narrow to pay for a clock gate each, and many small gated trees skew the
+  // clock tree, so they load through an enable.
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_entry
-    logic                   entry_clk;
     logic [SOURCE_BITS-1:0] held_queue;
 
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (write_valid && write_context == CONTEXT_BITS'(c)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      held_queue <= write_queue;
+    always_ff @(posedge clk) begin
+      if (write_valid && write_context == CONTEXT_BITS'(c)) begin
+        held_queue <= write_queue;
+      end
     end
 
     assign queue[c] = held_queue;

@@ -4,7 +4,6 @@ module store_start_queue
 (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    scan_en,
 
   // HEADERS WRITTEN
   input  logic                    push_valid,
@@ -67,19 +66,14 @@ module store_start_queue
     end
   end
 
+  // Narrow entries load through an enable rather than a clock gate each
   for (genvar e = 0; e < CONTEXTS; e++) begin : g_entry
-    logic                    entry_clk;
     logic [CONTEXT_BITS-1:0] held_context;
 
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (into_queue && write_pointer == POINTER_BITS'(e)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      held_context <= push_context;
+    always_ff @(posedge clk) begin
+      if (into_queue && write_pointer == POINTER_BITS'(e)) begin
+        held_context <= push_context;
+      end
     end
 
     assign entry[e] = held_context;

@@ -1,0 +1,24 @@
+# CLOCK WIRE
+# The platform estimates clock wire at about 51 ohm/um, while the tree is routed on M5 and above
+# with about 19.
+set_wire_rc -clock -layer M5
+
+# MACRO CLOCK PINS
+# The tree builder puts SRAM clock pins on a macro tree of their own, which it balances against the
+# registers coarsely. They are taken off the clock net here and tapped from the register tree after
+# it is built (cts_repair.tcl).
+set ::macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  foreach pin {clk wclk} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend ::macro_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "Clock tree: [llength $::macro_clock_pins] macro clock pins held off the tree"
