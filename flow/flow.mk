@@ -15,6 +15,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
 
 results = $(FLOW_REPO)/build/flow-$(1)/results/asap7/$(1)/base
 STORE_RESULTS := $(FLOW_REPO)/build/flow-context_store/results/asap7/context_store/base
+# CI describes the partition by its placed database, a release by its routed one.
+STORE_VIEW_STAGE ?= 3_3_place_gp
 STORE_VIEWS := $(STORE_RESULTS)/context_store.lef $(STORE_RESULTS)/context_store_slow.lib \
   $(STORE_RESULTS)/context_store_typical.lib $(STORE_RESULTS)/context_store_fast.lib
 
@@ -62,15 +64,15 @@ $(CHECK_TARGETS): check-%:
 	  CHECK_ODB=$(call results,$*)/3_3_place_gp.odb
 
 # PARTITION VIEWS
-views-context_store: place-context_store
+views-context_store: $(if $(filter 6_final,$(STORE_VIEW_STAGE)),final-context_store,place-context_store)
 	$(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk $(STORE_VIEWS)
 
 # Each corner's Liberty is written in a session of its own, because with several corners loaded the
 # fast view takes the slow clock-to-output.
-$(STORE_VIEWS) &: $(STORE_RESULTS)/3_3_place_gp.odb $(FLOW_REPO)/constraints/context_store.sdc
+$(STORE_VIEWS) &: $(STORE_RESULTS)/$(STORE_VIEW_STAGE).odb $(FLOW_REPO)/constraints/context_store.sdc
 	for corner in slow typical fast; do \
 	  $(call orfs,context_store) run RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_SOURCE=$(STORE_RESULTS)/3_3_place_gp.odb VIEW_CORNER=$$corner || exit 1; \
+	    VIEW_SOURCE=$(STORE_RESULTS)/$(STORE_VIEW_STAGE).odb VIEW_CORNER=$$corner || exit 1; \
 	done
 
 # The top reads the partition as a black box with its views.

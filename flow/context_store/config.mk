@@ -66,6 +66,10 @@ export TNS_END_PERCENT = 100
 # CLOCK TREE
 # Repair after the tree is left to the hook, which reads the SDC again so that the port delays
 # follow the built tree.
+# Clusters of at most 12 flops within 25 um and balanced levels narrowed the spread of register
+# clock arrival, which sets the hold repair of the shift paths.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 25 -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(STORE_REPO)/flow/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(STORE_REPO)/flow/scripts/cts_repair.tcl

@@ -1,18 +1,36 @@
 # MACRO CLOCK TAPS
-# Each macro clock pin held off the tree in cts_prepare.tcl goes onto the output of the tree
-# buffer nearest to it, a set number of levels above the leaves. The macro then captures its
-# address and enable earlier than the flops beside it launch them, which covers the macro's 50 ps
-# hold without hold buffers.
-set tap_levels [expr {[info exists ::env(MACRO_CLOCK_TAP_LEVELS)] ? $::env(MACRO_CLOCK_TAP_LEVELS) : 2}]
+# The macro clock pins held off the tree in cts_prepare.tcl get a buffer per macro column, fed from
+# the tree buffer whose output arrives closest to a set time before the registers' median clock
+# (MACRO_CLOCK_EARLY_PS at the slow corner, of which about 30 ps go to the new buffer and its
+# wire), nearer ones first. The macros then capture
+# address and enable before the flops beside them launch new values, which covers their 50 ps of
+# hold without hold buffers, while their read data still reach the next registers after those
+# registers' clock.
 set block [ord::get_db_block]
+set early [expr {[info exists ::env(MACRO_CLOCK_EARLY_PS)] ? $::env(MACRO_CLOCK_EARLY_PS) : 170}]
+set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc tap_arrival {pin} {
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  expr {$arrival eq "" || $arrival eq "INF" ? -1 : $arrival}
+}
+
+set columns {}
 foreach entry [expr {[info exists ::macro_clock_pins] ? $::macro_clock_pins : {}}] {
   lassign $entry inst_name pin_name net_name
+  set box [[$block findInst $inst_name] getBBox]
+  dict lappend columns [list $net_name [$box xMin]] $entry
+}
+
+dict for {column entries} $columns {
+  lassign $column net_name column_x
   set root [$block findNet $net_name]
 
-  # Tree buffers by level from the root net, through buffers and inverters only
-  set level 0
-  set nets [list $root]
+  # Tree buffers behind the root through buffers and inverters only, so never behind a gate
   set buffers {}
+  set nets [list $root]
   while {[llength $nets]} {
     set next {}
     foreach net $nets {
@@ -23,43 +41,66 @@ foreach entry [expr {[info exists ::macro_clock_pins] ? $::macro_clock_pins : {}
         }
         set output [[$load findITerm Y] getNet]
         if {$output ne "NULL"} {
-          lappend buffers [list $load $level $output]
+          lappend buffers $load
           lappend next $output
         }
       }
     }
     set nets $next
-    incr level
   }
-  set leaf_level [expr {$level - 1}]
-  set want [expr {max(0, $leaf_level - $tap_levels)}]
-
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
-  # Macro clock pins sit on the macro's west edge
-  set box [$inst getBBox]
-  set pin_x [$box xMin]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best "NULL"
-  set best_distance -1
+  set sinks {}
   foreach buffer $buffers {
-    lassign $buffer load buffer_level output
-    if {$buffer_level != $want} {
-      continue
-    }
-    lassign [$load getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $output
-      set best_distance $distance
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks [tap_arrival [[$iterm getInst] getName]/CLK]
+      }
     }
   }
-  if {$best eq "NULL"} {
-    set best $root
+  set median [lindex [lsort -real $sinks] [expr {[llength $sinks] / 2}]]
+  set target [expr {$median - $early}]
+
+  # Macro pins of the column sit on its west edge
+  set ys {}
+  foreach entry $entries {
+    set box [[$block findInst [lindex $entry 0]] getBBox]
+    lappend ys [$box yMin] [$box yMax]
   }
-  $iterm connect $best
-  puts [format "Clock tree: %s/%s on %s, level %d of %d, %.1f um away" $inst_name $pin_name \
-    [$best getName] $want $leaf_level [ord::dbu_to_microns [expr {max(0, $best_distance)}]]]
+  set tap_x [expr {$column_x - [$tap_master getWidth] - [ord::microns_to_dbu 1.5]}]
+  set tap_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+
+  set best "NULL"
+  set best_score -1
+  foreach buffer $buffers {
+    set arrival [tap_arrival [$buffer getName]/Y]
+    lassign [$buffer getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]
+    set score [expr {abs($arrival - ($target - 30)) + 0.5 * $distance}]
+    if {$arrival >= 0 && ($best_score < 0 || $score < $best_score)} {
+      set best $buffer
+      set best_score $score
+    }
+  }
+
+  set tap [odb::dbInst_create $block $tap_master macro_clock_tap_[incr ::macro_taps]]
+  $tap setLocation $tap_x $tap_y
+  $tap setPlacementStatus PLACED
+  [$tap findITerm A] connect [[$best findITerm Y] getNet]
+  set tap_net [odb::dbNet_create $block [$tap getName]_clk]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  foreach entry $entries {
+    lassign $entry inst_name pin_name
+    [[$block findInst $inst_name] findITerm $pin_name] connect $tap_net
+  }
+  puts [format "Clock tree: %d macro pins at x %.1f um on %s from %s (%.1f ps, median register %.1f ps)" \
+    [llength $entries] [ord::dbu_to_microns $column_x] [$tap getName] [$best getName] \
+    [tap_arrival [$best getName]/Y] $median]
+}
+global_connect
+estimate_parasitics -placement
+foreach entry [expr {[info exists ::macro_clock_pins] ? $::macro_clock_pins : {}}] {
+  lassign $entry inst_name pin_name
+  puts [format "Clock tree: %s/%s at %.1f ps" $inst_name $pin_name [tap_arrival $inst_name/$pin_name]]
 }
 
 # PORT BUDGETS AFTER THE TREE

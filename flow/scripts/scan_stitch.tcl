@@ -53,36 +53,6 @@ proc scan_clock_root {net} {
   error "no clock port behind net [$net getName]"
 }
 
-# Balanced cut along the longer side of the group's bounding box, so that each region carries
-# the share of flops of the chains it will hold.
-proc scan_regions {units parts} {
-  if {$parts == 1} {
-    return [list $units]
-  }
-  set xs [lmap unit $units {lindex $unit 1}]
-  set ys [lmap unit $units {lindex $unit 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $units]
-  set total 0
-  foreach unit $sorted {
-    incr total [lindex $unit 3]
-  }
-  set low_parts [expr {$parts / 2}]
-  set target [expr {double($total) * $low_parts / $parts}]
-  set weight 0
-  set cut 0
-  foreach unit $sorted {
-    if {$weight + [lindex $unit 3] / 2.0 > $target} {
-      break
-    }
-    incr weight [lindex $unit 3]
-    incr cut
-  }
-  concat [scan_regions [lrange $sorted 0 $cut-1] $low_parts] \
-    [scan_regions [lrange $sorted $cut end] [expr {$parts - $low_parts}]]
-}
-
 # Serpentine through a region in strips, over the strip count and direction that give the
 # shortest walk.
 proc scan_serpentine {units} {
@@ -251,29 +221,82 @@ dict for {name inst} $flops {
   lappend units [list $members $x $y [llength $members] $domain]
 }
 
-# REGIONS AND WALKS
-# Each region is walked as a serpentine. Where a region holds flops of two clock domains, each
-# domain is walked on its own and the two walks are joined through one lockup latch.
-set walks {}
-foreach region [scan_regions $units $chain_count] {
-  set by_domain {}
-  foreach unit [scan_serpentine $region] {
-    dict lappend by_domain [lindex $unit 4] $unit
+# BRANCHES
+# Flops are walked one clock branch at a time (the net on their clock pin, which is the root or a
+# clock gate's output before the tree is built). Flops of one branch share most of their clock
+# path, and a shift path between branches would need hold buffers against their skew.
+set branches {}
+foreach unit $units {
+  lassign $unit members x y count domain
+  set flop [dict get $flops [lindex $members end]]
+  dict lappend branches [list $domain [[[$flop findITerm CLK] getNet] getName]] $unit
+}
+
+# Branches are taken one domain at a time, from the westmost branch on to the nearest unvisited
+# one, each as a serpentine that starts at its end nearer the last flop walked.
+set centers {}
+dict for {key part} $branches {
+  set xs [lmap unit $part {lindex $unit 1}]
+  set ys [lmap unit $part {lindex $unit 2}]
+  dict set centers $key [list [expr {[tcl::mathfunc::round [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]]}] \
+                              [expr {[tcl::mathfunc::round [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]}]]
+}
+set order {}
+foreach domain [lsort -unique [lmap key [dict keys $branches] {lindex $key 0}]] {
+  set left {}
+  foreach key [dict keys $branches] {
+    if {[lindex $key 0] eq $domain} {
+      lappend left $key
+    }
   }
-  set walk {}
-  dict for {domain part} $by_domain {
-    set part [scan_serpentine $part]
-    if {[llength $walk]} {
-      set joint [lrange [lindex $walk end] 1 2]
-      if {[scan_distance $joint [lrange [lindex $part end] 1 2]] <
-          [scan_distance $joint [lrange [lindex $part 0] 1 2]]} {
-        set part [lreverse $part]
+  set current [lindex [lsort -integer -index 0 [lmap key $left {list [lindex [dict get $centers $key] 0] $key}]] 0 1]
+  while {[llength $left]} {
+    lappend order $current
+    set left [lsearch -all -inline -exact -not $left $current]
+    set best ""
+    set best_distance -1
+    foreach key $left {
+      set distance [scan_distance [dict get $centers $current] [dict get $centers $key]]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $key
+        set best_distance $distance
       }
     }
-    lappend walk {*}$part
+    set current $best
   }
-  lappend walks $walk
 }
+set sequence {}
+foreach key $order {
+  set part [scan_serpentine [dict get $branches $key]]
+  if {[llength $sequence]} {
+    set joint [lrange [lindex $sequence end] 1 2]
+    if {[scan_distance $joint [lrange [lindex $part end] 1 2]] <
+        [scan_distance $joint [lrange [lindex $part 0] 1 2]]} {
+      set part [lreverse $part]
+    }
+  }
+  lappend sequence {*}$part
+}
+
+# WALKS
+# The joined walk is cut into chains of equal flop count.
+set total 0
+foreach unit $sequence {
+  incr total [lindex $unit 3]
+}
+set walks {}
+set walk {}
+set done 0
+foreach unit $sequence {
+  lappend walk $unit
+  incr done [lindex $unit 3]
+  if {$done >= double($total) * ([llength $walks] + 1) / $chain_count && [llength $walks] < $chain_count - 1} {
+    lappend walks $walk
+    set walk {}
+  }
+}
+lappend walks $walk
+puts "Scan stitch: [dict size $branches] clock branches walked in turn"
 
 # CHAIN ASSIGNMENT
 # Regions go to chains cheapest first, by the wire from scan_in to the walk and back to scan_out.

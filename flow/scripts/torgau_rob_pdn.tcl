@@ -19,15 +19,16 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 48.4 -pitch 100 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Default via arrays between these straps break the V6 and V8 spacing rules of the deck.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+# Default via arrays between these straps break the V6 and V8 spacing rules of the deck (V6
+# cuts stand 34 nm apart where 45 are needed).
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
 # Each partition's M6 straps are its supply pins, joined from the M7 straps above.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells context_store
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # MEMORIES
 # Their supply pins are M4 rails, joined by the M5 straps that cross them.

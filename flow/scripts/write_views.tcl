@@ -14,7 +14,11 @@ set ::env(SDC_PORT_DRIVERS) 0
 read_sdc [file join [file dirname [info script]] ../../constraints/$::env(DESIGN_NAME).sdc]
 unset_timing_derate
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[string match *6_final* $::env(VIEW_SOURCE)]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set view_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
