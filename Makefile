@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 LEVELS := context_store torgau_rob
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
-.PHONY: ci bench early flow-ci model signoff views units clean
+.PHONY: ci bench early flow-ci model signoff views bumps units clean
 
 # CONTINUOUS INTEGRATION
 # The partition is placed and held to its floorplan targets; both levels run their bench and
@@ -34,6 +34,12 @@ synth-% floorplan-% place-% cts-% grt-% route-% final-% check-% clean-%:
 
 views:
 	$(FLOW) views-context_store
+
+# The top's IR sources, one a bump, from its floorplan's M9 straps
+bumps:
+	$(FLOW) floorplan-torgau_rob
+	BUMP_ODB=build/flow-torgau_rob/results/asap7/torgau_rob/base/2_floorplan.odb \
+	  BUMP_OUT=signoff/torgau_rob.bumps.toml openroad -no_init -exit scripts/bump_sources.tcl
 
 # FULL SIGN-OFF
 # Hours long; its failures are the next work.

@@ -1,4 +1,4 @@
-include = "signoff/torgau_rob.limits.toml"
+include = ["signoff/torgau_rob.limits.toml", "signoff/torgau_rob.bumps.toml"]
 design = "design.json"
 
 [files]
