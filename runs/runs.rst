@@ -56,6 +56,14 @@ where the stage computes them.
      - 47,611
      - not run
      - 18,766 um2 at resize
+   * - :doc:`context_store_cts_1`
+     - clock tree and repair (placement of the enable-entry RTL)
+     - -123.4
+     - -690.2
+     - +10.1
+     -
+     -
+     - 6,880 hold buffers
    * - :doc:`torgau_rob_place_1`
      - global placement
      - -238.6
