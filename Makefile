@@ -9,7 +9,11 @@ FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 # CONTINUOUS INTEGRATION
 # The partition is placed and held to its floorplan targets; both levels run their bench and
 # their early constraint checks.
-ci: bench flow-ci early
+ci: units bench flow-ci early
+
+# Unit benches on Verilator, about two minutes
+units:
+	scripts/unit_benches.sh build/units
 
 # Mutants rebuild the bench once each, so they get most of the machine.
 bench:
