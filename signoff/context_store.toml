@@ -16,6 +16,13 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# The partition's own bench holds one header in each write-buffer slot while egress reads keep
+# its processor's pair, which the top bench does not reach.
+[[extra_bench]]
+top = "context_store_tb"
+files = ["tests/unit/context_store_tb.sv"]
+plusargs = ["+test=read_hold +seed=1"]
+
 # MODES
 [[mode]]
 name = "func"

@@ -163,6 +163,24 @@ module context_store_tb;
   int              west_cycle[$];
   bit              west_last[$];
 
+  // read_hold case: scripted beat 0s every two cycles from hold_base, reads of other processors
+  // at hold_base and every two cycles on, then back-to-back reads of hold_proc
+  bit              hold_case;
+  int              hold_base;
+  int              hold_proc;
+  int              hold_dispatch[$];         // processors of the beat 0s
+  int              hold_beat0s;
+  int              hold_other_reads[$];      // slots p*32+c
+  int              hold_reads[$];            // slots of hold_proc
+  int              hold_target;              // context of the watched header
+  int              hold_target_cycle;        // its beat 0
+  int              hold_start_cycle;
+  bit              hold_busy_next;           // beat 1 read of last cycle's request
+  int              hold_lost;
+  int              hold_beats_written;
+  int              hold_rise;                // cycle in which read_hold must be high
+  int              hold_beat1_cycle;
+
   // feedthrough
   logic            last_dsp_valid;
   logic [1+PROC_BITS+CONTEXT_BITS+SOURCE_BITS+BEAT_BITS-1:0] last_dsp;
@@ -301,6 +319,26 @@ module context_store_tb;
   endtask
 
   // DISPATCHER MODEL
+  task automatic send_beat0(int p);
+    int c;
+    c = free_context(p);
+    credits_used++;
+    headers_sent++;
+    last_beat0 = int'(cycle);
+    header[p][c] = random_header();
+    queue_of[p][c] = $urandom_range(63);
+    state[p][c] = SENT;
+    sent_cycle[p][c] = int'(cycle);
+    dsp_in_valid = 1'b1;
+    dsp_in_proc = PROC_BITS'(int'(store_id) * 4 + p);
+    dsp_in_context = CONTEXT_BITS'(c);
+    dsp_in_queue = SOURCE_BITS'(queue_of[p][c]);
+    dsp_in_data = header[p][c][0 +: BEAT_BITS];
+    beat1_due = 1'b1;
+    beat1_proc = p;
+    beat1_context = c;
+  endtask
+
   task automatic drive_dispatch();
     dsp_in_valid = 1'b0;
     dsp_in_last = 1'b0;
@@ -325,9 +363,19 @@ module context_store_tb;
       return;
     end
 
+    if (hold_case && hold_dispatch.size() != 0 && int'(cycle) >= hold_base + 2 * hold_beat0s) begin
+      if (usable_credits() <= 0) fail("directed header due but no credit");
+      if (hold_dispatch[0] == hold_proc) begin
+        hold_target = free_context(hold_proc);
+        hold_target_cycle = int'(cycle);
+      end
+      send_beat0(hold_dispatch.pop_front());
+      hold_beat0s++;
+      return;
+    end
+
     if (auto_dispatch && headers_left != 0 && int'(cycle) - last_beat0 >= dispatch_gap) begin
       int p;
-      int c;
       p = -1;
       for (int i = 0; i < P; i++) begin
         int candidate;
@@ -342,24 +390,9 @@ module context_store_tb;
           if (check_credit_stall) fail("header due but no credit");
         end else begin
           if (check_credit_stall && usable_credits() - 1 < fewest_spare) fewest_spare = usable_credits() - 1;
-          c = free_context(p);
           rr_proc = (p + 1) % P;
-          credits_used++;
           headers_left--;
-          headers_sent++;
-          last_beat0 = int'(cycle);
-          header[p][c] = random_header();
-          queue_of[p][c] = $urandom_range(63);
-          state[p][c] = SENT;
-          sent_cycle[p][c] = int'(cycle);
-          dsp_in_valid = 1'b1;
-          dsp_in_proc = PROC_BITS'(int'(store_id) * 4 + p);
-          dsp_in_context = CONTEXT_BITS'(c);
-          dsp_in_queue = SOURCE_BITS'(queue_of[p][c]);
-          dsp_in_data = header[p][c][0 +: BEAT_BITS];
-          beat1_due = 1'b1;
-          beat1_proc = p;
-          beat1_context = c;
+          send_beat0(p);
           return;
         end
       end
@@ -464,6 +497,18 @@ module context_store_tb;
       ret_in_data = west_beats.pop_front();
     end
 
+    // scripted grants, which honour read_hold as the arbiter does in its arbitration cycle
+    if (hold_case && int'(cycle) - last_grant >= 1) begin
+      if (hold_other_reads.size() != 0 && int'(cycle) + 1 >= hold_base) begin
+        grant_next = 1'b1;
+        grant_slot = hold_other_reads.pop_front();
+      end else if (hold_reads.size() != 0 && hold_target_cycle >= 0 && !read_hold[hold_proc]) begin
+        grant_next = 1'b1;
+        grant_slot = hold_reads.pop_front();
+      end
+      if (grant_next) state[grant_slot / 32][grant_slot % 32] = LEAVING;
+    end
+
     // choose the grant of the next cycle, at most one every two cycles
     if (auto_egress && int'(cycle) - last_grant >= 1) begin
       int pick;
@@ -501,6 +546,7 @@ module context_store_tb;
         end
         if (state[p][c] != SENT) fail($sformatf("start of context %0d in state %0d", c, state[p][c]));
         if (int'(cycle) - sent_cycle[p][c] > max_start_lag) max_start_lag = int'(cycle) - sent_cycle[p][c];
+        if (hold_case && p == hold_proc && c == hold_target) hold_start_cycle = int'(cycle);
         state[p][c] = STARTED;
         started[p].push_back(c);
       end
@@ -524,6 +570,38 @@ module context_store_tb;
     end
   endtask
 
+  // READ HOLD EXPECTATION
+  // An egress read takes the pair in the cycle of its request and the next. The watched header
+  // is ready from the cycle after its beat 0 and writes one beat in each cycle that the pair is
+  // free. read_hold must be high from the cycle after its fourth lost cycle until its beat 1
+  // issues, and low again two cycles later.
+  task automatic track_read_hold();
+    bit busy;
+    int now;
+    if (!hold_case) return;
+    now = int'(cycle);
+    busy = hold_busy_next || (erq_valid && erq_proc == 2'(hold_proc));
+    hold_busy_next = erq_valid && erq_proc == 2'(hold_proc);
+
+    if (hold_rise < 0 || now < hold_rise) begin
+      if (read_hold[hold_proc]) fail($sformatf("read_hold of processor %0d high after %0d lost cycles", hold_proc, hold_lost));
+    end else if (hold_beat1_cycle < 0 || now <= hold_beat1_cycle) begin
+      if (!read_hold[hold_proc]) fail($sformatf("read_hold of processor %0d low after %0d lost cycles", hold_proc, hold_lost));
+    end else if (now >= hold_beat1_cycle + 2) begin
+      if (read_hold[hold_proc]) fail($sformatf("read_hold of processor %0d high after its write", hold_proc));
+    end
+
+    if (hold_target_cycle >= 0 && now > hold_target_cycle && hold_beats_written < 2) begin
+      if (busy) begin
+        hold_lost++;
+        if (hold_lost == 4) hold_rise = now + 1;
+      end else begin
+        hold_beats_written++;
+        if (hold_beats_written == 2) hold_beat1_cycle = now;
+      end
+    end
+  endtask
+
   // BENCH LOOP
   bit running;
 
@@ -534,6 +612,7 @@ module context_store_tb;
       drive_dispatch();
       drive_processors();
       drive_tracker();
+      track_read_hold();
       handshakes();
     end
   end
@@ -698,6 +777,87 @@ module context_store_tb;
              headers_sent, credit_stalls, fewest_spare, hold_cycles);
   endtask
 
+  // A lone header of one processor in each write-buffer slot, while back-to-back egress reads
+  // hold that processor's pair. For slot 1 one header of another processor is still in slot 0
+  // when it arrives. For slot 2 two are, and egress reads keep the first of them from its pair.
+  task automatic read_hold_case(int p, int slot);
+    int q;
+    int r;
+    int setup;
+    q = (p + 1) % P;
+    r = (p + 2) % P;
+
+    // completed contexts to read out
+    hold_completions = 1'b1;
+    auto_egress = 1'b0;
+    auto_dispatch = 1'b1;
+    dispatch_gap = 2;
+    dispatch_proc_mask = (1 << p) | (1 << q);
+    setup = 12;
+    headers_left = setup;
+    wait_cycles(20 * setup);
+    if (held_list.size() != setup) fail($sformatf("%0d of %0d setup contexts completed", held_list.size(), setup));
+    auto_dispatch = 1'b0;
+
+    hold_dispatch.delete();
+    hold_other_reads.delete();
+    hold_reads.delete();
+    if (slot >= 1) hold_dispatch.push_back(q);
+    if (slot == 2) hold_dispatch.push_back(r);
+    hold_dispatch.push_back(p);
+    foreach (held_list[i]) begin
+      if (held_list[i] / 32 == p) hold_reads.push_back(held_list[i]);
+      else if (slot == 2 && hold_other_reads.size() < 2) hold_other_reads.push_back(held_list[i]);
+      else ready_list.push_back(held_list[i]);
+    end
+    held_list.delete();
+    hold_proc = p;
+    hold_beat0s = 0;
+    hold_target = -1;
+    hold_target_cycle = -1;
+    hold_start_cycle = -1;
+    hold_busy_next = 1'b0;
+    hold_lost = 0;
+    hold_beats_written = 0;
+    hold_rise = -1;
+    hold_beat1_cycle = -1;
+    hold_base = int'(cycle) + 3;
+    hold_case = 1'b1;
+
+    while (hold_start_cycle < 0 && int'(cycle) < hold_base + 200) @(negedge clk);
+    wait_cycles(4);
+    hold_case = 1'b0;
+    if (hold_lost < 4) fail($sformatf("processor %0d slot %0d: write lost only %0d cycles", p, slot, hold_lost));
+    // Four lost cycles before read_hold and two for the read granted just before it
+    if (hold_start_cycle < 0 || hold_start_cycle - hold_target_cycle > 4 + 6) begin
+      fail($sformatf("processor %0d slot %0d: start %0d cycles after beat 0", p, slot, hold_start_cycle - hold_target_cycle));
+    end
+    $display("read_hold: processor %0d slot %0d, %0d lost cycles, start %0d cycles after beat 0",
+             p, slot, hold_lost, hold_start_cycle - hold_target_cycle);
+
+    // drain
+    foreach (hold_reads[i]) ready_list.push_back(hold_reads[i]);
+    foreach (hold_other_reads[i]) ready_list.push_back(hold_other_reads[i]);
+    hold_completions = 1'b0;
+    foreach (held_list[i]) ready_list.push_back(held_list[i]);
+    held_list.delete();
+    auto_egress = 1'b1;
+    wait_until_idle(2000);
+  endtask
+
+  task automatic run_read_hold();
+    starts_always_ready = 1'b1;
+    for (int p = 0; p < P; p++) begin
+      proc_auto[p] = 1'b1;
+      proc_ops_max[p] = 0;
+    end
+    for (int p = 0; p < P; p++) begin
+      for (int slot = 0; slot < WB_HEADERS; slot++) begin
+        read_hold_case(p, slot);
+      end
+    end
+  endtask
+
   task automatic run_bist();
     @(negedge clk);
     bist_start = 1'b1;
@@ -770,6 +930,7 @@ module context_store_tb;
       "done_order": run_done_order();
       "rate":       run_rate();
       "bist":       run_bist();
+      "read_hold":  run_read_hold();
       default:      fail($sformatf("unknown test %s", test));
     endcase
 
