@@ -180,6 +180,9 @@ module context_store_tb;
   int              hold_beats_written;
   int              hold_rise;                // cycle in which read_hold must be high
   int              hold_beat1_cycle;
+  int              hold_seen;                // cycle in which read_hold was first seen high
+  int              hold_late[$];             // processors of beat 0s sent after that cycle
+  int              hold_late_offset[$];
 
   // feedthrough
   logic            last_dsp_valid;
@@ -371,6 +374,13 @@ module context_store_tb;
       end
       send_beat0(hold_dispatch.pop_front());
       hold_beat0s++;
+      return;
+    end
+
+    if (hold_case && hold_late.size() != 0 && hold_seen >= 0 && int'(cycle) >= hold_seen + hold_late_offset[0]) begin
+      if (usable_credits() <= 0) fail("directed header due but no credit");
+      void'(hold_late_offset.pop_front());
+      send_beat0(hold_late.pop_front());
       return;
     end
 
@@ -583,6 +593,7 @@ module context_store_tb;
     busy = hold_busy_next || (erq_valid && erq_proc == 2'(hold_proc));
     hold_busy_next = erq_valid && erq_proc == 2'(hold_proc);
 
+    if (read_hold[hold_proc] && hold_seen < 0) hold_seen = now;
     if (hold_rise < 0 || now < hold_rise) begin
       if (read_hold[hold_proc]) fail($sformatf("read_hold of processor %0d high after %0d lost cycles", hold_proc, hold_lost));
     end else if (hold_beat1_cycle < 0 || now <= hold_beat1_cycle) begin
@@ -780,12 +791,16 @@ module context_store_tb;
   // A lone header of one processor in each write-buffer slot, while back-to-back egress reads
   // hold that processor's pair. For slot 1 one header of another processor is still in slot 0
   // when it arrives. For slot 2 two are, and egress reads keep the first of them from its pair.
+  // Headers of other processors arrive while read_hold is high, so that one of them waits in
+  // another slot when the watched write ends, and read_hold must fall all the same.
   task automatic read_hold_case(int p, int slot);
     int q;
     int r;
+    int w;
     int setup;
     q = (p + 1) % P;
     r = (p + 2) % P;
+    w = (p + 3) % P;
 
     // completed contexts to read out
     hold_completions = 1'b1;
@@ -805,6 +820,14 @@ module context_store_tb;
     if (slot >= 1) hold_dispatch.push_back(q);
     if (slot == 2) hold_dispatch.push_back(r);
     hold_dispatch.push_back(p);
+    hold_late.delete();
+    hold_late_offset.delete();
+    if (slot != 1) begin
+      hold_late.push_back(w);
+      hold_late_offset.push_back(1);
+    end
+    hold_late.push_back(r);
+    hold_late_offset.push_back(3);
     foreach (held_list[i]) begin
       if (held_list[i] / 32 == p) hold_reads.push_back(held_list[i]);
       else if (slot == 2 && hold_other_reads.size() < 2) hold_other_reads.push_back(held_list[i]);
@@ -821,6 +844,7 @@ module context_store_tb;
     hold_beats_written = 0;
     hold_rise = -1;
     hold_beat1_cycle = -1;
+    hold_seen = -1;
     hold_base = int'(cycle) + 3;
     hold_case = 1'b1;
 
