@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 LEVELS := context_store torgau_rob
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
-.PHONY: ci bench early flow-ci model signoff views units clean
+.PHONY: ci bench early flow-ci model signoff views units xcheck bist-sim clean
 
 # CONTINUOUS INTEGRATION
 # The partition is placed and held to its floorplan targets; both levels run their bench and
@@ -14,6 +14,18 @@ ci: units bench flow-ci early
 # Unit benches on Verilator, about two minutes
 units:
 	scripts/unit_benches.sh build/units
+
+# Four-state check of the control outputs, and BIST from the TAP and AXI. Both run on the RTL, or on
+# NETLIST and PARTITION when given (a Verilog netlist, or a database to write one from), with the
+# RTL standing in for the level that is not given.
+SIM_LEVELS = $(if $(NETLIST),$(if $(filter %.odb,$(NETLIST)),-d,-n) $(NETLIST)) \
+  $(if $(PARTITION),$(if $(filter %.odb,$(PARTITION)),-p,-m) $(PARTITION))
+
+xcheck:
+	scripts/block_sim.sh -t xcheck -o build/xcheck $(SIM_LEVELS)
+
+bist-sim:
+	scripts/block_sim.sh -t bist -o build/bist $(SIM_LEVELS)
 
 # Mutants rebuild the bench once each, so they get most of the machine.
 bench:
