@@ -65,15 +65,24 @@ elaborate() {
 models=(rtl/macros/fakeram7_64x256.sv rtl/macros/fakeregfile_128x64.sv tests/scan/asap7_icg.sv)
 extra_boxes=""
 levels=()
-if [[ -z "$netlist" ]]; then
-  [[ -n "$part_netlist" ]] && extra_boxes="--blackboxed-module context_store"
+gates=()
+if [[ -z "$netlist" && -z "$part_netlist" ]]; then
   elaborate torgau_rob "$out/top_rtl.v" $(files design.json) "${models[@]}"
   levels+=("$out/top_rtl.v")
+elif [[ -z "$netlist" ]]; then
+  # The partition netlist's own port list stands in for the store RTL as an empty black box.
+  awk '/^module context_store/ { on = 1 } on && /^ *(wire|[A-Z])/ { exit } on { print }' \
+    "$part_netlist" >"$out/partition_ports.v"
+  echo "endmodule" >>"$out/partition_ports.v"
+  extra_boxes="--empty-blackboxes"
+  elaborate torgau_rob "$out/top_rtl.v" $(files design.json | tr ' ' '\n' | grep -v '^rtl/store/') \
+    "$out/partition_ports.v" "${models[@]}"
+  levels+=("$out/top_rtl.v")
 else
-  levels+=("$netlist")
+  gates+=("$netlist")
 fi
 if [[ -n "$part_netlist" ]]; then
-  levels+=("$part_netlist")
+  gates+=("$part_netlist")
 elif [[ -n "$netlist" ]]; then
   extra_boxes=""
   elaborate context_store "$out/partition_rtl.v" $(files designs/context_store.json) "${models[@]}"
@@ -83,18 +92,18 @@ fi
 # CELL MODELS
 # Functions come from the kit's Liberty, as for the scan shift simulation. Cells without a model
 # that have no pins (taps, fillers) get empty modules, and any other stops the run.
-sources=("${models[@]}" "${levels[@]}")
-if [[ -n "$netlist$part_netlist" ]]; then
+sources=("${models[@]}" "${levels[@]}" "${gates[@]}")
+if [[ ${#gates[@]} -gt 0 ]]; then
   liberty=()
   for file in "$libs"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{L,R,SL}VT_TT_nldm_2*.lib*; do
     liberty+=("read_liberty -ignore_miss_func -ignore_miss_dir $file;")
   done
   yosys -q -p "${liberty[*]} write_verilog -noattr $out/cells.v" >"$out/cells.log" 2>&1
   defined="$(cat "$out/cells.v" "${sources[@]}" | sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' | sort -u)"
-  used="$(cat "${levels[@]}" | sed -n 's/^ *\([A-Za-z][A-Za-z0-9_]*\) [^ ]* *(.*/\1/p' | grep -v '^module$' | sort -u)"
+  used="$(cat "${gates[@]}" | sed -n 's/^ *\([A-Za-z][A-Za-z0-9_]*\) [^ ]* *(.*/\1/p' | grep -v '^module$' | sort -u)"
   : >"$out/stubs.v"
   for master in $(comm -13 <(echo "$defined") <(echo "$used")); do
-    if grep -qE "^ *$master +[^ ]+ +\( *\." "${levels[@]}"; then
+    if grep -qE "^ *$master +[^ ]+ +\( *\." "${gates[@]}"; then
       echo "block_sim: no model for $master" >&2
       exit 1
     fi

@@ -102,37 +102,69 @@ module xcheck_tb;
 
   // UNKNOWN CONTROL OUTPUTS
   // Each domain's outputs are watched from the release of its own reset.
-  bit core_watch;
-  bit axi_watch;
-  bit tap_watch;
-  int unknowns;
+  localparam int WATCHED = 16;
 
-  task automatic report(string name, string value);
-    unknowns++;
-    if (unknowns <= 20) $display("xcheck: %s is %s at %0.3f ns", name, value, $realtime);
+  bit    core_watch;
+  bit    axi_watch;
+  bit    tap_watch;
+  int    unknowns;
+  int    unknown_count [WATCHED];
+  real   unknown_first [WATCHED];
+  real   unknown_last  [WATCHED];
+  string unknown_value [WATCHED];
+
+  function automatic string watched_name(int id);
+    case (id)
+      0:       return "prs_ready";
+      1:       return "proc_start_valid";
+      2:       return "proc_req_ready";
+      3:       return "proc_rsp_valid";
+      4:       return "proc_done_ready";
+      5:       return "egr_valid";
+      6:       return "egr_last";
+      7:       return "scan_out";
+      8:       return "s_axi_awready";
+      9:       return "s_axi_wready";
+      10:      return "s_axi_bvalid";
+      11:      return "s_axi_bresp";
+      12:      return "s_axi_arready";
+      13:      return "s_axi_rvalid";
+      14:      return "s_axi_rresp";
+      default: return "tap_tdo";
+    endcase
+  endfunction
+
+  task automatic watch(int id, bit unknown, string value);
+    if (unknown) begin
+      if (unknown_count[id] == 0) unknown_first[id] = $realtime;
+      unknown_count[id]++;
+      unknown_last[id] = $realtime;
+      unknown_value[id] = value;
+      unknowns++;
+    end
   endtask
 
   always @(negedge core_clk) begin
     if (core_watch) begin
-      if ($isunknown(prs_ready)) report("prs_ready", $sformatf("%b", prs_ready));
-      if ($isunknown(proc_start_valid)) report("proc_start_valid", $sformatf("%b", proc_start_valid));
-      if ($isunknown(proc_req_ready)) report("proc_req_ready", $sformatf("%b", proc_req_ready));
-      if ($isunknown(proc_rsp_valid)) report("proc_rsp_valid", $sformatf("%b", proc_rsp_valid));
-      if ($isunknown(proc_done_ready)) report("proc_done_ready", $sformatf("%b", proc_done_ready));
-      if ($isunknown(egr_valid)) report("egr_valid", $sformatf("%b", egr_valid));
-      if ($isunknown(egr_last)) report("egr_last", $sformatf("%b", egr_last));
-      if ($isunknown(scan_out)) report("scan_out", $sformatf("%b", scan_out));
+      watch(0, $isunknown(prs_ready), $sformatf("%b", prs_ready));
+      watch(1, $isunknown(proc_start_valid), $sformatf("%b", proc_start_valid));
+      watch(2, $isunknown(proc_req_ready), $sformatf("%b", proc_req_ready));
+      watch(3, $isunknown(proc_rsp_valid), $sformatf("%b", proc_rsp_valid));
+      watch(4, $isunknown(proc_done_ready), $sformatf("%b", proc_done_ready));
+      watch(5, $isunknown(egr_valid), $sformatf("%b", egr_valid));
+      watch(6, $isunknown(egr_last), $sformatf("%b", egr_last));
+      watch(7, $isunknown(scan_out), $sformatf("%b", scan_out));
     end
     if (axi_watch) begin
-      if ($isunknown(s_axi_awready)) report("s_axi_awready", $sformatf("%b", s_axi_awready));
-      if ($isunknown(s_axi_wready)) report("s_axi_wready", $sformatf("%b", s_axi_wready));
-      if ($isunknown(s_axi_bvalid)) report("s_axi_bvalid", $sformatf("%b", s_axi_bvalid));
-      if ($isunknown(s_axi_bresp)) report("s_axi_bresp", $sformatf("%b", s_axi_bresp));
-      if ($isunknown(s_axi_arready)) report("s_axi_arready", $sformatf("%b", s_axi_arready));
-      if ($isunknown(s_axi_rvalid)) report("s_axi_rvalid", $sformatf("%b", s_axi_rvalid));
-      if ($isunknown(s_axi_rresp)) report("s_axi_rresp", $sformatf("%b", s_axi_rresp));
+      watch(8, $isunknown(s_axi_awready), $sformatf("%b", s_axi_awready));
+      watch(9, $isunknown(s_axi_wready), $sformatf("%b", s_axi_wready));
+      watch(10, $isunknown(s_axi_bvalid), $sformatf("%b", s_axi_bvalid));
+      watch(11, $isunknown(s_axi_bresp), $sformatf("%b", s_axi_bresp));
+      watch(12, $isunknown(s_axi_arready), $sformatf("%b", s_axi_arready));
+      watch(13, $isunknown(s_axi_rvalid), $sformatf("%b", s_axi_rvalid));
+      watch(14, $isunknown(s_axi_rresp), $sformatf("%b", s_axi_rresp));
     end
-    if (tap_watch && $isunknown(tap_tdo)) report("tap_tdo", $sformatf("%b", tap_tdo));
+    if (tap_watch) watch(15, $isunknown(tap_tdo), $sformatf("%b", tap_tdo));
   end
 
   // PARSER
@@ -253,7 +285,13 @@ module xcheck_tb;
     repeat (50) @(negedge core_clk);
     u_axi.read(12'h014, data, response);
 
-    $display("xcheck: %0d headers in, %0d out, %0d unknown control outputs", headers_in, headers_out, unknowns);
+    for (int id = 0; id < WATCHED; id++) begin
+      if (unknown_count[id] != 0) begin
+        $display("xcheck: %s unknown in %0d samples, %0.3f to %0.3f ns, last %s", watched_name(id),
+                 unknown_count[id], unknown_first[id], unknown_last[id], unknown_value[id]);
+      end
+    end
+    $display("xcheck: %0d headers in, %0d out, %0d unknown samples of control outputs", headers_in, headers_out, unknowns);
     if (unknowns == 0 && mismatches == 0 && headers_out == HEADERS && u_axi.errors == 0) $display("xcheck: PASS");
     else $display("xcheck: FAIL");
     $finish;
