@@ -125,7 +125,9 @@ levels, with the three surviving mutants listed in the run records.
        processor after 4 lost cycles, and the write buffer has 3 headers, from a credit loop of at
        most 17 cycles against one header per 8 cycles.
      - Store unit bench ``rate``, no credit stall and start at most 10 cycles after beat 0 (pass),
-       28 cycles without ``read_hold``. ``hotspot`` and ``dealing`` (pass). With 16 contexts a
+       28 cycles without ``read_hold``. Store unit bench ``read_hold``, a lone header in each
+       write-buffer slot under back-to-back egress reads, with the rise and fall of ``read_hold``
+       and the start within 10 cycles (pass). ``hotspot`` and ``dealing`` (pass). With 16 contexts a
        store can run out of credits when most processors are full and three headers in a row go to
        it. Its processors are then skipped, which is the credit rule, so ``dealing`` checks
        strictly only while every processor has free contexts.

@@ -826,6 +826,12 @@ package. It has 11 runs, and all of them pass at 16 contexts under the sign-off 
      - egress reads crowding one processor's SRAM pair
      - pass
 
+Each unit also has a bench of its own at its ports (``make units``). Two short simulations of the
+whole block run on the RTL or on netlists: a four-state one in Icarus, in which no ready, valid,
+last, response, ``tap_tdo`` or ``scan_out`` output may be unknown once its domain's reset is
+released (``make xcheck``), and the BIST from the TAP and from AXI with all 40 pass flags checked
+(``make bist-sim``).
+
 The testbench checks dealing strictly only while every processor has free contexts. Once contexts
 are scarce, a skip of a processor whose store has no credit is the credit rule of the dispatcher
 (see `Write-buffer depth`_) and is not reported. At 16 contexts the runs reach 99.8% of lines and

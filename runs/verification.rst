@@ -21,7 +21,7 @@ tested where it stands, as ``u_store0`` to ``u_store3`` inside the top.
      - 29 of 30
      - 30 of 30
    * - mutants, control (bar 14 of 20)
-     - 19 of 20
+     - 20 of 20 (19 of 20 by the top bench alone)
      - 18 of 20
 
 The only line and branch not reached are the default arm of the BIST controller's state case, which
@@ -30,10 +30,18 @@ no input reaches.
 Two mutants that survived the first draw are now caught. A start counted as taken during reset
 fails the ``resets`` run, which checks that a start pending as ``core_rst_n`` falls keeps its
 context, and an idle start context that follows another processor's write-buffer slot fails the
-``dealing`` run. Three survive:
+``dealing`` run.
 
-* ``store_write_buffer``, the read-hold compare of one slot and processor. It needs a directed case
-  with a single waiting header in that slot while egress reads hold its processor.
+The read-hold compare of the write buffer (``slot_proc[s] == 2'(p)`` stuck at 1 in the logic of
+``hold_q``) is now caught at the partition by the store bench's ``read_hold`` run, which the
+partition's configuration carries as an extra bench (see below). The partition's mutant figures
+above come from ``signoff run signoff/context_store.toml --only mutants`` at commit ab86942, in
+which control mutant 100 fails ``context_store_tb.test=read_hold``. An extra bench does not count
+at a release, and the top bench alone still leaves that mutant alive, so it stays listed. The
+partition's coverage was not run again with the extra bench. Three survived before it:
+
+* ``store_write_buffer``, the read-hold compare of one slot and processor, caught as above by the
+  partition's own bench only.
 * ``store_start_queue``, the enable of entry 7. It only matters for pushes into consecutive entries
   in consecutive cycles, which one processor can't make, so it appears to change no port.
 * ``march_engine``, the last-address test of one element. The engine skips one read and finishes a
@@ -46,3 +54,141 @@ them on the whole design.
 minutes: the bench and mutant step of both levels 12 minutes, the partition's flow through global
 placement with its floorplan check 18 minutes, and the early constraint runs with the top's
 synthesis 10 minutes.
+
+Unit benches
+------------
+
+``make units`` builds every bench in ``tests/unit`` with Verilator 5.046 (``--assert``, timescale
+1ns/1ps for the files that declare none) and runs it once, or once per line of the run list in
+``scripts/unit_benches.sh``. A run fails on a build error, a nonzero exit, a FAIL or ERROR line, or
+a missing PASS line. CI runs it ahead of the sign-off bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Runs
+     - Result at commit ab86942
+   * - ``axi_regs_tb``, ``bist_controller_tb``, ``dispatcher_tb``, ``egress_staging_tb``,
+       ``event_counters_tb``, ``march_engine_tb``, ``tap_controller_tb``
+     - one each
+     - pass
+   * - ``context_store_tb``
+     - ``traffic`` (west and east), ``done_order`` (west and east), ``rate`` (west and east),
+       ``bist``, ``read_hold``
+     - pass
+   * - ``order_tracker_tb``
+     - seeds 1 and 2
+     - pass
+
+The 17 runs take about 2 minutes with 4 build jobs, nearly all of it the Verilator builds (101 to
+125 s), the runs 2 s. No bench needed a change. The benches without a timescale of their own count
+in nanoseconds. Under Verilator's default of 1 ps, ``axi_regs_tb`` fails "ready and valid drop as
+reset asserts", because its 0.3 ns and 0.01 ns steps round to zero, so the script gives the
+timescale. We saw the target fail once in a scratch copy with three faults: a syntax error in
+``event_counters.sv`` (every bench fails to build), a wrong IDCODE in ``tap_controller.sv``
+(``tap_controller_tb`` fails "IDCODE after reset") and the PASS line removed from
+``march_engine_tb`` (FAIL no PASS line).
+
+Read-hold case
+--------------
+
+``context_store_tb +test=read_hold`` places a lone header of each processor in each of the three
+write-buffer slots (12 cases) while back-to-back egress reads hold that processor's SRAM pair. For
+slot 1 a header of another processor is still in slot 0 when it arrives, and for slot 2 two are,
+with egress reads keeping the first from its pair. While ``read_hold`` is high, headers of other
+processors arrive so that one of them is waiting in another slot when the held write ends. From
+the egress requests it drives, the bench counts the cycles in which the header was ready and lost
+its pair, and checks at the ports:
+
+* ``read_hold`` stays low before the fourth lost cycle and is high in the cycle after it,
+* it stays high until beat 1 of the header issues and is low two cycles later,
+* the start comes at most 4 + 6 cycles after beat 0 (4 lost cycles before ``read_hold``, 2 for the
+  read granted in the cycle before the arbiter saw it).
+
+Every case passes with 6 lost cycles and the start exactly 10 cycles after beat 0. We broke the
+compare in ``store_write_buffer`` in a scratch copy, stuck at 0 and stuck at 1 for each slot and
+processor (24 copies). Every copy fails the run, stuck at 0 with "read_hold of processor p low
+after 4 lost cycles" and a start 16 cycles after beat 0, stuck at 1 with "read_hold of processor p
+high after its write". The older runs catch two of the 24 (``rate`` and ``done_order``, stuck at 0
+in slot 0 for processors 0 and 1).
+
+Four-state check
+----------------
+
+``make xcheck`` simulates the top in Icarus Verilog 13.0 with every flop and memory starting
+unknown. Icarus can't read the RTL as written, because the order tracker drives single bits of
+``done_map`` and ``head_marker`` from both ``assign`` and ``always_ff``, so each level given as RTL
+is first elaborated by Yosys (``read_slang``, ``proc``, ``opt`` without enable or reset merging).
+``NETLIST`` and ``PARTITION`` replace a level by its netlist, with cell functions from the kit's
+Liberty. The resets fall just after time zero and are released one domain at a time. Then AXI
+writes and reads, an IDCODE read through the TAP and 24 headers run. From the release of its own
+domain's reset, every core cycle checks ``prs_ready``, ``proc_start_valid``, ``proc_req_ready``,
+``proc_rsp_valid``, ``proc_done_ready``, ``egr_valid``, ``egr_last``, ``scan_out``, the AXI ready,
+valid and response outputs and ``tap_tdo``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Levels
+     - Result
+     - Time
+   * - RTL of both levels
+     - pass, no unknown sample
+     - 1.5 min
+   * - top RTL, partition netlist
+     - fail, ``scan_out[63:0]`` unknown
+     - 2.5 min
+   * - top netlist, partition netlist
+     - fail, ``scan_out[63:0]`` unknown
+     - 3.5 min
+
+The partition netlist was written from a global-placement database of the partition
+(``3_3_place_gp.odb``, chains stitched). The top netlist is the flow's synthesis of the top RTL as
+of commit 5365288 (``1_2_yosys.v``, 39,104 cells), read against that partition's views, with its
+own chains not yet stitched, so ``scan_out[79:64]`` is the RTL's constant 0. Both netlists are
+estimates of what the final ones will hold. Every other control output stays known in both
+netlist runs.
+
+On the partition netlist every partition chain ends, through its lockup latch, in a data flop
+without reset (``dsp_out_data``, ``beat0_data``, ``beat1_data``, ``held_data``, ``rsp_data``), so
+``scan_out`` of the partitions follows an unknown value outside shift until that register is first
+written. At the end of the run 32 of the 64 bits are still unknown, those whose flop no header,
+request or response of the run has written. This is a miss against the four-state target.
+Ending each chain in a flop with a reset, or gating ``scan_out`` with ``scan_en``, would clear it.
+
+We saw the check fail once on an RTL copy in which ``bvalid_q`` of ``axi_regs`` has no reset:
+``s_axi_bvalid`` is unknown in 6,227 samples from 63.4 ns on.
+
+BIST simulation
+---------------
+
+``make bist-sim`` builds the same levels in Verilator with random initial state and runs the BIST
+twice, reusing the top bench's TAP and AXI masters. The first run is started from the TAP (BIST_RUN
+with a 1 in Update-DR) and read back through BIST_STATUS and then AXI. The second is started from
+AXI (CONTROL.BIST_START), polled through STATUS until busy and then done, and read back through
+AXI and then BIST_STATUS. After each run all 40 fail flags are checked in both views, with STATUS
+done and pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Levels
+     - Result
+     - Build and run
+   * - RTL of both levels
+     - pass, 40 of 40 macros from the TAP and from AXI
+     - 94 s and under 1 s
+   * - top RTL, partition netlist
+     - pass, 40 of 40 macros from the TAP and from AXI
+     - 362 s and 2 s
+   * - top netlist, partition netlist
+     - pass, 40 of 40 macros from the TAP and from AXI
+     - 527 s and 2 s
+
+The netlists are those of the four-state check. No routed netlist exists yet, so the handover's
+BIST simulation on the final netlist is still to be run.
+
+We saw the simulation fail once on a copy of the SRAM model with read data bit 5 stuck at 1: all
+36 SRAM flags fail in both views after both runs (148 errors) and the four link regfiles pass.
+

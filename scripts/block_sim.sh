@@ -27,6 +27,7 @@ for file in "$netlist" "$database" "$part_netlist" "$part_database"; do
 done
 mkdir -p "$out"
 out="$(cd "$out" && pwd)"
+rm -f "$out"/{top_rtl,partition_rtl,partition_ports,level,partition,stubs}.v "$out"/{build,run}.log
 cd "$repo"
 
 # NETLISTS
