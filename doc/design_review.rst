@@ -44,7 +44,9 @@ levels, with the three surviving mutants listed in the run records.
        address give 10 cycles against 8 and a four-cycle grant loop.
      - high
      - The done goes from the pin through the lookup into the lane register, ``erq`` goes straight
-       into the flops beside the SRAMs, and the regfile read address comes from the arbiter.
+       into the flops beside the SRAMs, and the regfile read address comes from the arbiter. An
+       east store registers ``erq`` once more instead of delaying its read beats, which keeps the
+       row at 8 cycles.
      - ``latency``, at most 8 cycles for a processor in every store, and one queue alone granted
        every third cycle (pass). Tracker unit bench checks the 8-cycle path and the loop
        (pass). The ``erq`` path meets timing with 43.5 ps of slack in ``context_store`` placement 2

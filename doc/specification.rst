@@ -264,9 +264,17 @@ the processor's backlog issues. The arbiter grants no queue whose head lies in a
 ``read_hold`` high, so the write gets the pair within a bounded time.
 
 The store also carries the return path. A west store (``ret_east`` = 0) puts its own beats on
-``ret_out`` in cycle 6 of the completion-to-egress table. An east store delays its own beats one
-more register and passes the west neighbour's beats through its return register, so both stores of
-a row deliver in cycle 7 and the row bus never carries two beats in one cycle.
+``ret_out`` in cycle 6 of the completion-to-egress table. An east store registers each ``erq``
+request once more before its priority select, so its SRAMs are read one cycle later and its beats
+reach the return register in cycle 6, the cycle in which the west neighbour's beats pass through
+it. Both stores of a row therefore deliver in cycle 7, and the row bus never carries two beats in
+one cycle. Delaying the 14-bit request instead of the 512-bit beat saves 512 flops.
+
+The delay moves every use of the east store's pairs by egress one cycle later, and nothing else
+depends on it. The priority select, ``read_hold`` and the lost-cycle count all look at the pair in
+the cycle of the access. A completion leaves the store only after the requests it counts have
+issued, so the later read sees them as before. BIST drives the SRAM pins directly and runs only
+while no header is allocated.
 
 Order tracker and egress arbiter
 --------------------------------
@@ -414,17 +422,20 @@ is at its queue's head and egress is idle. There is no spare cycle.
    * - 3
      - channel, store
      - ``erq`` from the grant register through the priority select into the address and enable
-       flops beside the SRAMs, regfile data gives sideband and link
+       flops beside the SRAMs (west store) or into the request delay register (east store),
+       regfile data gives sideband and link
    * - 4
      - store
-     - SRAM captures beat 0, beat 1 through the priority select
+     - west store: SRAM captures beat 0, beat 1 through the priority select. East store: beat 0
+       through the priority select
    * - 5
      - store
-     - SRAM data (218 ps) through the processor select into the return register (west store) or
-       the delay register (east store)
+     - west store: SRAM data (218 ps) through the processor select into the return register. East
+       store: SRAM captures beat 0
    * - 6
      - row
-     - west store's beat into the east store's return register, east store's own beat moves on
+     - west store's beat into the east store's return register, east store's own beat from its
+       SRAMs into the same register
    * - 7
      - east band
      - bypass into the egress output register
@@ -433,7 +444,7 @@ is at its queue's head and egress is idle. There is no spare cycle.
      - first beat valid at ``egr_data``
 
 Beat 1 follows one cycle behind. Two store inputs reach their first register through logic, the
-done through the queue lookup and ``erq`` through the priority select. Their budgets are in
+done through the queue lookup and ``erq`` through the priority select of a west store. Their budgets are in
 `Sizes and margins`_.
 
 Order tracker loop and hazards

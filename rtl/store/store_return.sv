@@ -27,6 +27,36 @@ module store_return
   output logic [BEAT_BITS-1:0]                 ret_out_data
 );
 
+  // EAST DELAY
+  // An east store takes each request one cycle late, so its beats reach the return register in
+  // the cycle in which the west neighbour's beats pass through it, and both stores of a row
+  // deliver to the east band with the same latency.
+  logic                    delay_valid;
+  logic [1:0]              delay_proc;
+  logic [CONTEXT_BITS-1:0] delay_context;
+  logic                    request_valid;
+  logic [1:0]              request_proc;
+  logic [CONTEXT_BITS-1:0] request_context;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delay_valid <= 1'b0;
+    end else begin
+      delay_valid <= ret_east && erq_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (erq_valid) begin
+      delay_proc <= erq_proc;
+      delay_context <= erq_context;
+    end
+  end
+
+  assign request_valid = ret_east ? delay_valid : erq_valid;
+  assign request_proc = ret_east ? delay_proc : erq_proc;
+  assign request_context = ret_east ? delay_context : erq_context;
+
   // BEAT 1 REQUEST
   // Beat 1 follows beat 0 in the next cycle. Grants are at least two cycles apart, so it
   // never meets a new request.
@@ -38,26 +68,26 @@ module store_return
     if (!rst_n) begin
       beat1_valid <= 1'b0;
     end else begin
-      beat1_valid <= erq_valid;
+      beat1_valid <= request_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (erq_valid) begin
-      beat1_proc <= erq_proc;
-      beat1_context <= erq_context;
+    if (request_valid) begin
+      beat1_proc <= request_proc;
+      beat1_context <= request_context;
     end
   end
 
   logic [1:0] access_proc;
 
-  assign access_proc = beat1_valid ? beat1_proc : erq_proc;
+  assign access_proc = beat1_valid ? beat1_proc : request_proc;
   assign egress_last = beat1_valid;
-  assign egress_context = beat1_valid ? beat1_context : erq_context;
+  assign egress_context = beat1_valid ? beat1_context : request_context;
 
   always_comb begin
     for (int p = 0; p < PROCS_PER_STORE; p++) begin
-      egress_valid[p] = (erq_valid || beat1_valid) && access_proc == 2'(p);
+      egress_valid[p] = (request_valid || beat1_valid) && access_proc == 2'(p);
     end
   end
 
@@ -75,7 +105,7 @@ module store_return
       capture_valid <= 1'b0;
       data_valid <= 1'b0;
     end else begin
-      capture_valid <= erq_valid || beat1_valid;
+      capture_valid <= request_valid || beat1_valid;
       data_valid <= capture_valid;
     end
   end
@@ -96,58 +126,22 @@ module store_return
     end
   end
 
-  // EAST DELAY
-  // An east store holds its own beats one cycle in the delay register, so both stores of a row
-  // reach the east band in cycle 7. A west store loads the return register straight from its SRAMs.
-  logic                 delay_valid;
-  logic                 delay_last;
-  logic [BEAT_BITS-1:0] delay_data;
-  logic                 delay_clk;
-
-  clock_gate u_delay_gate (
-    .clk         (clk),
-    .enable      (ret_east && data_valid),
-    .test_enable (scan_en),
-    .gated_clk   (delay_clk)
-  );
-
-  always_ff @(posedge delay_clk) begin
-    delay_data <= sram_beat;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      delay_valid <= 1'b0;
-    end else begin
-      delay_valid <= ret_east && data_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    delay_last <= data_last;
-  end
-
   // RETURN REGISTER
-  logic                 west_beat;
   logic                 row_valid;
   logic                 row_last;
   logic [BEAT_BITS-1:0] row_data;
   logic                 row_clk;
 
-  assign west_beat = !ret_east && data_valid;
-
   clock_gate u_row_gate (
     .clk         (clk),
-    .enable      (west_beat || delay_valid || ret_in_valid),
+    .enable      (data_valid || ret_in_valid),
     .test_enable (scan_en),
     .gated_clk   (row_clk)
   );
 
-  // At most one of the three sources is valid in a cycle
+  // At most one of the two sources is valid in a cycle
   always_ff @(posedge row_clk) begin
-    row_data <= ({BEAT_BITS{west_beat}} & sram_beat)
-              | ({BEAT_BITS{delay_valid}} & delay_data)
-              | ({BEAT_BITS{ret_in_valid}} & ret_in_data);
+    row_data <= sram_beat | ({BEAT_BITS{ret_in_valid}} & ret_in_data);
   end
 
   always_ff @(posedge clk) begin
@@ -155,8 +149,8 @@ module store_return
       row_valid <= 1'b0;
       row_last <= 1'b0;
     end else begin
-      row_valid <= west_beat || delay_valid || ret_in_valid;
-      row_last <= (west_beat && data_last) || (delay_valid && delay_last) || (ret_in_valid && ret_in_last);
+      row_valid <= data_valid || ret_in_valid;
+      row_last <= (data_valid && data_last) || (ret_in_valid && ret_in_last);
     end
   end
 
@@ -166,9 +160,9 @@ module store_return
 
   // CHECKS
   grants_apart: assert property (@(posedge clk) disable iff (!rst_n)
-    !(erq_valid && beat1_valid));
+    !(request_valid && beat1_valid));
 
   row_free: assert property (@(posedge clk) disable iff (!rst_n)
-    !((west_beat && ret_in_valid) || (delay_valid && ret_in_valid)));
+    !(data_valid && ret_in_valid));
 
 endmodule
