@@ -11,6 +11,7 @@
     "rtl/store/store_queue_table.sv",
     "rtl/store/store_request_queue.sv",
     "rtl/store/store_return.sv",
+    "rtl/store/store_return_stage.sv",
     "rtl/store/store_start_queue.sv",
     "rtl/store/store_write_buffer.sv"
   ],

@@ -270,6 +270,15 @@ reach the return register in cycle 6, the cycle in which the west neighbour's be
 it. Both stores of a row therefore deliver in cycle 7, and the row bus never carries two beats in
 one cycle. Delaying the 14-bit request instead of the 512-bit beat saves 512 flops.
 
+The return register is fed by one 512-bit OR chain. It starts at the west edge with ``ret_in_data``
+gated by ``ret_in_valid``, passes one stage per processor from processor 0 in the west to
+processor 3 in the east, and ends at the return register beside the east edge pins. Each stage
+adds its processor's read beat, gated by a one-hot select registered one cycle after the SRAM
+capture, and sits beside that processor's SRAMs, so no read beat travels to the middle of the
+partition. At most one source is valid in a cycle. The stage is a module of its own
+(``store_return_stage``) and is kept in synthesis, because the flattened chain would be rebalanced
+into a tree.
+
 The delay moves every use of the east store's pairs by egress one cycle later, and nothing else
 depends on it. The priority select, ``read_hold`` and the lost-cycle count all look at the pair in
 the cycle of the access. A completion leaves the store only after the requests it counts have
@@ -430,12 +439,12 @@ is at its queue's head and egress is idle. There is no spare cycle.
        through the priority select
    * - 5
      - store
-     - west store: SRAM data (218 ps) through the processor select into the return register. East
+     - west store: SRAM data (218 ps) through the return chain into the return register. East
        store: SRAM captures beat 0
    * - 6
      - row
-     - west store's beat into the east store's return register, east store's own beat from its
-       SRAMs into the same register
+     - west store's beat along the east store's return chain into its return register, east
+       store's own beat from its SRAMs joins the chain at its stage
    * - 7
      - east band
      - bypass into the egress output register

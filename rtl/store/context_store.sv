@@ -143,10 +143,12 @@ module context_store
   );
 
   // EGRESS AND RETURN
-  logic [PROCS_PER_STORE-1:0]           egress_valid;
-  logic                                 egress_last;
-  logic [CONTEXT_BITS-1:0]              egress_context;
-  logic [PROCS_PER_STORE*BEAT_BITS-1:0] read_data;
+  logic [PROCS_PER_STORE-1:0]               egress_valid;
+  logic                                     egress_last;
+  logic [CONTEXT_BITS-1:0]                  egress_context;
+  logic [PROCS_PER_STORE*BEAT_BITS-1:0]     read_data;
+  logic [PROCS_PER_STORE-1:0]               chain_select;
+  logic [(PROCS_PER_STORE+1)*BEAT_BITS-1:0] chain;          // stage p reads slice p
 
   store_return u_return (
     .clk            (core_clk),
@@ -159,7 +161,9 @@ module context_store
     .egress_valid   (egress_valid),
     .egress_last    (egress_last),
     .egress_context (egress_context),
-    .read_data      (read_data),
+    .chain_select   (chain_select),
+    .chain_start    (chain[0 +: BEAT_BITS]),
+    .chain_end      (chain[PROCS_PER_STORE*BEAT_BITS +: BEAT_BITS]),
     .ret_in_valid   (ret_in_valid),
     .ret_in_last    (ret_in_last),
     .ret_in_data    (ret_in_data),
@@ -286,6 +290,13 @@ module context_store
       .bist_we         (mem_we),
       .bist_addr       (mem_addr),
       .bist_wdata      (mem_wdata)
+    );
+
+    store_return_stage u_return_stage (
+      .select    (chain_select[p]),
+      .read_data (read_data[p*BEAT_BITS +: BEAT_BITS]),
+      .chain_in  (chain[p*BEAT_BITS +: BEAT_BITS]),
+      .chain_out (chain[(p+1)*BEAT_BITS +: BEAT_BITS])
     );
   end
 

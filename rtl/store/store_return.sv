@@ -16,7 +16,11 @@ module store_return
   output logic [PROCS_PER_STORE-1:0]           egress_valid,
   output logic                                 egress_last,
   output logic [CONTEXT_BITS-1:0]              egress_context,
-  input  logic [PROCS_PER_STORE*BEAT_BITS-1:0] read_data,
+
+  // RETURN CHAIN
+  output logic [PROCS_PER_STORE-1:0]           chain_select,      // one-hot
+  output logic [BEAT_BITS-1:0]                 chain_start,
+  input  logic [BEAT_BITS-1:0]                 chain_end,
 
   // RETURN BUS
   input  logic                                 ret_in_valid,
@@ -98,7 +102,6 @@ module store_return
   logic                       data_valid;
   logic                       data_last;
   logic [PROCS_PER_STORE-1:0] data_proc;          // one-hot
-  logic [BEAT_BITS-1:0]       sram_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,12 +122,11 @@ module store_return
     end
   end
 
-  always_comb begin
-    sram_beat = '0;
-    for (int p = 0; p < PROCS_PER_STORE; p++) begin
-      sram_beat = sram_beat | ({BEAT_BITS{data_proc[p]}} & read_data[p*BEAT_BITS +: BEAT_BITS]);
-    end
-  end
+  // RETURN CHAIN
+  // The chain starts with the west neighbour's beat and passes the stages of processors 0 to 3,
+  // west to east, so each processor's beat joins it beside its own SRAMs.
+  assign chain_select = data_proc;
+  assign chain_start = {BEAT_BITS{ret_in_valid}} & ret_in_data;
 
   // RETURN REGISTER
   logic                 row_valid;
@@ -139,9 +141,9 @@ module store_return
     .gated_clk   (row_clk)
   );
 
-  // At most one of the two sources is valid in a cycle
+  // At most one source of the chain is valid in a cycle
   always_ff @(posedge row_clk) begin
-    row_data <= sram_beat | ({BEAT_BITS{ret_in_valid}} & ret_in_data);
+    row_data <= chain_end;
   end
 
   always_ff @(posedge clk) begin
