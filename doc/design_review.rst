@@ -123,11 +123,13 @@ levels, with the three surviving mutants listed in the run records.
        order then holds every header of the partition behind that one, credits stop, and the other
        three processors are skipped although they have free contexts.
      - medium
-     - Headers are written in order per processor only. ``read_hold`` stops grants to that
-       processor after 4 lost cycles, and the write buffer has 3 headers, from a credit loop of at
-       most 17 cycles against one header per 8 cycles.
-     - Store unit bench ``rate``, no credit stall and start at most 10 cycles after beat 0 (pass),
-       28 cycles without ``read_hold``. ``hotspot`` and ``dealing`` (pass). With 16 contexts a
+     - Headers are written in order per processor only, and the oldest header whose pair is free
+       takes the shared write-data bus. ``read_hold`` stops grants to that processor after 4 lost
+       cycles, and the write buffer has 3 headers, from a credit loop of at most 22 cycles against
+       one header per 8 cycles.
+     - Store unit bench ``rate``, no credit stall and start at most 10 cycles after beat 0 in a
+       west store and 11 in an east store (pass), 28 cycles without ``read_hold`` in the first
+       design. ``hotspot`` and ``dealing`` (pass). With 16 contexts a
        store can run out of credits when most processors are full and three headers in a row go to
        it. Its processors are then skipped, which is the credit rule, so ``dealing`` checks
        strictly only while every processor has free contexts.

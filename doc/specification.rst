@@ -204,8 +204,8 @@ due. The target is the next processor after the last one in the dealing order 0,
 9, 13, 2, 6, 10, 14, 3, 7, 11, 15, among processors with a free context whose store has a credit.
 Busy processors are masked as in the output-busy lines of iRGRR/PM (*iRGRR/PM: a new high-speed
 crossbar packet scheduling scheme*, section 3). While every processor has a free context, the
-order gives each store one header every 8 cycles at full rate, which is longer than its unblocked
-credit loop (`Write-buffer depth`_).
+order gives each store one header every 8 cycles at full rate, so its three write-buffer credits
+cover a credit loop of up to 24 cycles (`Write-buffer depth`_).
 
 The beat-0 accept is registered in the take register (``take_q``) together with the target's
 processor and context, and the allocation map is set from it one cycle later. This keeps
@@ -240,12 +240,22 @@ even words, B for odd words). The priority is:
 #. dispatch write,
 #. processor request.
 
-Dispatch beats whose ``dsp_in_proc[3:2]`` equals the store number are written into a free slot of
-the write buffer (``WB_HEADERS`` = 3 headers) straight from ``dsp_in``, in parallel with the
-feedthrough register. A processor's headers are written in arrival order, and different processors
-proceed in parallel. When beat 1 issues, the slot is freed and owes a credit. In the next cycle the
-queue table entry is written and the start FIFO of the processor is pushed. Start is valid 4 cycles
-after beat 0 is on ``dsp_in`` when nothing blocks.
+The write buffer (``WB_HEADERS`` = 3 headers) takes the dispatch beats whose ``dsp_in_proc[3:2]``
+equals the store number. The slot is chosen while the beat is on ``dsp_in`` and the choice is
+registered. One cycle later the slot loads the beat and the header fields from the feedthrough
+registers, so every slot enable, and the enable of every beat clock gate, is a flop output.
+
+One 512-bit write-data bus runs from the buffer to the four SRAM pairs and carries one beat per
+cycle, which is all the dispatch bus can deliver. A processor's headers are written in arrival
+order. In each cycle the oldest header whose pair is free for a dispatch write issues, so a header
+can pass an older one of another processor whose pair is busy. The age order comes from flops, and
+only the egress reads of the cycle enter the last gate of the choice, which keeps ``erq`` on a
+short path. A processor whose write waits for an older header leaves its pair idle. The bus shows
+the beat issued last, and its select changes at the edge at which the SRAM captures the write.
+
+When beat 1 issues, the slot is freed and owes a credit. In the next cycle the queue table entry is
+written and the start FIFO of the processor is pushed. Start is valid 5 cycles after beat 0 is on
+``dsp_in`` when nothing blocks.
 
 A processor request is accepted into a two-entry queue with registered ready, at one per cycle
 sustained. A read returns ``proc_rsp_valid`` 4 cycles after acceptance when not blocked, and
@@ -259,8 +269,9 @@ the last counted request issues. At most one done per processor waits, and the d
 again one cycle after the forward.
 
 ``read_hold[p]`` is a register. It rises in the cycle after the fourth cycle in which a dispatch
-write for processor ``p`` was ready and lost its pair, and falls one cycle after the last beat 1 of
-the processor's backlog issues. The arbiter grants no queue whose head lies in a processor with
+write for processor ``p`` was ready and lost its pair to an egress read or to requests counted by a
+waiting done, and falls one cycle after the last beat 1 of the processor's backlog issues. A cycle
+in which the write waits for an older header of another processor is not counted. The arbiter grants no queue whose head lies in a processor with
 ``read_hold`` high, so the write gets the pair within a bounded time.
 
 The store also carries the return path. A west store (``ret_east`` = 0) puts its own beats on
@@ -546,23 +557,27 @@ pulse in cycle x at the end of x, chooses the target in x+1, and accepts beat 0 
    * - c1
      - beat 0 in the dispatcher's bus register, ``dsp_in`` of the near store
    * - c2
-     - beat 0 in the near store's feedthrough register, written into a far-store slot
+     - beat 0 in the near store's feedthrough register, on ``dsp_in`` of the far store, slot chosen
    * - c3
-     - beat 0 through the priority select, beat 1 into the slot
+     - beat 0 in the far store's feedthrough register, loaded into the slot
    * - c4
-     - beat 1 issued, slot freed, credit flop set
+     - beat 0 through the priority select, beat 1 into the slot
    * - c5
-     - ``dsp_credit`` high
+     - beat 1 issued, slot freed, credit flop set
    * - c6
-     - credit counted, target chosen, ``prs_ready`` registered
+     - ``dsp_credit`` high
    * - c7
+     - credit counted, target chosen, ``prs_ready`` registered
+   * - c8
      - next beat 0 accepted with this credit
 
-The unblocked loop is L0 = 7 cycles (6 for a near store). Every cycle that a beat loses its SRAM
-pair adds one. The most a header can lose is W = 10 cycles: 4 lost cycles of any cause before
-``read_hold`` rises, 2 cycles for an egress read granted in the cycle before the arbiter saw
-``read_hold``, and 2 cycles for each of two dones that wait with two counted requests each. So the
-loop is at most L = 17 cycles.
+The unblocked loop is L0 = 8 cycles (7 for a near store), one cycle longer than when the slots
+were loaded from the pins. Every cycle that a beat waits adds one. A header can lose its pair for
+at most W = 10 cycles: 4 lost cycles before ``read_hold`` rises, 2
+cycles for an egress read granted in the cycle before the arbiter saw ``read_hold``, and 2 cycles
+for each of two dones that wait with two counted requests each. It can also wait for the write-data
+bus while at most two older headers of other processors are written, which takes 4 cycles. So the
+loop is at most L = L0 + W + 4 = 22 cycles.
 
 At full rate a store receives one header every 8 cycles and its four processors take turns, so a
 header never waits behind another header of the same processor. With N buffer headers the credit of
@@ -576,19 +591,24 @@ header i must be back before header i+N is due, so L <= 8N.
      - N = 2 (16 cycles)
      - N = 3 (24 cycles)
    * - no contention
-     - 7
-     - 9 spare
-     - 17 spare
+     - 8
+     - 8 spare
+     - 16 spare
    * - back-to-back egress reads, ``read_hold``
-     - 13
-     - 3 spare
-     - 11 spare
+     - 14
+     - 2 spare
+     - 10 spare
    * - and two waiting dones
-     - 17
-     - 1 short
-     - 7 spare
+     - 18
+     - 2 short
+     - 6 spare
+   * - and two older headers on the write-data bus
+     - 22
+     - 6 short
+     - 2 spare
 
-We use ``WB_HEADERS`` = 3. The bound holds only while the arbiter masks with ``read_hold``
+We use ``WB_HEADERS`` = 3, which still covers the worst case, with 2 cycles to spare instead of 7
+before the slots were loaded from the feedthrough and shared the write-data bus. The bound holds only while the arbiter masks with ``read_hold``
 combinationally in its arbitration cycle. Each register added on ``read_hold`` at the top adds 2
 lost cycles to W.
 

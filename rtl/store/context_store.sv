@@ -111,30 +111,35 @@ module context_store
   logic [PROCS_PER_STORE-1:0]              write_ready;
   logic [PROCS_PER_STORE-1:0]              write_last;
   logic [PROCS_PER_STORE*CONTEXT_BITS-1:0] write_context;
-  logic [PROCS_PER_STORE*WB_HEADERS-1:0]   write_slot;
+  logic [PROCS_PER_STORE-1:0]              write_first;
+  logic [PROCS_PER_STORE-1:0]              write_open;
   logic [PROCS_PER_STORE-1:0]              write_issue;
-  logic [WB_HEADERS*BEAT_BITS-1:0]         slot_data;
+  logic [BEAT_BITS-1:0]                    write_data;
   logic [PROCS_PER_STORE-1:0]              written_valid;
   logic [PROCS_PER_STORE*CONTEXT_BITS-1:0] written_context;
   logic [PROCS_PER_STORE*SOURCE_BITS-1:0]  written_queue;
+  logic [PROCS_PER_STORE-1:0]              egress_valid;
 
   store_write_buffer u_write_buffer (
     .clk             (core_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .store_id        (store_id),
-    .dsp_valid       (dsp_in_valid),
-    .dsp_last        (dsp_in_last),
-    .dsp_proc        (dsp_in_proc),
-    .dsp_context     (dsp_in_context),
-    .dsp_queue       (dsp_in_queue),
-    .dsp_data        (dsp_in_data),
+    .dsp_in_valid    (dsp_in_valid),
+    .dsp_in_last     (dsp_in_last),
+    .dsp_in_store    (dsp_in_proc[3:2]),
+    .dsp_proc        (dsp_out_proc[1:0]),
+    .dsp_context     (dsp_out_context),
+    .dsp_queue       (dsp_out_queue),
+    .dsp_data        (dsp_out_data),
     .write_ready     (write_ready),
     .write_last      (write_last),
     .write_context   (write_context),
-    .write_slot      (write_slot),
+    .write_first     (write_first),
+    .write_open      (write_open),
+    .egress_valid    (egress_valid),
     .write_issue     (write_issue),
-    .slot_data       (slot_data),
+    .write_data      (write_data),
     .written_valid   (written_valid),
     .written_context (written_context),
     .written_queue   (written_queue),
@@ -143,7 +148,6 @@ module context_store
   );
 
   // EGRESS AND RETURN
-  logic [PROCS_PER_STORE-1:0]               egress_valid;
   logic                                     egress_last;
   logic [CONTEXT_BITS-1:0]                  egress_context;
   logic [PROCS_PER_STORE*BEAT_BITS-1:0]     read_data;
@@ -271,9 +275,10 @@ module context_store
       .write_ready     (write_ready[p]),
       .write_last      (write_last[p]),
       .write_context   (write_context[p*CONTEXT_BITS +: CONTEXT_BITS]),
-      .write_slot      (write_slot[p*WB_HEADERS +: WB_HEADERS]),
+      .write_first     (write_first[p]),
+      .write_open      (write_open[p]),
       .write_issue     (write_issue[p]),
-      .slot_data       (slot_data),
+      .write_data      (write_data),
       .request_ready   (request_ready),
       .request_boost   (request_boost),
       .request_write   (request_write),

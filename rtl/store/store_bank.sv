@@ -15,9 +15,10 @@ module store_bank
   input  logic                              write_ready,
   input  logic                              write_last,
   input  logic [CONTEXT_BITS-1:0]           write_context,
-  input  logic [WB_HEADERS-1:0]             write_slot,
+  input  logic                              write_first,
+  output logic                              write_open,
   output logic                              write_issue,
-  input  logic [WB_HEADERS*BEAT_BITS-1:0]   slot_data,
+  input  logic [BEAT_BITS-1:0]              write_data,
 
   // PROCESSOR REQUEST
   input  logic                              request_ready,
@@ -44,13 +45,15 @@ module store_bank
 
   // PRIORITY
   // Egress reads always win. A dispatch write comes next, unless a done of this processor
-  // waits, in which case the processor's queued requests go first.
+  // waits, in which case the processor's queued requests go first. A dispatch write that waits
+  // for an older write of another processor keeps the pair idle, so the order stays as above.
   logic take_egress;
   logic take_request;
   logic take_write;
 
+  assign write_open = !(request_boost && request_ready);
   assign take_egress = egress_valid;
-  assign take_write = !egress_valid && write_ready && !(request_boost && request_ready);
+  assign take_write = !egress_valid && write_ready && write_open && write_first;
   assign take_request = !egress_valid && request_ready && (request_boost || !write_ready);
 
   assign write_issue = take_write;
@@ -61,7 +64,7 @@ module store_bank
   logic                b_ce_q;
   logic                we_q;
   logic [5:0]          addr_q;
-  logic [WB_HEADERS-1:0] source_q;          // dispatch slot
+  logic                dispatch_q;          // write data from the write buffer
   logic [1:0]          entry_q;             // processor request entry
 
   always_ff @(posedge clk) begin
@@ -84,7 +87,7 @@ module store_bank
     end else begin
       addr_q <= {request_context, request_word[1]};
     end
-    source_q <= take_write ? write_slot : '0;
+    dispatch_q <= take_write;
     entry_q[0] <= take_request && !request_entry;
     entry_q[1] <= take_request && request_entry;
   end
@@ -99,12 +102,8 @@ module store_bank
   always_comb begin
     request_data = ({WORD_BITS{entry_q[0]}} & entry_data[0 +: WORD_BITS])
                  | ({WORD_BITS{entry_q[1]}} & entry_data[WORD_BITS +: WORD_BITS]);
-    a_wdata = request_data;
-    b_wdata = request_data;
-    for (int s = 0; s < WB_HEADERS; s++) begin
-      a_wdata = a_wdata | ({WORD_BITS{source_q[s]}} & slot_data[s*BEAT_BITS +: WORD_BITS]);
-      b_wdata = b_wdata | ({WORD_BITS{source_q[s]}} & slot_data[s*BEAT_BITS + WORD_BITS +: WORD_BITS]);
-    end
+    a_wdata = request_data | ({WORD_BITS{dispatch_q}} & write_data[0 +: WORD_BITS]);
+    b_wdata = request_data | ({WORD_BITS{dispatch_q}} & write_data[WORD_BITS +: WORD_BITS]);
   end
 
   // SRAMS
@@ -182,16 +181,16 @@ module store_bank
   assign rsp_valid = rsp_valid_q;
 
   // CHECKS
-  logic [2:0]           owners;
-  logic [WB_HEADERS+1:0] sources;
+  logic [2:0] owners;
+  logic [2:0] sources;
 
   assign owners = {take_egress, take_write, take_request};
-  assign sources = {source_q, entry_q};
+  assign sources = {dispatch_q, entry_q};
 
   one_owner: assert property (@(posedge clk) disable iff (!rst_n)
     (owners & (owners - 3'd1)) == '0);
 
   one_source: assert property (@(posedge clk) disable iff (!rst_n)
-    (sources & (sources - 1'b1)) == '0);
+    (sources & (sources - 3'd1)) == '0);
 
 endmodule

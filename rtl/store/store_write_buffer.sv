@@ -7,10 +7,13 @@ module store_write_buffer
   input  logic                                    scan_en,
   input  logic [1:0]                              store_id,
 
-  // DISPATCH BUS
-  input  logic                                    dsp_valid,
-  input  logic                                    dsp_last,
-  input  logic [PROC_BITS-1:0]                    dsp_proc,
+  // DISPATCH PINS
+  input  logic                                    dsp_in_valid,
+  input  logic                                    dsp_in_last,
+  input  logic [1:0]                              dsp_in_store,
+
+  // DISPATCH FEEDTHROUGH REGISTERS
+  input  logic [1:0]                              dsp_proc,
   input  logic [CONTEXT_BITS-1:0]                 dsp_context,
   input  logic [SOURCE_BITS-1:0]                  dsp_queue,
   input  logic [BEAT_BITS-1:0]                    dsp_data,
@@ -19,9 +22,11 @@ module store_write_buffer
   output logic [PROCS_PER_STORE-1:0]              write_ready,
   output logic [PROCS_PER_STORE-1:0]              write_last,
   output logic [PROCS_PER_STORE*CONTEXT_BITS-1:0] write_context,
-  output logic [PROCS_PER_STORE*WB_HEADERS-1:0]   write_slot,      // one-hot per processor
-  input  logic [PROCS_PER_STORE-1:0]              write_issue,
-  output logic [WB_HEADERS*BEAT_BITS-1:0]         slot_data,       // beat last issued from each slot
+  output logic [PROCS_PER_STORE-1:0]              write_first,     // no older write can go
+  input  logic [PROCS_PER_STORE-1:0]              write_open,
+  input  logic [PROCS_PER_STORE-1:0]              egress_valid,
+  input  logic [PROCS_PER_STORE-1:0]              write_issue,     // one-hot
+  output logic [BEAT_BITS-1:0]                    write_data,      // beat last issued
 
   // HEADERS WRITTEN
   output logic [PROCS_PER_STORE-1:0]              written_valid,
@@ -45,20 +50,40 @@ module store_write_buffer
   logic [SLOTS_WB-1:0]     slot_older   [SLOTS_WB];  // bit j: slot j holds an older header
   logic [SLOTS_WB-1:0]     fill_slot;           // slot that takes the next beat 1
 
-  // ARRIVAL
+  // SLOT CHOICE
+  // The slot is chosen while a beat is on the pins and loaded one cycle later from the feedthrough
+  // registers, so every slot enable, and the enable of every beat clock gate, is a flop.
   logic                    beat0_hit;
   logic                    beat1_hit;
+  logic [SLOTS_WB-1:0]     free;
   logic [SLOTS_WB-1:0]     allocate;
+  logic [SLOTS_WB-1:0]     load0_q;             // beat 0 and header fields into the slot
+  logic [SLOTS_WB-1:0]     load1_q;             // beat 1 into the slot
 
-  assign beat0_hit = dsp_valid && !dsp_last && (dsp_proc[3:2] == store_id);
-  assign beat1_hit = dsp_valid && dsp_last && (dsp_proc[3:2] == store_id);
+  assign beat0_hit = dsp_in_valid && !dsp_in_last && (dsp_in_store == store_id);
+  assign beat1_hit = dsp_in_valid && dsp_in_last && (dsp_in_store == store_id);
+  assign free = ~slot_valid & ~load0_q;
 
   always_comb begin
     allocate = '0;
     for (int s = SLOTS_WB - 1; s >= 0; s--) begin
-      if (!slot_valid[s]) begin
+      if (free[s]) begin
         allocate = '0;
         allocate[s] = beat0_hit;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load0_q <= '0;
+      load1_q <= '0;
+      fill_slot <= '0;
+    end else begin
+      load0_q <= allocate;
+      load1_q <= beat1_hit ? fill_slot : '0;
+      if (beat0_hit) begin
+        fill_slot <= allocate;
       end
     end
   end
@@ -90,7 +115,31 @@ module store_write_buffer
           write_context[p*CONTEXT_BITS +: CONTEXT_BITS] = slot_context[s];
         end
       end
-      write_slot[p*SLOTS_WB +: SLOTS_WB] = candidate[p];
+    end
+  end
+
+  // WRITE ORDER
+  // One beat a cycle goes on the write-data bus, the oldest among the processors whose pair is
+  // free. The age order comes from flops, and only the egress reads of this cycle are added in
+  // the last gate, to keep erq off the long path.
+  logic [PROCS_PER_STORE-1:0] older_write [PROCS_PER_STORE];   // bit q: processor q holds an older write
+  logic [PROCS_PER_STORE-1:0] waiting;
+
+  assign waiting = write_ready & write_open;
+
+  always_comb begin
+    for (int p = 0; p < PROCS_PER_STORE; p++) begin
+      older_write[p] = '0;
+      for (int q = 0; q < PROCS_PER_STORE; q++) begin
+        for (int s = 0; s < SLOTS_WB; s++) begin
+          for (int j = 0; j < SLOTS_WB; j++) begin
+            if (candidate[p][s] && candidate[q][j] && slot_older[s][j]) begin
+              older_write[p][q] = waiting[q];
+            end
+          end
+        end
+      end
+      write_first[p] = (older_write[p] & ~egress_valid) == '0;
     end
   end
 
@@ -113,13 +162,12 @@ module store_write_buffer
       slot_valid <= '0;
       slot_beat1 <= '0;
       slot_written0 <= '0;
-      fill_slot <= '0;
       for (int s = 0; s < SLOTS_WB; s++) begin
         slot_older[s] <= '0;
       end
     end else begin
       for (int s = 0; s < SLOTS_WB; s++) begin
-        if (allocate[s]) begin
+        if (load0_q[s]) begin
           slot_valid[s] <= 1'b1;
           slot_beat1[s] <= 1'b0;
           slot_written0[s] <= 1'b0;
@@ -130,22 +178,19 @@ module store_write_buffer
           end else if (issue_slot[s]) begin
             slot_written0[s] <= 1'b1;
           end
-          if (beat1_hit && fill_slot[s]) begin
+          if (load1_q[s]) begin
             slot_beat1[s] <= 1'b1;
           end
           slot_older[s] <= slot_older[s] & ~free_slot;
         end
-      end
-      if (beat0_hit) begin
-        fill_slot <= allocate;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS_WB; s++) begin
-      if (allocate[s]) begin
-        slot_proc[s] <= dsp_proc[1:0];
+      if (load0_q[s]) begin
+        slot_proc[s] <= dsp_proc;
         slot_context[s] <= dsp_context;
         slot_queue[s] <= dsp_queue;
       end
@@ -153,51 +198,54 @@ module store_write_buffer
   end
 
   // BEAT STORAGE
-  // Each slot shows the beat it issued last, so the SRAM write data selects among slots only.
-  // The select changes at the edge that captures the write, and the beat stays on the SRAM
-  // pins for the whole capture cycle.
-  logic [SLOTS_WB-1:0] shown_beat0;
-  logic [SLOTS_WB-1:0] shown_beat1;
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS_WB; s++) begin
-      if (issue_slot[s]) begin
-        shown_beat0[s] <= !slot_written0[s];
-        shown_beat1[s] <= slot_written0[s];
-      end
-    end
-  end
+  logic [SLOTS_WB-1:0]  beat0_clk;
+  logic [SLOTS_WB-1:0]  beat1_clk;
+  logic [BEAT_BITS-1:0] beat0_data [SLOTS_WB];
+  logic [BEAT_BITS-1:0] beat1_data [SLOTS_WB];
 
   for (genvar s = 0; s < SLOTS_WB; s++) begin : g_slot
-    logic beat0_clk;
-    logic beat1_clk;
-    logic [BEAT_BITS-1:0] beat0_data;
-    logic [BEAT_BITS-1:0] beat1_data;
-
     clock_gate u_beat0_gate (
       .clk         (clk),
-      .enable      (allocate[s]),
+      .enable      (load0_q[s]),
       .test_enable (scan_en),
-      .gated_clk   (beat0_clk)
+      .gated_clk   (beat0_clk[s])
     );
 
     clock_gate u_beat1_gate (
       .clk         (clk),
-      .enable      (beat1_hit && fill_slot[s]),
+      .enable      (load1_q[s]),
       .test_enable (scan_en),
-      .gated_clk   (beat1_clk)
+      .gated_clk   (beat1_clk[s])
     );
 
-    always_ff @(posedge beat0_clk) begin
-      beat0_data <= dsp_data;
+    always_ff @(posedge beat0_clk[s]) begin
+      beat0_data[s] <= dsp_data;
     end
 
-    always_ff @(posedge beat1_clk) begin
-      beat1_data <= dsp_data;
+    always_ff @(posedge beat1_clk[s]) begin
+      beat1_data[s] <= dsp_data;
     end
+  end
 
-    assign slot_data[s*BEAT_BITS +: BEAT_BITS] = ({BEAT_BITS{shown_beat0[s]}} & beat0_data)
-                                               | ({BEAT_BITS{shown_beat1[s]}} & beat1_data);
+  // WRITE DATA
+  // The bus shows the beat issued last. Its select changes at the edge that captures the write,
+  // and the beat stays on the SRAM pins for the whole capture cycle.
+  logic [SLOTS_WB-1:0] shown_beat0;
+  logic [SLOTS_WB-1:0] shown_beat1;
+
+  always_ff @(posedge clk) begin
+    if (write_issue != '0) begin
+      shown_beat0 <= issue_slot & ~slot_written0;
+      shown_beat1 <= issue_slot & slot_written0;
+    end
+  end
+
+  always_comb begin
+    write_data = '0;
+    for (int s = 0; s < SLOTS_WB; s++) begin
+      write_data = write_data | ({BEAT_BITS{shown_beat0[s]}} & beat0_data[s])
+                              | ({BEAT_BITS{shown_beat1[s]}} & beat1_data[s]);
+    end
   end
 
   // HEADERS WRITTEN
@@ -209,6 +257,8 @@ module store_write_buffer
     end
   end
 
+  // Each processor's context follows its next header to be written, so an idle start port
+  // already shows the context of its next start.
   always_ff @(posedge clk) begin
     for (int p = 0; p < PROCS_PER_STORE; p++) begin
       for (int s = 0; s < SLOTS_WB; s++) begin
@@ -259,8 +309,10 @@ module store_write_buffer
 
   // READ HOLD
   // A processor's wait counts, as a thermometer code, the cycles in which its dispatch write was
-  // ready and lost the SRAM pair. It clears only when the processor has had no header in the
-  // buffer for a cycle, so a backlog of its headers keeps the hold until the backlog is written.
+  // ready and its pair was taken by an egress read or by requests that a done counts. A cycle
+  // lost to an older write of another processor is not counted, because egress is not to blame.
+  // The wait clears only when the processor has had no header in the buffer for a cycle, so a
+  // backlog of its headers keeps the hold until the backlog is written.
   logic [3:0]                 wait_code [PROCS_PER_STORE];
   logic [PROCS_PER_STORE-1:0] hold_q;
 
@@ -280,7 +332,7 @@ module store_write_buffer
             present = 1'b1;
           end
         end
-        lost = write_ready[p] && !write_issue[p];
+        lost = write_ready[p] && (egress_valid[p] || !write_open[p]);
         if (!present) begin
           wait_code[p] <= '0;
           hold_q[p] <= 1'b0;
@@ -298,10 +350,10 @@ module store_write_buffer
 
   // CHECKS
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !beat0_hit || (slot_valid != '1));
+    !beat0_hit || (free != '0));
 
   beat1_has_slot: assert property (@(posedge clk) disable iff (!rst_n)
-    !beat1_hit || ((fill_slot & slot_valid & ~slot_beat1) != '0));
+    !beat1_hit || ((fill_slot & load0_q) != '0) || ((fill_slot & slot_valid & ~slot_beat1 & ~load1_q) != '0));
 
   // A slot is paid within three cycles of its free and needs at least three to be filled and
   // written again, so a second free never lands on an unpaid credit.
@@ -310,5 +362,8 @@ module store_write_buffer
 
   issue_has_candidate: assert property (@(posedge clk) disable iff (!rst_n)
     (write_issue & ~write_ready) == '0);
+
+  one_write: assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(write_issue));
 
 endmodule
