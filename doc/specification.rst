@@ -184,6 +184,13 @@ into ``u_store0`` and ``u_store2``, which forward it registered to their east ne
 return bus runs from each west store through its east neighbour to the east band. The feedthrough
 registers of the stores at the row ends are unused, which is the cost of one hardened partition.
 
+Inside the partition three 512-bit buses run from west to east: the dispatch feedthrough from the
+west pins to the east pins, the return chain from ``ret_in`` through the four processor stages to
+the return register, and the write-data bus from the write buffer to the four SRAM pairs. Read
+beats, processor data and BIST read data stay beside their own pair. That is about 1,560 horizontal
+data wires, where the first design had about 4,100 (run record *context_store routing trial 1*).
+Over the SRAM stacks only M6 runs horizontally, so these buses belong in the band above them.
+
 The horizontal channel carries completions (16 x 12 wires), egress requests, read holds, credits,
 appends, context frees and test control, about 300 wires against about 430 tracks on M4 and M6.
 
@@ -887,6 +894,8 @@ March BIST covers all 40 macros at 900 MHz. Each of the six engines (one per sto
 staging, one for the link regfiles) runs March C- over its memories in parallel: up(w0), up(r0,w1),
 up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with solid backgrounds, 10N operations. It covers
 stuck-at, transition, address-decoder and inter-word coupling faults, not intra-word coupling.
+With solid backgrounds a read word is judged by its AND and OR alone, so each store reduces every
+SRAM's word to those two bits beside the SRAM, and 16 bits instead of 2,048 reach its engine.
 
 A run goes as follows:
 

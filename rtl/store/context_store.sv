@@ -177,12 +177,21 @@ module context_store
   );
 
   // BIST
-  logic                                 bist_busy;
-  logic                                 mem_en;
-  logic                                 mem_ce;
-  logic                                 mem_we;
-  logic [5:0]                           mem_addr;
-  logic [WORD_BITS-1:0]                 mem_wdata;
+  logic                                   bist_busy;
+  logic                                   mem_en;
+  logic                                   mem_ce;
+  logic                                   mem_we;
+  logic [5:0]                             mem_addr;
+  logic [WORD_BITS-1:0]                   mem_wdata;
+  logic [2*PROCS_PER_STORE-1:0]           mem_all_ones;    // bit 2p is SRAM A of processor p
+  logic [2*PROCS_PER_STORE-1:0]           mem_any_ones;
+  logic [2*PROCS_PER_STORE*WORD_BITS-1:0] mem_rdata;
+
+  // The engine judges a read word only by its AND and OR, so each word is rebuilt from the two
+  // bits that its bank reduces, and no read data crosses the partition.
+  for (genvar m = 0; m < 2 * PROCS_PER_STORE; m++) begin : g_bist_word
+    assign mem_rdata[m*WORD_BITS +: WORD_BITS] = {{(WORD_BITS-1){mem_all_ones[m]}}, mem_any_ones[m]};
+  end
 
   march_engine #(
     .ADDR_BITS (6),
@@ -200,7 +209,7 @@ module context_store
     .mem_we    (mem_we),
     .mem_addr  (mem_addr),
     .mem_wdata (mem_wdata),
-    .mem_rdata (read_data)
+    .mem_rdata (mem_rdata)
   );
 
   // PROCESSORS
@@ -294,7 +303,9 @@ module context_store
       .bist_ce         (mem_ce),
       .bist_we         (mem_we),
       .bist_addr       (mem_addr),
-      .bist_wdata      (mem_wdata)
+      .bist_wdata      (mem_wdata),
+      .bist_all_ones   (mem_all_ones[2*p +: 2]),
+      .bist_any_ones   (mem_any_ones[2*p +: 2])
     );
 
     store_return_stage u_return_stage (

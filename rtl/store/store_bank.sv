@@ -40,7 +40,9 @@ module store_bank
   input  logic                              bist_ce,
   input  logic                              bist_we,
   input  logic [5:0]                        bist_addr,
-  input  logic [WORD_BITS-1:0]              bist_wdata
+  input  logic [WORD_BITS-1:0]              bist_wdata,
+  output logic [1:0]                        bist_all_ones,     // {B, A}
+  output logic [1:0]                        bist_any_ones      // {B, A}
 );
 
   // PRIORITY
@@ -139,6 +141,12 @@ module store_bank
   );
 
   assign read_data = {b_rdata, a_rdata};
+
+  // BIST READ CHECK
+  // March backgrounds are solid, so a word is judged by its AND and OR alone, reduced here beside
+  // the SRAMs.
+  assign bist_all_ones = {&b_rdata, &a_rdata};
+  assign bist_any_ones = {|b_rdata, |a_rdata};
 
   // RESPONSES
   logic       read_capture;
