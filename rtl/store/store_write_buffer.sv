@@ -198,33 +198,39 @@ module store_write_buffer
   end
 
   // BEAT STORAGE
-  logic [SLOTS_WB-1:0]  beat0_clk;
-  logic [SLOTS_WB-1:0]  beat1_clk;
-  logic [BEAT_BITS-1:0] beat0_data [SLOTS_WB];
-  logic [BEAT_BITS-1:0] beat1_data [SLOTS_WB];
+  logic [SLOTS_WB*BEAT_BITS-1:0] beat0_store;
+  logic [SLOTS_WB*BEAT_BITS-1:0] beat1_store;
 
   for (genvar s = 0; s < SLOTS_WB; s++) begin : g_slot
+    logic                 beat0_clk;
+    logic                 beat1_clk;
+    logic [BEAT_BITS-1:0] beat0_data;
+    logic [BEAT_BITS-1:0] beat1_data;
+
     clock_gate u_beat0_gate (
       .clk         (clk),
       .enable      (load0_q[s]),
       .test_enable (scan_en),
-      .gated_clk   (beat0_clk[s])
+      .gated_clk   (beat0_clk)
     );
 
     clock_gate u_beat1_gate (
       .clk         (clk),
       .enable      (load1_q[s]),
       .test_enable (scan_en),
-      .gated_clk   (beat1_clk[s])
+      .gated_clk   (beat1_clk)
     );
 
-    always_ff @(posedge beat0_clk[s]) begin
-      beat0_data[s] <= dsp_data;
+    always_ff @(posedge beat0_clk) begin
+      beat0_data <= dsp_data;
     end
 
-    always_ff @(posedge beat1_clk[s]) begin
-      beat1_data[s] <= dsp_data;
+    always_ff @(posedge beat1_clk) begin
+      beat1_data <= dsp_data;
     end
+
+    assign beat0_store[s*BEAT_BITS +: BEAT_BITS] = beat0_data;
+    assign beat1_store[s*BEAT_BITS +: BEAT_BITS] = beat1_data;
   end
 
   // WRITE DATA
@@ -243,8 +249,8 @@ module store_write_buffer
   always_comb begin
     write_data = '0;
     for (int s = 0; s < SLOTS_WB; s++) begin
-      write_data = write_data | ({BEAT_BITS{shown_beat0[s]}} & beat0_data[s])
-                              | ({BEAT_BITS{shown_beat1[s]}} & beat1_data[s]);
+      write_data = write_data | ({BEAT_BITS{shown_beat0[s]}} & beat0_store[s*BEAT_BITS +: BEAT_BITS])
+                              | ({BEAT_BITS{shown_beat1[s]}} & beat1_store[s*BEAT_BITS +: BEAT_BITS]);
     end
   end
 
