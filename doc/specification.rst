@@ -120,8 +120,10 @@ The partition outline is derived from the first flow synthesis of ``context_stor
 utilization. That synthesis ran at 32 contexts with the stock adder map (44,613 cells), and the
 scan swap is an estimate. Both placements of the partition measured 51.1% on the placed database
 (run record *context_store placement 1 and 2*, 32 contexts). At 16 contexts without the adder map
-the partition synthesizes to 31,701 cells, so the outline has some room to spare. We keep it until
-RTL freeze and derive it again then.
+the partition synthesized to 31,701 cells and placed at 50.0%. With the return chain and the shared
+write-data bus it synthesizes to 28,246 cells and places at 48.7% (run record *context_store
+placement 4*), which is below the 49% that the floorplan check accepts. The outline must therefore
+be derived again from this synthesis, and until then the partition's floorplan check fails.
 
 .. list-table::
    :header-rows: 1
@@ -691,7 +693,8 @@ The done path (pin, count, 32:1 lookup, lane register) arrived at 814 ps and the
 932 ps with a 445 ps input delay, in the store's own unit synthesis at 32 contexts with ideal clocks
 and no wires (slack +256 ps and +126 ps). With the 555 ps ``erq`` budget the slack falls to about
 16 ps before wires. After global placement (``context_store`` placement 2) the ``erq`` path is
-the partition's worst and meets timing with 43.5 ps of slack.
+the partition's worst and meets timing with 43.5 ps of slack. In placement 4 it has 28.7 ps, and
+the worst input is ``ret_in_valid``, which gates all 512 bits at the start of the return chain.
 
 Placed timing
 -------------
@@ -699,8 +702,7 @@ Placed timing
 Our goal at global placement is a WNS of -56 ps or better, about 5% of the period. All figures
 below are at SS after global placement, with ideal clocks, placement parasitics and typical-only
 SRAM views, and the top reads the partition through its placed views, so every figure is an
-estimate. Nothing has been routed yet, and the partition has not been placed again at 16
-contexts.
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -714,6 +716,11 @@ contexts.
      - 32
      - +43.5
      - 0
+     - met
+   * - ``context_store`` placement 4
+     - 16
+     - -37.6
+     - -1,478.7
      - met
    * - ``torgau_rob`` placement 1
      - 32
@@ -789,9 +796,9 @@ adder map, at 16 contexts.
      - Measured
    * - ``context_store``
      - 25,000
-     - about 31,700
+     - about 28,200
      - 50,000
-     - 31,701 (first flow synthesis)
+     - 28,246 (synthesis of ``context_store`` placement 4)
    * - ``torgau_rob``
      - 17,000
      - about 39,200
@@ -803,7 +810,8 @@ Both levels came out above the plan's first estimates, at 32 contexts (34,335 an
 adder map the first counts at 32 contexts were 44,613 and 50,813. Sixteen contexts come nearest
 the estimates, so we set ``CONTEXTS`` there and carry the measured sizes as the planned ones. The
 dispatcher's take register and the bus registers without enables then took the top from 40,143 to
-39,165 cells.
+39,165 cells. The partition's return chain, shared write-data bus and request delay then took it
+from 31,701 to 28,246 cells.
 
 The top estimate was low because it left out the order tracker's 512-bit completion map and head
 markers with their 16-lane decoders, the head and tail state of every queue, and the staging skid.

@@ -56,6 +56,22 @@ where the stage computes them.
      - 47,611
      - not run
      - 18,766 um2 at resize
+   * - :doc:`context_store_place_4`
+     - global placement, chains stitched
+     - -37.6
+     - -1,478.7
+     -
+     -
+     -
+     - 48.7%, 28,246 cells
+   * - :doc:`context_store_route_2`
+     - clock tree (stopped in hold repair), global route of the detailed placement (stopped)
+     - -42.3
+     - -4,488.7
+     - -58.8
+     - 16,931 at iteration 10 (no tree)
+     - not run
+     - 18,772 um2 at the clock tree
    * - :doc:`torgau_rob_place_1`
      - global placement
      - -238.6
