@@ -44,7 +44,9 @@ levels, with the three surviving mutants listed in the run records.
        address give 10 cycles against 8 and a four-cycle grant loop.
      - high
      - The done goes from the pin through the lookup into the lane register, ``erq`` goes straight
-       into the flops beside the SRAMs, and the regfile read address comes from the arbiter.
+       into the flops beside the SRAMs, and the regfile read address comes from the arbiter. An
+       east store registers ``erq`` once more instead of delaying its read beats, which keeps the
+       row at 8 cycles.
      - ``latency``, at most 8 cycles for a processor in every store, and one queue alone granted
        every third cycle (pass). Tracker unit bench checks the 8-cycle path and the loop
        (pass). The ``erq`` path meets timing with 43.5 ps of slack in ``context_store`` placement 2
@@ -121,13 +123,15 @@ levels, with the three surviving mutants listed in the run records.
        order then holds every header of the partition behind that one, credits stop, and the other
        three processors are skipped although they have free contexts.
      - medium
-     - Headers are written in order per processor only. ``read_hold`` stops grants to that
-       processor after 4 lost cycles, and the write buffer has 3 headers, from a credit loop of at
-       most 17 cycles against one header per 8 cycles.
-     - Store unit bench ``rate``, no credit stall and start at most 10 cycles after beat 0 (pass),
-       28 cycles without ``read_hold``. Store unit bench ``read_hold``, a lone header in each
-       write-buffer slot under back-to-back egress reads, with the rise and fall of ``read_hold``
-       and the start within 10 cycles (pass). ``hotspot`` and ``dealing`` (pass). With 16 contexts a
+     - Headers are written in order per processor only, and the oldest header whose pair is free
+       takes the shared write-data bus. ``read_hold`` stops grants to that processor after 4 lost
+       cycles, and the write buffer has 3 headers, from a credit loop of at most 22 cycles against
+       one header per 8 cycles.
+     - Store unit bench ``rate``, no credit stall and start at most 10 cycles after beat 0 in a
+       west store and 11 in an east store (pass), 28 cycles without ``read_hold`` in the first
+       design. Store unit bench ``read_hold``, a lone header in each write-buffer slot under
+       back-to-back egress reads, with the rise and fall of ``read_hold`` and the start within 10
+       cycles (pass). ``hotspot`` and ``dealing`` (pass). With 16 contexts a
        store can run out of credits when most processors are full and three headers in a row go to
        it. Its processors are then skipped, which is the credit rule, so ``dealing`` checks
        strictly only while every processor has free contexts.

@@ -120,8 +120,10 @@ The partition outline is derived from the first flow synthesis of ``context_stor
 utilization. That synthesis ran at 32 contexts with the stock adder map (44,613 cells), and the
 scan swap is an estimate. Both placements of the partition measured 51.1% on the placed database
 (run record *context_store placement 1 and 2*, 32 contexts). At 16 contexts without the adder map
-the partition synthesizes to 31,701 cells, so the outline has some room to spare. We keep it until
-RTL freeze and derive it again then.
+the partition synthesized to 31,701 cells and placed at 50.0%. With the return chain and the shared
+write-data bus it synthesizes to 28,246 cells and places at 48.7% (run record *context_store
+placement 4*), which is below the 49% that the floorplan check accepts. The outline must therefore
+be derived again from this synthesis, and until then the partition's floorplan check fails.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +186,13 @@ into ``u_store0`` and ``u_store2``, which forward it registered to their east ne
 return bus runs from each west store through its east neighbour to the east band. The feedthrough
 registers of the stores at the row ends are unused, which is the cost of one hardened partition.
 
+Inside the partition three 512-bit buses run from west to east: the dispatch feedthrough from the
+west pins to the east pins, the return chain from ``ret_in`` through the four processor stages to
+the return register, and the write-data bus from the write buffer to the four SRAM pairs. Read
+beats, processor data and BIST read data stay beside their own pair. That is about 1,560 horizontal
+data wires, where the first design had about 4,100 (run record *context_store routing trial 1*).
+Over the SRAM stacks only M6 runs horizontally, so these buses belong in the band above them.
+
 The horizontal channel carries completions (16 x 12 wires), egress requests, read holds, credits,
 appends, context frees and test control, about 300 wires against about 430 tracks on M4 and M6.
 
@@ -204,8 +213,8 @@ due. The target is the next processor after the last one in the dealing order 0,
 9, 13, 2, 6, 10, 14, 3, 7, 11, 15, among processors with a free context whose store has a credit.
 Busy processors are masked as in the output-busy lines of iRGRR/PM (*iRGRR/PM: a new high-speed
 crossbar packet scheduling scheme*, section 3). While every processor has a free context, the
-order gives each store one header every 8 cycles at full rate, which is longer than its unblocked
-credit loop (`Write-buffer depth`_).
+order gives each store one header every 8 cycles at full rate, so its three write-buffer credits
+cover a credit loop of up to 24 cycles (`Write-buffer depth`_).
 
 The beat-0 accept is registered in the take register (``take_q``) together with the target's
 processor and context, and the allocation map is set from it one cycle later. This keeps
@@ -240,12 +249,22 @@ even words, B for odd words). The priority is:
 #. dispatch write,
 #. processor request.
 
-Dispatch beats whose ``dsp_in_proc[3:2]`` equals the store number are written into a free slot of
-the write buffer (``WB_HEADERS`` = 3 headers) straight from ``dsp_in``, in parallel with the
-feedthrough register. A processor's headers are written in arrival order, and different processors
-proceed in parallel. When beat 1 issues, the slot is freed and owes a credit. In the next cycle the
-queue table entry is written and the start FIFO of the processor is pushed. Start is valid 4 cycles
-after beat 0 is on ``dsp_in`` when nothing blocks.
+The write buffer (``WB_HEADERS`` = 3 headers) takes the dispatch beats whose ``dsp_in_proc[3:2]``
+equals the store number. The slot is chosen while the beat is on ``dsp_in`` and the choice is
+registered. One cycle later the slot loads the beat and the header fields from the feedthrough
+registers, so every slot enable, and the enable of every beat clock gate, is a flop output.
+
+One 512-bit write-data bus runs from the buffer to the four SRAM pairs and carries one beat per
+cycle, which is all the dispatch bus can deliver. A processor's headers are written in arrival
+order. In each cycle the oldest header whose pair is free for a dispatch write issues, so a header
+can pass an older one of another processor whose pair is busy. The age order comes from flops, and
+only the egress reads of the cycle enter the last gate of the choice, which keeps ``erq`` on a
+short path. A processor whose write waits for an older header leaves its pair idle. The bus shows
+the beat issued last, and its select changes at the edge at which the SRAM captures the write.
+
+When beat 1 issues, the slot is freed and owes a credit. In the next cycle the queue table entry is
+written and the start FIFO of the processor is pushed. Start is valid 5 cycles after beat 0 is on
+``dsp_in`` when nothing blocks.
 
 A processor request is accepted into a two-entry queue with registered ready, at one per cycle
 sustained. A read returns ``proc_rsp_valid`` 4 cycles after acceptance when not blocked, and
@@ -259,14 +278,32 @@ the last counted request issues. At most one done per processor waits, and the d
 again one cycle after the forward.
 
 ``read_hold[p]`` is a register. It rises in the cycle after the fourth cycle in which a dispatch
-write for processor ``p`` was ready and lost its pair, and falls one cycle after the last beat 1 of
-the processor's backlog issues. The arbiter grants no queue whose head lies in a processor with
+write for processor ``p`` was ready and lost its pair to an egress read or to requests counted by a
+waiting done, and falls one cycle after the last beat 1 of the processor's backlog issues. A cycle
+in which the write waits for an older header of another processor is not counted. The arbiter grants no queue whose head lies in a processor with
 ``read_hold`` high, so the write gets the pair within a bounded time.
 
 The store also carries the return path. A west store (``ret_east`` = 0) puts its own beats on
-``ret_out`` in cycle 6 of the completion-to-egress table. An east store delays its own beats one
-more register and passes the west neighbour's beats through its return register, so both stores of
-a row deliver in cycle 7 and the row bus never carries two beats in one cycle.
+``ret_out`` in cycle 6 of the completion-to-egress table. An east store registers each ``erq``
+request once more before its priority select, so its SRAMs are read one cycle later and its beats
+reach the return register in cycle 6, the cycle in which the west neighbour's beats pass through
+it. Both stores of a row therefore deliver in cycle 7, and the row bus never carries two beats in
+one cycle. Delaying the 14-bit request instead of the 512-bit beat saves 512 flops.
+
+The return register is fed by one 512-bit OR chain. It starts at the west edge with ``ret_in_data``
+gated by ``ret_in_valid``, passes one stage per processor from processor 0 in the west to
+processor 3 in the east, and ends at the return register beside the east edge pins. Each stage
+adds its processor's read beat, gated by a one-hot select registered one cycle after the SRAM
+capture, and sits beside that processor's SRAMs, so no read beat travels to the middle of the
+partition. At most one source is valid in a cycle. The stage is a module of its own
+(``store_return_stage``) and is kept in synthesis, because the flattened chain would be rebalanced
+into a tree.
+
+The delay moves every use of the east store's pairs by egress one cycle later, and nothing else
+depends on it. The priority select, ``read_hold`` and the lost-cycle count all look at the pair in
+the cycle of the access. A completion leaves the store only after the requests it counts have
+issued, so the later read sees them as before. BIST drives the SRAM pins directly and runs only
+while no header is allocated.
 
 Order tracker and egress arbiter
 --------------------------------
@@ -414,17 +451,20 @@ is at its queue's head and egress is idle. There is no spare cycle.
    * - 3
      - channel, store
      - ``erq`` from the grant register through the priority select into the address and enable
-       flops beside the SRAMs, regfile data gives sideband and link
+       flops beside the SRAMs (west store) or into the request delay register (east store),
+       regfile data gives sideband and link
    * - 4
      - store
-     - SRAM captures beat 0, beat 1 through the priority select
+     - west store: SRAM captures beat 0, beat 1 through the priority select. East store: beat 0
+       through the priority select
    * - 5
      - store
-     - SRAM data (218 ps) through the processor select into the return register (west store) or
-       the delay register (east store)
+     - west store: SRAM data (218 ps) through the return chain into the return register. East
+       store: SRAM captures beat 0
    * - 6
      - row
-     - west store's beat into the east store's return register, east store's own beat moves on
+     - west store's beat along the east store's return chain into its return register, east
+       store's own beat from its SRAMs joins the chain at its stage
    * - 7
      - east band
      - bypass into the egress output register
@@ -433,7 +473,7 @@ is at its queue's head and egress is idle. There is no spare cycle.
      - first beat valid at ``egr_data``
 
 Beat 1 follows one cycle behind. Two store inputs reach their first register through logic, the
-done through the queue lookup and ``erq`` through the priority select. Their budgets are in
+done through the queue lookup and ``erq`` through the priority select of a west store. Their budgets are in
 `Sizes and margins`_.
 
 Order tracker loop and hazards
@@ -526,23 +566,27 @@ pulse in cycle x at the end of x, chooses the target in x+1, and accepts beat 0 
    * - c1
      - beat 0 in the dispatcher's bus register, ``dsp_in`` of the near store
    * - c2
-     - beat 0 in the near store's feedthrough register, written into a far-store slot
+     - beat 0 in the near store's feedthrough register, on ``dsp_in`` of the far store, slot chosen
    * - c3
-     - beat 0 through the priority select, beat 1 into the slot
+     - beat 0 in the far store's feedthrough register, loaded into the slot
    * - c4
-     - beat 1 issued, slot freed, credit flop set
+     - beat 0 through the priority select, beat 1 into the slot
    * - c5
-     - ``dsp_credit`` high
+     - beat 1 issued, slot freed, credit flop set
    * - c6
-     - credit counted, target chosen, ``prs_ready`` registered
+     - ``dsp_credit`` high
    * - c7
+     - credit counted, target chosen, ``prs_ready`` registered
+   * - c8
      - next beat 0 accepted with this credit
 
-The unblocked loop is L0 = 7 cycles (6 for a near store). Every cycle that a beat loses its SRAM
-pair adds one. The most a header can lose is W = 10 cycles: 4 lost cycles of any cause before
-``read_hold`` rises, 2 cycles for an egress read granted in the cycle before the arbiter saw
-``read_hold``, and 2 cycles for each of two dones that wait with two counted requests each. So the
-loop is at most L = 17 cycles.
+The unblocked loop is L0 = 8 cycles (7 for a near store), one cycle longer than when the slots
+were loaded from the pins. Every cycle that a beat waits adds one. A header can lose its pair for
+at most W = 10 cycles: 4 lost cycles before ``read_hold`` rises, 2
+cycles for an egress read granted in the cycle before the arbiter saw ``read_hold``, and 2 cycles
+for each of two dones that wait with two counted requests each. It can also wait for the write-data
+bus while at most two older headers of other processors are written, which takes 4 cycles. So the
+loop is at most L = L0 + W + 4 = 22 cycles.
 
 At full rate a store receives one header every 8 cycles and its four processors take turns, so a
 header never waits behind another header of the same processor. With N buffer headers the credit of
@@ -556,19 +600,24 @@ header i must be back before header i+N is due, so L <= 8N.
      - N = 2 (16 cycles)
      - N = 3 (24 cycles)
    * - no contention
-     - 7
-     - 9 spare
-     - 17 spare
+     - 8
+     - 8 spare
+     - 16 spare
    * - back-to-back egress reads, ``read_hold``
-     - 13
-     - 3 spare
-     - 11 spare
+     - 14
+     - 2 spare
+     - 10 spare
    * - and two waiting dones
-     - 17
-     - 1 short
-     - 7 spare
+     - 18
+     - 2 short
+     - 6 spare
+   * - and two older headers on the write-data bus
+     - 22
+     - 6 short
+     - 2 spare
 
-We use ``WB_HEADERS`` = 3. The bound holds only while the arbiter masks with ``read_hold``
+We use ``WB_HEADERS`` = 3, which still covers the worst case, with 2 cycles to spare instead of 7
+before the slots were loaded from the feedthrough and shared the write-data bus. The bound holds only while the arbiter masks with ``read_hold``
 combinationally in its arbitration cycle. Each register added on ``read_hold`` at the top adds 2
 lost cycles to W.
 
@@ -644,7 +693,8 @@ The done path (pin, count, 32:1 lookup, lane register) arrived at 814 ps and the
 932 ps with a 445 ps input delay, in the store's own unit synthesis at 32 contexts with ideal clocks
 and no wires (slack +256 ps and +126 ps). With the 555 ps ``erq`` budget the slack falls to about
 16 ps before wires. After global placement (``context_store`` placement 2) the ``erq`` path is
-the partition's worst and meets timing with 43.5 ps of slack.
+the partition's worst and meets timing with 43.5 ps of slack. In placement 4 it has 28.7 ps, and
+the worst input is ``ret_in_valid``, which gates all 512 bits at the start of the return chain.
 
 Placed timing
 -------------
@@ -652,8 +702,7 @@ Placed timing
 Our goal at global placement is a WNS of -56 ps or better, about 5% of the period. All figures
 below are at SS after global placement, with ideal clocks, placement parasitics and typical-only
 SRAM views, and the top reads the partition through its placed views, so every figure is an
-estimate. Nothing has been routed yet, and the partition has not been placed again at 16
-contexts.
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -667,6 +716,11 @@ contexts.
      - 32
      - +43.5
      - 0
+     - met
+   * - ``context_store`` placement 4
+     - 16
+     - -37.6
+     - -1,478.7
      - met
    * - ``torgau_rob`` placement 1
      - 32
@@ -742,9 +796,9 @@ adder map, at 16 contexts.
      - Measured
    * - ``context_store``
      - 25,000
-     - about 31,700
+     - about 28,200
      - 50,000
-     - 31,701 (first flow synthesis)
+     - 28,246 (synthesis of ``context_store`` placement 4)
    * - ``torgau_rob``
      - 17,000
      - about 39,200
@@ -756,7 +810,8 @@ Both levels came out above the plan's first estimates, at 32 contexts (34,335 an
 adder map the first counts at 32 contexts were 44,613 and 50,813. Sixteen contexts come nearest
 the estimates, so we set ``CONTEXTS`` there and carry the measured sizes as the planned ones. The
 dispatcher's take register and the bus registers without enables then took the top from 40,143 to
-39,165 cells.
+39,165 cells. The partition's return chain, shared write-data bus and request delay then took it
+from 31,701 to 28,246 cells.
 
 The top estimate was low because it left out the order tracker's 512-bit completion map and head
 markers with their 16-lane decoders, the head and tail state of every queue, and the staging skid.
@@ -853,6 +908,8 @@ March BIST covers all 40 macros at 900 MHz. Each of the six engines (one per sto
 staging, one for the link regfiles) runs March C- over its memories in parallel: up(w0), up(r0,w1),
 up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with solid backgrounds, 10N operations. It covers
 stuck-at, transition, address-decoder and inter-word coupling faults, not intra-word coupling.
+With solid backgrounds a read word is judged by its AND and OR alone, so each store reduces every
+SRAM's word to those two bits beside the SRAM, and 16 bits instead of 2,048 reach its engine.
 
 A run goes as follows:
 

@@ -111,30 +111,35 @@ module context_store
   logic [PROCS_PER_STORE-1:0]              write_ready;
   logic [PROCS_PER_STORE-1:0]              write_last;
   logic [PROCS_PER_STORE*CONTEXT_BITS-1:0] write_context;
-  logic [PROCS_PER_STORE*WB_HEADERS-1:0]   write_slot;
+  logic [PROCS_PER_STORE-1:0]              write_first;
+  logic [PROCS_PER_STORE-1:0]              write_open;
   logic [PROCS_PER_STORE-1:0]              write_issue;
-  logic [WB_HEADERS*BEAT_BITS-1:0]         slot_data;
+  logic [BEAT_BITS-1:0]                    write_data;
   logic [PROCS_PER_STORE-1:0]              written_valid;
   logic [PROCS_PER_STORE*CONTEXT_BITS-1:0] written_context;
   logic [PROCS_PER_STORE*SOURCE_BITS-1:0]  written_queue;
+  logic [PROCS_PER_STORE-1:0]              egress_valid;
 
   store_write_buffer u_write_buffer (
     .clk             (core_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .store_id        (store_id),
-    .dsp_valid       (dsp_in_valid),
-    .dsp_last        (dsp_in_last),
-    .dsp_proc        (dsp_in_proc),
-    .dsp_context     (dsp_in_context),
-    .dsp_queue       (dsp_in_queue),
-    .dsp_data        (dsp_in_data),
+    .dsp_in_valid    (dsp_in_valid),
+    .dsp_in_last     (dsp_in_last),
+    .dsp_in_store    (dsp_in_proc[3:2]),
+    .dsp_proc        (dsp_out_proc[1:0]),
+    .dsp_context     (dsp_out_context),
+    .dsp_queue       (dsp_out_queue),
+    .dsp_data        (dsp_out_data),
     .write_ready     (write_ready),
     .write_last      (write_last),
     .write_context   (write_context),
-    .write_slot      (write_slot),
+    .write_first     (write_first),
+    .write_open      (write_open),
+    .egress_valid    (egress_valid),
     .write_issue     (write_issue),
-    .slot_data       (slot_data),
+    .write_data      (write_data),
     .written_valid   (written_valid),
     .written_context (written_context),
     .written_queue   (written_queue),
@@ -143,10 +148,11 @@ module context_store
   );
 
   // EGRESS AND RETURN
-  logic [PROCS_PER_STORE-1:0]           egress_valid;
-  logic                                 egress_last;
-  logic [CONTEXT_BITS-1:0]              egress_context;
-  logic [PROCS_PER_STORE*BEAT_BITS-1:0] read_data;
+  logic                                     egress_last;
+  logic [CONTEXT_BITS-1:0]                  egress_context;
+  logic [PROCS_PER_STORE*BEAT_BITS-1:0]     read_data;
+  logic [PROCS_PER_STORE-1:0]               chain_select;
+  logic [(PROCS_PER_STORE+1)*BEAT_BITS-1:0] chain;          // stage p reads slice p
 
   store_return u_return (
     .clk            (core_clk),
@@ -159,7 +165,9 @@ module context_store
     .egress_valid   (egress_valid),
     .egress_last    (egress_last),
     .egress_context (egress_context),
-    .read_data      (read_data),
+    .chain_select   (chain_select),
+    .chain_start    (chain[0 +: BEAT_BITS]),
+    .chain_end      (chain[PROCS_PER_STORE*BEAT_BITS +: BEAT_BITS]),
     .ret_in_valid   (ret_in_valid),
     .ret_in_last    (ret_in_last),
     .ret_in_data    (ret_in_data),
@@ -169,12 +177,21 @@ module context_store
   );
 
   // BIST
-  logic                                 bist_busy;
-  logic                                 mem_en;
-  logic                                 mem_ce;
-  logic                                 mem_we;
-  logic [5:0]                           mem_addr;
-  logic [WORD_BITS-1:0]                 mem_wdata;
+  logic                                   bist_busy;
+  logic                                   mem_en;
+  logic                                   mem_ce;
+  logic                                   mem_we;
+  logic [5:0]                             mem_addr;
+  logic [WORD_BITS-1:0]                   mem_wdata;
+  logic [2*PROCS_PER_STORE-1:0]           mem_all_ones;    // bit 2p is SRAM A of processor p
+  logic [2*PROCS_PER_STORE-1:0]           mem_any_ones;
+  logic [2*PROCS_PER_STORE*WORD_BITS-1:0] mem_rdata;
+
+  // The engine judges a read word only by its AND and OR, so each word is rebuilt from the two
+  // bits that its bank reduces, and no read data crosses the partition.
+  for (genvar m = 0; m < 2 * PROCS_PER_STORE; m++) begin : g_bist_word
+    assign mem_rdata[m*WORD_BITS +: WORD_BITS] = {{(WORD_BITS-1){mem_all_ones[m]}}, mem_any_ones[m]};
+  end
 
   march_engine #(
     .ADDR_BITS (6),
@@ -192,7 +209,7 @@ module context_store
     .mem_we    (mem_we),
     .mem_addr  (mem_addr),
     .mem_wdata (mem_wdata),
-    .mem_rdata (read_data)
+    .mem_rdata (mem_rdata)
   );
 
   // PROCESSORS
@@ -265,9 +282,10 @@ module context_store
       .write_ready     (write_ready[p]),
       .write_last      (write_last[p]),
       .write_context   (write_context[p*CONTEXT_BITS +: CONTEXT_BITS]),
-      .write_slot      (write_slot[p*WB_HEADERS +: WB_HEADERS]),
+      .write_first     (write_first[p]),
+      .write_open      (write_open[p]),
       .write_issue     (write_issue[p]),
-      .slot_data       (slot_data),
+      .write_data      (write_data),
       .request_ready   (request_ready),
       .request_boost   (request_boost),
       .request_write   (request_write),
@@ -283,7 +301,16 @@ module context_store
       .bist_ce         (mem_ce),
       .bist_we         (mem_we),
       .bist_addr       (mem_addr),
-      .bist_wdata      (mem_wdata)
+      .bist_wdata      (mem_wdata),
+      .bist_all_ones   (mem_all_ones[2*p +: 2]),
+      .bist_any_ones   (mem_any_ones[2*p +: 2])
+    );
+
+    store_return_stage u_return_stage (
+      .select    (chain_select[p]),
+      .read_data (read_data[p*BEAT_BITS +: BEAT_BITS]),
+      .chain_in  (chain[p*BEAT_BITS +: BEAT_BITS]),
+      .chain_out (chain[(p+1)*BEAT_BITS +: BEAT_BITS])
     );
   end
 
