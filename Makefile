@@ -27,6 +27,11 @@ xcheck:
 bist-sim:
 	scripts/block_sim.sh -t bist -o build/bist $(SIM_LEVELS)
 
+# SLVT share and hold-buffer share of a level's database (SHARES_STAGE, the final one by default)
+SHARES_STAGE ?= 6_final
+shares-%:
+	SHARES_ODB=build/flow-$*/results/asap7/$*/base/$(SHARES_STAGE).odb openroad -no_init -exit scripts/cell_shares.tcl
+
 # Mutants rebuild the bench once each, so they get most of the machine.
 bench:
 	$(SIGNOFF) run signoff/context_store.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci-context_store
@@ -58,12 +63,25 @@ bumps:
 	  BUMP_OUT=signoff/torgau_rob.bumps.toml openroad -no_init -exit scripts/bump_sources.tcl
 
 # FULL SIGN-OFF
-# Hours long; its failures are the next work.
+# Hours long; its failures are the next work. The top is built on the routed partition's views,
+# and the project's own simulations run on both final netlists. Every step runs even where an
+# earlier one failed, and the target fails if any did.
+STORE_FINAL := build/flow-context_store/results/asap7/context_store/base
+TOP_FINAL := build/flow-torgau_rob/results/asap7/torgau_rob/base
+
 signoff:
-	$(FLOW) place-context_store
-	$(FLOW) place-torgau_rob
-	$(SIGNOFF) run signoff/context_store.toml
-	$(SIGNOFF) run signoff/torgau_rob.toml
+	status=0; \
+	$(FLOW) final-context_store || status=1; \
+	$(FLOW) views-context_store STORE_VIEW_STAGE=6_final || status=1; \
+	$(FLOW) final-torgau_rob STORE_VIEW_STAGE=6_final || status=1; \
+	$(SIGNOFF) run signoff/context_store.toml || status=1; \
+	$(SIGNOFF) run signoff/torgau_rob.toml || status=1; \
+	scripts/scan_shift_sim.sh -o build/scan_shift -d $(TOP_FINAL)/6_final.odb -c $(TOP_FINAL)/torgau_rob_scan_chains.txt \
+	  -p $(STORE_FINAL)/6_final.odb -q $(STORE_FINAL)/context_store_scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory xcheck NETLIST=$(TOP_FINAL)/6_final.odb PARTITION=$(STORE_FINAL)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory bist-sim NETLIST=$(TOP_FINAL)/6_final.odb PARTITION=$(STORE_FINAL)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory shares-context_store shares-torgau_rob || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow-* build/signoff

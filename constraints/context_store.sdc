@@ -118,6 +118,9 @@ if {!$test_inputs_held} {
   # Scan enable changes only between shift and capture at 100 MHz. The flow times it against
   # core_clk from the edge itself so that its tree is buffered and its hold is repaired.
   set_input_delay {*}$core_outside 0 [ports_matching scan_en]
+  # Scan enable also holds each chain's output low outside shift. Sign-off holds it constant in
+  # every mode, where this path does not exist, so the flow does not time scan_en to scan_out.
+  set_false_path -from [ports_matching scan_en] -to $scan_outputs
 }
 
 # ASYNCHRONOUS INPUTS

@@ -70,7 +70,7 @@ proc scan_sinks {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {[regexp {^(BUF|HB)} $master]} {
+      if {[regexp {^(BUF|HB)} $master] || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
         lappend nets [[$inst findITerm Y] getNet]
       } elseif {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
         lappend found [list INST $inst]

@@ -39,7 +39,9 @@ proc sinks {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|HB|INV)} $master kind]} {
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|HB|INV)} $master kind] || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
+        set kind [expr {[string match INV* $master] ? "INV" : "BUF"}]
         set next [[$inst findITerm Y] getNet]
         if {$next ne "NULL"} {
           lappend queue [list $next [expr {$inversions + ($kind eq "INV")}]]

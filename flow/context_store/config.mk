@@ -41,8 +41,8 @@ export SKIP_REPORT_METRICS = 1
 # Outline at 52% utilization of the placed netlist: 5,880 um2 of synthesized cells, 705 um2 more
 # for the scan swap, about 630 um2 of port buffers and taps, and 12,449 um2 of SRAMs. The die is
 # 1.6 times as wide as tall less 2 um, which makes the top twice as wide as tall.
-export DIE_AREA = 0 0 246.672 155.520
-export CORE_AREA = 1.080 1.080 245.592 154.440
+export DIE_AREA = 0 0 239.058 150.660
+export CORE_AREA = 1.080 1.080 237.978 149.580
 export FOOTPRINT_TCL = $(STORE_REPO)/flow/scripts/context_store_pins.tcl
 export MACRO_PLACEMENT_TCL = $(STORE_REPO)/flow/scripts/context_store_macros.tcl
 export POST_FLOORPLAN_TCL = $(STORE_REPO)/flow/scripts/scan_swap.tcl

@@ -38,3 +38,30 @@ for {set processor 0} {$processor < $processors} {incr processor} {
 }
 
 check_macros {R0}
+
+# RETURN CHAIN REGIONS
+# Each processor's return-chain stage is fenced in the band just above its SRAM pair, so that the
+# 512-bit chain runs west to east where every horizontal layer is free. Left to the placer, the
+# stages sat beside the read pins along the whole stack, and the chain crossed each stack on M6.
+for {set processor 0} {$processor < $processors} {incr processor} {
+  set x [expr {($processor + 1) * $span - ($width - $core_right) - $sram_width}]
+  set low_x [ord::microns_to_dbu [expr {$x - 8.0}]]
+  set high_x [ord::microns_to_dbu [expr {$x + $sram_width}]]
+  set low_y [ord::microns_to_dbu [expr {$core_bottom + 2 * $sram_height + $stack_gap + 3.0}]]
+  set high_y [ord::microns_to_dbu [expr {$core_bottom + 2 * $sram_height + $stack_gap + 9.0}]]
+  set region [odb::dbRegion_create $block return_stage_$processor]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $low_x $low_y $high_x $high_y
+  set group [odb::dbGroup_create $region return_stage_$processor]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string first "g_proc\\\[$processor\\\].u_return_stage/" [$inst getName]] == 0} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "no cells of the return stage of processor $processor"
+  }
+  puts "Return stage $processor: $members cells fenced at x [format %.1f [expr {$x - 8.0}]] um"
+}

@@ -333,6 +333,11 @@ set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 if {$latch_master eq "NULL"} {
   error "no DLLx1_ASAP7_75t_R master"
 }
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set enable_net [[$block findBTerm scan_en] getNet]
+if {$gate_master eq "NULL" || $enable_net eq "NULL"} {
+  error "no AND2x2_ASAP7_75t_R master or no scan_en net"
+}
 set chain_file [file join $::env(RESULTS_DIR) ${design}_scan_chains.txt]
 set chain_stream [open $chain_file w]
 puts $chain_stream "# CHAIN index scan_in scan_out flops lockups inverted, then one line a cell in shift order: kind instance clock_net x_um y_um"
@@ -416,9 +421,16 @@ foreach index $free_inputs {
   $latch setPlacementStatus PLACED
   [$latch findITerm D] connect $previous_net
   [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
-  [$latch findITerm Q] connect $out_net
   lappend cells [list LOCKUP [$latch getName] [[[$latch findITerm CLK] getNet] getName] $previous_point]
   incr latches
+
+  # The last flop has no reset, so the output is held low outside shift to keep it known
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
+  $gate setLocation [[$previous_flop getBBox] xMin] [[$previous_flop getBBox] yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect [scan_pin_net [$latch findITerm Q] [$latch getName]_q]
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm Y] connect $out_net
   set exit_wire [scan_distance $previous_point [scan_center $out_port]]
   incr total_wire $exit_wire
   incr connections 2
