@@ -116,43 +116,38 @@ TAP reset alone
 Floorplan
 =========
 
-The partition outline is derived from the first flow synthesis of ``context_store``, at 52%
-utilization. That synthesis ran at 32 contexts with the stock adder map (44,613 cells), and the
-scan swap is an estimate. Both placements of the partition measured 51.1% on the placed database
-(run record *context_store placement 1 and 2*, 32 contexts). At 16 contexts without the adder map
-the partition synthesized to 31,701 cells and placed at 50.0%. With the return chain and the shared
-write-data bus it synthesizes to 28,246 cells and places at 48.7% (run record *context_store
-placement 4*), which is below the 49% that the floorplan check accepts. The outline must therefore
-be derived again from this synthesis, and until then the partition's floorplan check fails.
+The partition outline is derived from the placed area of the partition, at 52% utilization. The
+first outline came from the first flow synthesis at 32 contexts and placed at 51.1%, and at
+50.0% once the partition held 16 contexts. With the return chain and the shared write-data bus
+the partition synthesized to 28,246 cells and placed at 48.7% of that outline (run record
+*context_store placement 4*), so the outline was derived again from that placement.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - synthesized cells
-     - 5,880
-   * - scan flop swap (SDFHx1 for DFFHQN)
-     - 705
-   * - port buffers and tap cells
-     - 630
+   * - placed cells, taps and port buffers (placement 4)
+     - 5,812
    * - 8 fakeram7_64x256 (33.25 x 46.8 um)
      - 12,449
    * - total
-     - 19,664
+     - 18,261
    * - core at 52%
-     - 37,815
+     - 35,117
 
-The die is 246.672 x 155.520 um with a 1.08 um core margin, so the core is 244.512 x 153.360 um
-(37,498 um2, 52.4%). We chose the aspect ratio so that the top comes out twice as wide as tall.
+The die is 239.058 x 150.660 um with a 1.08 um core margin, so the core is 236.898 x 148.500 um
+(35,179 um2). We chose the aspect ratio so that the top comes out twice as wide as tall. With the
+narrow queue entries on enables instead of clock gates (29,739 cells) it places at 51.6% (run
+record *context_store routing trial 3*).
 
 The top is built around the 2x2 partition array:
 
 * width: a 24 um west band, two partitions, a 12 um channel, and an east band of a fifth of the
-  die width, so W = (24 + 2 x 246.672 + 12) / 0.8 = 661.7 um, rounded to 661.824 um on the grid,
-* height: W / 2 = 330.48 um on the grid, which holds two partition rows and a 12 um channel
-  (323.04 um),
-* keep-out: the north-east corner, 132.4 x 66.1 um (a fifth of each side). Placement and every
+  die width, so W = (24 + 2 x 239.058 + 12) / 0.8 = 642.6 um on the grid,
+* height: W / 2 = 321.3 um, 320.76 um on the row grid, which holds two partition rows and a 12 um
+  channel (313.32 um),
+* keep-out: the north-east corner, 128.5 x 64.2 um (a fifth of each side). Placement and every
   routing and cut layer are blocked there, and rows are cut back to its edge.
 
 The north row (``u_store0``, ``u_store1``) is placed MX and the south row (``u_store2``,

@@ -43,12 +43,18 @@ check_macros {R0}
 # Each processor's return-chain stage is fenced in the band just above its SRAM pair, so that the
 # 512-bit chain runs west to east where every horizontal layer is free. Left to the placer, the
 # stages sat beside the read pins along the whole stack, and the chain crossed each stack on M6.
+# The fence's edges lie on the row and site grid, or the detailed placer leaves edge cells outside.
+set core_left [ord::dbu_to_microns [$core xMin]]
+set row_height 0.27
+set site_width 0.054
 for {set processor 0} {$processor < $processors} {incr processor} {
   set x [expr {($processor + 1) * $span - ($width - $core_right) - $sram_width}]
-  set low_x [ord::microns_to_dbu [expr {$x - 8.0}]]
-  set high_x [ord::microns_to_dbu [expr {$x + $sram_width}]]
-  set low_y [ord::microns_to_dbu [expr {$core_bottom + 2 * $sram_height + $stack_gap + 3.0}]]
-  set high_y [ord::microns_to_dbu [expr {$core_bottom + 2 * $sram_height + $stack_gap + 9.0}]]
+  set row [expr {ceil((2 * $sram_height + $stack_gap + 3.0) / $row_height)}]
+  set site [expr {floor(($x - 8.0 - $core_left) / $site_width)}]
+  set low_x [ord::microns_to_dbu [expr {$core_left + $site * $site_width}]]
+  set high_x [ord::microns_to_dbu [expr {$core_left + ($site + 760) * $site_width}]]
+  set low_y [ord::microns_to_dbu [expr {$core_bottom + $row * $row_height}]]
+  set high_y [ord::microns_to_dbu [expr {$core_bottom + ($row + 22) * $row_height}]]
   set region [odb::dbRegion_create $block return_stage_$processor]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region $low_x $low_y $high_x $high_y
