@@ -30,6 +30,7 @@ runs=(
   "context_store_tb +test=rate +east=1"
   "context_store_tb +test=bist"
   "context_store_tb +test=read_hold"
+  "context_store_tb +test=read_hold +east=1"
   "order_tracker_tb +seed=1"
   "order_tracker_tb +seed=2"
 )

@@ -175,12 +175,16 @@ module context_store_tb;
   int              hold_target;              // context of the watched header
   int              hold_target_cycle;        // its beat 0
   int              hold_start_cycle;
-  bit              hold_busy_next;           // beat 1 read of last cycle's request
+  bit [P-1:0]      hold_pair_busy[int];      // pairs taken by egress reads, by cycle
+  int              hold_older_proc[$];       // older headers of other processors
+  int              hold_older_ready[$];
+  int              hold_older_beats[$];
   int              hold_lost;
   int              hold_beats_written;
   int              hold_rise;                // cycle in which read_hold must be high
   int              hold_beat1_cycle;
   int              hold_seen;                // cycle in which read_hold was first seen high
+  int              hold_early;               // processor of a beat 0 sent after the third lost cycle
   int              hold_late[$];             // processors of beat 0s sent after that cycle
   int              hold_late_offset[$];
 
@@ -371,9 +375,20 @@ module context_store_tb;
       if (hold_dispatch[0] == hold_proc) begin
         hold_target = free_context(hold_proc);
         hold_target_cycle = int'(cycle);
+      end else begin
+        hold_older_proc.push_back(hold_dispatch[0]);
+        hold_older_ready.push_back(int'(cycle) + 2);
+        hold_older_beats.push_back(2);
       end
       send_beat0(hold_dispatch.pop_front());
       hold_beat0s++;
+      return;
+    end
+
+    if (hold_case && hold_early >= 0 && hold_lost >= 3) begin
+      if (usable_credits() <= 0) fail("directed header due but no credit");
+      send_beat0(hold_early);
+      hold_early = -1;
       return;
     end
 
@@ -581,17 +596,26 @@ module context_store_tb;
   endtask
 
   // READ HOLD EXPECTATION
-  // An egress read takes the pair in the cycle of its request and the next. The watched header
-  // is ready from the cycle after its beat 0 and writes one beat in each cycle that the pair is
-  // free. read_hold must be high from the cycle after its fourth lost cycle until its beat 1
-  // issues, and low again two cycles later.
+  // An egress read takes the pair in the cycle of its request and the next, one cycle later in
+  // an east store. A header's slot loads beat 0 one cycle after the choice, so its write is ready
+  // two cycles after beat 0 is on dsp_in. Each cycle the write-data bus carries one beat of the
+  // oldest ready header whose pair is free. A ready cycle of the watched write is lost when its
+  // pair is taken, and a cycle in which it only waits for the bus is not counted. read_hold must
+  // be high from the cycle after the fourth lost cycle until beat 1 issues, and low again two
+  // cycles later.
   task automatic track_read_hold();
-    bit busy;
+    bit bus_taken;
+    bit [P-1:0] busy;
     int now;
     if (!hold_case) return;
     now = int'(cycle);
-    busy = hold_busy_next || (erq_valid && erq_proc == 2'(hold_proc));
-    hold_busy_next = erq_valid && erq_proc == 2'(hold_proc);
+    if (erq_valid) begin
+      for (int k = 0; k < 2; k++) begin
+        if (!hold_pair_busy.exists(now + east + k)) hold_pair_busy[now + east + k] = '0;
+        hold_pair_busy[now + east + k][erq_proc] = 1'b1;
+      end
+    end
+    busy = hold_pair_busy.exists(now) ? hold_pair_busy[now] : '0;
 
     if (read_hold[hold_proc] && hold_seen < 0) hold_seen = now;
     if (hold_rise < 0 || now < hold_rise) begin
@@ -602,11 +626,21 @@ module context_store_tb;
       if (read_hold[hold_proc]) fail($sformatf("read_hold of processor %0d high after its write", hold_proc));
     end
 
-    if (hold_target_cycle >= 0 && now > hold_target_cycle && hold_beats_written < 2) begin
-      if (busy) begin
+    // older headers of other processors
+    bus_taken = 1'b0;
+    foreach (hold_older_proc[i]) begin
+      if (!bus_taken && hold_older_beats[i] != 0 && now >= hold_older_ready[i] && !busy[hold_older_proc[i]]) begin
+        hold_older_beats[i]--;
+        bus_taken = 1'b1;
+      end
+    end
+
+    // watched header
+    if (hold_target_cycle >= 0 && now >= hold_target_cycle + 2 && hold_beats_written < 2) begin
+      if (busy[hold_proc]) begin
         hold_lost++;
         if (hold_lost == 4) hold_rise = now + 1;
-      end else begin
+      end else if (!bus_taken) begin
         hold_beats_written++;
         if (hold_beats_written == 2) hold_beat1_cycle = now;
       end
@@ -791,8 +825,10 @@ module context_store_tb;
   // A lone header of one processor in each write-buffer slot, while back-to-back egress reads
   // hold that processor's pair. For slot 1 one header of another processor is still in slot 0
   // when it arrives. For slot 2 two are, and egress reads keep the first of them from its pair.
-  // Headers of other processors arrive while read_hold is high, so that one of them waits in
-  // another slot when the watched write ends, and read_hold must fall all the same.
+  // Headers of other processors arrive around the rise of read_hold and wait for the write-data
+  // bus behind the watched write, so read_hold must fall while they still hold other slots. For
+  // slots 0 and 1 one comes in the cycle after the third lost cycle and one in the cycle after the
+  // rise, which fills both other slots. For slot 2 only slot 0 is free in time.
   task automatic read_hold_case(int p, int slot);
     int q;
     int r;
@@ -820,14 +856,15 @@ module context_store_tb;
     if (slot >= 1) hold_dispatch.push_back(q);
     if (slot == 2) hold_dispatch.push_back(r);
     hold_dispatch.push_back(p);
+    hold_early = slot == 2 ? -1 : q;
     hold_late.delete();
     hold_late_offset.delete();
-    if (slot != 1) begin
-      hold_late.push_back(w);
-      hold_late_offset.push_back(1);
+    hold_late.push_back(w);
+    hold_late_offset.push_back(1);
+    if (slot == 2) begin
+      hold_late.push_back(r);
+      hold_late_offset.push_back(3);
     end
-    hold_late.push_back(r);
-    hold_late_offset.push_back(3);
     foreach (held_list[i]) begin
       if (held_list[i] / 32 == p) hold_reads.push_back(held_list[i]);
       else if (slot == 2 && hold_other_reads.size() < 2) hold_other_reads.push_back(held_list[i]);
@@ -839,7 +876,10 @@ module context_store_tb;
     hold_target = -1;
     hold_target_cycle = -1;
     hold_start_cycle = -1;
-    hold_busy_next = 1'b0;
+    hold_pair_busy.delete();
+    hold_older_proc.delete();
+    hold_older_ready.delete();
+    hold_older_beats.delete();
     hold_lost = 0;
     hold_beats_written = 0;
     hold_rise = -1;
@@ -852,8 +892,12 @@ module context_store_tb;
     wait_cycles(4);
     hold_case = 1'b0;
     if (hold_lost < 4) fail($sformatf("processor %0d slot %0d: write lost only %0d cycles", p, slot, hold_lost));
-    // Four lost cycles before read_hold and two for the read granted just before it
-    if (hold_start_cycle < 0 || hold_start_cycle - hold_target_cycle > 4 + 6) begin
+    // Start follows beat 1 by two cycles, and beat 0 by at most 5 unblocked, 4 lost before
+    // read_hold and 2 for the read granted just before it
+    if (hold_start_cycle < 0 || hold_start_cycle != hold_beat1_cycle + 2) begin
+      fail($sformatf("processor %0d slot %0d: start in cycle %0d, beat 1 written in %0d", p, slot, hold_start_cycle, hold_beat1_cycle));
+    end
+    if (hold_start_cycle < 0 || hold_start_cycle - hold_target_cycle > 5 + 4 + 2) begin
       fail($sformatf("processor %0d slot %0d: start %0d cycles after beat 0", p, slot, hold_start_cycle - hold_target_cycle));
     end
     $display("read_hold: processor %0d slot %0d, %0d lost cycles, start %0d cycles after beat 0",
