@@ -130,8 +130,9 @@ levels, with the three surviving mutants listed in the run records.
      - Store unit bench ``rate``, no credit stall and start at most 10 cycles after beat 0 in a
        west store and 11 in an east store (pass), 28 cycles without ``read_hold`` in the first
        design. Store unit bench ``read_hold``, a lone header in each write-buffer slot under
-       back-to-back egress reads, with the rise and fall of ``read_hold`` and the start within 10
-       cycles (pass). ``hotspot`` and ``dealing`` (pass). With 16 contexts a
+       back-to-back egress reads, with the rise and fall of ``read_hold`` and the start two cycles
+       after beat 1, 10 cycles after beat 0 in a west store and 11 in an east store (pass).
+       ``hotspot`` and ``dealing`` (pass). With 16 contexts a
        store can run out of credits when most processors are full and three headers in a row go to
        it. Its processors are then skipped, which is the credit rule, so ``dealing`` checks
        strictly only while every processor has free contexts.

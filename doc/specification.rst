@@ -279,9 +279,12 @@ again one cycle after the forward.
 
 ``read_hold[p]`` is a register. It rises in the cycle after the fourth cycle in which a dispatch
 write for processor ``p`` was ready and lost its pair to an egress read or to requests counted by a
-waiting done, and falls one cycle after the last beat 1 of the processor's backlog issues. A cycle
-in which the write waits for an older header of another processor is not counted. The arbiter grants no queue whose head lies in a processor with
-``read_hold`` high, so the write gets the pair within a bounded time.
+waiting done, and falls one cycle after the last beat 1 of the processor's backlog issues. A write
+is ready while its next beat is in its slot and no older header of its processor is left, which is
+two cycles after beat 0 is on ``dsp_in`` at the earliest. A ready cycle in which the pair is taken
+counts even if an older header of another processor holds the write-data bus, and one in which the
+pair is free and the write only waits for the bus does not. The arbiter grants no queue whose head
+lies in a processor with ``read_hold`` high, so the write gets the pair within a bounded time.
 
 The store also carries the return path. A west store (``ret_east`` = 0) puts its own beats on
 ``ret_out`` in cycle 6 of the completion-to-egress table. An east store registers each ``erq``
