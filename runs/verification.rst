@@ -68,20 +68,20 @@ a missing PASS line. CI runs it ahead of the sign-off bench.
 
    * - Bench
      - Runs
-     - Result at commit ab86942
+     - Result at commit b8adbd1
    * - ``axi_regs_tb``, ``bist_controller_tb``, ``dispatcher_tb``, ``egress_staging_tb``,
        ``event_counters_tb``, ``march_engine_tb``, ``tap_controller_tb``
      - one each
      - pass
    * - ``context_store_tb``
      - ``traffic`` (west and east), ``done_order`` (west and east), ``rate`` (west and east),
-       ``bist``, ``read_hold``
+       ``bist``, ``read_hold`` (west and east)
      - pass
    * - ``order_tracker_tb``
      - seeds 1 and 2
      - pass
 
-The 17 runs take about 2 minutes with 4 build jobs, nearly all of it the Verilator builds (101 to
+The 18 runs take about 2 minutes with 4 build jobs, nearly all of it the Verilator builds (101 to
 125 s), the runs 2 s. No bench needed a change. The benches without a timescale of their own count
 in nanoseconds. Under Verilator's default of 1 ps, ``axi_regs_tb`` fails "ready and valid drop as
 reset asserts", because its 0.3 ns and 0.01 ns steps round to zero, so the script gives the
@@ -94,24 +94,90 @@ Read-hold case
 --------------
 
 ``context_store_tb +test=read_hold`` places a lone header of each processor in each of the three
-write-buffer slots (12 cases) while back-to-back egress reads hold that processor's SRAM pair. For
-slot 1 a header of another processor is still in slot 0 when it arrives, and for slot 2 two are,
-with egress reads keeping the first from its pair. While ``read_hold`` is high, headers of other
-processors arrive so that one of them is waiting in another slot when the held write ends. From
-the egress requests it drives, the bench counts the cycles in which the header was ready and lost
-its pair, and checks at the ports:
+write-buffer slots (12 cases) while back-to-back egress reads hold that processor's SRAM pair. It
+runs in a west store and, with ``+east=1``, in an east store. For slot 1 a header of another
+processor is still in slot 0 when it arrives, and for slot 2 two are, with egress reads keeping the
+first from its pair. Headers of other processors arrive around the rise of ``read_hold`` and wait
+for the write-data bus behind the held write, so both other slots are taken when it ends (only
+slot 0 for a header in slot 2). From the requests and beats it drives, the bench follows the write
+as the specification describes it: ready two cycles after beat 0 is on ``dsp_in``, one beat per
+cycle on the bus for the oldest ready header whose pair is free, and a ready cycle lost only when
+the pair is taken. It checks at the ports:
 
 * ``read_hold`` stays low before the fourth lost cycle and is high in the cycle after it,
 * it stays high until beat 1 of the header issues and is low two cycles later,
-* the start comes at most 4 + 6 cycles after beat 0 (4 lost cycles before ``read_hold``, 2 for the
-  read granted in the cycle before the arbiter saw it).
+* the start comes exactly two cycles after beat 1, and at most 5 + 4 + 2 cycles after beat 0
+  (unblocked start, 4 lost cycles before ``read_hold``, 2 for the read granted in the cycle before
+  the arbiter saw it).
 
-Every case passes with 6 lost cycles and the start exactly 10 cycles after beat 0. We broke the
-compare in ``store_write_buffer`` in a scratch copy, stuck at 0 and stuck at 1 for each slot and
-processor (24 copies). Every copy fails the run, stuck at 0 with "read_hold of processor p low
-after 4 lost cycles" and a start 16 cycles after beat 0, stuck at 1 with "read_hold of processor p
-high after its write". The older runs catch two of the 24 (``rate`` and ``done_order``, stuck at 0
-in slot 0 for processors 0 and 1).
+The case was written before the write buffer loaded its slots from the feedthrough and shared the
+write-data bus. On that RTL every case failed with "read_hold of processor p low after 4 lost
+cycles", because the bench still counted lost cycles from the cycle after beat 0, when a header of
+the first design was already in its slot. Its slot now loads in that cycle, so that cycle's egress
+read takes nothing from the write. The first case (processor 0, slot 0, west store) ran as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+     - Lost, first bench
+     - Lost, RTL
+   * - 254
+     - beat 0 on ``dsp_in``, slot 0 chosen
+     -
+     -
+   * - 255
+     - slot 0 loads beat 0, egress read of processor 0 (beat 0)
+     - 1
+     - not ready
+   * - 256 to 258
+     - egress beat 1, read, beat 1
+     - 2 to 4
+     - 1 to 3
+   * - 259
+     - egress read granted in 258, ``read_hold`` still low (error)
+     - 5
+     - 4
+   * - 260
+     - egress beat 1, ``read_hold`` high
+     - 6
+     - 5
+   * - 261, 262
+     - beats 0 and 1 written
+     -
+     -
+   * - 264
+     - ``read_hold`` low, start
+     -
+     -
+
+The RTL meets the specification's rule, so the bench's reference was corrected, and the
+specification now says when a write is ready and that a cycle with the pair taken counts even when
+an older header holds the bus. The corrected bench also models the bus, checks the start against
+beat 1 exactly and runs in an east store, whose requests take the pair one cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - First bench
+     - Corrected bench
+   * - west store
+     - 12 of 12 cases fail
+     - pass, 5 lost cycles, start 10 cycles after beat 0
+   * - east store
+     - not run
+     - pass, 6 lost cycles, start 11 cycles after beat 0
+
+We broke the compare in ``store_write_buffer`` (``slot_proc[s] == 2'(p)`` in the logic of
+``hold_q``) in a scratch copy, stuck at 0 and stuck at 1, for all slots and processors at once and
+for each slot and processor alone (26 copies), and ran both stores. Every copy fails, stuck at 0
+with "read_hold of processor p low after 4 lost cycles" and stuck at 1 with "read_hold of
+processor p high after its write". With the late headers as first written, stuck at 1 in slot 2
+passed for all four processors, because a header sent three cycles after the rise now reaches its
+slot after the fall. The headers are therefore sent in the cycle after the third lost cycle and in
+the cycle after the rise.
 
 Four-state check
 ----------------
