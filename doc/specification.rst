@@ -208,9 +208,12 @@ order gives each store one header every 8 cycles at full rate, which is longer t
 credit loop (`Write-buffer depth`_).
 
 The beat-0 accept is registered in the take register (``take_q``) together with the target's
-processor and context, and the allocation map is set from it one cycle later. This keeps
-``ready_q`` off the 512 map bits. Credits and the round-robin pointer are still updated on the
-accept itself.
+position, processor and context. The allocation map, the credit counts and the round-robin
+pointer are all updated from it one cycle later. ``prs_valid`` therefore reaches only the
+handshake registers, the take register, the bus valid and ``idle``, which can sit beside the
+parser pins. In the cycle after a take, the choice takes the pointer from the take register and
+needs two credits in the taken store instead of one, so it picks exactly the target that updates
+at beat 0 would give.
 
 The target choice takes two stages. The first registers, per processor, whether a free context
 exists, and it reads the map together with the take not yet applied, so it sees every take as if
@@ -221,8 +224,9 @@ header every 3 cycles.
 
 The allocation map has 512 bits. A context is set one cycle after beat 0 and cleared by
 ``free_valid`` from staging. Only contexts below ``CONTEXTS`` are used. Credits count write-buffer
-headers per store, one taken at beat 0 and one returned with each ``dsp_credit`` pulse. ``idle`` is
-registered and high when no context is allocated, no take is pending and no header is half taken.
+headers per store, one taken from the take register and one returned with each ``dsp_credit``
+pulse. ``idle`` is registered and high when no context is allocated, no take is pending and no
+header is half taken. The headers-in event is beat 1 on the dispatch bus.
 
 The dispatch bus, header and append registers load in every cycle (the header and append copies
 while no beat 1 is due), because as enables they would put 589 loads on ``ready_q``. Every receiver

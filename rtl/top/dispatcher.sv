@@ -120,9 +120,12 @@ module dispatcher
   end
 
   // TAKE REGISTER
-  // The map is updated one cycle after beat 0 from a registered copy of the take, because the
-  // accept term would otherwise fan out across the whole west band within the transfer cycle.
+  // The map, the credits and the round-robin pointer are updated one cycle after beat 0 from a
+  // registered copy of the take, because prs_valid arrives late and the accept term would
+  // otherwise fan out across the whole west band within the transfer cycle.
   logic                take_q;
+  logic [3:0]          take_position;
+  logic [1:0]          take_store;
   logic [PROCS-1:0]    take_proc_hot;
   logic [CONTEXTS-1:0] take_context_hot;
   logic [CONTEXTS-1:0] pending [PROCS];    // take not yet in the map
@@ -136,9 +139,12 @@ module dispatcher
   end
 
   always_ff @(posedge clk) begin
+    take_position <= target_position;
     take_proc_hot <= target_proc_hot;
     take_context_hot <= target_context_hot;
   end
+
+  assign take_store = take_position[1:0];
 
   always_comb begin
     for (int p = 0; p < PROCS; p++) begin
@@ -166,30 +172,34 @@ module dispatcher
   end
 
   // CREDITS
-  // The late transfer term only selects between precomputed counts.
+  // A take reaches the count one cycle late. In that cycle the choice asks its store for two
+  // credits instead of one, which gives the same choice as a count taken at beat 0.
   logic [STORES-1:0][CREDIT_BITS-1:0] credits;
-  logic [STORES-1:0]                  credit_ok;
+  logic [STORES-1:0]                  credit_ok;      // at least one
+  logic [STORES-1:0]                  credit_two;     // at least two
+  logic [STORES-1:0]                  credit_usable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < STORES; s++) begin
         credits[s] <= '0;
         credit_ok[s] <= 1'b0;
+        credit_two[s] <= 1'b0;
       end
     end else begin
       for (int s = 0; s < STORES; s++) begin
-        logic [CREDIT_BITS-1:0] kept;
-        logic [CREDIT_BITS-1:0] taken;
-        kept = credits[s] + CREDIT_BITS'(dsp_credit[s]);
-        taken = kept - CREDIT_BITS'(1);
-        if (accept_first && target_store == 2'(s)) begin
-          credits[s] <= taken;
-          credit_ok[s] <= taken != '0;
-        end else begin
-          credits[s] <= kept;
-          credit_ok[s] <= kept != '0;
-        end
+        logic [CREDIT_BITS-1:0] count;
+        count = credits[s] + CREDIT_BITS'(dsp_credit[s]) - CREDIT_BITS'(take_q && take_store == 2'(s));
+        credits[s] <= count;
+        credit_ok[s] <= count != '0;
+        credit_two[s] <= count > CREDIT_BITS'(1);
       end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < STORES; s++) begin
+      credit_usable[s] = (take_q && take_store == 2'(s)) ? credit_two[s] : credit_ok[s];
     end
   end
 
@@ -232,25 +242,29 @@ module dispatcher
   logic [PROCS-1:0]        just_taken;
   logic [15:0]             eligible;
   logic [15:0]             after_last;     // positions after the last target
+  logic [15:0]             after_take;
+  logic [15:0]             after_current;
   logic [15:0]             eligible_after;
   logic [15:0]             pick;
   logic                    pick_valid;
   logic [3:0]              pick_position;
   logic [CONTEXT_BITS-1:0] pick_context;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      just_taken <= '0;
-    end else begin
-      just_taken <= accept_first ? target_proc_hot : '0;
+  // The pointer also reaches its register one cycle after the take, and the take overrides it
+  // in that cycle.
+  always_comb begin
+    just_taken = take_q ? take_proc_hot : '0;
+    for (int i = 0; i < 16; i++) begin
+      after_take[i] = 4'(i) > take_position;
     end
+    after_current = take_q ? after_take : after_last;
   end
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      eligible[i] = has_free[proc_at(4'(i))] & ~just_taken[proc_at(4'(i))] & credit_ok[i % 4];
+      eligible[i] = has_free[proc_at(4'(i))] & ~just_taken[proc_at(4'(i))] & credit_usable[i % 4];
     end
-    eligible_after = eligible & after_last;
+    eligible_after = eligible & after_current;
     pick = (|eligible_after) ? lowest_one16(eligible_after) : lowest_one16(eligible);
     pick_valid = |eligible;
     pick_position = '0;
@@ -274,14 +288,13 @@ module dispatcher
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       after_last <= '1;
-    end else if (accept_first) begin
-      for (int i = 0; i < 16; i++) begin
-        after_last[i] <= 4'(i) > target_position;
-      end
+    end else begin
+      after_last <= after_current;
     end
   end
 
   // READY
+  // prs_valid reaches only these registers, the take, the bus valid and idle.
   logic second_due_next;
 
   assign second_due_next = accept_first | (second_due & ~accept_second);
@@ -378,7 +391,6 @@ module dispatcher
   // an idle dispatcher accepts nothing more.
   logic any_allocated;
   logic idle_q;
-  logic header_in_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -396,15 +408,15 @@ module dispatcher
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_q <= 1'b0;
-      header_in_q <= 1'b0;
     end else begin
       idle_q <= ~any_allocated & ~second_due & ~second_due_next;
-      header_in_q <= accept_second;
     end
   end
 
   assign idle = idle_q;
-  assign header_in = header_in_q;
+
+  // Beat 1 on the bus is the beat 1 accepted in the cycle before
+  assign header_in = bus_valid & bus_last;
 
   // ASSERTIONS
   logic [CONTEXTS-1:0]     target_row;
