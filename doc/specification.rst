@@ -34,8 +34,8 @@ The slot's store is ``slot[8:7]``, its local processor ``slot[6:5]`` and its con
 Normal flow of one header:
 
 #. The dispatcher accepts beat 0 only when it has already chosen a target processor, allocates the
-   lowest free context of that processor, and sends both beats on the dispatch bus. With beat 0 it
-   sends an append (queue, slot, length, meta) to the order tracker.
+   lowest free context of that processor, and sends both beats on the dispatch bus. One cycle after
+   beat 0 it sends an append (queue, slot, length, meta) to the order tracker.
 #. The store of that processor writes the header into the processor's SRAM pair and queues a start.
 #. The processor reads and writes its context through its request channel and ends with a done.
 #. The store forwards the done as a completion to the order tracker once every earlier request of
@@ -228,9 +228,16 @@ headers per store, one taken from the take register and one returned with each `
 pulse. ``idle`` is registered and high when no context is allocated, no take is pending and no
 header is half taken. The headers-in event is beat 1 on the dispatch bus.
 
-The dispatch bus, header and append registers load in every cycle (the header and append copies
-while no beat 1 is due), because as enables they would put 589 loads on ``ready_q``. Every receiver
-qualifies every field with ``dsp_valid`` or ``app_valid``.
+The dispatch bus, header and append registers load in every cycle (the header copy while no beat 1
+is due), because as enables they would put 589 loads on ``ready_q``. Every receiver qualifies every
+field with ``dsp_valid`` or ``app_valid``.
+
+The parser sideband (``prs_source``, ``prs_length``, ``prs_meta``) is registered at the pins in
+every cycle. The append registers load from these registers and from the header copy of the
+target, and ``app_valid`` follows the take register. An append therefore reaches the tracker two
+cycles after beat 0 is accepted, one cycle after beat 0 is on the dispatch bus. This is safe
+because the completion of that header comes at least four cycles later (see `Order tracker loop
+and hazards`_).
 
 Context store
 -------------
@@ -488,8 +495,11 @@ Hazards and how each is handled:
 
 * **Completion before append.** The completion sets the map bit in any case. An append to an empty
   queue looks the bit up in A+1, and a completion in A+1 hits the marker set at the end of A. In
-  this design the append leaves the dispatcher with beat 0, so the race can't happen, but the
-  tracker handles it.
+  this design the race can't happen, but the tracker handles it. With beat 0 accepted in cycle t,
+  the append reaches the tracker in t+2. Beat 0 is on ``dsp_in`` of the near store in t+1, beat 1
+  issues to the SRAMs in t+3 at the earliest, and the start is valid in t+5. Even a done in the
+  cycle of its start is in the completion lane register at the end of t+5 and reaches the tracker
+  in t+6, four cycles after the append.
 * **Append to a queue whose only header is being granted.** In G the append links the old tail and
   the head advance takes the link from a link note (below). In G+1 the head advance sees the self
   link and takes the appended slot as the new head at once. In G+2 the queue is already empty and

@@ -355,6 +355,20 @@ module dispatcher
   assign dsp_queue = bus_queue;
   assign dsp_data = bus_data;
 
+  // PARSER SIDEBAND
+  // Registered at the pins in every cycle. The append leaves from the take, one cycle after
+  // beat 0 is on the bus. A start comes at least four cycles after that, so no completion can
+  // reach the tracker ahead of its append.
+  logic [SOURCE_BITS-1:0] side_source;
+  logic [LENGTH_BITS-1:0] side_length;
+  logic [META_BITS-1:0]   side_meta;
+
+  always_ff @(posedge clk) begin
+    side_source <= prs_source;
+    side_length <= prs_length;
+    side_meta <= prs_meta;
+  end
+
   // APPEND
   logic                   append_valid;
   logic [SOURCE_BITS-1:0] append_queue;
@@ -366,17 +380,15 @@ module dispatcher
     if (!rst_n) begin
       append_valid <= 1'b0;
     end else begin
-      append_valid <= accept_first;
+      append_valid <= take_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!second_due) begin
-      append_queue <= prs_source;
-      append_slot <= {target_proc, target_context};
-      append_length <= prs_length;
-      append_meta <= prs_meta;
-    end
+    append_queue <= side_source;
+    append_slot <= {header_proc, header_context};
+    append_length <= side_length;
+    append_meta <= side_meta;
   end
 
   assign app_valid = append_valid;
