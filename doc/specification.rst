@@ -300,14 +300,30 @@ address straight from the arbiter, so the regfile's own input register is the gr
 Egress staging
 --------------
 
-Returned beats arrive in cycle 7 of the completion-to-egress table. A first beat bypasses into the
-egress output register only when nothing older is staged, read or queued. Otherwise the header is
-written to staging, beat 0 in SRAMs 0 and 1 and beat 1 in SRAMs 2 and 3, 64 headers in all, and its
+Returned beats arrive in cycle 7 of the completion-to-egress table. A first beat bypasses staging
+only when nothing older is staged, read or queued, and both its beats go to the egress output
+register or the skid behind it. Otherwise the header is written to staging, beat 0 in SRAMs 0 and 1 and beat 1 in SRAMs 2 and 3, 64 headers in all, and its
 slot is kept in flops (64 x 9 bits). The staging words have no room for the sideband, so it is read
 again from the link regfile (``sbr_valid``, ``sbr_slot``) before the staged header leaves. The
 context stays allocated until then, so its entry can't be overwritten. Headers leave in grant
 order. ``stg_ready`` is registered and counts headers granted but not yet arrived. ``free_valid``
 and ``header_out`` pulse when beat 1 transfers at egress.
+
+The egress output register has a skid of three beats behind it. Bypassed beats and beats read from
+the SRAMs enter the output register when it is free and the skid otherwise, in order. The bypass
+and the SRAM reads are decided from registered state alone. ``egr_ready`` reaches only the output
+register with its sideband, the skid and sideband FIFO pointers, the stall register and the free
+register:
+
+* A read is issued only while the output register, the skid and the reads in flight hold at most
+  three beats. Every read then has a place even if ``egr_ready`` stays low from that cycle on, and
+  a draining port still gets one beat per cycle (one in the output register, two reads in flight).
+* A bypass needs an empty skid, so the output register and the skid can take both of its beats.
+* A bypassed beat 0 that waits in the skid keeps its slot and sideband in a register of its own,
+  because the grant FIFO moves on with later grants.
+
+With the port stopped, 66 headers are granted before ``stg_ready`` falls: 64 in the staging SRAMs
+and two in the output register and the skid.
 
 Control and test
 ----------------

@@ -47,7 +47,7 @@ module egress_staging
   localparam int PTR_BITS = 7;            // staging word and wrap bit
   localparam int GRANT_DEPTH = 4;
   localparam int SIDE_DEPTH = 4;
-  localparam int SKID_DEPTH = 2;
+  localparam int SKID_DEPTH = 3;
   localparam int GROUP_BITS = 64;         // data flops behind one clock gate
   localparam int GROUPS = BEAT_BITS / GROUP_BITS;
 
@@ -117,8 +117,8 @@ module egress_staging
   logic                     out_load;
   logic [SKID_DEPTH-1:0][BEAT_BITS-1:0] skid_data;
   logic                     skid_last [SKID_DEPTH];
-  logic                     skid_write_ptr;
-  logic                     skid_read_ptr;
+  logic [1:0]               skid_write_ptr;
+  logic [1:0]               skid_read_ptr;
   logic [1:0]               skid_count;
   logic                     skid_empty;
   logic                     read_pipe_valid [2];
@@ -130,6 +130,8 @@ module egress_staging
   // BYPASS DECISION
   // A first beat bypasses only when nothing older is staged, read or queued,
   // and its second beat follows it into the output register or the skid.
+  // The output register and an empty skid hold both beats whether or not
+  // egr_ready is high, so the decision does not wait for it.
   logic staged_header;
   logic bypass_open;
   logic bypass_first;
@@ -138,7 +140,7 @@ module egress_staging
   logic stage_second;
 
   assign bypass_open = staging_empty & ~read_pipe_valid[0] & ~read_pipe_valid[1] & skid_empty;
-  assign bypass_first = first_beat & bypass_open & out_load;
+  assign bypass_first = first_beat & bypass_open;
   assign bypass_second = second_beat & ~staged_header;
   assign stage_first = first_beat & ~bypass_first;
   assign stage_second = second_beat & staged_header;
@@ -155,7 +157,8 @@ module egress_staging
   // Beat 0 lives in SRAMs 0 and 1 and beat 1 in SRAMs 2 and 3. An arriving beat
   // always owns its pair, so a read waits a cycle when it wants the same pair.
   // A read is issued only if its data has a place in the output register or
-  // the skid even when egr_ready stays low for the next two cycles.
+  // the skid even when egr_ready stays low from now on. With three skid
+  // entries that still allows one read per cycle while the port drains.
   logic [2:0] queued;
   logic       read_room;
   logic       read_first_ok;
@@ -165,7 +168,7 @@ module egress_staging
   logic       read_second;
 
   assign queued = 3'(out_valid) + 3'(skid_count) + 3'(read_pipe_valid[0]) + 3'(read_pipe_valid[1]);
-  assign read_room = (queued <= 3'd2) | ((queued == 3'd3) & out_valid & egr_ready);
+  assign read_room = queued <= 3'(SKID_DEPTH);
   assign read_first_ok = ~read_second_next & (read_first_ptr != request_ptr) & ~first_beat;
   assign read_second_ok = read_second_next & (read_second_ptr != stage_second_ptr) & ~second_beat;
   assign read_issue = (read_first_ok | read_second_ok) & read_room;
@@ -356,6 +359,21 @@ module egress_staging
     end
   end
 
+  // BYPASSED SIDEBAND
+  // A bypassed first beat may wait in the skid while later grants move the
+  // grant FIFO on, so its slot and sideband are kept until it leaves the skid.
+  // The skid is empty at a bypass, so that beat is the oldest entry.
+  logic                     bypass_held;
+  logic [SLOT_BITS-1:0]     bypass_slot;
+  logic [SIDEBAND_BITS-1:0] bypass_sideband;
+
+  always_ff @(posedge clk) begin
+    if (bypass_first) begin
+      bypass_slot <= grant_head_slot;
+      bypass_sideband <= grant_head_sideband;
+    end
+  end
+
   // OUTPUT QUEUE
   // Beats enter in order from the skid, then from the SRAM read, then from
   // the return row. The output register takes the oldest when it is free.
@@ -374,6 +392,7 @@ module egress_staging
   logic [BEAT_BITS-1:0] next_data;
   logic                 next_first;
   logic                 next_from_grant;
+  logic                 next_from_bypass;
   logic [3:0]           in_select;        // beat 0 read, beat 1 read, row 0, row 1
 
   assign landing = read_pipe_valid[1];
@@ -398,7 +417,18 @@ module egress_staging
   assign next_data = skid_empty ? in_data : skid_data[skid_read_ptr];
   assign next_first = out_load & (skid_empty ? in_first_early : ~skid_last[skid_read_ptr]);
   assign next_from_grant = skid_empty & ~landing;
-  assign side_pop = next_first & ~next_from_grant;
+  assign next_from_bypass = ~skid_empty & bypass_held;
+  assign side_pop = next_first & ~next_from_grant & ~next_from_bypass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bypass_held <= 1'b0;
+    end else if (bypass_first) begin
+      bypass_held <= ~take_in;
+    end else if (take_skid) begin
+      bypass_held <= 1'b0;
+    end
+  end
 
   // The skid entry at the write pointer is free unless the skid is full, and
   // nothing enters a full skid, so every arriving beat may be written there.
@@ -408,7 +438,7 @@ module egress_staging
   for (genvar e = 0; e < SKID_DEPTH; e++) begin : g_skid
     logic entry_write;
 
-    assign entry_write = skid_write & (skid_write_ptr == 1'(e));
+    assign entry_write = skid_write & (skid_write_ptr == 2'(e));
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
       logic                  group_clk;
@@ -437,12 +467,16 @@ module egress_staging
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_write_ptr <= 1'b0;
-      skid_read_ptr <= 1'b0;
+      skid_write_ptr <= '0;
+      skid_read_ptr <= '0;
       skid_count <= '0;
     end else begin
-      skid_write_ptr <= skid_write_ptr ^ skid_push;
-      skid_read_ptr <= skid_read_ptr ^ take_skid;
+      if (skid_push) begin
+        skid_write_ptr <= (skid_write_ptr == 2'(SKID_DEPTH - 1)) ? '0 : skid_write_ptr + 2'd1;
+      end
+      if (take_skid) begin
+        skid_read_ptr <= (skid_read_ptr == 2'(SKID_DEPTH - 1)) ? '0 : skid_read_ptr + 2'd1;
+      end
       skid_count <= skid_count + 2'(skid_push) - 2'(take_skid);
     end
   end
@@ -486,8 +520,16 @@ module egress_staging
   );
 
   always_ff @(posedge side_clk) begin
-    out_slot <= next_from_grant ? grant_head_slot : side_slot[side_read_ptr];
-    out_sideband <= next_from_grant ? grant_head_sideband : side_sideband[side_read_ptr];
+    if (next_from_grant) begin
+      out_slot <= grant_head_slot;
+      out_sideband <= grant_head_sideband;
+    end else if (next_from_bypass) begin
+      out_slot <= bypass_slot;
+      out_sideband <= bypass_sideband;
+    end else begin
+      out_slot <= side_slot[side_read_ptr];
+      out_sideband <= side_sideband[side_read_ptr];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -516,10 +558,9 @@ module egress_staging
     end
   end
 
+  // The slot is read only under sent_valid, so it loads in every cycle
   always_ff @(posedge clk) begin
-    if (out_valid && egr_ready && out_last) begin
-      sent_slot <= out_slot;
-    end
+    sent_slot <= out_slot;
   end
 
   assign free_valid = sent_valid;
@@ -578,6 +619,7 @@ module egress_staging
   reserved_bound: assert property (@(posedge clk) disable iff (!rst_n) reserved <= PTR_BITS'(STAGING_DEPTH));
   skid_room: assert property (@(posedge clk) disable iff (!rst_n) !skid_push || skid_write);
   skid_full_quiet: assert property (@(posedge clk) disable iff (!rst_n) !skid_full || !in_valid);
+  bypass_held_first: assert property (@(posedge clk) disable iff (!rst_n) !bypass_held || (!skid_empty && !skid_last[skid_read_ptr]));
   bypass_alone: assert property (@(posedge clk) disable iff (!rst_n) !(bypass_first || bypass_second) || !(landing || read_issue));
   side_ready: assert property (@(posedge clk) disable iff (!rst_n) !side_pop || (side_count != 3'd0));
   ack_with_request: assert property (@(posedge clk) disable iff (!rst_n) !sbr_ack || request_valid);
