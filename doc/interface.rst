@@ -353,7 +353,7 @@ BIST
 A start from CONTROL.BIST_START or BIST_RUN while no run is busy holds dispatch, waits until the
 dispatcher is idle (no context allocated), runs March C- on all 40 macros, then sets done with the
 fail bits and releases dispatch. BIST_BUSY is high from the start until done. BIST_DONE and the
-fail bits stay until the next start. A run takes 1,288 cycles once the dispatcher is idle. The
+fail bits stay until the next start. A run takes 1,289 cycles once the dispatcher is idle. The
 macros lose their contents in a run.
 
 Resets

@@ -332,7 +332,9 @@ The AXI4-Lite slave runs on ``axi_clk`` and holds control, counters, BIST contro
 per-macro BIST results. The event counters (headers in, headers out, egress stall cycles) run on
 ``core_clk``. The egress stall event is registered beside the egress port, and the counter does
 not register it again, so the stall count keeps the same lag as the other counts. The BIST
-controller, on ``core_clk``, starts the March engines from AXI or the TAP.
+controller, on ``core_clk``, starts the March engines from AXI or the TAP. The engines of staging
+and the link regfiles take the start through a register in the east band, one cycle after the
+stores' engines, and the controller ignores done in the cycle of its start pulse and the next.
 The TAP runs on ``tck``. The registers and instructions are given in the interface specification.
 
 Memories
@@ -884,12 +886,13 @@ A run goes as follows:
    dispatch. The parser port closes after the current header.
 #. After a 4-cycle guard the controller waits for the dispatcher to be idle. No context is then
    allocated, so every queue is empty and every header has left egress.
-#. One start pulse goes to all six engines.
+#. One start pulse goes to all six engines, one cycle later to the two in the east band.
 #. When all six report done, the fail bits are loaded, done rises, and busy and the dispatch hold
    fall.
 
-With the dispatcher already idle a run takes 1 + 4 + 1 + 1,281 + 1 = 1,288 core cycles (1.431 us),
-set by the link regfiles (N = 128). The SRAM engines take 641 cycles. A drain adds the time until
+With the dispatcher already idle a run takes 1 + 4 + 1 + 1 + 1,281 + 1 = 1,289 core cycles
+(1.432 us), set by the link regfiles (N = 128) behind the east-band start register. The SRAM
+engines take 641 cycles. A drain adds the time until
 every allocated context has left egress. With egress blocked the run waits until the traffic
 manager takes the headers, or until a core reset.
 

@@ -49,14 +49,16 @@ module bist_controller
   } state_t;
 
   // Idle is sampled only after the guard, so that a header taken as hold rises is
-  // seen as in flight. Done is ignored in the cycle of the start pulse only, because
-  // the top-level engines clear theirs at that edge.
+  // seen as in flight. Done is ignored in the cycle of the start pulse and the cycle
+  // after, because the top-level engines take the start through a register beside
+  // them and clear their done one edge later than the stores.
   localparam logic [2:0] GUARD_CYCLES = 3'd3;
 
   state_t      state_q;
   logic [2:0]  guard_q;
   logic        hold_q;
   logic        start_q;
+  logic        started_q;
   logic        busy_q;
   logic        done_q;
   logic [MACROS-1:0] fail_q;
@@ -67,10 +69,12 @@ module bist_controller
       guard_q <= '0;
       hold_q  <= 1'b0;
       start_q <= 1'b0;
+      started_q <= 1'b0;
       busy_q  <= 1'b0;
       done_q  <= 1'b0;
     end else begin
       start_q <= 1'b0;
+      started_q <= start_q;
       if (guard_q != '0) begin
         guard_q <= guard_q - 3'd1;
       end
@@ -94,7 +98,7 @@ module bist_controller
         end
 
         RUN: begin
-          if (!start_q && (&engine_done)) begin
+          if (!start_q && !started_q && (&engine_done)) begin
             state_q <= IDLE;
             hold_q  <= 1'b0;
             busy_q  <= 1'b0;
@@ -113,7 +117,7 @@ module bist_controller
   // The result has no reset and changes only as done rises, so the TAP can capture it
   // qualified by its synchronized done. Readers mask it with done.
   always_ff @(posedge clk) begin
-    if (state_q == RUN && !start_q && (&engine_done)) begin
+    if (state_q == RUN && !start_q && !started_q && (&engine_done)) begin
       fail_q <= engine_fail;
     end
   end

@@ -494,6 +494,14 @@ module torgau_rob
   logic [3:0]  staging_march_fail;
   logic        links_march_done;
   logic [3:0]  links_march_fail;
+  logic        east_bist_start;
+
+  // The engines of staging and the link regfiles sit in the east band, a block's width from the
+  // controller, so their start passes a register beside them and they begin one cycle after the
+  // stores. It needs no reset, because it only repeats the controller's reset start pulse.
+  always_ff @(posedge core_clk) begin
+    east_bist_start <= bist_start;
+  end
 
   march_engine #(
     .ADDR_BITS (6),
@@ -502,7 +510,7 @@ module torgau_rob
   ) u_march_staging (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
-    .start     (bist_start),
+    .start     (east_bist_start),
     .busy      (),
     .done      (staging_march_done),
     .fail      (staging_march_fail),
@@ -521,7 +529,7 @@ module torgau_rob
   ) u_march_links (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
-    .start     (bist_start),
+    .start     (east_bist_start),
     .busy      (),
     .done      (links_march_done),
     .fail      (links_march_fail),
