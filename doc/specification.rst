@@ -331,7 +331,10 @@ Control and test
 The AXI4-Lite slave runs on ``axi_clk`` and holds control, counters, BIST control and the 40
 per-macro BIST results. The event counters (headers in, headers out, egress stall cycles) run on
 ``core_clk``. The egress stall event is registered beside the egress port, and the counter does
-not register it again, so the stall count keeps the same lag as the other counts. The BIST
+not register it again, so the stall count keeps the same lag as the other counts. The headers-in
+and headers-out events pass one more register in the counters. The dispatcher's free register
+takes the same pulse from staging as the headers-out event register, and it has no reset, so that
+synthesis can't merge the two into one register beside the allocation map. The BIST
 controller, on ``core_clk``, starts the March engines from AXI or the TAP. The engines of staging
 and the link regfiles take the start through a register in the east band, one cycle after the
 stores' engines, and the controller ignores done in the cycle of its start pulse and the next.

@@ -90,15 +90,10 @@ module dispatcher
   logic                 free_q_valid;
   logic [SLOT_BITS-1:0] free_q_slot;
 
+  // Left without reset, so that synthesis can't merge it with the headers-out event register of
+  // the counters, which takes the same pulse. The map ignores it during reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_q_valid <= 1'b0;
-    end else begin
-      free_q_valid <= free_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    free_q_valid <= free_valid;
     free_q_slot <= free_slot;
   end
 
