@@ -197,8 +197,8 @@ Units and data flow
 Dispatcher
 ----------
 
-The dispatcher sits in the west band. ``prs_ready`` comes from a register and is high for beat 0
-only when a target is chosen, that processor has a free context, its store has a credit, and
+The dispatcher sits in the west band. ``prs_ready`` comes from a copy of the ready register that
+drives nothing else, ANDed with the reset, and is high for beat 0 only when a target is chosen, that processor has a free context, its store has a credit, and
 dispatch is neither held nor disabled. For beat 1 it is high while beat 1 of the current header is
 due. The target is the next processor after the last one in the dealing order 0, 4, 8, 12, 1, 5,
 9, 13, 2, 6, 10, 14, 3, 7, 11, 15, among processors with a free context whose store has a credit.

@@ -75,13 +75,14 @@ module dispatcher
 
   // HANDSHAKE
   logic ready_q;
+  logic ready_port_q;     // copy of ready_q that drives the port alone
   logic second_due;
   logic accept;
   logic accept_first;
   logic accept_second;
 
-  assign prs_ready = ready_q & rst_n;
-  assign accept = prs_valid & prs_ready;
+  assign prs_ready = ready_port_q & rst_n;
+  assign accept = prs_valid & ready_q & rst_n;
   assign accept_first = accept & ~second_due;
   assign accept_second = accept & second_due;
 
@@ -289,10 +290,14 @@ module dispatcher
   end
 
   // READY
-  // prs_valid reaches only these registers, the take, the bus valid and idle.
+  // prs_valid reaches only these registers, the take, the bus valid and idle. The port copy has
+  // no reset, so that it stays apart from ready_q in synthesis. It is masked by the reset at the
+  // port, and it loads the same low value as ready_q from the second cycle of any reset.
   logic second_due_next;
+  logic ready_next;
 
   assign second_due_next = accept_first | (second_due & ~accept_second);
+  assign ready_next = second_due_next | (pick_valid & ~hold);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -300,8 +305,12 @@ module dispatcher
       ready_q <= 1'b0;
     end else begin
       second_due <= second_due_next;
-      ready_q <= second_due_next | (pick_valid & ~hold);
+      ready_q <= ready_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ready_port_q <= ready_next;
   end
 
   // CURRENT HEADER
@@ -437,6 +446,7 @@ module dispatcher
   beat_marking: assert property (@(posedge clk) disable iff (!rst_n) !accept || (prs_last == second_due));
   target_usable: assert property (@(posedge clk) disable iff (!rst_n) !accept_first || (!target_row[target_context] && credits[target_store] != '0));
   free_of_allocated: assert property (@(posedge clk) disable iff (!rst_n) !free_q_valid || (32'(free_context) < 32'(CONTEXTS) && free_row[free_context]));
+  port_ready_copy: assert property (@(posedge clk) disable iff (!rst_n) ready_port_q == ready_q);
   free_not_target: assert property (@(posedge clk) disable iff (!rst_n) !(free_q_valid && accept_first) || (free_q_slot != {target_proc, target_context}));
 
   for (genvar s = 0; s < STORES; s++) begin : g_credit_check
