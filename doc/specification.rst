@@ -198,8 +198,8 @@ Dispatcher
 ----------
 
 The dispatcher sits in the west band. ``prs_ready`` comes from a copy of the ready register that
-drives nothing else, ANDed with the reset, and is high for beat 0 only when a target is chosen, that processor has a free context, its store has a credit, and
-dispatch is neither held nor disabled. For beat 1 it is high while beat 1 of the current header is
+drives nothing else, ANDed with the reset. It is high for beat 0 only when a target is chosen, that
+processor has a free context, its store has a credit, and dispatch is neither held nor disabled. For beat 1 it is high while beat 1 of the current header is
 due. The target is the next processor after the last one in the dealing order 0, 4, 8, 12, 1, 5,
 9, 13, 2, 6, 10, 14, 3, 7, 11, 15, among processors with a free context whose store has a credit.
 Busy processors are masked as in the output-busy lines of iRGRR/PM (*iRGRR/PM: a new high-speed
@@ -302,11 +302,11 @@ Egress staging
 
 Returned beats arrive in cycle 7 of the completion-to-egress table. A first beat bypasses staging
 only when nothing older is staged, read or queued, and both its beats go to the egress output
-register or the skid behind it. Otherwise the header is written to staging, beat 0 in SRAMs 0 and 1 and beat 1 in SRAMs 2 and 3, 64 headers in all, and its
-slot is kept in flops (64 x 9 bits). The staging words have no room for the sideband, so it is read
-again from the link regfile (``sbr_valid``, ``sbr_slot``) before the staged header leaves. The
-context stays allocated until then, so its entry can't be overwritten. Headers leave in grant
-order. ``stg_ready`` is registered and counts headers granted but not yet arrived. ``free_valid``
+register or the skid behind it. Otherwise the header is written to staging, beat 0 in SRAMs 0 and
+1 and beat 1 in SRAMs 2 and 3, 64 headers in all, and its slot is kept in flops (64 x 9 bits). The
+staging words have no room for the sideband, so it is read again from the link regfile
+(``sbr_valid``, ``sbr_slot``) before the staged header leaves. The context stays allocated until
+then, so its entry can't be overwritten. Headers leave in grant order. ``stg_ready`` is registered and counts headers granted but not yet arrived. ``free_valid``
 and ``header_out`` pulse when beat 1 transfers at egress.
 
 The egress output register has a skid of three beats behind it. Bypassed beats and beats read from
@@ -329,16 +329,24 @@ Control and test
 ----------------
 
 The AXI4-Lite slave runs on ``axi_clk`` and holds control, counters, BIST control and the 40
-per-macro BIST results. The event counters (headers in, headers out, egress stall cycles) run on
-``core_clk``. The egress stall event is registered beside the egress port, and the counter does
-not register it again, so the stall count keeps the same lag as the other counts. The headers-in
-and headers-out events pass one more register in the counters. The dispatcher's free register
-takes the same pulse from staging as the headers-out event register, and it has no reset, so that
-synthesis can't merge the two into one register beside the allocation map. The BIST
-controller, on ``core_clk``, starts the March engines from AXI or the TAP. The engines of staging
-and the link regfiles take the start through a register in the east band, one cycle after the
-stores' engines, and the controller ignores done in the cycle of its start pulse and the next.
-The TAP runs on ``tck``. The registers and instructions are given in the interface specification.
+per-macro BIST results. The TAP runs on ``tck``. The registers and instructions are given in the
+interface specification.
+
+The event counters (headers in, headers out, egress stall cycles) run on ``core_clk``. Every event
+passes two registers before its counter, so a count changes at the second edge after its event:
+
+* headers in, the dispatcher's bus register and one in the counters,
+* headers out, the register in staging that also drives ``free_valid``, and one in the counters,
+* stall cycles, a register beside the egress port, because ``egr_ready`` arrives too late to cross
+  the block, and one beside the counters.
+
+The dispatcher's free register takes the same pulse from staging as the headers-out register of
+the counters. It has no reset, so that synthesis can't merge the two into one register beside the
+allocation map.
+
+The BIST controller, on ``core_clk``, starts the March engines from AXI or the TAP. The engines of
+staging and the link regfiles take the start through a register in the east band, one cycle after
+the stores' engines, and the controller ignores done in the cycle of its start pulse and the next.
 
 Memories
 ========

@@ -558,14 +558,24 @@ module torgau_rob
 
   // EGRESS STALL
   // Registered beside the egress port, because egr_ready arrives too late to reach the
-  // counters in the west band.
+  // counters in the west band, and again beside the counters, so that the port register has a
+  // single load and stall cycles are counted with the same lag as headers.
   logic egress_stall_q;
+  logic stall_event_q;
 
   always_ff @(posedge core_clk) begin
     if (!east_rst_sync_n) begin
       egress_stall_q <= 1'b0;
     end else begin
       egress_stall_q <= egr_valid & ~egr_ready;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      stall_event_q <= 1'b0;
+    end else begin
+      stall_event_q <= egress_stall_q;
     end
   end
 
@@ -581,7 +591,7 @@ module torgau_rob
     .clear       (counter_clear),
     .header_in   (header_in),
     .header_out  (header_out),
-    .egress_stall(egress_stall_q),
+    .egress_stall(stall_event_q),
     .headers_in  (headers_in_count),
     .headers_out (headers_out_count),
     .stalls      (stall_count)
