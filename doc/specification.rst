@@ -693,7 +693,8 @@ Placed timing
 -------------
 
 Our goal at global placement is a WNS of -56 ps or better, about 5% of the period. All figures
-below are at SS after global placement, with ideal clocks, placement parasitics and typical-only
+below are at SS after global placement, or after the resize stage that follows it where the table
+says so, with ideal clocks, placement parasitics and typical-only
 SRAM views, and the top reads the partition through its placed views, so every figure is an
 estimate. Nothing has been routed yet, and the partition has not been placed again at 16
 contexts.
@@ -721,12 +722,25 @@ contexts.
      - -1,575.8 (-351.5 without one net)
      - -27,764.7
      - missed
+   * - ``torgau_rob`` placement 4, global placement
+     - 16
+     - -1,295.8 (-380.5 on functional paths)
+     - -111,342.6
+     - missed
+   * - ``torgau_rob`` placement 4, resize
+     - 16
+     - -226.9
+     - -64,601.3
+     - missed
 
-The partition meets the goal and the top misses it. In ``torgau_rob`` placement 2 the worst figure
-is a single net (``u_dispatcher.dsp_data[488]`` to the stores, 134.6 fF) that global placement left
-unbuffered.
-The resize stage, which would buffer it, has not been run yet. In all 212 endpoints fail, 2 of
-them on that net, and the rest fall into these groups:
+The partition meets the goal and the top misses it. From placement 4 on, the top is judged after
+the resize stage, which buffers the long nets that global placement leaves bare. In placement 4
+the groups of placement 2 are gone, except that ``prs_ready`` now fails on its reset. ``prs_valid``
+reaches six registers, the sideband is registered at the pins, staging decides its bypass and
+reads without ``egr_ready``, the east-band BIST engines take their start through a register beside
+them, the counters keep their own headers-out register, and the raw reset group went with the
+partition views written with ``test_mode`` held at 0. What is left at resize comes from single
+registers that the placer put at the far end of a long wire:
 
 .. list-table::
    :header-rows: 1
@@ -734,40 +748,31 @@ them on that net, and the rest fall into these groups:
    * - Group
      - Endpoints
      - Worst (ps)
-   * - ``prs_valid`` to the dispatcher's credit and handshake flops
-     - 49
-     - -351.5
-   * - parser sideband to the append registers
-     - 52
-     - -174.8
-   * - ``header_out`` to the headers-out counter
-     - 14
-     - -153.0
-   * - ``egr_ready`` into staging
-     - 27
-     - -133.3
-   * - ``prs_ready`` output
+   * - ``u_core_reset.stage2_n`` to ``prs_ready``, the synchronizer placed in the east band
      - 1
-     - -123.9
-   * - BIST ``engine_start``
+     - -226.9
+   * - ``egr_ready`` to ``egress_stall_q``, the register placed in the west band
      - 1
-     - -117.4
-   * - raw ``core_rst_n`` to the outputs of ``u_store1`` and ``u_store3``
-     - 22
-     - -103.6
+     - -212.6
+   * - append registers to the tracker's queue state
+     - 909
+     - -103.3
+   * - ``take_q`` to ``ready_q``, the take register placed 450 um from the dispatcher
+     - 2
+     - -46.8
+   * - parser sideband to its registers
+     - 41
+     - -31.5
 
-The credit and handshake flops were placed about 300 um from the parser pins, near the stores'
-credit pins. The next RTL steps are:
+The next RTL steps are:
 
-* move the credit and round-robin updates onto the take register, so that ``prs_valid`` reaches
-  only the handshake flops,
-* register the parser sideband at the pins, which delays the append by one cycle. This is safe
-  because a start comes at least 4 cycles after beat 0, so no completion can overtake the append,
-* decide staging's bypass and reads without ``egr_ready``, using a third skid entry so that the
-  drain stays at one beat per cycle,
-* register the BIST ``engine_start`` near the engines,
-* write the partition views with ``test_mode`` held at 0, so that the raw reset's scan bypass arc
-  leaves the partition's ready outputs.
+* reset the staging and link BIST engines from ``u_east_reset``, so that ``u_core_reset`` has
+  loads in the west band alone,
+* register the append at the tracker's inputs. It then reaches the tracker in t+3 for beat 0 in
+  t, still three cycles ahead of the earliest completion,
+* choose the target for both cases of a pending take and select with ``take_q`` last, and give
+  the append a take register of its own,
+* anchor the stall event in the east band.
 
 Cells
 -----
@@ -790,16 +795,19 @@ adder map, at 16 contexts.
      - 31,701 (first flow synthesis)
    * - ``torgau_rob``
      - 17,000
-     - about 39,200
+     - about 40,700
      - 34,000
-     - 39,165 (synthesis of ``torgau_rob`` placement 2)
+     - 40,684 (synthesis of ``torgau_rob`` placement 4)
 
 Both levels came out above the plan's first estimates, at 32 contexts (34,335 and 46,859) and at 16
 (31,701 and 40,143), as given in the run record *First synthesis and CONTEXTS*. With the stock
 adder map the first counts at 32 contexts were 44,613 and 50,813. Sixteen contexts come nearest
 the estimates, so we set ``CONTEXTS`` there and carry the measured sizes as the planned ones. The
 dispatcher's take register and the bus registers without enables then took the top from 40,143 to
-39,165 cells.
+39,165 cells. The third skid entry of staging with its clock gates and wider select, the register
+for a bypassed header's sideband and the parser sideband registers brought it to 40,684 in
+``torgau_rob`` placement 4 (41,067 in its first attempt, with one register fewer, as ABC mapped it
+differently).
 
 The top estimate was low because it left out the order tracker's 512-bit completion map and head
 markers with their 16-lane decoders, the head and tail state of every queue, and the staging skid.

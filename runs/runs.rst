@@ -80,3 +80,27 @@ where the stage computes them.
      -
      -
      - 77.3%
+   * - :doc:`torgau_rob_place_4`, attempt 1
+     - global placement (stopped, diverged)
+     -
+     -
+     -
+     -
+     -
+     - 41,067 cells
+   * - :doc:`torgau_rob_place_4`, attempt 2
+     - global placement, chains stitched
+     - -1,295.8 (scan ports unbuffered)
+     - -111,342.6
+     -
+     -
+     -
+     - 40,684 cells, 78%
+   * - :doc:`torgau_rob_place_4`, attempt 2
+     - resize
+     - -226.9
+     - -64,601.3
+     -
+     -
+     -
+     - 78%
