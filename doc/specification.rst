@@ -34,8 +34,8 @@ The slot's store is ``slot[8:7]``, its local processor ``slot[6:5]`` and its con
 Normal flow of one header:
 
 #. The dispatcher accepts beat 0 only when it has already chosen a target processor, allocates the
-   lowest free context of that processor, and sends both beats on the dispatch bus. With beat 0 it
-   sends an append (queue, slot, length, meta) to the order tracker.
+   lowest free context of that processor, and sends both beats on the dispatch bus. One cycle after
+   beat 0 it sends an append (queue, slot, length, meta) to the order tracker.
 #. The store of that processor writes the header into the processor's SRAM pair and queues a start.
 #. The processor reads and writes its context through its request channel and ends with a done.
 #. The store forwards the done as a completion to the order tracker once every earlier request of
@@ -201,9 +201,9 @@ Units and data flow
 Dispatcher
 ----------
 
-The dispatcher sits in the west band. ``prs_ready`` comes from a register and is high for beat 0
-only when a target is chosen, that processor has a free context, its store has a credit, and
-dispatch is neither held nor disabled. For beat 1 it is high while beat 1 of the current header is
+The dispatcher sits in the west band. ``prs_ready`` comes from a copy of the ready register that
+drives nothing else, ANDed with the reset. It is high for beat 0 only when a target is chosen, that
+processor has a free context, its store has a credit, and dispatch is neither held nor disabled. For beat 1 it is high while beat 1 of the current header is
 due. The target is the next processor after the last one in the dealing order 0, 4, 8, 12, 1, 5,
 9, 13, 2, 6, 10, 14, 3, 7, 11, 15, among processors with a free context whose store has a credit.
 Busy processors are masked as in the output-busy lines of iRGRR/PM (*iRGRR/PM: a new high-speed
@@ -212,9 +212,12 @@ order gives each store one header every 8 cycles at full rate, so its three writ
 cover a credit loop of up to 24 cycles (`Write-buffer depth`_).
 
 The beat-0 accept is registered in the take register (``take_q``) together with the target's
-processor and context, and the allocation map is set from it one cycle later. This keeps
-``ready_q`` off the 512 map bits. Credits and the round-robin pointer are still updated on the
-accept itself.
+position, processor and context. The allocation map, the credit counts and the round-robin
+pointer are all updated from it one cycle later. ``prs_valid`` therefore reaches only the
+handshake registers, the take register, the bus valid and ``idle``, which can sit beside the
+parser pins. In the cycle after a take, the choice takes the pointer from the take register and
+needs two credits in the taken store instead of one, so it picks exactly the target that updates
+at beat 0 would give.
 
 The target choice takes two stages. The first registers, per processor, whether a free context
 exists, and it reads the map together with the take not yet applied, so it sees every take as if
@@ -225,12 +228,20 @@ header every 3 cycles.
 
 The allocation map has 512 bits. A context is set one cycle after beat 0 and cleared by
 ``free_valid`` from staging. Only contexts below ``CONTEXTS`` are used. Credits count write-buffer
-headers per store, one taken at beat 0 and one returned with each ``dsp_credit`` pulse. ``idle`` is
-registered and high when no context is allocated, no take is pending and no header is half taken.
+headers per store, one taken from the take register and one returned with each ``dsp_credit``
+pulse. ``idle`` is registered and high when no context is allocated, no take is pending and no
+header is half taken. The headers-in event is beat 1 on the dispatch bus.
 
-The dispatch bus, header and append registers load in every cycle (the header and append copies
-while no beat 1 is due), because as enables they would put 589 loads on ``ready_q``. Every receiver
-qualifies every field with ``dsp_valid`` or ``app_valid``.
+The dispatch bus, header and append registers load in every cycle (the header copy while no beat 1
+is due), because as enables they would put 589 loads on ``ready_q``. Every receiver qualifies every
+field with ``dsp_valid`` or ``app_valid``.
+
+The parser sideband (``prs_source``, ``prs_length``, ``prs_meta``) is registered at the pins in
+every cycle. The append registers load from these registers and from the header copy of the
+target, and ``app_valid`` follows the take register. An append therefore reaches the tracker two
+cycles after beat 0 is accepted, one cycle after beat 0 is on the dispatch bus. This is safe
+because the completion of that header comes at least four cycles later (see `Order tracker loop
+and hazards`_).
 
 Context store
 -------------
@@ -324,24 +335,53 @@ address straight from the arbiter, so the regfile's own input register is the gr
 Egress staging
 --------------
 
-Returned beats arrive in cycle 7 of the completion-to-egress table. A first beat bypasses into the
-egress output register only when nothing older is staged, read or queued. Otherwise the header is
-written to staging, beat 0 in SRAMs 0 and 1 and beat 1 in SRAMs 2 and 3, 64 headers in all, and its
-slot is kept in flops (64 x 9 bits). The staging words have no room for the sideband, so it is read
-again from the link regfile (``sbr_valid``, ``sbr_slot``) before the staged header leaves. The
-context stays allocated until then, so its entry can't be overwritten. Headers leave in grant
-order. ``stg_ready`` is registered and counts headers granted but not yet arrived. ``free_valid``
+Returned beats arrive in cycle 7 of the completion-to-egress table. A first beat bypasses staging
+only when nothing older is staged, read or queued, and both its beats go to the egress output
+register or the skid behind it. Otherwise the header is written to staging, beat 0 in SRAMs 0 and
+1 and beat 1 in SRAMs 2 and 3, 64 headers in all, and its slot is kept in flops (64 x 9 bits). The
+staging words have no room for the sideband, so it is read again from the link regfile
+(``sbr_valid``, ``sbr_slot``) before the staged header leaves. The context stays allocated until
+then, so its entry can't be overwritten. Headers leave in grant order. ``stg_ready`` is registered and counts headers granted but not yet arrived. ``free_valid``
 and ``header_out`` pulse when beat 1 transfers at egress.
+
+The egress output register has a skid of three beats behind it. Bypassed beats and beats read from
+the SRAMs enter the output register when it is free and the skid otherwise, in order. The bypass
+and the SRAM reads are decided from registered state alone. ``egr_ready`` reaches only the output
+register with its sideband, the skid and sideband FIFO pointers, the stall register and the free
+register:
+
+* A read is issued only while the output register, the skid and the reads in flight hold at most
+  three beats. Every read then has a place even if ``egr_ready`` stays low from that cycle on, and
+  a draining port still gets one beat per cycle (one in the output register, two reads in flight).
+* A bypass needs an empty skid, so the output register and the skid can take both of its beats.
+* A bypassed beat 0 that waits in the skid keeps its slot and sideband in a register of its own,
+  because the grant FIFO moves on with later grants.
+
+With the port stopped, 66 headers are granted before ``stg_ready`` falls: 64 in the staging SRAMs
+and two in the output register and the skid.
 
 Control and test
 ----------------
 
 The AXI4-Lite slave runs on ``axi_clk`` and holds control, counters, BIST control and the 40
-per-macro BIST results. The event counters (headers in, headers out, egress stall cycles) run on
-``core_clk``. The egress stall event is registered beside the egress port, and the counter does
-not register it again, so the stall count keeps the same lag as the other counts. The BIST
-controller, on ``core_clk``, starts the March engines from AXI or the TAP.
-The TAP runs on ``tck``. The registers and instructions are given in the interface specification.
+per-macro BIST results. The TAP runs on ``tck``. The registers and instructions are given in the
+interface specification.
+
+The event counters (headers in, headers out, egress stall cycles) run on ``core_clk``. Every event
+passes two registers before its counter, so a count changes at the second edge after its event:
+
+* headers in, the dispatcher's bus register and one in the counters,
+* headers out, the register in staging that also drives ``free_valid``, and one in the counters,
+* stall cycles, a register beside the egress port, because ``egr_ready`` arrives too late to cross
+  the block, and one beside the counters.
+
+The dispatcher's free register takes the same pulse from staging as the headers-out register of
+the counters. It has no reset, so that synthesis can't merge the two into one register beside the
+allocation map.
+
+The BIST controller, on ``core_clk``, starts the March engines from AXI or the TAP. The engines of
+staging and the link regfiles take the start through a register in the east band, one cycle after
+the stores' engines, and the controller ignores done in the cycle of its start pulse and the next.
 
 Memories
 ========
@@ -522,8 +562,11 @@ Hazards and how each is handled:
 
 * **Completion before append.** The completion sets the map bit in any case. An append to an empty
   queue looks the bit up in A+1, and a completion in A+1 hits the marker set at the end of A. In
-  this design the append leaves the dispatcher with beat 0, so the race can't happen, but the
-  tracker handles it.
+  this design the race can't happen, but the tracker handles it. With beat 0 accepted in cycle t,
+  the append reaches the tracker in t+2. Beat 0 is on ``dsp_in`` of the near store in t+1, beat 1
+  issues to the SRAMs in t+3 at the earliest, and the start is valid in t+5. Even a done in the
+  cycle of its start is in the completion lane register at the end of t+5 and reaches the tracker
+  in t+6, four cycles after the append.
 * **Append to a queue whose only header is being granted.** In G the append links the old tail and
   the head advance takes the link from a link note (below). In G+1 the head advance sees the self
   link and takes the appended slot as the new head at once. In G+2 the queue is already empty and
@@ -698,7 +741,8 @@ Placed timing
 -------------
 
 Our goal at global placement is a WNS of -56 ps or better, about 5% of the period. All figures
-below are at SS after global placement, with ideal clocks, placement parasitics and typical-only
+below are at SS after global placement, or after the resize stage that follows it where the table
+says so, with ideal clocks, placement parasitics and typical-only
 SRAM views, and the top reads the partition through its placed views, so every figure is an
 estimate.
 
@@ -730,12 +774,25 @@ estimate.
      - -1,575.8 (-351.5 without one net)
      - -27,764.7
      - missed
+   * - ``torgau_rob`` placement 4, global placement
+     - 16
+     - -1,295.8 (-380.5 on functional paths)
+     - -111,342.6
+     - missed
+   * - ``torgau_rob`` placement 4, resize
+     - 16
+     - -226.9
+     - -64,601.3
+     - missed
 
-The partition meets the goal and the top misses it. In ``torgau_rob`` placement 2 the worst figure
-is a single net (``u_dispatcher.dsp_data[488]`` to the stores, 134.6 fF) that global placement left
-unbuffered.
-The resize stage, which would buffer it, has not been run yet. In all 212 endpoints fail, 2 of
-them on that net, and the rest fall into these groups:
+The partition meets the goal and the top misses it. From placement 4 on, the top is judged after
+the resize stage, which buffers the long nets that global placement leaves bare. In placement 4
+the groups of placement 2 are gone, except that ``prs_ready`` now fails on its reset. ``prs_valid``
+reaches six registers, the sideband is registered at the pins, staging decides its bypass and
+reads without ``egr_ready``, the east-band BIST engines take their start through a register beside
+them, the counters keep their own headers-out register, and the raw reset group went with the
+partition views written with ``test_mode`` held at 0. What is left at resize comes from single
+registers that the placer put at the far end of a long wire:
 
 .. list-table::
    :header-rows: 1
@@ -743,40 +800,31 @@ them on that net, and the rest fall into these groups:
    * - Group
      - Endpoints
      - Worst (ps)
-   * - ``prs_valid`` to the dispatcher's credit and handshake flops
-     - 49
-     - -351.5
-   * - parser sideband to the append registers
-     - 52
-     - -174.8
-   * - ``header_out`` to the headers-out counter
-     - 14
-     - -153.0
-   * - ``egr_ready`` into staging
-     - 27
-     - -133.3
-   * - ``prs_ready`` output
+   * - ``u_core_reset.stage2_n`` to ``prs_ready``, the synchronizer placed in the east band
      - 1
-     - -123.9
-   * - BIST ``engine_start``
+     - -226.9
+   * - ``egr_ready`` to ``egress_stall_q``, the register placed in the west band
      - 1
-     - -117.4
-   * - raw ``core_rst_n`` to the outputs of ``u_store1`` and ``u_store3``
-     - 22
-     - -103.6
+     - -212.6
+   * - append registers to the tracker's queue state
+     - 909
+     - -103.3
+   * - ``take_q`` to ``ready_q``, the take register placed 450 um from the dispatcher
+     - 2
+     - -46.8
+   * - parser sideband to its registers
+     - 41
+     - -31.5
 
-The credit and handshake flops were placed about 300 um from the parser pins, near the stores'
-credit pins. The next RTL steps are:
+The next RTL steps are:
 
-* move the credit and round-robin updates onto the take register, so that ``prs_valid`` reaches
-  only the handshake flops,
-* register the parser sideband at the pins, which delays the append by one cycle. This is safe
-  because a start comes at least 4 cycles after beat 0, so no completion can overtake the append,
-* decide staging's bypass and reads without ``egr_ready``, using a third skid entry so that the
-  drain stays at one beat per cycle,
-* register the BIST ``engine_start`` near the engines,
-* write the partition views with ``test_mode`` held at 0, so that the raw reset's scan bypass arc
-  leaves the partition's ready outputs.
+* reset the staging and link BIST engines from ``u_east_reset``, so that ``u_core_reset`` has
+  loads in the west band alone,
+* register the append at the tracker's inputs. It then reaches the tracker in t+3 for beat 0 in
+  t, still three cycles ahead of the earliest completion,
+* choose the target for both cases of a pending take and select with ``take_q`` last, and give
+  the append a take register of its own,
+* anchor the stall event in the east band.
 
 Cells
 -----
@@ -799,17 +847,20 @@ adder map, at 16 contexts.
      - 28,246 (synthesis of ``context_store`` placement 4)
    * - ``torgau_rob``
      - 17,000
-     - about 39,200
+     - about 40,700
      - 34,000
-     - 39,165 (synthesis of ``torgau_rob`` placement 2)
+     - 40,684 (synthesis of ``torgau_rob`` placement 4)
 
 Both levels came out above the plan's first estimates, at 32 contexts (34,335 and 46,859) and at 16
 (31,701 and 40,143), as given in the run record *First synthesis and CONTEXTS*. With the stock
 adder map the first counts at 32 contexts were 44,613 and 50,813. Sixteen contexts come nearest
 the estimates, so we set ``CONTEXTS`` there and carry the measured sizes as the planned ones. The
 dispatcher's take register and the bus registers without enables then took the top from 40,143 to
-39,165 cells. The partition's return chain, shared write-data bus and request delay then took it
-from 31,701 to 28,246 cells.
+39,165 cells. The third skid entry of staging with its clock gates and wider select, the register
+for a bypassed header's sideband and the parser sideband registers brought it to 40,684 in
+``torgau_rob`` placement 4 (41,067 in its first attempt, with one register fewer, as ABC mapped it
+differently). The partition's return chain, shared write-data bus and request delay took it from
+31,701 to 28,246 cells, and enables in place of the narrow entries' clock gates to 29,739.
 
 The top estimate was low because it left out the order tracker's 512-bit completion map and head
 markers with their 16-lane decoders, the head and tail state of every queue, and the staging skid.
@@ -915,12 +966,13 @@ A run goes as follows:
    dispatch. The parser port closes after the current header.
 #. After a 4-cycle guard the controller waits for the dispatcher to be idle. No context is then
    allocated, so every queue is empty and every header has left egress.
-#. One start pulse goes to all six engines.
+#. One start pulse goes to all six engines, one cycle later to the two in the east band.
 #. When all six report done, the fail bits are loaded, done rises, and busy and the dispatch hold
    fall.
 
-With the dispatcher already idle a run takes 1 + 4 + 1 + 1,281 + 1 = 1,288 core cycles (1.431 us),
-set by the link regfiles (N = 128). The SRAM engines take 641 cycles. A drain adds the time until
+With the dispatcher already idle a run takes 1 + 4 + 1 + 1 + 1,281 + 1 = 1,289 core cycles
+(1.432 us), set by the link regfiles (N = 128) behind the east-band start register. The SRAM
+engines take 641 cycles. A drain adds the time until
 every allocated context has left egress. With egress blocked the run waits until the traffic
 manager takes the headers, or until a core reset.
 

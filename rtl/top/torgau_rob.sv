@@ -494,6 +494,14 @@ module torgau_rob
   logic [3:0]  staging_march_fail;
   logic        links_march_done;
   logic [3:0]  links_march_fail;
+  logic        east_bist_start;
+
+  // The engines of staging and the link regfiles sit in the east band, a block's width from the
+  // controller, so their start passes a register beside them and they begin one cycle after the
+  // stores. It needs no reset, because it only repeats the controller's reset start pulse.
+  always_ff @(posedge core_clk) begin
+    east_bist_start <= bist_start;
+  end
 
   march_engine #(
     .ADDR_BITS (6),
@@ -502,7 +510,7 @@ module torgau_rob
   ) u_march_staging (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
-    .start     (bist_start),
+    .start     (east_bist_start),
     .busy      (),
     .done      (staging_march_done),
     .fail      (staging_march_fail),
@@ -521,7 +529,7 @@ module torgau_rob
   ) u_march_links (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
-    .start     (bist_start),
+    .start     (east_bist_start),
     .busy      (),
     .done      (links_march_done),
     .fail      (links_march_fail),
@@ -550,14 +558,24 @@ module torgau_rob
 
   // EGRESS STALL
   // Registered beside the egress port, because egr_ready arrives too late to reach the
-  // counters in the west band.
+  // counters in the west band, and again beside the counters, so that the port register has a
+  // single load and stall cycles are counted with the same lag as headers.
   logic egress_stall_q;
+  logic stall_event_q;
 
   always_ff @(posedge core_clk) begin
     if (!east_rst_sync_n) begin
       egress_stall_q <= 1'b0;
     end else begin
       egress_stall_q <= egr_valid & ~egr_ready;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      stall_event_q <= 1'b0;
+    end else begin
+      stall_event_q <= egress_stall_q;
     end
   end
 
@@ -573,7 +591,7 @@ module torgau_rob
     .clear       (counter_clear),
     .header_in   (header_in),
     .header_out  (header_out),
-    .egress_stall(egress_stall_q),
+    .egress_stall(stall_event_q),
     .headers_in  (headers_in_count),
     .headers_out (headers_out_count),
     .stalls      (stall_count)
