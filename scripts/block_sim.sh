@@ -56,7 +56,8 @@ files() {
 elaborate() {
   local top="$1" target="$2"
   shift 2
-  yosys -q -l "$target.log" -p "read_slang $* --top $top \
+  # The simulations check outputs, so the RTL's assertions are left to the bench and not converted
+  yosys -q -l "$target.log" -p "read_slang $* --top $top --ignore-assertions \
       --blackboxed-module fakeram7_64x256 --blackboxed-module fakeregfile_128x64 \
       --blackboxed-module ICGx1_ASAP7_75t_R $extra_boxes; \
     hierarchy -top $top; proc; opt -nodffe -nosdff -purge; wreduce; opt_clean -purge; \
