@@ -178,17 +178,27 @@ module dispatcher_tb;
   int                      expect_header;
   logic [PROC_BITS-1:0]    header_proc;
   logic [CONTEXT_BITS-1:0] header_context;
+  bit                      append_due;    // beat 0 was on the bus in the cycle before
+  int                      append_header;
+  logic [SLOT_BITS-1:0]    append_slot;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       expect_beat <= 1'b0;
+      append_due <= 1'b0;
     end else begin
       if (dsp_valid != expect_beat) begin
         fail($sformatf("dsp_valid %0b, expected %0b", dsp_valid, expect_beat));
       end
-      if (app_valid != (expect_beat && !expect_last)) begin
-        fail($sformatf("app_valid %0b without beat 0 on the bus", app_valid));
+      if (app_valid != append_due) begin
+        fail($sformatf("app_valid %0b, expected %0b one cycle after beat 0 on the bus", app_valid, append_due));
       end
+      if (app_valid && append_due && (app_slot != append_slot || app_queue != header_source[append_header] || app_length != header_length[append_header] || app_meta != header_meta[append_header])) begin
+        fail($sformatf("append of header %0d does not match its beat 0", append_header));
+      end
+      append_due <= expect_beat && !expect_last;
+      append_header <= expect_header;
+      append_slot <= SLOT_BITS'(int'(dsp_proc) * 32 + int'(dsp_context));
       if (dsp_valid && expect_beat) begin
         if (dsp_last != expect_last) begin
           fail("dsp_last wrong");
@@ -226,9 +236,6 @@ module dispatcher_tb;
     slot = proc * 32 + int'(dsp_context);
     store = proc / 4;
     chosen_at = cycle - 1;
-    if (app_slot != SLOT_BITS'(slot) || app_queue != header_source[expect_header] || app_length != header_length[expect_header] || app_meta != header_meta[expect_header]) begin
-      fail("append message does not match beat 0");
-    end
     if (int'(dsp_context) >= CONTEXTS || allocated[slot]) begin
       fail($sformatf("slot %0d dealt while allocated or out of range", slot));
     end
