@@ -309,8 +309,8 @@ module egress_staging_tb;
     wait_cycles(400);
     fill = granted - start_sent;
     $display("fill: %0d headers granted with the port stopped", fill);
-    if (fill != STAGING_DEPTH + 1) begin
-      fail($sformatf("fill took %0d headers, expected %0d (staging plus the output register and skid)", fill, STAGING_DEPTH + 1));
+    if (fill != STAGING_DEPTH + 2) begin
+      fail($sformatf("fill took %0d headers, expected %0d (staging plus two in the output register and skid)", fill, STAGING_DEPTH + 2));
     end
     if (stg_ready) begin
       fail("stg_ready high with staging full");
