@@ -103,6 +103,15 @@ module bist_controller_tb;
     assign store_done[s] = done_out_q;
   end
 
+  // EAST-BAND START
+  // The staging and link engines take the start through a register beside them, one cycle after
+  // the controller, as the top wires them. Like the top's, it has no reset.
+  logic east_start;
+
+  always_ff @(posedge clk) begin
+    east_start <= engine_start;
+  end
+
   // STAGING ENGINE, MACRO 3 HAS A STUCK BIT
   logic             staging_done;
   logic [3:0]       staging_fail;
@@ -116,7 +125,7 @@ module bist_controller_tb;
   march_engine #(.ADDR_BITS(6), .DATA_BITS(256), .MEMS(4)) u_staging_engine (
     .clk       (clk),
     .rst_n     (rst_n),
-    .start     (engine_start),
+    .start     (east_start),
     .busy      (),
     .done      (staging_done),
     .fail      (staging_fail),
@@ -166,7 +175,7 @@ module bist_controller_tb;
   march_engine #(.ADDR_BITS(7), .DATA_BITS(64), .MEMS(4)) u_links_engine (
     .clk       (clk),
     .rst_n     (rst_n),
-    .start     (engine_start),
+    .start     (east_start),
     .busy      (),
     .done      (links_done),
     .fail      (links_fail),
@@ -233,6 +242,21 @@ module bist_controller_tb;
     while (!(done && !busy)) @(negedge clk);
   endtask
 
+  // AXI start with the dispatcher idle, counted in rising edges to the first cycle with done.
+  // Done of an earlier run is still high as the start is given.
+  task automatic timed_run(output int cycles);
+    axi_start = 1'b1;
+    cycles = 0;
+    do begin
+      @(negedge clk);
+      cycles++;
+      if (cycles == 2) begin
+        axi_start = 1'b0;
+        check(busy && dispatch_hold, "busy and hold after AXI start");
+      end
+    end while (!done);
+  endtask
+
   // SEQUENCE
   int length;
   int starts_before;
@@ -243,19 +267,10 @@ module bist_controller_tb;
     @(negedge clk);
     check(!busy && !done && !dispatch_hold && !engine_start, "idle after reset");
 
-    // AXI start, one cycle after reset, counted in rising edges to the first cycle with done
-    axi_start = 1'b1;
-    length = 0;
-    while (!done) begin
-      @(negedge clk);
-      length++;
-      if (length == 2) begin
-        axi_start = 1'b0;
-        check(busy && dispatch_hold, "busy and hold after AXI start");
-      end
-    end
+    // AXI start, one cycle after reset
+    timed_run(length);
     $display("bist_controller_tb: AXI start to done in %0d cycles", length);
-    check(length == 1288, "sequence length 1288 cycles from an idle dispatcher");
+    check(length == 1289, "sequence length 1289 cycles from an idle dispatcher");
     check(starts == 1, "one engine start for one AXI start");
     check(fail == EXPECTED_FAIL, "fail map of staging macro 3 and partition 2 macro 5");
     check(!dispatch_hold, "hold released at done");
@@ -303,6 +318,12 @@ module bist_controller_tb;
     wait_done();
     repeat (50) @(negedge clk);
     check(starts == 4 && !busy, "starts while busy ignored");
+
+    // A run after a finished one takes as long, although every engine still shows the old done
+    timed_run(length);
+    $display("bist_controller_tb: AXI start to done in %0d cycles after a finished run", length);
+    check(length == 1289, "sequence length 1289 cycles after a finished run");
+    check(starts == 5 && fail == {4'b0000, 4'b1000, 32'h0}, "result of the run after a finished run");
 
     // A header taken as hold rises is drained before the engines start
     starts_before = starts;
