@@ -68,7 +68,7 @@ a missing PASS line. CI runs it ahead of the sign-off bench.
 
    * - Bench
      - Runs
-     - Result at commit b8adbd1
+     - Result at commit d40ebcc
    * - ``axi_regs_tb``, ``bist_controller_tb``, ``dispatcher_tb``, ``egress_staging_tb``,
        ``event_counters_tb``, ``march_engine_tb``, ``tap_controller_tb``
      - one each
@@ -81,14 +81,75 @@ a missing PASS line. CI runs it ahead of the sign-off bench.
      - seeds 1 and 2
      - pass
 
-The 18 runs take about 2 minutes with 4 build jobs, nearly all of it the Verilator builds (101 to
-125 s), the runs 2 s. No bench needed a change. The benches without a timescale of their own count
-in nanoseconds. Under Verilator's default of 1 ps, ``axi_regs_tb`` fails "ready and valid drop as
-reset asserts", because its 0.3 ns and 0.01 ns steps round to zero, so the script gives the
-timescale. We saw the target fail once in a scratch copy with three faults: a syntax error in
+The 18 runs take about 2 minutes with 4 build jobs, nearly all of it the Verilator builds (102 s),
+the runs 2 s. The benches without a timescale of their own count in nanoseconds. Under
+Verilator's default of 1 ps, ``axi_regs_tb`` fails "ready and valid drop as reset asserts", because
+its 0.3 ns and 0.01 ns steps round to zero, so the script gives the timescale. We saw the target fail once in a scratch copy with three faults: a syntax error in
 ``event_counters.sv`` (every bench fails to build), a wrong IDCODE in ``tap_controller.sv``
 (``tap_controller_tb`` fails "IDCODE after reset") and the PASS line removed from
 ``march_engine_tb`` (FAIL no PASS line).
+
+Unit benches after the top's timing changes
+-------------------------------------------
+
+The top's timing changes of placement 2 (credits and the append on the take register, the parser
+sideband registered at the pins, a third staging skid entry and the east-band BIST start) broke two
+unit benches, and left a third passing only because it did not model the new start register. Each
+still held the first design's timing. In every case the RTL does what the specification now says,
+so the benches were corrected and no RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - On the merged RTL
+     - Specification
+     - Corrected check
+   * - ``dispatcher_tb``
+     - fails "app_valid 0 without beat 0 on the bus" and "append message does not match beat 0"
+     - an append reaches the tracker one cycle after beat 0 is on the dispatch bus
+     - ``app_valid`` high exactly in the cycle after each beat 0 on the bus and low otherwise, with
+       that header's queue, slot, length and meta
+   * - ``egress_staging_tb``
+     - fails "fill took 66 headers, expected 65"
+     - with the port stopped, 66 headers are granted before ``stg_ready`` falls
+     - exactly 66 headers granted with the port stopped
+   * - ``bist_controller_tb``
+     - passes, with the staging and link engines started straight from ``engine_start``
+     - a run takes 1,289 cycles once the dispatcher is idle
+     - the engines start through a register as in the top, and two runs take exactly 1,289 cycles,
+       one from reset and one started while every engine still shows the previous done
+
+We saw each corrected check fail in a scratch copy of the RTL, one fault at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Bench
+     - Result
+   * - append in the cycle of beat 0 on the bus, from the pins (the first design)
+     - ``dispatcher_tb``
+     - fail, 5,868 errors, "app_valid 1, expected 0 one cycle after beat 0 on the bus"
+   * - append two cycles after beat 0 on the bus
+     - ``dispatcher_tb``
+     - fail, 5,866 errors, "app_valid 0, expected 1 one cycle after beat 0 on the bus"
+   * - append in the right cycle with ``app_meta`` from the pins, so beat 1's meta
+     - ``dispatcher_tb``
+     - fail, 2,479 errors, "append of header 0 does not match its beat 0"
+   * - reads issued while at most two beats are held or in flight
+     - ``egress_staging_tb``
+     - fail, 2 errors, "fill took 65 headers, expected 66" and a drain below 0.45 headers per cycle
+   * - controller ignores done only in the cycle of its start pulse
+     - ``bist_controller_tb``
+     - fail, 3 errors, the timed run after a finished one ends in 7 cycles with the old done, and
+       "starts while busy ignored" fails
+   * - drain guard one cycle short
+     - ``bist_controller_tb``
+     - fail, 2 errors, both timed runs take 1,288 cycles
+
+The first BIST fault is the controller before the east-band register. Started from reset it still
+takes 1,289 cycles, because no engine shows done yet, so the bench times a second run to see it.
 
 Read-hold case
 --------------
