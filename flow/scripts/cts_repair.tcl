@@ -112,7 +112,10 @@ read_sdc [file join [file dirname [info script]] ../../constraints/$::env(DESIGN
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing_helper
+# Processor request data and the dispatch bus enter with a minimum delay of 0 at the mean register
+# clock and meet registers behind clock gates, which need about 2,000 hold buffers more than the
+# resizer's default share of 20% of the instances allows.
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
