@@ -50,6 +50,112 @@ partition's coverage was not run again with the extra bench. Three survived befo
 The equivalence of the last two is an argument, not a proof: the mutant analysis did not settle
 them on the whole design.
 
+Partition survivors after the shared write-data bus
+---------------------------------------------------
+
+Since the write buffer shares one write-data bus among the banks and each processor's
+``written_context`` follows its next header to be written, the partition's mutant run leaves the
+four survivors below. We followed each one from the specification to the partition's ports. None
+changes a value that the specification defines, so no case was added, and all four stay listed as
+argued, not proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Seen at the partition's ports
+   * - 93, control
+     - ``write_issue != '0`` stuck at 1 in the logic of ``u_write_buffer.shown_beat0``
+     - nothing
+   * - 104, control
+     - ``write_valid`` stuck at 1 for entry 2 of processor 0's queue table
+     - ``cmp_queue`` of lane 0 while ``cmp_valid[0]`` is low
+   * - 109, control
+     - ``into_queue`` inverted for entry 11 of processor 2's start queue
+     - nothing
+   * - 8, all
+     - clock inverted at the ICG of ``u_write_buffer.g_slot[0].u_beat0_gate``
+     - nothing in RTL without delays
+
+Mutant 93 loads the bus select in every cycle, so in a cycle after one with no issue it is cleared
+and ``write_data`` reads 0. A bank uses ``write_data`` only through ``dispatch_q``, its own
+``take_write`` registered, and so only in a cycle after that bank issued. At that edge the select
+loads in both designs. This holds for any input sequence.
+
+Mutant 104 loads entry 2 whenever ``written_context`` of processor 0 is 2. That now happens as
+soon as a header for context 2 becomes the processor's next write, before it is written, so the
+entry takes the new header's queue early. The table is read only by the lookup at the done pins. A
+done for context 2 comes after its start, so after its write, and the context is dealt again only
+after staging frees it, which follows its completion. Every completion therefore carries the same
+queue. What changes is ``cmp_queue`` in a cycle without a completion, because the lane register
+loads the lookup of ``proc_done_context`` in every such cycle. The specification gives no value
+for ``cmp_queue`` without ``cmp_valid``, and the tracker uses it only with ``cmp_valid``, so no
+bench checks it and we added no case that would fix an unspecified value.
+
+Mutant 109 loads entry 11 in every cycle in which the write pointer is at 11 and nothing is
+pushed into the queue, and never in the push cycle. The pushes of one processor are at least two
+cycles apart, because both beats of its next header issue after beat 1 of the previous one, so
+the cycle before a push into entry 11 has the pointer at 11 and no push. In that cycle
+``written_context`` already shows the pushed context, because it follows the header at the
+latest from the cycle after its beat 0 issues. The entry therefore holds the right context when it is read. The
+extra loads while the pointer waits at 11 hit an empty entry, since 16 contexts per processor
+allow at most 15 starts queued behind the output register. The earlier survivor of entry 7 rests
+on the same argument.
+
+Mutant 8 moves the capture of slot 0's beat 0 from the edge that ends its load cycle to the
+falling edge in the middle of it. The feedthrough register holds beat 0 for the whole cycle, so
+the slot takes the same value half a cycle early. The slot's beat 0 is selected onto the bus only
+after the slot is valid and has issued, never in its load cycle, so no SRAM write sees the early
+value. With ``scan_en`` held at 0 in function the RTL ports do not change. In silicon the mutant
+is a half-cycle path from ``dsp_out_data``, which is for timing sign-off to judge.
+
+We reproduced each mutant in a scratch copy of the RTL, for the one instance that the run names,
+and ran the store bench with a trace of every partition output in every cycle. The 17 runs were
+``traffic`` with seeds 1 to 6 (west and east), three ``traffic`` runs with a start ready only one
+cycle in 12, 20 or 30, which fill every start queue to 15 entries and wrap it, ``done_order``,
+``rate`` and ``read_hold`` in both stores, ``read_hold`` with seed 7 and ``bist``, 27,595 cycles in
+all. The trace was compared with the same runs on the RTL, as raw values and with each payload
+masked by its valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Cycles with the mutated register different
+     - Runs that reach it
+     - Output cycles different, raw
+     - Output cycles different, masked
+     - Bench
+   * - 93
+     - 1,214
+     - 9 of 17
+     - 0
+     - 0
+     - 17 of 17 pass
+   * - 104
+     - 244
+     - 14 of 17
+     - 5, all ``cmp_queue[5:0]`` with ``cmp_valid[0]`` low
+     - 0
+     - 17 of 17 pass
+   * - 109
+     - 293
+     - 3 of 17
+     - 0
+     - 0
+     - 17 of 17 pass
+   * - 8
+     - 2,295
+     - 16 of 17
+     - 0
+     - 0
+     - 17 of 17 pass
+
+In cycle 799 of ``traffic`` with seed 8 and the slow start ready, for example, lane 0 shows
+context 2 with ``cmp_valid[0]`` low, and ``cmp_queue[5:0]`` is 7 on the RTL and 59 on mutant 104,
+the queue of the next header for context 2, which is still in the write buffer.
+
 ``make ci`` was run in a clean clone of commit 39f95bb with an empty HOME and passed in about 40
 minutes: the bench and mutant step of both levels 12 minutes, the partition's flow through global
 placement with its floorplan check 18 minutes, and the early constraint runs with the top's
