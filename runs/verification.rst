@@ -21,7 +21,7 @@ tested where it stands, as ``u_store0`` to ``u_store3`` inside the top.
      - 29 of 30
      - 30 of 30
    * - mutants, control (bar 14 of 20)
-     - 20 of 20 (19 of 20 by the top bench alone)
+     - 17 of 20 (16 of 20 by the top bench alone)
      - 18 of 20
 
 The only line and branch not reached are the default arm of the BIST controller's state case, which
@@ -34,9 +34,12 @@ context, and an idle start context that follows another processor's write-buffer
 
 The read-hold compare of the write buffer (``slot_proc[s] == 2'(p)`` stuck at 1 in the logic of
 ``hold_q``) is now caught at the partition by the store bench's ``read_hold`` run, which the
-partition's configuration carries as an extra bench (see below). The partition's mutant figures
-above come from ``signoff run signoff/context_store.toml --only mutants`` at commit ab86942, in
-which control mutant 100 fails ``context_store_tb.test=read_hold``. An extra bench does not count
+partition's configuration carries as an extra bench (see below). At commit ab86942 the
+partition's run caught 29 of 30 and 20 of 20, with control mutant 100 failing
+``context_store_tb.test=read_hold``. The figures above come from ``signoff run
+signoff/context_store.toml --only lock,design,bench,mutants -j 4`` at commit 597dfbf, in which the
+same compare, now control mutant 105, fails that run, and the four survivors of the next section
+remain. An extra bench does not count
 at a release, and the top bench alone still leaves that mutant alive, so it stays listed. The
 partition's coverage was not run again with the extra bench. Three survived before it:
 
@@ -155,6 +158,26 @@ masked by its valid.
 In cycle 799 of ``traffic`` with seed 8 and the slow start ready, for example, lane 0 shows
 context 2 with ``cmp_valid[0]`` low, and ``cmp_queue[5:0]`` is 7 on the RTL and 59 on mutant 104,
 the queue of the next header for context 2, which is still in the write buffer.
+
+With this record, ``make units`` passes (18 runs) and the partition's bench and mutant run at -j 4
+gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - bench
+     - 14 of 14 items pass
+     - 134 s
+   * - mutants, all logic (bar 26 of 30)
+     - 29 of 30 caught, survivor 8, one drawn mutant replaced as equivalent
+     - 295 s
+   * - mutants, control (bar 14 of 20)
+     - 17 of 20 caught (16 by the top bench alone), survivors 93, 104 and 109, one drawn mutant
+       replaced as equivalent
+     -
 
 ``make ci`` was run in a clean clone of commit 39f95bb with an empty HOME and passed in about 40
 minutes: the bench and mutant step of both levels 12 minutes, the partition's flow through global
