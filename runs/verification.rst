@@ -101,9 +101,9 @@ pushed into the queue, and never in the push cycle. The pushes of one processor 
 cycles apart, because both beats of its next header issue after beat 1 of the previous one, so
 the cycle before a push into entry 11 has the pointer at 11 and no push. In that cycle
 ``written_context`` already shows the pushed context, because it follows the header at the
-latest from the cycle after its beat 0 issues. The entry therefore holds the right context when it is read. The
-extra loads while the pointer waits at 11 hit an empty entry, since 16 contexts per processor
-allow at most 15 starts queued behind the output register. The earlier survivor of entry 7 rests
+latest from the cycle after its beat 0 issues. The entry therefore holds the right context when
+it is read. The extra loads while the pointer waits at 11 hit an empty entry, since 16 contexts
+per processor allow at most 15 starts queued behind the output register. The earlier survivor of entry 7 rests
 on the same argument.
 
 Mutant 8 moves the capture of slot 0's beat 0 from the edge that ends its load cycle to the
