@@ -8,7 +8,7 @@ the dispatcher, the order tracker with its egress arbiter, egress staging, an AX
 slave and an IEEE 1149.1 TAP. The partition `context_store` is hardened once and placed four times,
 each copy holding the contexts of four processors in eight SRAMs.
 
-![torgau_rob at global placement](runs/images/torgau_rob_placed.png)
+![context_store after its clock tree, routing trial 3: four SRAM stacks, the band above them with the fenced return-chain stages](runs/images/context_store_route_3.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the review of the plan in
@@ -16,69 +16,77 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The design is not signed off. It has reached global placement at both levels; clock trees,
-routing, GDS and a whole sign-off run are still to come.
+The design is not signed off. The partition has reached global routing and the top global
+placement; detailed routing, GDS, the partition's views from a routed database and a whole
+sign-off run are still to come at both levels.
 
-Figures come from the runs named, recorded in [runs/](runs/runs.rst); timing is at SS (0.63 V,
-100 C) at global placement, with typical-only SRAM views, so every timing figure is an estimate.
+Figures come from the runs named, recorded in [runs/](runs/runs.rst). Timing is at SS (0.63 V,
+100 C) with typical-only SRAM views, so every timing figure is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 402 headers/us | 449.7 headers/us | testbench `workload`, CONTEXTS 16 |
 | Completion to first egress beat | at most 8 cycles | 8 cycles | testbench `latency` |
-| Coverage | 90% of lines and branches | 99.8% and 99.8% at each level | `signoff --only coverage` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | partition 29 of 30 and 19 of 20, top 30 of 30 and 18 of 20 | `signoff --only mutants`, commit 08f47b0 |
-| Core clock, partition | 1.111 ns, WNS no worse than -56 ps at placement | +21.7 ps, TNS 0 | context_store placement 3 |
-| Core clock, top | 1.111 ns, WNS no worse than -56 ps at placement | -351.5 ps (-1,575.8 ps on one unbuffered net) | torgau_rob placement 2 |
-| Cells, partition | 25,000 planned, 50,000 ceiling | 31,701 | first synthesis |
-| Cells, top | 17,000 planned, 34,000 ceiling (51,000 at synthesis) | 39,165 | torgau_rob placement 2 |
-| Partition utilization | 52% | 50.0% | context_store placement 3 |
-| Top channels | at most 12 um | 12.000 um and 11.976 um | torgau_rob placement 3 |
-| Scan chains | 16 a level, lengths within 2% | 16 of 558 to 559 flops (0.18%), 16 of 415 to 416 (0.24%) | context_store placement 3, torgau_rob placement 3 |
-| Scan wire | under 5 um a connection, routed | 1.87 um and 4.83 um, straight-line at placement | context_store placement 3, torgau_rob placement 3 |
-| Setup and hold, every mode, SS and FF | closed | not run (no clock tree or routing yet) | |
-| SLVT share | at most 35% of cells | not measured | |
-| Hold buffers | under 10% of cell area | not met in the first clock-tree trial (about 17,800 BUFx2) | context_store routing trial 1 |
+| Coverage | 90% of lines and branches | see [runs/verification.rst](runs/verification.rst) | `signoff --only coverage` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | partition 29 of 30 and 17 of 20, top 29 of 30 and 19 of 20 | `make ci`, commit cee7faf |
+| Core clock, partition | 1.111 ns, WNS no worse than -56 ps at placement | -70.3 ps at global placement (one unbuffered net), -0.1 ps after the clock tree and repair | context_store routing trial 3 |
+| Core clock, top | 1.111 ns, WNS no worse than -56 ps at placement | -226.9 ps after resizing | torgau_rob placement 4 |
+| Cells, partition | 25,000 planned, 50,000 ceiling | 29,739 | context_store routing trial 3 |
+| Cells, top | 17,000 planned, 34,000 ceiling (51,000 at synthesis) | 40,684 | torgau_rob placement 4 |
+| Partition utilization | 52% | 51.6% | context_store routing trial 3 |
+| Top channels | at most 12 um | 12.000 um and 11.976 um in the previous outline; the new one is not placed yet | torgau_rob placement 3 |
+| Scan chains | 16 a level, lengths within 2% | partition 16 of 526 to 527 flops (0.19%); top 16 of 415 to 416 (0.24%) in placement 3 | context_store routing trial 3, torgau_rob placement 3 |
+| Scan wire | under 5 um a connection, routed | partition 3.15 um, top 4.83 um, straight-line at placement | same runs |
+| Setup and hold, every mode, SS and FF | closed | partition after its tree: setup -0.1 ps, hold +12.0 ps (flow's own mode); no sign-off timing run yet | context_store routing trial 3 |
+| SLVT share | at most 35% of cells | partition 8.3% after its tree | context_store routing trial 3, `scripts/cell_shares.tcl` |
+| Hold buffers | under 10% of cell area | partition 10.6% (9,800 buffers), not met | context_store routing trial 3, `scripts/cell_shares.tcl` |
+| Global routing | no overflow | partition 10,374 at iteration 5 (47,611 in trial 1) | context_store routing trial 3 |
 | Static IR drop | 3% at 1.25 times workload power | not measured | |
 | DRC, LVS | clean | not run | |
 
-The RTL behind these figures is that of commit 9a28c89.
-
 ## Open items
 
-- The top misses its placed-timing goal. The next RTL steps are in the specification (Sizes and
-  margins, Placed timing): credit and round-robin updates onto the dispatcher's take register, the
-  parser sideband registered at the pins, staging decisions without `egr_ready`, and `engine_start`
-  registered near the engines.
-- The partition's global route overflows (47,611 at the fifth iteration), because about 4,100 data
-  wires converge on its middle over the SRAM columns. Its return select and write buffer must be
-  laid out along the processor columns before it can route. After the clock tree it also misses
-  setup by 165 ps and hold by 168 ps, with far too many hold buffers.
-- No clock tree, routing, GDS or whole sign-off run exists yet at either level. Every such check
-  stands in [signoff/pending](signoff/pending) with its reason.
-- Three mutants survive, though both levels pass the bars: the write buffer's read-hold compare
-  (needs a directed case with one waiting header in a given slot while egress reads hold its
-  processor), and two that appear to change no port (a start-queue entry enable that only matters
-  for pushes into consecutive entries, and the March engine's last-address test with fault-free
-  memory models). No proof has settled the last two.
-- The top's scan wire (4.83 um) has little margin against 5 um, on a straight-line estimate.
-- The partition outline was derived at 32 contexts and is 50.0% utilized at 16. It is derived again
-  at RTL freeze.
+- The top misses its placed-timing goal by 171 ps. The worst groups are single registers that the
+  placer puts at the far end of a long wire (the west-band reset synchronizer pulled east by the
+  BIST engines, the stall register pulled west) and the append registers crossing to the tracker.
+  The next RTL steps are in the specification and in runs/torgau_rob_place_4.rst.
+- The partition's global route still overflows (10,374 at the fifth iteration), now over the SRAM
+  stacks and in the channels beside them, on SRAM read data and processor data. Trial 4 lifts the
+  stacks off the south edge so that those wires pass beneath them.
+- The partition's hold buffers take 10.6% of its cell area against 10%, mostly for the zero
+  minimum delay of the wide processor and dispatch inputs.
+- The top has not been placed in its new outline (642.600 x 320.760 um), which follows the smaller
+  partition, and its IR sources (signoff/torgau_rob.bumps.toml, from `make bumps`) were generated
+  from the previous outline's grid and must be generated again.
+- No routed database, GDS or whole sign-off run exists yet at either level, and no flat timing
+  script has been written, since it needs routed netlists and SPEF. Every such check stands in
+  [signoff/pending](signoff/pending) with its reason and current figure.
+- Mutants that survive although both levels pass the bars: at the partition, a constant in the
+  write buffer's age compare, an unchanged write-issue test, a queue-table entry enable and a
+  start-queue entry enable; at the top (which sees the partition only through its own bench), the
+  write buffer's read-hold compare, which the partition's `read_hold` case catches. Each is argued
+  in runs/verification.rst not to change a specified port value; none is proved.
 
 ## Test command
 
     make ci
 
-This is what `.ci/run` calls, about 40 minutes in a clean clone on this machine. It runs `signoff run --only lock,design,bench,mutants` at both levels
-(the partition is tested where it stands, inside the top's bench), the partition's flow through
-global placement with the floorplan check, and `signoff run --early` at both levels. Other targets:
+This is what `.ci/run` calls, about 40 minutes in a clean clone on this machine. It runs the unit
+benches (`make units`), `signoff run --only lock,design,bench,mutants` at both levels (the
+partition is tested where it stands, inside the top's bench, and by its own unit bench), the
+partition's flow through global placement with the floorplan check, and `signoff run --early` at
+both levels. Other targets:
 
 | target | what it does |
 |---|---|
 | `make model` | the order protocol models in rumur (outside CI, about five minutes) |
 | `make place-context_store`, `make place-torgau_rob` | the flow through global placement, with the floorplan and scan checks |
-| `make views` | the partition's abstract and timing views for the top |
-| `make signoff` | every level through the flow and the whole sign-off run |
+| `make cts-context_store`, `make grt-context_store`, `make route-…`, `make final-…` | later flow stages of a level |
+| `make views` | the partition's abstract and timing views for the top, one corner a session |
+| `make xcheck`, `make bist-sim` | four-state check of the control outputs, and BIST from the TAP and AXI, on RTL or netlists |
+| `make shares-context_store` | SLVT and hold-buffer shares of a database |
+| `make bumps` | the top's IR sources, one a bump, from its power grid |
+| `make signoff` | both levels to GDS, the whole sign-off run, and the project's own scripts on the final netlists |
 
 ## Tools
 
