@@ -498,7 +498,8 @@ module torgau_rob
 
   // The engines of staging and the link regfiles sit in the east band, a block's width from the
   // controller, so their start passes a register beside them and they begin one cycle after the
-  // stores. It needs no reset, because it only repeats the controller's reset start pulse.
+  // stores. It needs no reset, because it only repeats the controller's reset start pulse. The
+  // engines take the east reset, so that u_core_reset has no load in the east band.
   always_ff @(posedge core_clk) begin
     east_bist_start <= bist_start;
   end
@@ -509,7 +510,7 @@ module torgau_rob
     .MEMS      (4)
   ) u_march_staging (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (east_rst_sync_n),
     .start     (east_bist_start),
     .busy      (),
     .done      (staging_march_done),
@@ -528,7 +529,7 @@ module torgau_rob
     .MEMS      (4)
   ) u_march_links (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (east_rst_sync_n),
     .start     (east_bist_start),
     .busy      (),
     .done      (links_march_done),
