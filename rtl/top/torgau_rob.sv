@@ -411,14 +411,39 @@ module torgau_rob
   logic [63:0]              links_bist_wdata;
   logic [4*64-1:0]          links_bist_rdata;
 
+  // APPEND AT THE TRACKER
+  // The append crosses the block in a cycle of its own and enters the queue decode from these
+  // registers. It then reaches the tracker three cycles after beat 0 is accepted, still three
+  // cycles ahead of the earliest completion of that header.
+  logic                   trk_app_valid;
+  logic [SOURCE_BITS-1:0] trk_app_queue;
+  logic [SLOT_BITS-1:0]   trk_app_slot;
+  logic [LENGTH_BITS-1:0] trk_app_length;
+  logic [META_BITS-1:0]   trk_app_meta;
+
+  always_ff @(posedge core_clk) begin
+    if (!east_rst_sync_n) begin
+      trk_app_valid <= 1'b0;
+    end else begin
+      trk_app_valid <= app_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    trk_app_queue <= app_queue;
+    trk_app_slot <= app_slot;
+    trk_app_length <= app_length;
+    trk_app_meta <= app_meta;
+  end
+
   order_tracker u_tracker (
     .clk          (core_clk),
     .rst_n        (east_rst_sync_n),
-    .app_valid    (app_valid),
-    .app_queue    (app_queue),
-    .app_slot     (app_slot),
-    .app_length   (app_length),
-    .app_meta     (app_meta),
+    .app_valid    (trk_app_valid),
+    .app_queue    (trk_app_queue),
+    .app_slot     (trk_app_slot),
+    .app_length   (trk_app_length),
+    .app_meta     (trk_app_meta),
     .cmp_valid    (cmp_valid),
     .cmp_context  (cmp_context),
     .cmp_queue    (cmp_queue),
