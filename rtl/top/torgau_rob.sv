@@ -584,9 +584,11 @@ module torgau_rob
 
   // EGRESS STALL
   // Registered beside the egress port, because egr_ready arrives too late to reach the
-  // counters in the west band, and again beside the counters, so that the port register has a
-  // single load and stall cycles are counted with the same lag as headers.
+  // counters in the west band, and again beside the counters. The event crosses the block in
+  // two cycles through a middle register. With one wire across the block, timing-driven global
+  // placement saw it unbuffered and pulled the port register next to the counters.
   logic egress_stall_q;
+  logic stall_middle_q;   // no reset, repeats the port register
   logic stall_event_q;
 
   always_ff @(posedge core_clk) begin
@@ -598,10 +600,14 @@ module torgau_rob
   end
 
   always_ff @(posedge core_clk) begin
+    stall_middle_q <= egress_stall_q;
+  end
+
+  always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
       stall_event_q <= 1'b0;
     end else begin
-      stall_event_q <= egress_stall_q;
+      stall_event_q <= stall_middle_q;
     end
   end
 
