@@ -173,7 +173,6 @@ module dispatcher
   logic [STORES-1:0][CREDIT_BITS-1:0] credits;
   logic [STORES-1:0]                  credit_ok;      // at least one
   logic [STORES-1:0]                  credit_two;     // at least two
-  logic [STORES-1:0]                  credit_usable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,12 +189,6 @@ module dispatcher
         credit_ok[s] <= count != '0;
         credit_two[s] <= count > CREDIT_BITS'(1);
       end
-    end
-  end
-
-  always_comb begin
-    for (int s = 0; s < STORES; s++) begin
-      credit_usable[s] = (take_q && take_store == 2'(s)) ? credit_two[s] : credit_ok[s];
     end
   end
 
@@ -235,12 +228,11 @@ module dispatcher
   // Second stage. The first stage lags the map by one cycle, so the processor
   // that took a header in the previous cycle is left out for this cycle. It is
   // last in the dealing order then, and the next beat 0 is two cycles away.
-  logic [PROCS-1:0]        just_taken;
-  logic [15:0]             eligible;
   logic [15:0]             after_last;     // positions after the last target
   logic [15:0]             after_take;
   logic [15:0]             after_current;
-  logic [15:0]             eligible_after;
+  logic [1:0][15:0]        eligible;       // without and with a take in flight
+  logic [1:0][15:0]        pick_choice;
   logic [15:0]             pick;
   logic                    pick_valid;
   logic [3:0]              pick_position;
@@ -249,20 +241,24 @@ module dispatcher
   // The pointer also reaches its register one cycle after the take, and the take overrides it
   // in that cycle.
   always_comb begin
-    just_taken = take_q ? take_proc_hot : '0;
     for (int i = 0; i < 16; i++) begin
       after_take[i] = 4'(i) > take_position;
     end
     after_current = take_q ? after_take : after_last;
   end
 
+  // Both choices are made from registers, and take_q only selects between them, because take_q
+  // also fans out to the map and the credits and is placed away from the choice logic.
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      eligible[i] = has_free[proc_at(4'(i))] & ~just_taken[proc_at(4'(i))] & credit_usable[i % 4];
+      eligible[0][i] = has_free[proc_at(4'(i))] & credit_ok[i % 4];
+      eligible[1][i] = has_free[proc_at(4'(i))] & ~take_proc_hot[proc_at(4'(i))]
+                     & ((take_store == 2'(i % 4)) ? credit_two[i % 4] : credit_ok[i % 4]);
     end
-    eligible_after = eligible & after_current;
-    pick = (|eligible_after) ? lowest_one16(eligible_after) : lowest_one16(eligible);
-    pick_valid = |eligible;
+    pick_choice[0] = (|(eligible[0] & after_last)) ? lowest_one16(eligible[0] & after_last) : lowest_one16(eligible[0]);
+    pick_choice[1] = (|(eligible[1] & after_take)) ? lowest_one16(eligible[1] & after_take) : lowest_one16(eligible[1]);
+    pick = take_q ? pick_choice[1] : pick_choice[0];
+    pick_valid = take_q ? (|eligible[1]) : (|eligible[0]);
     pick_position = '0;
     pick_context = '0;
     for (int i = 0; i < 16; i++) begin
@@ -380,11 +376,20 @@ module dispatcher
   logic [LENGTH_BITS-1:0] append_length;
   logic [META_BITS-1:0]   append_meta;
 
+  // The append has a take register of its own, so that take_q is not pulled toward the
+  // tracker. The copy has no reset to stay apart from take_q in synthesis, and it loads the
+  // same low value from the second cycle of any reset.
+  logic append_take_q;
+
+  always_ff @(posedge clk) begin
+    append_take_q <= accept_first;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       append_valid <= 1'b0;
     end else begin
-      append_valid <= take_q;
+      append_valid <= append_take_q;
     end
   end
 
@@ -447,6 +452,7 @@ module dispatcher
   target_usable: assert property (@(posedge clk) disable iff (!rst_n) !accept_first || (!target_row[target_context] && credits[target_store] != '0));
   free_of_allocated: assert property (@(posedge clk) disable iff (!rst_n) !free_q_valid || (32'(free_context) < 32'(CONTEXTS) && free_row[free_context]));
   port_ready_copy: assert property (@(posedge clk) disable iff (!rst_n) ready_port_q == ready_q);
+  append_take_copy: assert property (@(posedge clk) disable iff (!rst_n) append_take_q == take_q);
   free_not_target: assert property (@(posedge clk) disable iff (!rst_n) !(free_q_valid && accept_first) || (free_q_slot != {target_proc, target_context}));
 
   for (genvar s = 0; s < STORES; s++) begin : g_credit_check
