@@ -73,10 +73,10 @@ Each reset (``core_rst_n``, ``axi_rst_n``, ``trst_n``) is asynchronous and activ
 alone. Every synchronizer asserts asynchronously and releases synchronously. The AXI domain has one
 synchronizer. The core domain has six, each on the raw ``core_rst_n``:
 
-* ``u_core_reset`` in the west band, for the dispatcher, the event counters, the BIST controller
-  and the BIST engines,
-* ``u_east_reset`` in the east band, for the order tracker, egress staging and the egress stall
-  register,
+* ``u_core_reset`` in the west band, for the dispatcher, the event counters and the BIST
+  controller,
+* ``u_east_reset`` in the east band, for the order tracker and its append register, egress
+  staging, the egress stall register and the BIST engines of staging and the link regfiles,
 * one in each store.
 
 Behind the synchronizers the resets are synchronous, because no ASAP7 scan flop has an asynchronous
@@ -214,10 +214,13 @@ cover a credit loop of up to 24 cycles (`Write-buffer depth`_).
 The beat-0 accept is registered in the take register (``take_q``) together with the target's
 position, processor and context. The allocation map, the credit counts and the round-robin
 pointer are all updated from it one cycle later. ``prs_valid`` therefore reaches only the
-handshake registers, the take register, the bus valid and ``idle``, which can sit beside the
-parser pins. In the cycle after a take, the choice takes the pointer from the take register and
-needs two credits in the taken store instead of one, so it picks exactly the target that updates
-at beat 0 would give.
+handshake registers, the take register, the append's copy of it, the bus valid and ``idle``, which
+can sit beside the parser pins. In the cycle after a take, the choice takes the pointer from the
+take register and needs two credits in the taken store instead of one, so it picks exactly the
+target that updates at beat 0 would give. Both choices, with and without a take in flight, are
+made from registers in every cycle, and ``take_q`` only selects one of them before the ready and
+target registers. The append has a take register of its own without reset, so that ``take_q``
+is not pulled toward the tracker.
 
 The target choice takes two stages. The first registers, per processor, whether a free context
 exists, and it reads the map together with the take not yet applied, so it sees every take as if
@@ -238,9 +241,10 @@ field with ``dsp_valid`` or ``app_valid``.
 
 The parser sideband (``prs_source``, ``prs_length``, ``prs_meta``) is registered at the pins in
 every cycle. The append registers load from these registers and from the header copy of the
-target, and ``app_valid`` follows the take register. An append therefore reaches the tracker two
-cycles after beat 0 is accepted, one cycle after beat 0 is on the dispatch bus. This is safe
-because the completion of that header comes at least four cycles later (see `Order tracker loop
+target, and ``app_valid`` follows the append's take register. The append then crosses the block
+in a cycle of its own into a register at the tracker's inputs (in ``torgau_rob``, on
+``u_east_reset``), so it reaches the tracker three cycles after beat 0 is accepted. This is safe
+because the completion of that header comes at least three cycles later (see `Order tracker loop
 and hazards`_).
 
 Context store
@@ -367,13 +371,16 @@ The AXI4-Lite slave runs on ``axi_clk`` and holds control, counters, BIST contro
 per-macro BIST results. The TAP runs on ``tck``. The registers and instructions are given in the
 interface specification.
 
-The event counters (headers in, headers out, egress stall cycles) run on ``core_clk``. Every event
-passes two registers before its counter, so a count changes at the second edge after its event:
+The event counters (headers in, headers out, egress stall cycles) run on ``core_clk``. Headers
+pass two registers before their counters, so those counts change at the second edge after the
+event. Stall cycles pass three and change at the third edge:
 
 * headers in, the dispatcher's bus register and one in the counters,
 * headers out, the register in staging that also drives ``free_valid``, and one in the counters,
 * stall cycles, a register beside the egress port, because ``egr_ready`` arrives too late to cross
-  the block, and one beside the counters.
+  the block, a middle register and one beside the counters. With a single wire across the block,
+  timing-driven global placement saw it unbuffered and pulled the port register to the west band
+  (``torgau_rob`` placement 4). Two half-length wires leave the port register at the port.
 
 The dispatcher's free register takes the same pulse from staging as the headers-out register of
 the counters. It has no reset, so that synthesis can't merge the two into one register beside the
@@ -563,10 +570,10 @@ Hazards and how each is handled:
 * **Completion before append.** The completion sets the map bit in any case. An append to an empty
   queue looks the bit up in A+1, and a completion in A+1 hits the marker set at the end of A. In
   this design the race can't happen, but the tracker handles it. With beat 0 accepted in cycle t,
-  the append reaches the tracker in t+2. Beat 0 is on ``dsp_in`` of the near store in t+1, beat 1
+  the append reaches the tracker in t+3. Beat 0 is on ``dsp_in`` of the near store in t+1, beat 1
   issues to the SRAMs in t+3 at the earliest, and the start is valid in t+5. Even a done in the
   cycle of its start is in the completion lane register at the end of t+5 and reaches the tracker
-  in t+6, four cycles after the append.
+  in t+6, three cycles after the append.
 * **Append to a queue whose only header is being granted.** In G the append links the old tail and
   the head advance takes the link from a link note (below). In G+1 the head advance sees the self
   link and takes the appended slot as the new head at once. In G+2 the queue is already empty and

@@ -286,9 +286,10 @@ module dispatcher
   end
 
   // READY
-  // prs_valid reaches only these registers, the take, the bus valid and idle. The port copy has
-  // no reset, so that it stays apart from ready_q in synthesis. It is masked by the reset at the
-  // port, and it loads the same low value as ready_q from the second cycle of any reset.
+  // prs_valid reaches only these registers, the take and its append copy, the bus valid and
+  // idle. The port copy has no reset, so that it stays apart from ready_q in synthesis. It is
+  // masked by the reset at the port, and it loads the same low value as ready_q from the second
+  // cycle of any reset.
   logic second_due_next;
   logic ready_next;
 
