@@ -144,7 +144,8 @@ record *context_store routing trial 3*).
 The top is built around the 2x2 partition array:
 
 * width: a 24 um west band, two partitions, a 12 um channel, and an east band of a fifth of the
-  die width, so W = (24 + 2 x 239.058 + 12) / 0.8 = 642.6 um on the grid,
+  die width, so W = (24 + 2 x 239.058 + 12) / 0.8 = 642.645 um, rounded up to 642.654 um on the
+  site grid (rounded down, ``u_store1`` would reach 18 nm into the keep-out),
 * height: W / 2 = 321.3 um, 320.76 um on the row grid, which holds two partition rows and a 12 um
   channel (313.32 um),
 * keep-out: the north-east corner, 128.5 x 64.2 um (a fifth of each side). Placement and every

@@ -40,8 +40,8 @@ export SKIP_REPORT_METRICS = 1
 # FLOORPLAN
 # Twice as wide as tall: a 24 um west band, two partitions and a 12 um channel, and an east band
 # of a fifth of the width under a keep-out of a fifth of the width and height.
-export DIE_AREA = 0 0 642.600 320.760
-export CORE_AREA = 1.080 1.080 641.520 319.680
+export DIE_AREA = 0 0 642.654 320.760
+export CORE_AREA = 1.080 1.080 641.574 319.680
 export FOOTPRINT_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_pins.tcl
