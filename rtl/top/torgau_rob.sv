@@ -584,11 +584,9 @@ module torgau_rob
 
   // EGRESS STALL
   // Registered beside the egress port, because egr_ready arrives too late to reach the
-  // counters in the west band, and again beside the counters. The event crosses the block in
-  // two cycles through a middle register. With one wire across the block, timing-driven global
-  // placement saw it unbuffered and pulled the port register next to the counters.
+  // counters in the west band, and again beside the counters, so that the port register has a
+  // single load and stall cycles are counted with the same lag as headers.
   logic egress_stall_q;
-  logic stall_middle_q;   // no reset, repeats the port register
   logic stall_event_q;
 
   always_ff @(posedge core_clk) begin
@@ -600,14 +598,10 @@ module torgau_rob
   end
 
   always_ff @(posedge core_clk) begin
-    stall_middle_q <= egress_stall_q;
-  end
-
-  always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
       stall_event_q <= 1'b0;
     end else begin
-      stall_event_q <= stall_middle_q;
+      stall_event_q <= egress_stall_q;
     end
   end
 
