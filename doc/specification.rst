@@ -372,16 +372,13 @@ The AXI4-Lite slave runs on ``axi_clk`` and holds control, counters, BIST contro
 per-macro BIST results. The TAP runs on ``tck``. The registers and instructions are given in the
 interface specification.
 
-The event counters (headers in, headers out, egress stall cycles) run on ``core_clk``. Headers
-pass two registers before their counters, so those counts change at the second edge after the
-event. Stall cycles pass three and change at the third edge:
+The event counters (headers in, headers out, egress stall cycles) run on ``core_clk``. Every event
+passes two registers before its counter, so a count changes at the second edge after its event:
 
 * headers in, the dispatcher's bus register and one in the counters,
 * headers out, the register in staging that also drives ``free_valid``, and one in the counters,
 * stall cycles, a register beside the egress port, because ``egr_ready`` arrives too late to cross
-  the block, a middle register and one beside the counters. With a single wire across the block,
-  timing-driven global placement saw it unbuffered and pulled the port register to the west band
-  (``torgau_rob`` placement 4). Two half-length wires leave the port register at the port.
+  the block, and one beside the counters.
 
 The dispatcher's free register takes the same pulse from staging as the headers-out register of
 the counters. It has no reset, so that synthesis can't merge the two into one register beside the
@@ -792,15 +789,25 @@ estimate.
      - -226.9
      - -64,601.3
      - missed
+   * - ``torgau_rob`` placement 5, global placement
+     - 16
+     - -743.4 (-294.0 on functional paths)
+     - -232,985.8
+     - missed
+   * - ``torgau_rob`` placement 5, resize
+     - 16
+     - -206.1
+     - -9,755.3
+     - missed
 
 The partition meets the goal and the top misses it. From placement 4 on, the top is judged after
-the resize stage, which buffers the long nets that global placement leaves bare. In placement 4
-the groups of placement 2 are gone, except that ``prs_ready`` now fails on its reset. ``prs_valid``
-reaches six registers, the sideband is registered at the pins, staging decides its bypass and
-reads without ``egr_ready``, the east-band BIST engines take their start through a register beside
-them, the counters keep their own headers-out register, and the raw reset group went with the
-partition views written with ``test_mode`` held at 0. What is left at resize comes from single
-registers that the placer put at the far end of a long wire:
+the resize stage, which buffers the long nets that global placement leaves bare. In placement 5
+the BIST engines of the east band take ``u_east_reset``, the append enters the tracker from a
+register at its inputs, and the target choice is made for both cases of a pending take and
+selected by ``take_q`` last. The append crossing, the take path and the parser sideband meet at
+resize. ``u_core_reset`` to ``prs_ready`` meets by 19.2 ps, with both core synchronizers placed in
+the channel between the partition rows, because the raw reset also reaches ``u_store1`` and
+``u_store3``. One functional endpoint fails:
 
 .. list-table::
    :header-rows: 1
@@ -808,31 +815,20 @@ registers that the placer put at the far end of a long wire:
    * - Group
      - Endpoints
      - Worst (ps)
-   * - ``u_core_reset.stage2_n`` to ``prs_ready``, the synchronizer placed in the east band
-     - 1
-     - -226.9
    * - ``egr_ready`` to ``egress_stall_q``, the register placed in the west band
      - 1
-     - -212.6
-   * - append registers to the tracker's queue state
-     - 909
-     - -103.3
-   * - ``take_q`` to ``ready_q``, the take register placed 450 um from the dispatcher
-     - 2
-     - -46.8
-   * - parser sideband to its registers
-     - 41
-     - -31.5
+     - -206.1
+   * - ``scan_en`` to scan enables in the east band (test)
+     - 517
+     - -65.4
+   * - ``scan_out`` of the top chains (test)
+     - 4
+     - -47.9
 
-The next RTL steps are:
-
-* reset the staging and link BIST engines from ``u_east_reset``, so that ``u_core_reset`` has
-  loads in the west band alone,
-* register the append at the tracker's inputs. It then reaches the tracker in t+3 for beat 0 in
-  t, still three cycles ahead of the earliest completion,
-* choose the target for both cases of a pending take and select with ``take_q`` last, and give
-  the append a take register of its own,
-* anchor the stall event in the east band.
+A chain of registers from the egress port to the counters costs the same wire wherever its
+registers sit, so the placer slides the port register to the counters. A middle register did not
+change that in placement 5. The port register needs a load of its own in the east band or a
+placement region in the flow.
 
 Cells
 -----

@@ -128,3 +128,27 @@ where the stage computes them.
      -
      -
      - 78%
+   * - :doc:`torgau_rob_place_5`, attempt 1
+     - macro placement (fault)
+     -
+     -
+     -
+     -
+     -
+     - 41,671 cells
+   * - :doc:`torgau_rob_place_5`, attempt 2
+     - global placement, chains stitched
+     - -743.4 (-294.0 functional)
+     - -232,985.8
+     -
+     -
+     -
+     - 41,671 cells, 77%
+   * - :doc:`torgau_rob_place_5`, attempt 2
+     - resize
+     - -206.1
+     - -9,755.3
+     -
+     -
+     -
+     - 77%
