@@ -162,6 +162,6 @@ and the test WNS is -65.4 ps.
 Not checked: hold, every stage after resize, and the placement of the RTL as committed (without
 the middle stall register). The append crossing was not checked by a path report of its own, only
 through the absence of violations and the slack out of the tracker's input registers. The
-partition was not placed again. The unit benches ``dispatcher_tb`` and ``egress_staging_tb`` fail
-with exactly the same checks before and after these changes, because they still expect the
-append and staging behaviour of placement 3.
+partition was not placed again. The unit benches updated for the append and staging timing of
+placement 4 pass all 18 runs with these changes. Their earlier versions fail ``dispatcher_tb`` and
+``egress_staging_tb`` with exactly the same checks before and after the changes.
