@@ -73,10 +73,10 @@ Each reset (``core_rst_n``, ``axi_rst_n``, ``trst_n``) is asynchronous and activ
 alone. Every synchronizer asserts asynchronously and releases synchronously. The AXI domain has one
 synchronizer. The core domain has six, each on the raw ``core_rst_n``:
 
-* ``u_core_reset`` in the west band, for the dispatcher, the event counters, the BIST controller
-  and the BIST engines,
-* ``u_east_reset`` in the east band, for the order tracker, egress staging and the egress stall
-  register,
+* ``u_core_reset`` in the west band, for the dispatcher, the event counters and the BIST
+  controller,
+* ``u_east_reset`` in the east band, for the order tracker and its append register, egress
+  staging, the egress stall register and the BIST engines of staging and the link regfiles,
 * one in each store.
 
 Behind the synchronizers the resets are synchronous, because no ASAP7 scan flop has an asynchronous
@@ -144,7 +144,8 @@ record *context_store routing trial 3*).
 The top is built around the 2x2 partition array:
 
 * width: a 24 um west band, two partitions, a 12 um channel, and an east band of a fifth of the
-  die width, so W = (24 + 2 x 239.058 + 12) / 0.8 = 642.6 um on the grid,
+  die width, so W = (24 + 2 x 239.058 + 12) / 0.8 = 642.645 um, rounded up to 642.654 um on the
+  site grid (rounded down, ``u_store1`` would reach 18 nm into the keep-out),
 * height: W / 2 = 321.3 um, 320.76 um on the row grid, which holds two partition rows and a 12 um
   channel (313.32 um),
 * keep-out: the north-east corner, 128.5 x 64.2 um (a fifth of each side). Placement and every
@@ -214,10 +215,13 @@ cover a credit loop of up to 24 cycles (`Write-buffer depth`_).
 The beat-0 accept is registered in the take register (``take_q``) together with the target's
 position, processor and context. The allocation map, the credit counts and the round-robin
 pointer are all updated from it one cycle later. ``prs_valid`` therefore reaches only the
-handshake registers, the take register, the bus valid and ``idle``, which can sit beside the
-parser pins. In the cycle after a take, the choice takes the pointer from the take register and
-needs two credits in the taken store instead of one, so it picks exactly the target that updates
-at beat 0 would give.
+handshake registers, the take register, the append's copy of it, the bus valid and ``idle``, which
+can sit beside the parser pins. In the cycle after a take, the choice takes the pointer from the
+take register and needs two credits in the taken store instead of one, so it picks exactly the
+target that updates at beat 0 would give. Both choices, with and without a take in flight, are
+made from registers in every cycle, and ``take_q`` only selects one of them before the ready and
+target registers. The append has a take register of its own without reset, so that ``take_q``
+is not pulled toward the tracker.
 
 The target choice takes two stages. The first registers, per processor, whether a free context
 exists, and it reads the map together with the take not yet applied, so it sees every take as if
@@ -238,9 +242,10 @@ field with ``dsp_valid`` or ``app_valid``.
 
 The parser sideband (``prs_source``, ``prs_length``, ``prs_meta``) is registered at the pins in
 every cycle. The append registers load from these registers and from the header copy of the
-target, and ``app_valid`` follows the take register. An append therefore reaches the tracker two
-cycles after beat 0 is accepted, one cycle after beat 0 is on the dispatch bus. This is safe
-because the completion of that header comes at least four cycles later (see `Order tracker loop
+target, and ``app_valid`` follows the append's take register. The append then crosses the block
+in a cycle of its own into a register at the tracker's inputs (in ``torgau_rob``, on
+``u_east_reset``), so it reaches the tracker three cycles after beat 0 is accepted. This is safe
+because the completion of that header comes at least three cycles later (see `Order tracker loop
 and hazards`_).
 
 Context store
@@ -563,10 +568,10 @@ Hazards and how each is handled:
 * **Completion before append.** The completion sets the map bit in any case. An append to an empty
   queue looks the bit up in A+1, and a completion in A+1 hits the marker set at the end of A. In
   this design the race can't happen, but the tracker handles it. With beat 0 accepted in cycle t,
-  the append reaches the tracker in t+2. Beat 0 is on ``dsp_in`` of the near store in t+1, beat 1
+  the append reaches the tracker in t+3. Beat 0 is on ``dsp_in`` of the near store in t+1, beat 1
   issues to the SRAMs in t+3 at the earliest, and the start is valid in t+5. Even a done in the
   cycle of its start is in the completion lane register at the end of t+5 and reaches the tracker
-  in t+6, four cycles after the append.
+  in t+6, three cycles after the append.
 * **Append to a queue whose only header is being granted.** In G the append links the old tail and
   the head advance takes the link from a link note (below). In G+1 the head advance sees the self
   link and takes the appended slot as the new head at once. In G+2 the queue is already empty and
@@ -784,15 +789,25 @@ estimate.
      - -226.9
      - -64,601.3
      - missed
+   * - ``torgau_rob`` placement 5, global placement
+     - 16
+     - -743.4 (-294.0 on functional paths)
+     - -232,985.8
+     - missed
+   * - ``torgau_rob`` placement 5, resize
+     - 16
+     - -206.1
+     - -9,755.3
+     - missed
 
 The partition meets the goal and the top misses it. From placement 4 on, the top is judged after
-the resize stage, which buffers the long nets that global placement leaves bare. In placement 4
-the groups of placement 2 are gone, except that ``prs_ready`` now fails on its reset. ``prs_valid``
-reaches six registers, the sideband is registered at the pins, staging decides its bypass and
-reads without ``egr_ready``, the east-band BIST engines take their start through a register beside
-them, the counters keep their own headers-out register, and the raw reset group went with the
-partition views written with ``test_mode`` held at 0. What is left at resize comes from single
-registers that the placer put at the far end of a long wire:
+the resize stage, which buffers the long nets that global placement leaves bare. In placement 5
+the BIST engines of the east band take ``u_east_reset``, the append enters the tracker from a
+register at its inputs, and the target choice is made for both cases of a pending take and
+selected by ``take_q`` last. The append crossing, the take path and the parser sideband meet at
+resize. ``u_core_reset`` to ``prs_ready`` meets by 19.2 ps, with both core synchronizers placed in
+the channel between the partition rows, because the raw reset also reaches ``u_store1`` and
+``u_store3``. One functional endpoint fails:
 
 .. list-table::
    :header-rows: 1
@@ -800,31 +815,20 @@ registers that the placer put at the far end of a long wire:
    * - Group
      - Endpoints
      - Worst (ps)
-   * - ``u_core_reset.stage2_n`` to ``prs_ready``, the synchronizer placed in the east band
-     - 1
-     - -226.9
    * - ``egr_ready`` to ``egress_stall_q``, the register placed in the west band
      - 1
-     - -212.6
-   * - append registers to the tracker's queue state
-     - 909
-     - -103.3
-   * - ``take_q`` to ``ready_q``, the take register placed 450 um from the dispatcher
-     - 2
-     - -46.8
-   * - parser sideband to its registers
-     - 41
-     - -31.5
+     - -206.1
+   * - ``scan_en`` to scan enables in the east band (test)
+     - 517
+     - -65.4
+   * - ``scan_out`` of the top chains (test)
+     - 4
+     - -47.9
 
-The next RTL steps are:
-
-* reset the staging and link BIST engines from ``u_east_reset``, so that ``u_core_reset`` has
-  loads in the west band alone,
-* register the append at the tracker's inputs. It then reaches the tracker in t+3 for beat 0 in
-  t, still three cycles ahead of the earliest completion,
-* choose the target for both cases of a pending take and select with ``take_q`` last, and give
-  the append a take register of its own,
-* anchor the stall event in the east band.
+A chain of registers from the egress port to the counters costs the same wire wherever its
+registers sit, so the placer slides the port register to the counters. A middle register did not
+change that in placement 5. The port register needs a load of its own in the east band or a
+placement region in the flow.
 
 Cells
 -----
