@@ -99,5 +99,5 @@ crossing the stack on M6, and the read data of the lower SRAM cross it on the wa
 registers. Trial 4 lifts the stacks 30 rows off the south edge to give those wires a horizontal
 strip beneath them.
 
-The router's extra iterations took about 1.5 minutes each. The run was stopped after the
-iteration given in the table in runs/runs.rst; detailed routing was not started.
+The router's extra iterations took about 1.5 to 2 minutes each. At iteration 10 the overflow was
+6,300 in 4,722 gcells, and the run was stopped there by hand. Detailed routing was not started.

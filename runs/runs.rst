@@ -80,6 +80,14 @@ where the stage computes them.
      - 16,931 at iteration 10 (no tree)
      - not run
      - 18,772 um2 at the clock tree
+   * - :doc:`context_store_route_3`
+     - global route (stopped at iteration 10)
+     - -0.1 after the tree (-70.3 at global placement)
+     - -0.1
+     - +12.0
+     - 10,374 at iteration 5, 6,300 at iteration 10
+     - not run
+     - 51.6%, 29,739 cells, hold buffers 10.6% of cell area
    * - :doc:`torgau_rob_place_1`
      - global placement
      - -238.6
