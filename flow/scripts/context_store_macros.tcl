@@ -21,18 +21,21 @@ if {[llength $srams] != 8} {
 }
 
 # COLUMNS
-# Each processor's pair is stacked at the east side of its quarter, B at the core's south edge
-# and A above it. Pins face west into the processor's logic, and the dispatch and return
-# buses run in the band above the stacks.
+# Each processor's pair is stacked at the east side of its quarter, B below and A above it. Pins
+# face west into the processor's logic, and the dispatch and return buses run in the band above
+# the stacks. The stacks stand 30 rows above the core's south edge, so that processor pins under
+# a stack reach their logic in the channel beneath it on the horizontal layers; with the stacks on
+# the edge, processor and read data crossed them on M6 alone.
 set processors 4
 set span [expr {$width / $processors}]
 set sram_width 33.25
 set sram_height 46.8
 set stack_gap 2.16
+set stack_base [expr {$core_bottom + 30 * 0.27}]
 for {set processor 0} {$processor < $processors} {incr processor} {
   set x [expr {($processor + 1) * $span - ($width - $core_right) - $sram_width}]
-  set b_y $core_bottom
-  set a_y [expr {$core_bottom + $sram_height + $stack_gap}]
+  set b_y $stack_base
+  set a_y [expr {$stack_base + $sram_height + $stack_gap}]
   place_macro -macro_name [lindex $srams [expr {2 * $processor}]] -location [list $x $a_y] -orientation R0
   place_macro -macro_name [lindex $srams [expr {2 * $processor + 1}]] -location [list $x $b_y] -orientation R0
 }
@@ -49,7 +52,7 @@ set row_height 0.27
 set site_width 0.054
 for {set processor 0} {$processor < $processors} {incr processor} {
   set x [expr {($processor + 1) * $span - ($width - $core_right) - $sram_width}]
-  set row [expr {ceil((2 * $sram_height + $stack_gap + 3.0) / $row_height)}]
+  set row [expr {ceil(($stack_base - $core_bottom + 2 * $sram_height + $stack_gap + 3.0) / $row_height)}]
   set site [expr {floor(($x - 8.0 - $core_left) / $site_width)}]
   set low_x [ord::microns_to_dbu [expr {$core_left + $site * $site_width}]]
   set high_x [ord::microns_to_dbu [expr {$core_left + ($site + 760) * $site_width}]]

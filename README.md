@@ -27,16 +27,16 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). Timing is 
 |---|---|---|---|
 | Throughput | at least 402 headers/us | 449.7 headers/us | testbench `workload`, CONTEXTS 16 |
 | Completion to first egress beat | at most 8 cycles | 8 cycles | testbench `latency` |
-| Coverage | 90% of lines and branches | see [runs/verification.rst](runs/verification.rst) | `signoff --only coverage` |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.8% and 99.8% | `signoff --only coverage`, commit cee7faf |
 | Mutants caught | 26 of 30, and 14 of 20 in control | partition 29 of 30 and 17 of 20, top 29 of 30 and 19 of 20 | `make ci`, commit cee7faf |
 | Core clock, partition | 1.111 ns, WNS no worse than -56 ps at placement | -70.3 ps at global placement (one unbuffered net), -0.1 ps after the clock tree and repair | context_store routing trial 3 |
-| Core clock, top | 1.111 ns, WNS no worse than -56 ps at placement | -226.9 ps after resizing | torgau_rob placement 4 |
+| Core clock, top | 1.111 ns, WNS no worse than -56 ps at placement | -206.1 ps after resizing, on one functional endpoint (`egr_ready` to the stall register); every other functional path meets | torgau_rob placement 5 |
 | Cells, partition | 25,000 planned, 50,000 ceiling | 29,739 | context_store routing trial 3 |
-| Cells, top | 17,000 planned, 34,000 ceiling (51,000 at synthesis) | 40,684 | torgau_rob placement 4 |
+| Cells, top | 17,000 planned, 34,000 ceiling (51,000 at synthesis) | 41,671 | torgau_rob placement 5 |
 | Partition utilization | 52% | 51.6% | context_store routing trial 3 |
-| Top channels | at most 12 um | 12.000 um and 11.976 um in the previous outline; the new one is not placed yet | torgau_rob placement 3 |
-| Scan chains | 16 a level, lengths within 2% | partition 16 of 526 to 527 flops (0.19%); top 16 of 415 to 416 (0.24%) in placement 3 | context_store routing trial 3, torgau_rob placement 3 |
-| Scan wire | under 5 um a connection, routed | partition 3.15 um, top 4.83 um, straight-line at placement | same runs |
+| Top channels | at most 12 um | the floorplan check passes in the 642.654 x 320.760 um outline | torgau_rob placement 5 |
+| Scan chains | 16 a level, lengths within 2% | partition 16 of 526 to 527 flops (0.19%), top 16 of 459 to 460 (0.22%) | context_store routing trial 3, torgau_rob placement 5 |
+| Scan wire | under 5 um a connection, routed | partition 3.15 um, top 4.97 um, straight-line at placement | same runs |
 | Setup and hold, every mode, SS and FF | closed | partition after its tree: setup -0.1 ps, hold +12.0 ps (flow's own mode); no sign-off timing run yet | context_store routing trial 3 |
 | SLVT share | at most 35% of cells | partition 8.3% after its tree | context_store routing trial 3, `scripts/cell_shares.tcl` |
 | Hold buffers | under 10% of cell area | partition 10.6% (9,800 buffers), not met | context_store routing trial 3, `scripts/cell_shares.tcl` |
@@ -46,18 +46,19 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). Timing is 
 
 ## Open items
 
-- The top misses its placed-timing goal by 171 ps. The worst groups are single registers that the
-  placer puts at the far end of a long wire (the west-band reset synchronizer pulled east by the
-  BIST engines, the stall register pulled west) and the append registers crossing to the tracker.
-  The next RTL steps are in the specification and in runs/torgau_rob_place_4.rst.
-- The partition's global route still overflows (10,374 at the fifth iteration), now over the SRAM
-  stacks and in the channels beside them, on SRAM read data and processor data. Trial 4 lifts the
-  stacks off the south edge so that those wires pass beneath them.
+- The top misses its placed-timing goal on one endpoint: `egr_ready` to the stall register,
+  -206.1 ps, because the placer keeps that register in the west band with the other flops on its
+  scan-enable net. It needs a load or a region in the east band. The west-band reset synchronizer
+  meets by only 19.2 ps. See runs/torgau_rob_place_5.rst.
+- The partition's global route still overflows (10,374 at the fifth iteration, 6,300 at the
+  tenth), now over the SRAM stacks and in the channels beside them, on SRAM read data and processor
+  data. The floorplan now lifts the stacks 30 rows off the south edge so that those wires pass
+  beneath them (routing trial 4, which places at 51.7% and passes the floorplan check; its clock
+  tree and global route were not finished).
 - The partition's hold buffers take 10.6% of its cell area against 10%, mostly for the zero
   minimum delay of the wide processor and dispatch inputs.
-- The top has not been placed in its new outline (642.600 x 320.760 um), which follows the smaller
-  partition, and its IR sources (signoff/torgau_rob.bumps.toml, from `make bumps`) were generated
-  from the previous outline's grid and must be generated again.
+- The top's scan wire, 4.97 um a connection at placement, has almost no margin against 5 um, and
+  routed wire will be longer.
 - No routed database, GDS or whole sign-off run exists yet at either level, and no flat timing
   script has been written, since it needs routed netlists and SPEF. Every such check stands in
   [signoff/pending](signoff/pending) with its reason and current figure.
