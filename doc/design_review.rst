@@ -82,8 +82,10 @@ levels, with the three surviving mutants listed in the run records.
      - medium
      - The outline is derived from the first synthesis. SRAM data inputs need no flop beside the
        SRAM.
-     - First flow synthesis of ``context_store`` gave 246.672 x 155.520 um at 52.4%. The
-       utilization script on the routed partition (not yet run).
+     - First flow synthesis of ``context_store`` gave 246.672 x 155.520 um at 52.4%. After the
+       partition's bus restructure the outline was derived again, 239.058 x 150.660 um, where
+       ``check_floorplan`` measures 51.6% at placement (routing trial 3). The utilization of the
+       routed partition is not measured yet.
    * - R8
      - About 10,000 port buffers and 8,800 flops of maps, queue state, port registers and staging
        make 20,000 to 26,000 top cells against 17,000.
