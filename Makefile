@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 LEVELS := context_store torgau_rob
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
-.PHONY: ci bench early flow-ci model signoff views bumps units xcheck bist-sim clean
+.PHONY: ci bench early flow-ci model signoff views bumps chains units xcheck bist-sim clean
 
 # CONTINUOUS INTEGRATION
 # The partition is placed and held to its floorplan targets; both levels run their bench and
@@ -55,6 +55,11 @@ synth-% floorplan-% place-% cts-% grt-% route-% final-% check-% clean-%:
 
 views:
 	$(FLOW) views-context_store
+
+# The scan chain definitions that the flow writes, copied into scan/ for the hand-off
+chains:
+	cp build/flow-context_store/results/asap7/context_store/base/context_store_scan_chains.txt \
+	  build/flow-torgau_rob/results/asap7/torgau_rob/base/torgau_rob_scan_chains.txt scan/
 
 # The top's IR sources, one a bump, from its floorplan's M9 straps
 bumps:

@@ -87,6 +87,7 @@ both levels. Other targets:
 | `make xcheck`, `make bist-sim` | four-state check of the control outputs, and BIST from the TAP and AXI, on RTL or netlists |
 | `make shares-context_store` | SLVT and hold-buffer shares of a database |
 | `make bumps` | the top's IR sources, one a bump, from its power grid |
+| `make chains` | copies the scan chain definitions that the flow writes into scan/ (now those of context_store routing trial 4 and torgau_rob placement 5) |
 | `make signoff` | both levels to GDS, the whole sign-off run, and the project's own scripts on the final netlists |
 
 ## Tools
