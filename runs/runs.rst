@@ -88,6 +88,14 @@ where the stage computes them.
      - 10,374 at iteration 5, 6,300 at iteration 10
      - not run
      - 51.6%, 29,739 cells, hold buffers 10.6% of cell area
+   * - :doc:`context_store_route_4`
+     - global route (left at iteration 5)
+     - -14.0 after the tree (-62.8 at global placement)
+     - -14.0
+     - -3.4
+     - 9,547 at iteration 5
+     - not run
+     - 51.7%, hold buffers 10.7% of cell area
    * - :doc:`torgau_rob_place_1`
      - global placement
      - -238.6

@@ -53,8 +53,8 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). Timing is 
 - The partition's global route still overflows (10,374 at the fifth iteration, 6,300 at the
   tenth), now over the SRAM stacks and in the channels beside them, on SRAM read data and processor
   data. The floorplan now lifts the stacks 30 rows off the south edge so that those wires pass
-  beneath them (routing trial 4, which places at 51.7% and passes the floorplan check; its clock
-  tree and global route were not finished).
+  beneath them (routing trial 4: 9,547 at the fifth iteration, with the overflow moved to vertical
+  read-data wires over the stacks and in the channels).
 - The partition's hold buffers take 10.6% of its cell area against 10%, mostly for the zero
   minimum delay of the wide processor and dispatch inputs.
 - The top's scan wire, 4.97 um a connection at placement, has almost no margin against 5 um, and
