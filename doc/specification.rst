@@ -189,6 +189,11 @@ beats, processor data and BIST read data stay beside their own pair. That is abo
 data wires, where the first design had about 4,100 (run record *context_store routing trial 1*).
 Over the SRAM stacks only M6 runs horizontally, so these buses belong in the band above them.
 
+Each processor's SRAM pair is stacked at the east side of its quarter, with the pins facing west
+into the processor's channel. The stacks stand 30 rows (8.1 um) above the core's south edge, so
+that processor pins under a stack reach the channel beneath it, and each return-chain stage is
+fenced in the band just above its pair (run records *context_store routing trial 3 and 4*).
+
 The horizontal channel carries completions (16 x 12 wires), egress requests, read holds, credits,
 appends, context frees and test control, about 300 wires against about 430 tracks on M4 and M6.
 
