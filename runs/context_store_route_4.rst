@@ -51,5 +51,5 @@ floorplan (wider channels at the pin edges) or by where the response and chain l
 of the two is not decided yet.
 
 The tree closed less well than in trial 3 (setup -14.0 ps, hold -3.4 ps after repair), and the
-hold-buffer share is 10.7%. The run was left in global routing at the end of the session, after
+hold-buffer share is 10.7%. The run was stopped by hand in global routing after
 iteration 5; detailed routing was not started.
