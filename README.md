@@ -37,10 +37,10 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). Timing is 
 | Top channels | at most 12 um | the floorplan check passes in the 642.654 x 320.760 um outline | torgau_rob placement 5 |
 | Scan chains | 16 a level, lengths within 2% | partition 16 of 526 to 527 flops (0.19%), top 16 of 459 to 460 (0.22%) | context_store routing trial 3, torgau_rob placement 5 |
 | Scan wire | under 5 um a connection, routed | partition 3.15 um, top 4.97 um, straight-line at placement | same runs |
-| Setup and hold, every mode, SS and FF | closed | partition after its tree: setup -0.1 ps, hold +12.0 ps (flow's own mode); no sign-off timing run yet | context_store routing trial 3 |
-| SLVT share | at most 35% of cells | partition 8.3% after its tree | context_store routing trial 3, `scripts/cell_shares.tcl` |
-| Hold buffers | under 10% of cell area | partition 10.6% (9,800 buffers), not met | context_store routing trial 3, `scripts/cell_shares.tcl` |
-| Global routing | no overflow | partition 10,374 at iteration 5 (47,611 in trial 1) | context_store routing trial 3 |
+| Setup and hold, every mode, SS and FF | closed | partition after its tree, flow's own mode: setup -14.0 ps, hold -3.4 ps (trial 3: -0.1 and +12.0); no sign-off timing run yet | context_store routing trials 4 and 3 |
+| SLVT share | at most 35% of cells | partition 8.4% after its tree | context_store routing trial 4, `scripts/cell_shares.tcl` |
+| Hold buffers | under 10% of cell area | partition 10.7% (9,975 buffers), not met | context_store routing trial 4, `scripts/cell_shares.tcl` |
+| Global routing | no overflow | partition 9,547 at iteration 5 (trial 3: 10,374; trial 1: 47,611) | context_store routing trial 4 |
 | Static IR drop | 3% at 1.25 times workload power | not measured | |
 | DRC, LVS | clean | not run | |
 
@@ -55,18 +55,20 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). Timing is 
   data. The floorplan now lifts the stacks 30 rows off the south edge so that those wires pass
   beneath them (routing trial 4: 9,547 at the fifth iteration, with the overflow moved to vertical
   read-data wires over the stacks and in the channels).
-- The partition's hold buffers take 10.6% of its cell area against 10%, mostly for the zero
+- The partition's hold buffers take 10.7% of its cell area against 10%, mostly for the zero
   minimum delay of the wide processor and dispatch inputs.
 - The top's scan wire, 4.97 um a connection at placement, has almost no margin against 5 um, and
   routed wire will be longer.
 - No routed database, GDS or whole sign-off run exists yet at either level, and no flat timing
   script has been written, since it needs routed netlists and SPEF. Every such check stands in
   [signoff/pending](signoff/pending) with its reason and current figure.
-- Mutants that survive although both levels pass the bars: at the partition, a constant in the
-  write buffer's age compare, an unchanged write-issue test, a queue-table entry enable and a
-  start-queue entry enable; at the top (which sees the partition only through its own bench), the
-  write buffer's read-hold compare, which the partition's `read_hold` case catches. Each is argued
-  in runs/verification.rst not to change a specified port value; none is proved.
+- Mutants that survive although both levels pass the bars: at the partition, an inverted clock on
+  one write-buffer beat gate (zero-delay simulation can't see it), the write-issue test of the
+  bus select, a queue-table entry enable and a start-queue entry enable, each argued in
+  runs/verification.rst not to change a specified port value, none proved; at the top, which sees
+  the partition only through its own bench, the write buffer's read-hold compare, which the
+  partition's `read_hold` case catches, and a constant in the write buffer's age compare, which is
+  not analysed yet.
 
 ## Test command
 
