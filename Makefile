@@ -32,10 +32,11 @@ SHARES_STAGE ?= 6_final
 shares-%:
 	SHARES_ODB=build/flow-$*/results/asap7/$*/base/$(SHARES_STAGE).odb openroad -no_init -exit scripts/cell_shares.tcl
 
-# Mutants rebuild the bench once each, so they get most of the machine.
+# Mutants rebuild the bench once each, so they get most of the machine. Coverage is held to its
+# bar from the RTL freeze on.
 bench:
-	$(SIGNOFF) run signoff/context_store.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci-context_store
-	$(SIGNOFF) run signoff/torgau_rob.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci-torgau_rob
+	$(SIGNOFF) run signoff/context_store.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci-context_store
+	$(SIGNOFF) run signoff/torgau_rob.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci-torgau_rob
 
 flow-ci:
 	$(FLOW) place-context_store

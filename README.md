@@ -44,6 +44,17 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). Timing is 
 | Static IR drop | 3% at 1.25 times workload power | not measured | |
 | DRC, LVS | clean | not run | |
 
+## RTL freeze
+
+The RTL is frozen at commit b113647, the last commit that changed `rtl/`. From there on an RTL
+change needs a reason from a report, a review or a failing test, named in its commit and in runs/.
+CI holds coverage to its bar at both levels from the freeze on. The outline at the freeze:
+
+| Level | Width (um) | Height (um) | Area (um2) | Basis |
+|---|---|---|---|---|
+| `context_store` | 239.058 | 150.660 | 36,016 | 52% utilization of the placed netlist, 1.6 times as wide as tall less 2 um |
+| `torgau_rob` | 642.654 | 320.760 | 206,138 | 24 um west band, two partition columns and a 12 um channel, an east band of a fifth of the width |
+
 ## Open items
 
 - The top misses its placed-timing goal on one endpoint: `egr_ready` to the stall register,
@@ -75,7 +86,7 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). Timing is 
     make ci
 
 This is what `.ci/run` calls, about 40 minutes in a clean clone on this machine. It runs the unit
-benches (`make units`), `signoff run --only lock,design,bench,mutants` at both levels (the
+benches (`make units`), `signoff run --only lock,design,bench,coverage,mutants` at both levels (the
 partition is tested where it stands, inside the top's bench, and by its own unit bench), the
 partition's flow through global placement with the floorplan check, and `signoff run --early` at
 both levels. Other targets:
