@@ -85,7 +85,8 @@
       "+test=tap +seed=1",
       "+test=axi +seed=1",
       "+test=bist +seed=1",
-      "+test=hotspot +seed=1"
+      "+test=hotspot +seed=1",
+      "+test=read_hold +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -63,7 +63,8 @@
       "+test=tap +seed=1",
       "+test=axi +seed=1",
       "+test=bist +seed=1",
-      "+test=hotspot +seed=1"
+      "+test=hotspot +seed=1",
+      "+test=read_hold +seed=1"
     ],
     "instance": "dut.u_store0"
   },

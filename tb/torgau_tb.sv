@@ -1827,6 +1827,232 @@ module torgau_tb;
     end_traffic(2000, "hotspot");
   endtask
 
+  // READ HOLD
+  // The processors of the other three stores keep all their contexts, so every header goes to
+  // one store, two cycles apart, to its processors in turn. In each case one processor of that
+  // store completes HOLD_HEADS queue heads together, so egress reads take its SRAM pair in
+  // nearly every cycle, and a lone header of the same processor reaches write-buffer slot 0, 1
+  // or 2 meanwhile. For slot 1 a header of the processor before it arrives two cycles earlier.
+  // For slot 2 two do, and two heads of the first of them are granted ahead of the burst, which
+  // keeps that header in slot 0.
+  localparam int HOLD_HEADS = 10;
+  localparam int HOLD_CASE_SOURCE = 14;      // case headers, 14 to 16
+  localparam int HOLD_LOAD_LOW = 20;         // other headers of the store, 20 to 25
+  localparam int HOLD_KEPT_LOW = 26;         // later headers of the slot 2 blocker, 26 to 31
+  localparam int HOLD_FULL_LOW = 32;         // headers kept by the other stores, 32 to 63
+  localparam int HOLD_FULL_HEADERS = 12 * CONTEXTS;
+
+  function automatic int store_next(int proc, int store);
+    int next;
+    next = deal_next(proc);
+    while (next / 4 != store)
+      next = deal_next(next);
+    return next;
+  endfunction
+
+  task automatic send_scripted(int count, int limit, string where);
+    int waited;
+    parser_budget = count;
+    parser_enable = 1;
+    waited = 0;
+    while ((parser_budget != 0 || parser_id >= 0) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    parser_enable = 0;
+    parser_budget = -1;
+    if (waited >= limit)
+      board.error($sformatf("%s: %0d scripted headers not taken in %0d cycles", where, count, limit));
+    source_script.delete();
+  endtask
+
+  // Every header in the block is finished and kept by its processor, and egress is idle.
+  task automatic wait_held(int limit, string where);
+    int waited;
+    waited = 0;
+    while ((count_ready() != board.outstanding || egr_valid) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit)
+      board.error($sformatf("%s: %0d headers outstanding, %0d kept, after %0d cycles", where,
+                            board.outstanding, count_ready(), limit));
+  endtask
+
+  task automatic wait_outstanding(int count, int limit, string where);
+    int waited;
+    waited = 0;
+    while ((board.outstanding > count || egr_valid) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit)
+      board.error($sformatf("%s: %0d headers outstanding after %0d cycles, %0d expected", where,
+                            board.outstanding, limit, count));
+  endtask
+
+  task automatic read_hold_case(int store, int watched, int slot, inout int last);
+    string  where;
+    int     first;
+    int     blocker;
+    int     proc;
+    int     heads;
+    int     blocker_heads;
+    int     count;
+    int     first_id;
+    int     id;
+    int     dones_before;
+    int     dones_now;
+    int     waited;
+    int     delay;
+    int     offset;
+    int     chosen;
+    longint free_from[STORE_BUFFER_HEADERS];
+
+    where = $sformatf("read_hold: processor %0d slot %0d", watched, slot);
+    first = 4 * store + (watched % 4 - slot + 4) % 4;
+    blocker = slot == 2 ? first : -1;
+
+    // Queue heads for the burst, dealt so that the next header goes to the first case processor
+    for (int p = 4 * store; p < 4 * store + 4; p++) begin
+      agents[p].hold_done = p == watched || p == blocker;
+      agents[p].release_count = 0;
+    end
+    heads = 0;
+    blocker_heads = 0;
+    count = 0;
+    proc = last;
+    do begin
+      proc = store_next(proc, store);
+      count++;
+      if (proc == watched) begin
+        source_script.push_back((slot == 2 ? 2 : 0) + heads);
+        heads++;
+      end
+      else if (proc == blocker && blocker_heads < 2) begin
+        source_script.push_back(blocker_heads);
+        blocker_heads++;
+      end
+      else if (proc == blocker)
+        source_script.push_back(random.range(HOLD_KEPT_LOW, HOLD_FULL_LOW - 1));
+      else
+        source_script.push_back(random.range(HOLD_LOAD_LOW, HOLD_KEPT_LOW - 1));
+    end while (heads < HOLD_HEADS || store_next(proc, store) != first);
+    send_scripted(count, 1000, where);
+    wait_held(1000, where);
+    for (int p = 4 * store; p < 4 * store + 4; p++)
+      agents[p].hold_done = 1;
+
+    // Burst, and the case headers from the cycle after the first done
+    agents[watched].in_order = 1;
+    agents[watched].release_count = HOLD_HEADS;
+    dones_before = agents[watched].dones;
+    if (blocker >= 0) begin
+      agents[blocker].in_order = 1;
+      agents[blocker].release_count = 2;
+      dones_before += agents[blocker].dones;
+    end
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      dones_now = agents[watched].dones + (blocker >= 0 ? agents[blocker].dones : 0);
+    end while (dones_now == dones_before && waited < 100);
+    first_id = board.headers.size();
+    for (int i = 0; i <= slot; i++)
+      source_script.push_back(HOLD_CASE_SOURCE + i);
+    send_scripted(slot + 1, 100, where);
+    id = first_id + slot;
+    waited = 0;
+    while ((id >= board.headers.size() || board.headers[id].proc < 0) && waited < 300) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_cycles(20);
+
+    // Start bound, and the slot of each case header. A header holds the lowest free slot from
+    // beat 0 on the store's bus, one cycle after the parser port in a west store and two in an
+    // east one, until its beat 1 issues two cycles before its start. Unblocked, the start comes
+    // 5 cycles after beat 0 on the bus.
+    if (id >= board.headers.size() || board.headers[id].proc != watched) begin
+      board.error($sformatf("%s: its header was not started in %0d cycles", where, waited));
+    end
+    else begin
+      offset = 1 + store % 2;
+      delay = int'(board.headers[id].start_cycle - board.headers[id].accept_cycle);
+      if (delay > START_LIMIT)
+        board.error($sformatf("%s: start %0d cycles after beat 0, limit %0d", where, delay, START_LIMIT));
+      if (delay < 5 + offset + 4)
+        board.error($sformatf("%s: start %0d cycles after beat 0, so the write lost fewer than the 4 cycles that raise read_hold",
+                              where, delay));
+      for (int j = 0; j < STORE_BUFFER_HEADERS; j++)
+        free_from[j] = 0;
+      chosen = -1;
+      for (int i = first_id; i <= id; i++) begin
+        chosen = -1;
+        for (int j = STORE_BUFFER_HEADERS - 1; j >= 0; j--)
+          if (free_from[j] <= board.headers[i].accept_cycle)
+            chosen = j;
+        if (board.headers[i].proc / 4 != store || chosen < 0) begin
+          board.error($sformatf("%s: case header %0d not started in the store or found no slot", where, i));
+          break;
+        end
+        free_from[chosen] = board.headers[i].start_cycle - 1 - offset;
+      end
+      if (chosen != slot)
+        board.error($sformatf("%s: the header took slot %0d", where, chosen));
+      $display("%s: start %0d cycles after beat 0", where, delay);
+    end
+
+    for (int p = 4 * store; p < 4 * store + 4; p++) begin
+      agents[p].hold_done = 0;
+      agents[p].in_order = 0;
+    end
+    wait_outstanding(HOLD_FULL_HEADERS, 2000, where);
+    last = watched;
+  endtask
+
+  task automatic test_read_hold();
+    bit [PROCS-1:0] full_set;
+    int             last;
+    int             waited;
+    bit             full;
+
+    agents_policy(1, 1, 1, 4, 100);
+    for (int store = 0; store < 4; store++) begin
+      hold_all(0);
+      probe_target(last);
+      full_set = ~(PROCS'(16'hF) << (4 * store));
+      for (int p = 0; p < PROCS; p++)
+        agents[p].hold_done = full_set[p];
+      script_sources(last, (CONTEXTS + 4) * PROCS, full_set, HOLD_FULL_LOW, QUEUES - 1, HOLD_LOAD_LOW, HOLD_KEPT_LOW - 1);
+      parser_enable = 1;
+      waited = 0;
+      do begin
+        @(posedge core_clk);
+        waited++;
+        full = 1;
+        for (int p = 0; p < PROCS; p++)
+          if (full_set[p] && agents[p].active < CONTEXTS)
+            full = 0;
+      end while (!full && waited < 3000);
+      parser_enable = 0;
+      while (parser_id >= 0)
+        @(posedge core_clk);
+      source_script.delete();
+      if (!full)
+        board.error($sformatf("read_hold: the processors outside store %0d did not fill their contexts", store));
+      wait_outstanding(HOLD_FULL_HEADERS, 1000, "read_hold fill");
+      wait_held(200, "read_hold fill");
+      last = board.headers[board.headers.size() - 1].proc;
+
+      for (int index = 0; index < 4; index++)
+        for (int slot = 0; slot < STORE_BUFFER_HEADERS; slot++)
+          read_hold_case(store, 4 * store + index, slot, last);
+    end
+    end_traffic(4000, "read_hold");
+  endtask
+
   // MAIN
   initial begin
     int watchdog_us;
@@ -1880,6 +2106,7 @@ module torgau_tb;
       "axi":          watchdog_us = 16;
       "bist":         watchdog_us = 30;
       "hotspot":      watchdog_us = 32;
+      "read_hold":    watchdog_us = 40;
       default: begin
         board.error($sformatf("unknown test %s", test));
         watchdog_us = 1;
@@ -1914,6 +2141,7 @@ module torgau_tb;
       "axi":          test_axi();
       "bist":         test_bist();
       "hotspot":      test_hotspot();
+      "read_hold":    test_read_hold();
       default: ;
     endcase
     finish_run();
