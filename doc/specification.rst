@@ -897,7 +897,7 @@ Verification
 ============
 
 The top testbench is self-checking against a reference model and takes ``CONTEXTS`` from the
-package. It has 11 runs, and all of them pass at 16 contexts under the sign-off bench check.
+package. It has 12 runs, and all of them pass at 16 contexts under the sign-off bench check.
 
 .. list-table::
    :header-rows: 1
@@ -938,6 +938,10 @@ package. It has 11 runs, and all of them pass at 16 contexts under the sign-off 
    * - ``hotspot``
      - egress reads crowding one processor's SRAM pair
      - pass
+   * - ``read_hold``
+     - a lone header of each processor in each write-buffer slot while egress reads take its SRAM
+       pair, started within 16 cycles of beat 0
+     - pass
 
 Each unit also has a bench of its own at its ports (``make units``). Two short simulations of the
 whole block run on the RTL or on netlists: a four-state one in Icarus, in which no ready, valid,
@@ -948,8 +952,8 @@ released (``make xcheck``), and the BIST from the TAP and from AXI with all 40 p
 The testbench checks dealing strictly only while every processor has free contexts. Once contexts
 are scarce, a skip of a processor whose store has no credit is the credit rule of the dispatcher
 (see `Write-buffer depth`_) and is not reported. At 16 contexts the runs reach 99.8% of lines and
-branches at both levels, and catch 29 of 30 and 19 of 20 mutants at the partition and 30 of 30 and
-18 of 20 at the top.
+branches at both levels, and catch 29 of 30 and 17 of 20 mutants at the partition and 29 of 30 and
+20 of 20 at the top.
 
 Test and BIST
 =============

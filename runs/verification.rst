@@ -1,8 +1,8 @@
 Verification
 ============
 
-The top testbench has eleven runs, each from seed 1 at 1.111 ns with CONTEXTS 16. Together they
-take about 7.6 s of simulation, under the 40 s that the sign-off bench allows. The partition is
+The top testbench has twelve runs, each from seed 1 at 1.111 ns with CONTEXTS 16. Together they
+take about 6.6 s of simulation, under the 40 s that the sign-off bench allows. The partition is
 tested where it stands, as ``u_store0`` to ``u_store3`` inside the top.
 
 .. list-table::
@@ -12,17 +12,17 @@ tested where it stands, as ``u_store0`` to ``u_store3`` inside the top.
      - ``context_store``
      - ``torgau_rob``
    * - bench (``signoff --only bench``)
-     - 14 of 14 items pass
-     - 16 of 16 items pass, 449.7 headers/us
+     - 15 of 15 items pass
+     - 17 of 17 items pass, 449.7 headers/us
    * - coverage
      - 99.8% of lines, 99.8% of branches
      - 99.8% of lines, 99.8% of branches
    * - mutants, all logic (bar 26 of 30)
      - 29 of 30
-     - 30 of 30
+     - 29 of 30
    * - mutants, control (bar 14 of 20)
      - 17 of 20 (16 of 20 by the top bench alone)
-     - 18 of 20
+     - 20 of 20
 
 The only line and branch not reached are the default arm of the BIST controller's state case, which
 no input reaches.
@@ -183,6 +183,110 @@ gives the following.
 minutes: the bench and mutant step of both levels 12 minutes, the partition's flow through global
 placement with its floorplan check 18 minutes, and the early constraint runs with the top's
 synthesis 10 minutes.
+
+Top survivors in the write buffer
+---------------------------------
+
+The top's mutant run (``signoff run signoff/torgau_rob.toml --only lock,design,bench,mutants -j 3``)
+at commit 19bba5b caught 29 of 30 and 19 of 20. Both survivors lie in ``u_store2.u_write_buffer``,
+the store of processors 8 to 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Seen at the ports
+     - Outcome
+   * - 97, control
+     - ``slot_proc[s] == 2'(p)`` stuck at 0 in the logic of ``hold_q``, for slot 0 and local
+       processor 2 (processor 10)
+     - the start of a lone header of processor 10 in slot 0 waits for the egress reads of its pair
+       to end
+     - caught by the new ``read_hold`` run
+   * - 24, all
+     - bit 1 of the constant index of ``slot_older[s]`` inverted, for slot 1 in the blocked test of
+       local processor 3 (processor 11), so the read is of word 3 of a three-word array
+     - nothing, with the value the simulator gives that word
+     - survivor, argued below
+
+Mutant 97 leaves a header of processor 10 in slot 0 out of ``present``, so while it is the
+processor's only header its lost-cycle count is cleared in every cycle and ``read_hold`` never
+rises. The arbiter then keeps granting the processor's queues, and the dispatch write waits until
+the egress reads stop. No run of the bench met that case.
+
+The ``read_hold`` run now does, for every processor and every slot (48 cases). While the processors
+of the other three stores keep all their contexts, every header goes to one store, two cycles
+apart. In each case one processor completes 10 queue heads at once, so egress reads take its pair
+in nearly every cycle, and a lone header of that processor arrives in slot 0, 1 or 2. For slot 1 a
+header of the processor before it arrives two cycles earlier. For slot 2 two do, and two heads of
+the first of them are granted ahead of the burst, which keeps that header in slot 0. The run
+checks at the ports:
+
+* the header starts at most 16 cycles after its beat 0 at the parser port, the bench's bound from
+  the specification's write-buffer depth (6 cycles unblocked and at most 10 lost at the pair),
+* it starts at least 4 cycles later than unblocked (6 cycles in a west store, 7 in an east one),
+  so its write lost the 4 cycles that raise ``read_hold``,
+* it took the intended slot, worked out from the beat 0 and start cycles of the case headers (a
+  header holds the lowest free slot from its beat 0 on the store's bus until beat 1 issues, two
+  cycles before its start).
+
+On the RTL every case starts 12 cycles after beat 0 in a west store and 13 in an east one, and the
+run passes with seeds 1 to 10. It simulates 16 us in 0.9 s under the sign-off bench. A trace of the
+write buffer in a scratch build showed the header of all 48 cases in its intended slot, with 6 lost
+cycles and ``read_hold`` high in the cycle after the fourth. We saw each check fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - mutant 97, in the sign-off's own run
+     - fail, "read_hold: processor 10 slot 0: start 24 cycles after beat 0, limit 16"
+   * - the same fault for processor 5 in slot 2 and processor 12 in slot 1, in a scratch copy of
+       the RTL
+     - fail, starts 25 and 23 cycles after beat 0
+   * - no queue heads in the bench, so no egress reads meet the write
+     - fail, "start 6 cycles after beat 0, so the write lost fewer than the 4 cycles that raise
+       read_hold", in all 48 cases
+   * - the case headers sent with bubbles between them
+     - fail, "the header took slot 0" for cases of slots 1 and 2
+
+Mutant 24 is not caught, and we argue that it changes no port value. Only bit 1 of the word that it
+reads is used, in place of ``slot_older[1][1]``, which is 0 in the RTL in every cycle: a slot's age
+vector is loaded in the slot's load cycle from ``slot_valid``, whose bit for that slot is still 0
+then, and afterwards bits are only cleared. With that bit at 0 the mutant is the RTL. Yosys leaves
+the read of a missing word undefined, which is why the mutant analysis did not settle it, and
+Verilator returns a value drawn from its seed. With the seed of the sign-off runs
+(``+verilator+seed+1``) the bit is 0, so no run can fail. With seeds 2 and 6 it is 1, and a header
+of processor 11 in slot 1 then blocks itself and is never written. Both ``late_write`` and
+``read_hold`` fail on that ("3 headers still outstanding after 8000 cycles", and "read_hold fill:
+193 headers outstanding after 1000 cycles"), while with seeds 1, 3, 4 and 5 both pass. In a scratch
+copy of the RTL an assertion that ``slot_older[s][s]`` stays 0 held in all 12 runs. This is an
+argument, not a proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Commit 19bba5b
+     - Commit 0f14b04
+   * - top bench
+     - 16 of 16 items pass
+     - 17 of 17 items pass, ``read_hold`` 0.9 s
+   * - top mutants, all logic (bar 26 of 30)
+     - 29 of 30, survivor 24, one drawn mutant replaced as equivalent
+     - 29 of 30, survivor 24, one drawn mutant replaced as equivalent
+   * - top mutants, control (bar 14 of 20)
+     - 19 of 20, survivor 97
+     - 20 of 20, mutant 97 caught by ``read_hold``
+   * - partition mutants
+     - 29 of 30 and 17 of 20, survivors 8, 93, 104 and 109
+     - unchanged
+
+The top's check took 706 s before and 593 s after, at -j 3. The partition's bench carries the same
+run, which changes none of its verdicts, and mutant 105 is still caught only by the store bench's
+``read_hold`` case. Coverage was not run again.
 
 Unit benches
 ------------
