@@ -61,20 +61,22 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
 # PROCESSOR PORTS
-# Top budget of 445 ps plus 25 ps for the top's port buffer and edge wiring.
+# Top budget of 445 ps plus 25 ps for the top's port buffer and edge wiring. Every processor input
+# passes that buffer, which takes at least 13 ps at the fast corner, so 12 ps is the least delay.
 set processor_inputs [ports_matching {proc_start_ready* proc_req_valid* proc_req_write* proc_req_context* proc_req_word* proc_req_data* proc_done_valid* proc_done_context*}]
 set processor_outputs [ports_matching {proc_start_valid* proc_start_context* proc_req_ready* proc_rsp_valid* proc_rsp_data* proc_done_ready*}]
 set_input_delay {*}$core_outside -max 470 $processor_inputs
-set_input_delay {*}$core_outside -min 0 $processor_inputs
+set_input_delay {*}$core_outside -min 12 $processor_inputs
 set_output_delay {*}$core_outside -max 470 $processor_outputs
 set_output_delay {*}$core_outside -min 0 $processor_outputs
 
 # DISPATCH AND RETURN BUSES
-# Register to register between neighbors: 500 ps on each side and 110 ps in the channel.
+# Register to register between neighbors: 500 ps on each side and 110 ps in the channel. Each input
+# comes from a register, whose clock-to-output is at least 24 ps at the fast corner.
 set bus_inputs [ports_matching {dsp_in_* ret_in_* bist_start}]
 set bus_outputs [ports_matching {dsp_out_* ret_out_*}]
 set_input_delay {*}$core_outside -max 610 $bus_inputs
-set_input_delay {*}$core_outside -min 0 $bus_inputs
+set_input_delay {*}$core_outside -min 20 $bus_inputs
 set_output_delay {*}$core_outside -max 610 $bus_outputs
 set_output_delay {*}$core_outside -min 0 $bus_outputs
 
@@ -97,7 +99,7 @@ set_output_delay {*}$core_outside -min 0 $lane_outputs
 # priority select before the SRAM address flops.
 set request_inputs [ports_matching {erq_*}]
 set_input_delay {*}$core_outside -max 555 $request_inputs
-set_input_delay {*}$core_outside -min 0 $request_inputs
+set_input_delay {*}$core_outside -min 20 $request_inputs
 
 # SCAN
 set scan_inputs [ports_matching {scan_in*}]

@@ -194,6 +194,11 @@ into the processor's channel. The stacks stand 30 rows (8.1 um) above the core's
 that processor pins under a stack reach the channel beneath it, and each return-chain stage is
 fenced in the band just above its pair (run records *context_store routing trial 3 and 4*).
 
+The last stack stands against the east edge up to 104.9 um, and a pin beside it can reach the band
+only over the SRAM on M5. The dispatch and return pins therefore keep to the top 57.7 um of the
+west and east edges, whose 1,180 M4 tracks hold the 1,047 pins (run record *context_store routing
+trial 5*). Global routing keeps a tenth of each layer back, where the platform keeps a quarter.
+
 The horizontal channel carries completions (16 x 12 wires), egress requests, read holds, credits,
 appends, context frees and test control, about 300 wires against about 430 tracks on M4 and M6.
 
@@ -723,22 +728,35 @@ top SDC. Scan ports take a fifth of the functional core period in every mode.
 
    * - Ports
      - Delay
+     - Least input delay
      - Reason
    * - processor inputs and outputs
      - 470 ps
-     - top budget of 445 ps plus 25 ps for the top's port buffer and edge wiring
+     - 12 ps
+     - top budget of 445 ps plus 25 ps for the top's port buffer and edge wiring. Every processor
+       input passes that buffer, which takes at least 13 ps at FF
    * - dispatch and return buses
      - 610 ps in and out
-     - register to register between neighbours, 500 ps on each side and 110 ps in the channel
+     - 20 ps
+     - register to register between neighbours, 500 ps on each side and 110 ps in the channel. A
+       register's clock-to-output is at least 24 ps at FF
    * - completion, credit and hold lanes (outputs)
      - 780 ps
+     -
      - the lanes cross the block to the tracker and dispatcher, so the top takes 750 ps
    * - ``erq_*`` (inputs)
      - 555 ps
+     - 20 ps
      - the grant register is up to 450 um away in the east band
    * - scan
      - 610 ps
+     - 0
      -
+
+The least input delays count from the mean clock arrival at the partition's registers, as the
+largest do. With a least delay of 0 on every input, hold repair at the partition's inputs took
+10.7% of the cell area in buffers (run record *context_store routing trial 4*), and the top pays
+for the wire and buffer delay that it has anyway. Flat timing checks both sides together.
 
 The done path (pin, count, 32:1 lookup, lane register) arrived at 814 ps and the ``erq`` path at
 932 ps with a 445 ps input delay, in the store's own unit synthesis at 32 contexts with ideal clocks

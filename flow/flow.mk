@@ -6,11 +6,13 @@ FLOW_DESIGNS := context_store torgau_rob
 # line. DFFHQx4 has no scan twin, and every flop must become an SDFHx1.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Four threads each, so that two runs share the machine and repeat exactly.
+# Four threads each by default, so that two runs share the machine. A run repeats exactly only at
+# the same thread count, so a record names it.
+FLOW_THREADS ?= 4
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_REPO)/flow/$(1)/config.mk \
   WORK_HOME=$(FLOW_REPO)/build/flow-$(1) \
-  NUM_CORES=4 \
+  NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 results = $(FLOW_REPO)/build/flow-$(1)/results/asap7/$(1)/base

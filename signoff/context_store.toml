@@ -55,24 +55,28 @@ reason = "scan chains are stitched by the flow after placement"
 # PORT BUDGETS
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.47]
+input_ns = [0.02, 0.47]
 output_ns = [0.0, 0.47]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
+name = "proc_*"
+input_ns = [0.012, 0.47]
+
+[[timing.port]]
 name = "dsp_*"
-input_ns = [0.0, 0.61]
+input_ns = [0.02, 0.61]
 output_ns = [0.0, 0.61]
 
 [[timing.port]]
 name = "ret_*"
-input_ns = [0.0, 0.61]
+input_ns = [0.02, 0.61]
 output_ns = [0.0, 0.61]
 
 [[timing.port]]
 name = "bist_start"
-input_ns = [0.0, 0.61]
+input_ns = [0.02, 0.61]
 
 [[timing.port]]
 name = "scan_*"
@@ -81,7 +85,7 @@ output_ns = [0.0, 0.61]
 
 [[timing.port]]
 name = "erq_*"
-input_ns = [0.0, 0.555]
+input_ns = [0.02, 0.555]
 
 [[timing.port]]
 name = "cmp_*"

@@ -112,9 +112,8 @@ read_sdc [file join [file dirname [info script]] ../../constraints/$::env(DESIGN
 estimate_parasitics -placement
 
 # REPAIR
-# Processor request data and the dispatch bus enter with a minimum delay of 0 at the mean register
-# clock and meet registers behind clock gates, which need about 2,000 hold buffers more than the
-# resizer's default share of 20% of the instances allows.
+# Hold repair at the partition's wide inputs needs more buffers than the resizer's default share of
+# 20% of the instances, about 18% in routing trial 5 on top of the other repairs.
 repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
