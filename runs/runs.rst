@@ -100,6 +100,14 @@ where the stage computes them.
      - 9,547 at iteration 5
      - not run
      - 51.7%, hold buffers 10.7% of cell area
+   * - :doc:`context_store_route_5`
+     - global route (32 overflows left, stage stopped)
+     - -0.0 after the tree (-201.7 at global placement)
+     - -0.0
+     - +14.1
+     - 158 at iteration 5, 32 at the end
+     - not run
+     - 51.7%, hold buffers 8.4% of cell area, SLVT 8.7% of cells
    * - :doc:`torgau_rob_place_1`
      - global placement
      - -238.6
