@@ -75,7 +75,4 @@ export PRE_CTS_TCL = $(STORE_REPO)/flow/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(STORE_REPO)/flow/scripts/cts_repair.tcl
 
 # GLOBAL ROUTE
-# Routing trial 5 ended global routing with 32 overflows, all beside the last SRAM column's top,
-# on return-bus pins. Detailed routing is left to resolve them.
 export PRE_GLOBAL_ROUTE_TCL = $(STORE_REPO)/flow/scripts/context_store_grt.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion

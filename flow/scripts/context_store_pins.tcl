@@ -31,8 +31,8 @@ for {set processor 0} {$processor < $processors} {incr processor} {
 # and within 70 um of the inner edge so that the return bus passes below the keep-out. They use
 # M4 alone, because a mirrored copy can't bring both M4 and M6 pins onto the top's tracks. The
 # last SRAM column stands against the east edge up to 104.9 um, and pins beside it reach the band
-# over the SRAM on M5 alone (routing trial 4 overflowed there), so the pins keep to the top 57.7 um,
-# which hold 1,180 M4 tracks for the 1,047 pins.
+# over the SRAM on M5 alone (routing trials 4 and 5 overflowed there), so the pins keep to the top
+# 51.66 um, whose 1,055 M4 tracks hold the 1,047 pins.
 set west {}
 set east {}
 foreach {input output} {dsp_in_valid dsp_out_valid dsp_in_last dsp_out_last dsp_in_proc dsp_out_proc
@@ -41,8 +41,8 @@ foreach {input output} {dsp_in_valid dsp_out_valid dsp_in_last dsp_out_last dsp_
   lappend west {*}[bus_bits $input]
   lappend east {*}[bus_bits $output]
 }
-place_edge_pins $west left [expr {$height - 1}] [expr {$height - 57.7}] {M4}
-place_edge_pins $east right [expr {$height - 1}] [expr {$height - 57.7}] {M4}
+place_edge_pins $west left [expr {$height - 1}] [expr {$height - 51.66}] {M4}
+place_edge_pins $east right [expr {$height - 1}] [expr {$height - 51.66}] {M4}
 
 # INNER EDGE
 # Completion lanes, egress requests, credits, BIST and scan face the channel. The clock and the
