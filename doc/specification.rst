@@ -195,9 +195,10 @@ that processor pins under a stack reach the channel beneath it, and each return-
 fenced in the band just above its pair (run records *context_store routing trial 3 and 4*).
 
 The last stack stands against the east edge up to 104.9 um, and a pin beside it can reach the band
-only over the SRAM on M5. The dispatch and return pins therefore keep to the top 57.7 um of the
-west and east edges, whose 1,180 M4 tracks hold the 1,047 pins (run record *context_store routing
-trial 5*). Global routing keeps a tenth of each layer back, where the platform keeps a quarter.
+only over the SRAM on M5. The dispatch and return pins therefore keep to the top 51.66 um of the
+west and east edges, whose 1,055 M4 tracks hold the 1,047 pins, so that only about 6 um of them
+stand beside the SRAM (run records *context_store routing trial 5 and 6*). Global routing keeps a
+tenth of each layer back, where the platform keeps a quarter.
 
 The horizontal channel carries completions (16 x 12 wires), egress requests, read holds, credits,
 appends, context frees and test control, about 300 wires against about 430 tracks on M4 and M6.
