@@ -77,3 +77,38 @@ foreach bterm [$block getBTerms] {
     error "port [$bterm getName] has no pin"
   }
 }
+
+# EAST RESET SYNCHRONIZER
+# Global placement put the east-band synchronizer in the channel between the partition columns,
+# pulled west by the raw reset from the west edge, 370 um from egr_valid (placement 6: -62.2 ps,
+# the only functional miss). Moved after placement, its reset tree stayed behind. So it is fixed
+# beside the egress logic before placement, and the tree is built around it. Its raw input is
+# asynchronous and bounded to a period.
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set ready_box [[lindex [[$block findBTerm egr_ready] getBPins] 0] getBBox]
+set ready_y [ord::dbu_to_microns [expr {([$ready_box yMin] + [$ready_box yMax]) / 2}]]
+set site [expr {floor(($core_right - 33.25 - 1.08 - 12.0 - $core_left) / 0.054)}]
+set row [expr {floor(($ready_y + 2.0 - $core_bottom) / 0.27)}]
+set fixed 0
+foreach inst [$block getInsts] {
+  if {[string match u_east_reset.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set x [expr {$core_left + $site * 0.054}]
+    set y [expr {$core_bottom + $row * 0.27}]
+    foreach placement_row [$block getRows] {
+      if {[lindex [$placement_row getOrigin] 1] == [ord::microns_to_dbu $y]} {
+        $inst setOrient [$placement_row getOrient]
+      }
+    }
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
+    set site [expr {$site + [[$inst getMaster] getWidth] / [ord::microns_to_dbu 0.054] + 4}]
+    puts [format "East reset: %s fixed at x %.3f um, y %.3f um" [$inst getName] $x $y]
+    incr fixed
+  }
+}
+if {$fixed != 2} {
+  error "expected two east reset flops, found $fixed"
+}

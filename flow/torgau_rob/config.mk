@@ -58,7 +58,8 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(TOP_REPO)/flow/scripts/placed_checks.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_REPO)/flow/scripts/scan_enable_hold.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_placed.tcl
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 15
