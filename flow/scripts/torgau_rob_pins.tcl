@@ -37,9 +37,9 @@ puts "Processor pins: $placed placed across from their partition pins"
 
 # WEST EDGE
 # Parser beside the dispatcher between the two partition rows' dispatch inputs, AXI and TAP
-# below, scan above, clocks and resets in between. The top's own chains run to the east band and
-# back, so their ports come first, next to the channel between the partition rows, which keeps
-# the stubs short. The partitions' scan ports follow.
+# below, scan above, clocks and resets in between. The west band holds two chains' worth of the
+# top's flops, so two of its chains have their ports here, next to the channel between the
+# partition rows. The partitions' scan ports follow.
 set parser {}
 foreach base {prs_valid prs_ready prs_last prs_source prs_length prs_meta prs_data} {
   lappend parser {*}[bus_bits $base]
@@ -56,7 +56,7 @@ foreach base {core_rst_n axi_rst_n core_clk axi_clk} {
 }
 set scan_inputs [bus_bits scan_in]
 set scan_outputs [bus_bits scan_out]
-set scan [concat [lrange $scan_inputs 64 end] [lrange $scan_outputs 64 end] [bus_bits scan_en] \
+set scan [concat [lrange $scan_inputs 64 65] [lrange $scan_outputs 64 65] [bus_bits scan_en] \
   [lrange $scan_inputs 0 63] [lrange $scan_outputs 0 63]]
 set middle [expr {$die_height / 2}]
 place_edge_pins $control left 8 80 {M4 M6}
@@ -72,43 +72,61 @@ foreach base {egr_valid egr_ready egr_last egr_source egr_length egr_meta egr_da
 }
 place_edge_pins $egress right 40 [expr {$keepout_y - 20}] {M4 M6}
 
+# The other fourteen chains of the top's own flops lie in the east band. With their ports on the
+# west edge each ran 550 um there and back, 5.21 um a connection in all (placement 7), so their
+# ports stand on the east edge below the staging column.
+set east_scan [concat [lrange $scan_inputs 66 79] [lrange $scan_outputs 66 79]]
+place_edge_pins $east_scan right 4 34 {M4 M6}
+
 foreach bterm [$block getBTerms] {
   if {![llength [$bterm getBPins]]} {
     error "port [$bterm getName] has no pin"
   }
 }
 
-# EAST RESET SYNCHRONIZER
-# Global placement put the east-band synchronizer in the channel between the partition columns,
-# pulled west by the raw reset from the west edge, 370 um from egr_valid (placement 6: -62.2 ps,
-# the only functional miss). Moved after placement, its reset tree stayed behind. So it is fixed
-# beside the egress logic before placement, and the tree is built around it. Its raw input is
-# asynchronous and bounded to a period.
-set core [$block getCoreArea]
-set core_left [ord::dbu_to_microns [$core xMin]]
-set core_bottom [ord::dbu_to_microns [$core yMin]]
-set core_right [ord::dbu_to_microns [$core xMax]]
-set ready_box [[lindex [[$block findBTerm egr_ready] getBPins] 0] getBBox]
-set ready_y [ord::dbu_to_microns [expr {([$ready_box yMin] + [$ready_box yMax]) / 2}]]
-set site [expr {floor(($core_right - 33.25 - 1.08 - 12.0 - $core_left) / 0.054)}]
-set row [expr {floor(($ready_y + 2.0 - $core_bottom) / 0.27)}]
-set fixed 0
-foreach inst [$block getInsts] {
-  if {[string match u_east_reset.* [$inst getName]] && [[$inst getMaster] isSequential]} {
-    set x [expr {$core_left + $site * 0.054}]
-    set y [expr {$core_bottom + $row * 0.27}]
+# RESET SYNCHRONIZERS
+# Global placement put the core and east synchronizers in the channels between the partitions,
+# pulled there by the raw reset, which also reaches the partitions. From there the east one missed
+# egr_valid (-62.2 ps, placement 6) and the core one prs_ready (-62.5 ps, placement 7). Moved after
+# placement, a synchronizer's reset tree stayed behind, so both are fixed before placement, each
+# beside the logic that it releases and the port that it reaches. The raw reset is asynchronous
+# and bounded to a period.
+set core_right [ord::dbu_to_microns [[$block getCoreArea] xMax]]
+
+proc pin_y {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc fix_flops {pattern x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_left [ord::dbu_to_microns [$core xMin]]
+  set core_bottom [ord::dbu_to_microns [$core yMin]]
+  set site [expr {floor(($x - $core_left) / 0.054)}]
+  set row [expr {floor(($y - $core_bottom) / 0.27)}]
+  set row_y [ord::microns_to_dbu [expr {$core_bottom + $row * 0.27}]]
+  set fixed 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
     foreach placement_row [$block getRows] {
-      if {[lindex [$placement_row getOrigin] 1] == [ord::microns_to_dbu $y]} {
+      if {[lindex [$placement_row getOrigin] 1] == $row_y} {
         $inst setOrient [$placement_row getOrient]
       }
     }
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setLocation [ord::microns_to_dbu [expr {$core_left + $site * 0.054}]] $row_y
     $inst setPlacementStatus FIRM
     set site [expr {$site + [[$inst getMaster] getWidth] / [ord::microns_to_dbu 0.054] + 4}]
-    puts [format "East reset: %s fixed at x %.3f um, y %.3f um" [$inst getName] $x $y]
+    puts [format "Reset: %s fixed at x %.3f um, y %.3f um" [$inst getName] \
+      [ord::dbu_to_microns [lindex [$inst getLocation] 0]] [ord::dbu_to_microns $row_y]]
     incr fixed
   }
+  if {$fixed != 2} {
+    error "expected two flops of $pattern, found $fixed"
+  }
 }
-if {$fixed != 2} {
-  error "expected two east reset flops, found $fixed"
-}
+
+fix_flops u_east_reset.* [expr {$core_right - 33.25 - 1.08 - 12.0}] [expr {[pin_y egr_ready] + 2.0}]
+fix_flops u_core_reset.* 12.0 [expr {[pin_y prs_ready] + 2.0}]
