@@ -166,13 +166,20 @@ modes`_).
    * - Edge
      - Ports
    * - west
-     - parser, AXI, TAP, scan, clocks and resets
+     - parser, AXI, TAP, scan enable, the partitions' scan chains and the top's chains 64 and 65,
+       clocks and resets
    * - north
      - processors 0 to 7
    * - south
      - processors 8 to 15
    * - east
-     - egress
+     - egress, and below it the top's scan chains 66 to 79
+
+Fourteen of the top's sixteen chains lie in the east band, so their ports stand on the east edge
+below the staging column. From the west edge they ran 550 um there and back, 5.21 um a connection
+against the target of 5 um (run record *torgau_rob placement 7*). The reset synchronizers of the
+core and the east band are fixed before placement beside the parser pins and the egress logic,
+because the raw reset, which also reaches the partitions, pulled them into the channels.
 
 In the partition's own frame the processor pins are on the south edge, the completion, egress
 request and test pins on the north (inner) edge, and the dispatch and return buses enter on the
