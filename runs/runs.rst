@@ -108,6 +108,14 @@ where the stage computes them.
      - 158 at iteration 5, 32 at the end
      - not run
      - 51.7%, hold buffers 8.4% of cell area, SLVT 8.7% of cells
+   * - :doc:`context_store_route_6`
+     - global route with repair (detailed routing started)
+     - -7.4 after the tree, -112.1 at global route
+     - -2,594.2 at global route
+     - +14.3 after the tree
+     - 0
+     - not run
+     - 51.7%, hold buffers 8.1% after the tree, 11.9% after repair at global route
    * - :doc:`torgau_rob_place_1`
      - global placement
      - -238.6
