@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 LEVELS := context_store torgau_rob
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
-.PHONY: ci bench early flow-ci model signoff views bumps chains units xcheck bist-sim clean
+.PHONY: ci bench early flow-ci model signoff views bumps chains units xcheck bist-sim flat-timing clean
 
 # CONTINUOUS INTEGRATION
 # The partition is placed and held to its floorplan targets; both levels run their bench and
@@ -86,6 +86,70 @@ signoff:
 	$(MAKE) --no-print-directory xcheck NETLIST=$(TOP_FINAL)/6_final.odb PARTITION=$(STORE_FINAL)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory bist-sim NETLIST=$(TOP_FINAL)/6_final.odb PARTITION=$(STORE_FINAL)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory shares-context_store shares-torgau_rob || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	exit $$status
+
+# FLAT TIMING
+# Both levels' netlists linked, with the partition's SPEF read below each of its instances, in one
+# sta session for each mode and corner, because with several corners loaded a generated clock's
+# latency mixes them. A netlist given as a database is written out first.
+# FLAT_PARASITICS=placement estimates both levels' parasitics from their placed databases instead,
+# and FLAT_PARASITICS=none times ideal wires. Both are estimates for trial runs only.
+TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
+STORE_NETLIST ?= $(STORE_FINAL)/6_final.v
+TOP_SPEF ?= $(TOP_FINAL)/6_final.spef
+STORE_SPEF ?= $(STORE_FINAL)/6_final.spef
+FLAT_PARASITICS ?= spef
+FLAT_CONFIG := signoff/torgau_rob.toml
+FLAT_OUT := build/flat_timing
+FLAT_MODES ?= $(shell python3 -c 'import sys, tomllib; \
+  print(*(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb")).get("mode", [])))' $(FLAT_CONFIG))
+
+# Liberty as the top's flow takes it from the platform, for its own threshold voltages
+FLOW_HOME ?= /opt/orfs/flow
+flow_setting = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/torgau_rob/config.mk WORK_HOME=$(CURDIR)/build/flow-torgau_rob \
+  print-$(1) | sed -n 's/^$(1): //p')
+
+flat_netlist = $(if $(filter %.odb,$(1)),$(FLAT_OUT)/$(2).v,$(1))
+flat_spef = $(if $(filter placement,$(FLAT_PARASITICS)),$(FLAT_OUT)/$(2).spef,$(if $(filter none,$(FLAT_PARASITICS)),,$(1)))
+flat_level = $(if $(filter %.odb,$(1)), \
+  echo "flat-timing: writing $(FLAT_OUT)/$(2).v from $(1)"; \
+  FLAT_ODB=$(1) FLAT_VERILOG=$(FLAT_OUT)/$(2).v PLATFORM_DIR=$$platform \
+  $(if $(filter placement,$(FLAT_PARASITICS)),FLAT_SPEF=$(FLAT_OUT)/$(2).spef FLAT_LIBERTY="$$slow") \
+  openroad -no_init -threads 2 -exit scripts/flat_netlist.tcl >$(FLAT_OUT)/$(2)_netlist.log 2>&1 \
+  || { tail -n 3 $(FLAT_OUT)/$(2)_netlist.log; exit 1; };)
+
+flat-timing:
+	rm -rf $(FLAT_OUT)
+	mkdir -p $(FLAT_OUT)
+	@platform="$(call flow_setting,PLATFORM_DIR)"; \
+	macros="$$platform/lib/NLDM/fakeram7_64x256.lib $$platform/lib/NLDM/fakeregfile_128x64.lib"; \
+	slow="$(call flow_setting,WC_NLDM_LIB_FILES) $$macros"; \
+	fast="$(call flow_setting,BC_NLDM_LIB_FILES) $$macros"; \
+	if [ "$(FLAT_PARASITICS)" = placement ]; then \
+	  case "$(TOP_NETLIST) $(STORE_NETLIST)" in \
+	    *.odb\ *.odb) ;; \
+	    *) echo "flat-timing: FLAT_PARASITICS=placement needs both netlists as placed databases (.odb)"; exit 1 ;; \
+	  esac; \
+	fi; \
+	$(call flat_level,$(TOP_NETLIST),top) \
+	$(call flat_level,$(STORE_NETLIST),context_store) \
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then liberty=$$slow; else liberty=$$fast; fi; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBERTY="$$liberty" FLAT_PARASITICS=$(FLAT_PARASITICS) \
+	    FLAT_CONFIG=$(FLAT_CONFIG) FLAT_OUT=$(FLAT_OUT) \
+	    TOP_NETLIST=$(call flat_netlist,$(TOP_NETLIST),top) STORE_NETLIST=$(call flat_netlist,$(STORE_NETLIST),context_store) \
+	    TOP_SPEF=$(call flat_spef,$(TOP_SPEF),top) STORE_SPEF=$(call flat_spef,$(STORE_SPEF),context_store) \
+	      sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl >$(FLAT_OUT)/$${mode}_$${corner}.log 2>&1 \
+	      || status=1; \
+	    grep -h '^flat_timing: \(PASS\|FAIL\)\|^Error' $(FLAT_OUT)/$${mode}_$${corner}.log; \
+	    cat $(FLAT_OUT)/$${mode}_$${corner}.fig >>$(FLAT_OUT)/figures.txt 2>/dev/null \
+	      || echo "$$mode $$corner did not finish, see $(FLAT_OUT)/$${mode}_$${corner}.log" >>$(FLAT_OUT)/figures.txt; \
+	  done; \
+	done; \
 	exit $$status
 
 clean:
