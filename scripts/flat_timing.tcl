@@ -48,6 +48,19 @@ foreach {name value} [lrange $entry 1 end] {
   set ::$name $value
 }
 
+# Runs a script in the caller's scope and returns what it printed. Unlike with_output_to_variable,
+# it passes an error on, so that a failed step stops the check.
+proc captured {script} {
+  sta::redirect_string_begin
+  set code [catch {uplevel 1 $script} result options]
+  set output [sta::redirect_string_end]
+  if {$code} {
+    puts -nonewline $output
+    return -options $options $result
+  }
+  return $output
+}
+
 # LIBRARIES
 suppress_msg 1212
 foreach liberty $::env(FLAT_LIBERTY) {
@@ -59,11 +72,8 @@ foreach liberty $::env(FLAT_LIBERTY) {
 # exist or does not match in width, with warnings only. Every link warning stops the check.
 read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(STORE_NETLIST)
-set linked [with_output_to_variable link_messages {link_design torgau_rob}]
+set link_messages [captured {link_design torgau_rob}]
 puts -nonewline $link_messages
-if {$linked ne "1"} {
-  error "flat_timing: torgau_rob does not link: $linked"
-}
 set link_faults [regexp -all -line {^Warning} $link_messages]
 if {$link_faults} {
   error "flat_timing: $link_faults link warnings above"
@@ -96,11 +106,19 @@ if {[llength $open_pins]} {
 }
 
 # PARASITICS
-# A partition's SPEF is read once for each instance, below its path.
+# A partition's SPEF is read once for each instance, below its path. A warning while reading
+# means a name that the netlist does not have, so the SPEF is of another database.
 if {$parasitics ne "none"} {
-  read_spef $::env(TOP_SPEF)
-  foreach partition $partitions {
-    read_spef -path [get_full_name $partition] $::env(STORE_SPEF)
+  set spef_messages [captured {
+    read_spef $::env(TOP_SPEF)
+    foreach partition $partitions {
+      read_spef -path [get_full_name $partition] $::env(STORE_SPEF)
+    }
+  }]
+  set spef_faults [regexp -all -line {^(Warning|Error)} $spef_messages]
+  if {$spef_faults} {
+    puts [join [lrange [split $spef_messages "\n"] 0 9] "\n"]
+    error "flat_timing: $spef_faults SPEF warnings, the first above"
   }
 }
 
@@ -208,20 +226,47 @@ set setup_tns [sta::total_negative_slack -max]
 set hold_slack [sta::worst_slack -min]
 set hold_tns [sta::total_negative_slack -min]
 
-with_output_to_variable setup_messages {check_setup -unconstrained_endpoints}
+set setup_messages [captured {check_setup -unconstrained_endpoints}]
 set unconstrained 0
 regexp {There are (\d+) unconstrained endpoints} $setup_messages -> unconstrained
 
-set unannotated 0
+# A driver whose net has no load, such as an unused input port, needs no parasitics and may
+# have none in the SPEF. It is listed but does not fail the check.
+proc has_load {name} {
+  set driver [get_pins -quiet $name]
+  if {[llength $driver]} {
+    set net [get_nets -quiet -of_objects $driver]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {![llength $net]} {
+    return 0
+  }
+  set connections [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+  return [expr {$connections > 1}]
+}
+
+set unannotated {}
+set unloaded {}
 set annotation ideal
 if {$parasitics ne "none"} {
-  with_output_to_variable annotation_messages {report_parasitic_annotation -report_unannotated}
-  if {![regexp {Found (\d+) unannotated drivers} $annotation_messages -> missing]
-      || ![regexp {Found (\d+) partially unannotated drivers} $annotation_messages -> partial]} {
+  set annotation_messages [captured {report_parasitic_annotation -report_unannotated}]
+  if {![regexp {Found \d+ unannotated drivers} $annotation_messages]
+      || ![regexp {Found \d+ partially unannotated drivers} $annotation_messages]} {
     error "flat_timing: report_parasitic_annotation gave no counts"
   }
-  set unannotated [expr {$missing + $partial}]
-  set annotation [expr {$unannotated ? "$missing+$partial" : "all"}]
+  foreach line [split $annotation_messages "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $line]} {
+      continue
+    }
+    if {[has_load $name]} {
+      lappend unannotated $name
+    } else {
+      lappend unloaded $name
+    }
+  }
+  set annotation [expr {[llength $unannotated] ? "[llength $unannotated]_missing" : "all"}]
 }
 
 section "summary"
@@ -231,8 +276,8 @@ puts $stream [format "hold: worst slack %.1f ps, TNS %.1f ps" $hold_slack $hold_
 puts $stream "unconstrained endpoints: $unconstrained"
 puts -nonewline $stream $setup_messages
 if {$parasitics ne "none"} {
-  puts $stream "parasitic annotation:"
-  puts $stream [join [lrange [split $annotation_messages "\n"] 0 60] "\n"]
+  puts $stream "drivers without parasitics: [llength $unannotated] [lrange $unannotated 0 49]"
+  puts $stream "drivers without parasitics or loads: [llength $unloaded] [lrange $unloaded 0 49]"
 }
 close $stream
 
@@ -254,8 +299,8 @@ if {$setup_slack < 0} {
 if {$hold_slack < 0} {
   lappend failures "hold"
 }
-if {$unannotated} {
-  lappend failures "$unannotated drivers without parasitics"
+if {[llength $unannotated]} {
+  lappend failures "[llength $unannotated] drivers without parasitics"
 }
 if {[llength $failures]} {
   puts "flat_timing: FAIL $mode $corner: [join $failures {, }]"
