@@ -135,6 +135,26 @@ if {$parasitics eq "spef"} {
   set_propagated_clock [all_clocks]
 }
 
+# An ICG whose ENA or SE is held at 1 passes no rising clock edge in OpenSTA, which leaves every
+# register behind it untimed (in shift, all gated registers). Such a pin only holds the gate open,
+# so its constant is lifted with set_logic_dc, and OpenSTA's warning for each is suppressed. The
+# pins are released in one command, because each set_logic_dc propagates the constants again
+# (one at a time, 178 pins took 9 minutes).
+suppress_msg 1521
+set released {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  foreach enable {ENA SE} {
+    set pin [get_pins [get_full_name $gate]/$enable]
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      dict set released [get_full_name $pin] $pin
+    }
+  }
+}
+if {[dict size $released]} {
+  set_logic_dc [dict values $released]
+}
+puts "flat_timing: [dict size $released] clock gate enables held at 1 released"
+
 # REPORT
 set out $::env(FLAT_OUT)
 set report $out/${mode}_${corner}.rpt
@@ -226,9 +246,14 @@ set setup_tns [sta::total_negative_slack -max]
 set hold_slack [sta::worst_slack -min]
 set hold_tns [sta::total_negative_slack -min]
 
-set setup_messages [captured {check_setup -unconstrained_endpoints}]
-set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} $setup_messages -> unconstrained
+# The released gate enables are constant in silicon, so they are no unconstrained endpoints.
+set unconstrained {}
+foreach line [split [captured {check_setup -verbose -unconstrained_endpoints}] "\n"] {
+  set name [string trim $line]
+  if {[string match "  *" $line] && ![dict exists $released $name]} {
+    lappend unconstrained $name
+  }
+}
 
 # A driver whose net has no load, such as an unused input port, needs no parasitics and may
 # have none in the SPEF. It is listed but does not fail the check.
@@ -273,8 +298,8 @@ section "summary"
 set stream [open $report a]
 puts $stream [format "setup: worst slack %.1f ps, TNS %.1f ps" $setup_slack $setup_tns]
 puts $stream [format "hold: worst slack %.1f ps, TNS %.1f ps" $hold_slack $hold_tns]
-puts $stream "unconstrained endpoints: $unconstrained"
-puts -nonewline $stream $setup_messages
+puts $stream "unconstrained endpoints: [llength $unconstrained] [lrange $unconstrained 0 49]"
+puts $stream "clock gate enables released: [dict size $released]"
 if {$parasitics ne "none"} {
   puts $stream "drivers without parasitics: [llength $unannotated] [lrange $unannotated 0 49]"
   puts $stream "drivers without parasitics or loads: [llength $unloaded] [lrange $unloaded 0 49]"
@@ -282,7 +307,7 @@ if {$parasitics ne "none"} {
 close $stream
 
 set figures [format "%s %s setup_slack_ps=%.1f setup_tns_ps=%.1f hold_slack_ps=%.1f hold_tns_ps=%.1f unconstrained=%d spef_annotated=%s parasitics=%s" \
-  $mode $corner $setup_slack $setup_tns $hold_slack $hold_tns $unconstrained $annotation $parasitics]
+  $mode $corner $setup_slack $setup_tns $hold_slack $hold_tns [llength $unconstrained] $annotation $parasitics]
 if {$parasitics ne "spef"} {
   append figures " ESTIMATE"
 }
