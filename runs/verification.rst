@@ -448,3 +448,169 @@ BIST simulation on the final netlist is still to be run.
 We saw the simulation fail once on a copy of the SRAM model with read data bit 5 stuck at 1: all
 36 SRAM flags fail in both views after both runs (148 errors) and the four link regfiles pass.
 
+
+Flat timing
+-----------
+
+``make flat-timing`` times the block flat in OpenSTA: the top netlist is linked with the partition
+netlist under ``u_store0`` to ``u_store3``, the top SPEF is read, and then the partition SPEF once
+for each instance with ``read_spef -path``. The constraints are ``constraints/torgau_rob.sdc`` with
+``SIGNOFF_MODE`` set for each ``[[mode]]`` of ``signoff/torgau_rob.toml``, as sign-off reads them,
+with every clock propagated. Each mode and corner runs in a session of its own, because with
+several corners loaded a generated clock's latency mixes them. The slow corner reads the
+platform's SS NLDM libraries for the threshold voltages of the top's flow configuration, the fast
+corner the FF ones, and both read the ``fakeram7_64x256`` and ``fakeregfile_128x64`` views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``TOP_NETLIST``, ``STORE_NETLIST``
+     - ``6_final.v`` of each level
+     - a Verilog netlist, or a database (``.odb``) that the netlist is written from
+   * - ``TOP_SPEF``, ``STORE_SPEF``
+     - ``6_final.spef`` of each level
+     - the extracted parasitics that the flow's final stage writes
+   * - ``FLAT_PARASITICS``
+     - ``spef``
+     - ``placement`` estimates both levels' parasitics from their placed databases, ``none`` times
+       ideal wires
+   * - ``FLAT_MODES``
+     - every mode of the top's sign-off configuration
+     -
+
+Each run writes ``build/flat_timing/MODE_CORNER.rpt`` and one line of ``figures.txt``: worst slack
+and TNS for setup and hold, unconstrained endpoints, and whether every driver with a load has
+parasitics. The report holds the three worst setup and hold paths of each path group, and the
+worst setup and hold path into and out of each partition instance. A run fails on:
+
+* negative setup or hold slack,
+* a driver with a load and no parasitics, when parasitics are read,
+* a link warning (a missing module, or a missing or mismatched port), a cell without Liberty, or a
+  partition pin left open at the top,
+* a warning while reading SPEF, which means a name that the netlist does not have,
+* a missing input, or an error in any step.
+
+The target runs every mode and corner and fails if any run failed. Without SPEF a run refuses, and
+the estimates (``placement`` and ``none``) keep ideal clocks, since a placed database has no tree,
+and say ESTIMATE in the report's header and in each line of figures.
+
+Three things in OpenSTA needed a way round. The crossings are reported through leaf pins (the loads
+inside on an input's net and the loads outside on an output's net), because a ``-through`` list
+of one instance's 2,163 hierarchical input pins took 3.7 minutes a report and its leaf pins 3 s.
+An ICG whose ENA or SE is held at 1 passes no rising clock edge, which in shift left 50,202
+endpoints unconstrained (32,130 scan inputs, 13,412 data inputs and the outputs behind them), so
+the script sets such pins to logic dc in one command and leaves them out of the count (178 SE pins
+in shift, none in the other modes). The five unused top inputs (``prs_last`` and bits 1
+and 0 of ``s_axi_araddr`` and ``s_axi_awaddr``) have no wire in an estimated SPEF, so a driver
+without a load is listed apart and does not fail the run.
+
+Note that ``sdc.tcl`` leaves macros out of the mean clock arrival only in OpenROAD, so in this
+``sta`` session the SRAM and regfile clock pins count towards the port budgets' reference
+register. This matters only with propagated clocks and has not been compared with sign-off.
+
+Trial on placed databases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No routed database exists yet, so we ran the target once with ``FLAT_PARASITICS=placement`` on a
+global placement of the top in its current outline (scan chains stitched, before resizing) and on
+the partition of routing trial 4 at detailed placement (``3_5_place_dp.odb``). Both levels'
+parasitics were estimated with ``estimate_parasitics -placement`` and the platform's layer RC, and
+clocks were ideal. Every figure below is therefore an estimate. Each session took 1.5 to 2.7
+minutes, and the target 17.5 minutes with the two netlists and SPEF files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup slack (ps)
+     - Setup TNS (ps)
+     - Hold slack (ps)
+     - Hold TNS (ps)
+   * - func, bist
+     - SS
+     - -829.4
+     - -104,966.3
+     - +11.1
+     - 0
+   * - func, bist
+     - FF
+     - -426.3
+     - -3,421.0
+     - -6.1
+     - -62.5
+   * - shift
+     - SS
+     - -426.6
+     - -51,055.1
+     - +11.1
+     - 0
+   * - shift
+     - FF
+     - -195.9
+     - -943.1
+     - -6.1
+     - -60.2
+   * - capture
+     - SS
+     - -426.6
+     - -51,558.0
+     - +11.1
+     - 0
+   * - capture
+     - FF
+     - -195.9
+     - -943.1
+     - -6.1
+     - -62.5
+
+Every run had every driver with a load annotated and no unconstrained endpoint, and every run
+failed. The worst paths are:
+
+* func and bist, SS: ``egress_stall_q`` to ``stall_event_q``, the top's egress stall endpoint,
+  which is already open. At FF: ``scan_in[77]`` into egress staging, on the top's scan inputs,
+  which global placement leaves unbuffered.
+* shift and capture, SS: ``core_rst_n`` to ``egr_valid`` (-426.6 ps), and ``axi_rst_n`` to
+  ``s_axi_awready`` (-368.2 ps). In test mode the raw reset reaches these outputs through three
+  logic gates and their buffers, and the 1,111 ps bound on the reset ports then counts against
+  the 610 ps and 1,110 ps output budgets. This is a question for the top's constraints and is not
+  settled here.
+* Out of every partition, SS: ``u_write_buffer.read_hold`` to the read address of the tracker's
+  link regfile ``g_links[3]``, -631.3, -373.4, -676.9 and -385.4 ps for ``u_store0`` to
+  ``u_store3``. Into ``u_store0`` and ``u_store2``: the arbiter's ``grant_slot_q`` to ``b_ce_q``,
+  -92.6 and -93.1 ps. Neither level's own timing sees these paths whole.
+* Hold at FF: ``b_ce_q`` to the B SRAM inside each partition (-6.1 ps), which has not had its
+  tree or hold repair at this stage. The least hold slack across a boundary is +11.6 ps
+  (``proc_req_data`` into the request registers).
+
+The ``spef`` path of the script was run once for func on the same netlists, with the estimated
+SPEF files given as if extracted. It read them without a warning, but propagated clocks on nets
+without a tree gave -94.6 ns, so its figures mean nothing, and each session took 8 minutes.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+We saw the target fail once on each of three bad inputs, with ``FLAT_MODES=func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Printed
+   * - the defaults, with no routed database
+     - ``flat_timing: no TOP_SPEF ('build/flow-torgau_rob/results/asap7/torgau_rob/base/6_final.spef').
+       Flat timing needs both levels routed, or FLAT_PARASITICS=placement for an estimate from their
+       placed databases.``
+   * - the trial's partition netlist with port ``bist_start`` renamed ``bist_begin`` (``sed
+       's/\bbist_start\b/bist_begin/g'``)
+     - ``Warning 201: build/trial/top.v line 231510, instance u_store0 port bist_start not found.``
+       (and for ``u_store1`` to ``u_store3``), then ``flat_timing: 4 link warnings above``
+   * - the top's estimated SPEF given as the partition's
+     - ``Warning 1648: build/trial/top.spef line 10022, instance _52165_:Y not found.``, then
+       ``flat_timing: 1254072 SPEF warnings, the first above``
+
+Each run exited with an error and wrote "did not finish" for both corners in ``figures.txt``. The
+check has not yet run on extracted SPEF, and the figures of routed databases are still to come.

@@ -37,7 +37,7 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). Timing is 
 | Top channels | at most 12 um | the floorplan check passes in the 642.654 x 320.760 um outline | torgau_rob placement 5 |
 | Scan chains | 16 a level, lengths within 2% | partition 16 of 526 to 527 flops (0.19%), top 16 of 459 to 460 (0.22%) | context_store routing trial 3, torgau_rob placement 5 |
 | Scan wire | under 5 um a connection, routed | partition 3.15 um, top 4.97 um, straight-line at placement | same runs |
-| Setup and hold, every mode, SS and FF | closed | partition after its tree, flow's own mode: setup -14.0 ps, hold -3.4 ps (trial 3: -0.1 and +12.0); no sign-off timing run yet | context_store routing trials 4 and 3 |
+| Setup and hold, every mode, SS and FF | closed | partition after its tree, flow's own mode: setup -14.0 ps, hold -3.4 ps (trial 3: -0.1 and +12.0); flat over both levels, placed, ideal clocks: setup -829.4 ps, hold -6.1 ps; no sign-off timing run yet | context_store routing trials 4 and 3, `make flat-timing` trial |
 | SLVT share | at most 35% of cells | partition 8.4% after its tree | context_store routing trial 4, `scripts/cell_shares.tcl` |
 | Hold buffers | under 10% of cell area | partition 10.7% (9,975 buffers), not met | context_store routing trial 4, `scripts/cell_shares.tcl` |
 | Global routing | no overflow | partition 9,547 at iteration 5 (trial 3: 10,374; trial 1: 47,611) | context_store routing trial 4 |
@@ -59,9 +59,11 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). Timing is 
   minimum delay of the wide processor and dispatch inputs.
 - The top's scan wire, 4.97 um a connection at placement, has almost no margin against 5 um, and
   routed wire will be longer.
-- No routed database, GDS or whole sign-off run exists yet at either level, and no flat timing
-  script has been written, since it needs routed netlists and SPEF. Every such check stands in
-  [signoff/pending](signoff/pending) with its reason and current figure.
+- No routed database, GDS or whole sign-off run exists yet at either level, so `make flat-timing`
+  has no SPEF to read and refuses. On placed databases it estimates -829.4 ps of setup at SS, and
+  paths from every partition's write buffer into the tracker's link regfiles miss by 373 to 677 ps
+  (runs/verification.rst). Every such check stands in [signoff/pending](signoff/pending) with its
+  reason and current figure.
 - Mutants that survive although both levels pass the bars: at the partition, an inverted clock on
   one write-buffer beat gate (zero-delay simulation can't see it), the write-issue test of the
   bus select, a queue-table entry enable and a start-queue entry enable, each argued in
@@ -88,6 +90,7 @@ both levels. Other targets:
 | `make views` | the partition's abstract and timing views for the top, one corner a session |
 | `make xcheck`, `make bist-sim` | four-state check of the control outputs, and BIST from the TAP and AXI, on RTL or netlists |
 | `make shares-context_store` | SLVT and hold-buffer shares of a database |
+| `make flat-timing` | both levels timed flat in every mode and corner, from the final netlists and SPEF (`FLAT_PARASITICS=placement` estimates from placed databases) |
 | `make bumps` | the top's IR sources, one a bump, from its power grid |
 | `make chains` | copies the scan chain definitions that the flow writes into scan/ (now those of context_store routing trial 4 and torgau_rob placement 5) |
 | `make signoff` | both levels to GDS, the whole sign-off run, and the project's own scripts on the final netlists |
@@ -98,6 +101,7 @@ The project needs these tools of the machine, used where they are installed:
 
 - `signoff`, the sign-off command. Only its SIGNOFF PASS signs a level off.
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), with the ASAP7 platform and its fakeram7 and
-  fakeregfile macros.
+  fakeregfile macros, and OpenSTA (`sta`) for flat timing.
+- Python 3.11 or later, whose `tomllib` reads the modes of the sign-off configuration.
 - Yosys with its built-in slang front end, Verilator 5 and Icarus Verilog.
 - rumur, Debian's package, for `make model`.
