@@ -127,6 +127,7 @@ flat-timing:
 	macros="$$platform/lib/NLDM/fakeram7_64x256.lib $$platform/lib/NLDM/fakeregfile_128x64.lib"; \
 	slow="$(call flow_setting,WC_NLDM_LIB_FILES) $$macros"; \
 	fast="$(call flow_setting,BC_NLDM_LIB_FILES) $$macros"; \
+	if [ -z "$(strip $(FLAT_MODES))" ]; then echo "flat-timing: no modes in $(FLAT_CONFIG)"; exit 1; fi; \
 	if [ "$(FLAT_PARASITICS)" = placement ]; then \
 	  case "$(TOP_NETLIST) $(STORE_NETLIST)" in \
 	    *.odb\ *.odb) ;; \
