@@ -188,3 +188,27 @@ where the stage computes them.
      -
      -
      - 77%
+   * - :doc:`torgau_rob_place_6`, placement 6
+     - resize
+     - -62.2 functional, one endpoint
+     -
+     -
+     -
+     -
+     - scan wire 5.13 um
+   * - :doc:`torgau_rob_place_6`, placement 7
+     - resize
+     - -62.5 functional, one endpoint
+     -
+     -
+     -
+     -
+     - scan wire 5.21 um
+   * - :doc:`torgau_rob_place_6`, placement 8
+     - resize
+     - +9.0 in ``func`` (test paths -1,652.9 in the flow's mode)
+     - 0 in ``func``
+     -
+     -
+     -
+     - scan wire 3.47 um

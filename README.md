@@ -8,7 +8,9 @@ the dispatcher, the order tracker with its egress arbiter, egress staging, an AX
 slave and an IEEE 1149.1 TAP. The partition `context_store` is hardened once and placed four times,
 each copy holding the contexts of four processors in eight SRAMs.
 
-![context_store after its clock tree, routing trial 3: four SRAM stacks, the band above them with the fenced return-chain stages](runs/images/context_store_route_3.png)
+![context_store at global route, routing trial 6: four SRAM stacks, the band above them with the fenced return-chain stages](runs/images/context_store_route_6.png)
+
+![torgau_rob at resize, placement 8: the four partitions in a 2x2 array, the west band, and the east band with the staging SRAMs and link regfiles](runs/images/torgau_rob_place_8.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the review of the plan in
@@ -16,9 +18,10 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The design is not signed off. The partition has reached global routing and the top global
-placement; detailed routing, GDS, the partition's views from a routed database and a whole
-sign-off run are still to come at both levels.
+The design is not signed off. The partition has reached detailed routing (routing trial 6, global
+route without overflow) and the top global placement with resizing, where it meets its placed
+timing goal; GDS, the partition's views from a routed database and a whole sign-off run are still
+to come at both levels.
 
 Figures come from the runs named, recorded in [runs/](runs/runs.rst). Timing is at SS (0.63 V,
 100 C) with typical-only SRAM views, so every timing figure is an estimate.
@@ -27,20 +30,20 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). Timing is 
 |---|---|---|---|
 | Throughput | at least 402 headers/us | 449.7 headers/us | testbench `workload`, CONTEXTS 16 |
 | Completion to first egress beat | at most 8 cycles | 8 cycles | testbench `latency` |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.8% and 99.8% | `signoff --only coverage`, commit cee7faf |
-| Mutants caught | 26 of 30, and 14 of 20 in control | partition 29 of 30 and 17 of 20, top 29 of 30 and 19 of 20 | `make ci`, commit cee7faf |
-| Core clock, partition | 1.111 ns, WNS no worse than -56 ps at placement | -70.3 ps at global placement (one unbuffered net), -0.1 ps after the clock tree and repair | context_store routing trial 3 |
-| Core clock, top | 1.111 ns, WNS no worse than -56 ps at placement | -206.1 ps after resizing, on one functional endpoint (`egr_ready` to the stall register); every other functional path meets | torgau_rob placement 5 |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.8% and 99.8% | `signoff --only coverage`, commit cee7faf; both pass the bar in `make ci` at ac98b98 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | partition 29 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | `signoff --only mutants`, commit 0f14b04 |
+| Core clock, partition | 1.111 ns, WNS no worse than -56 ps at placement | -72.7 ps at resize in `func` on three lane outputs (a register, an x1 inverter at 199 ps slew, the port), not met; -7.4 ps after the clock tree and repair | context_store routing trial 6 |
+| Core clock, top | 1.111 ns, WNS no worse than -56 ps at placement | +9.0 ps at resize in `func`, no functional path violates | torgau_rob placement 8 |
 | Cells, partition | 25,000 planned, 50,000 ceiling | 29,739 | context_store routing trial 3 |
 | Cells, top | 17,000 planned, 34,000 ceiling (51,000 at synthesis) | 41,671 | torgau_rob placement 5 |
-| Partition utilization | 52% | 51.6% | context_store routing trial 3 |
-| Top channels | at most 12 um | the floorplan check passes in the 642.654 x 320.760 um outline | torgau_rob placement 5 |
-| Scan chains | 16 a level, lengths within 2% | partition 16 of 526 to 527 flops (0.19%), top 16 of 459 to 460 (0.22%) | context_store routing trial 3, torgau_rob placement 5 |
-| Scan wire | under 5 um a connection, routed | partition 3.15 um, top 4.97 um, straight-line at placement | same runs |
-| Setup and hold, every mode, SS and FF | closed | partition after its tree, flow's own mode: setup -14.0 ps, hold -3.4 ps (trial 3: -0.1 and +12.0); flat over both levels, placed, ideal clocks: setup -829.4 ps, hold -6.1 ps; no sign-off timing run yet | context_store routing trials 4 and 3, `make flat-timing` trial |
-| SLVT share | at most 35% of cells | partition 8.4% after its tree | context_store routing trial 4, `scripts/cell_shares.tcl` |
-| Hold buffers | under 10% of cell area | partition 10.7% (9,975 buffers), not met | context_store routing trial 4, `scripts/cell_shares.tcl` |
-| Global routing | no overflow | partition 9,547 at iteration 5 (trial 3: 10,374; trial 1: 47,611) | context_store routing trial 4 |
+| Partition utilization | 52% | 51.7% | context_store routing trial 6 |
+| Top channels | at most 12 um | the floorplan check passes in the 642.654 x 320.760 um outline | torgau_rob placement 8 |
+| Scan chains | 16 a level, lengths within 2% | partition 16 of 526 to 527 flops (0.19%), top 16 of 459 to 460 (0.22%) | context_store routing trial 6, torgau_rob placement 8 |
+| Scan wire | under 5 um a connection, routed | partition 3.16 um, top 3.47 um, straight-line at placement | same runs |
+| Setup and hold, every mode, SS and FF | closed | partition, flow's own mode: after its tree setup -7.4 ps and hold +14.3 ps, at global route setup -112.1 ps; no sign-off timing run yet | context_store routing trial 6 |
+| SLVT share | at most 35% of cells | partition 8.9% | context_store routing trial 6, `scripts/cell_shares.tcl` |
+| Hold buffers | under 10% of cell area | partition 8.1% after its tree, 11.9% after the hold repair at global route, not met | context_store routing trial 6, `scripts/cell_shares.tcl` |
+| Global routing | no overflow | partition 0 (trial 4: 9,547 at iteration 5) | context_store routing trial 6 |
 | Static IR drop | 3% at 1.25 times workload power | not measured | |
 | DRC, LVS | clean | not run | |
 
@@ -57,31 +60,32 @@ CI holds coverage to its bar at both levels from the freeze on. The outline at t
 
 ## Open items
 
-- The top misses its placed-timing goal on one endpoint: `egr_ready` to the stall register,
-  -206.1 ps, because the placer keeps that register in the west band with the other flops on its
-  scan-enable net. It needs a load or a region in the east band. The west-band reset synchronizer
-  meets by only 19.2 ps. See runs/torgau_rob_place_5.rst.
-- The partition's global route still overflows (10,374 at the fifth iteration, 6,300 at the
-  tenth), now over the SRAM stacks and in the channels beside them, on SRAM read data and processor
-  data. The floorplan now lifts the stacks 30 rows off the south edge so that those wires pass
-  beneath them (routing trial 4: 9,547 at the fifth iteration, with the overflow moved to vertical
-  read-data wires over the stacks and in the channels).
-- The partition's hold buffers take 10.7% of its cell area against 10%, mostly for the zero
-  minimum delay of the wide processor and dispatch inputs.
-- The top's scan wire, 4.97 um a connection at placement, has almost no margin against 5 um, and
-  routed wire will be longer.
+- The partition misses the placed-timing goal at resize by 16.7 ps: three completion-lane outputs
+  (`read_hold[0]`, `read_hold[3]`, `dsp_credit`) leave through an x1 inverter with 199 ps of slew,
+  which only timing repair resizes, and the flow repairs timing only after the tree, where the
+  partition reaches -7.4 ps. The top meets its goal (+9.0 ps, placement 8).
+- The partition's detailed routing (routing trial 6) was still running at this commit. Its global
+  route has no overflow, but after the repair at global route setup misses by up to 112.1 ps
+  (return register and SRAM read data) and hold buffers take 11.9% of the cell area against 10%,
+  because with routed clock wire the SRAM column taps no longer reach the SRAMs early enough
+  (hold misses on `addr_in`). Both need the routed database and a fix of the taps.
+- The top's scan-enable tree is built for slew and load only since `scan_en` is kept out of timing
+  during placement (the resizer inside timing-driven placement stopped on it, `RSZ-2008`), so the
+  flow's own mode sees scan-enable paths 1.65 ns late. Sign-off holds `scan_en` constant, but the
+  flow's hold repair of the shift paths after the tree needs a sound tree.
 - No routed database, GDS or whole sign-off run exists yet at either level, so `make flat-timing`
   has no SPEF to read and refuses. On placed databases it estimates -829.4 ps of setup at SS, and
   paths from every partition's write buffer into the tracker's link regfiles miss by 373 to 677 ps
   (runs/verification.rst). Every such check stands in [signoff/pending](signoff/pending) with its
   reason and current figure.
+- The top placement 8 read the partition's views of the RTL freeze (bus pins down to 81 um); the
+  routed partition's pins stand in the top 51.66 um of its edges, so the top must be placed again
+  on the routed views.
 - Mutants that survive although both levels pass the bars: at the partition, an inverted clock on
   one write-buffer beat gate (zero-delay simulation can't see it), the write-issue test of the
-  bus select, a queue-table entry enable and a start-queue entry enable, each argued in
-  runs/verification.rst not to change a specified port value, none proved; at the top, which sees
-  the partition only through its own bench, the write buffer's read-hold compare, which the
-  partition's `read_hold` case catches, and a constant in the write buffer's age compare, which is
-  not analysed yet.
+  bus select, a queue-table entry enable and a start-queue entry enable; at the top, a constant in
+  the write buffer's age compare, whose out-of-range read returns 0 with the sign-off's seed. Each
+  is argued in runs/verification.rst not to change a specified port value, none proved.
 
 ## Test command
 
