@@ -58,6 +58,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(STORE_REPO)/flow/scripts/placed_checks.tcl
+export POST_RESIZE_TCL = $(STORE_REPO)/flow/scripts/resize_repair.tcl
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 15
