@@ -212,3 +212,11 @@ where the stage computes them.
      -
      -
      - scan wire 3.47 um
+   * - :doc:`context_store_place_7`
+     - resize, with setup repair
+     - +0.5 in ``func``
+     - 0
+     -
+     -
+     -
+     - 51.7%

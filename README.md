@@ -19,8 +19,8 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 ## Status
 
 The design is not signed off. The partition has reached detailed routing (routing trial 6, global
-route without overflow) and the top global placement with resizing, where it meets its placed
-timing goal; GDS, the partition's views from a routed database and a whole sign-off run are still
+route without overflow) and the top global placement with resizing. Both levels meet the placed
+timing goal at resize (partition +0.5 ps, top +9.0 ps); GDS, the partition's views from a routed database and a whole sign-off run are still
 to come at both levels.
 
 Figures come from the runs named, recorded in [runs/](runs/runs.rst). Timing is at SS (0.63 V,
@@ -32,7 +32,7 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). Timing is 
 | Completion to first egress beat | at most 8 cycles | 8 cycles | testbench `latency` |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 99.8% and 99.8% | `signoff --only coverage`, commit cee7faf; both pass the bar in `make ci` at ac98b98 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | partition 29 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | `signoff --only mutants`, commit 0f14b04 |
-| Core clock, partition | 1.111 ns, WNS no worse than -56 ps at placement | -72.7 ps at resize in `func` on three lane outputs (a register, an x1 inverter at 199 ps slew, the port), not met; -7.4 ps after the clock tree and repair | context_store routing trial 6 |
+| Core clock, partition | 1.111 ns, WNS no worse than -56 ps at placement | +0.5 ps at resize in `func`, with setup repaired by sizing at resize (-72.7 ps without it in routing trial 6) | context_store placement 7 |
 | Core clock, top | 1.111 ns, WNS no worse than -56 ps at placement | +9.0 ps at resize in `func`, no functional path violates | torgau_rob placement 8 |
 | Cells, partition | 25,000 planned, 50,000 ceiling | 29,739 | context_store routing trial 3 |
 | Cells, top | 17,000 planned, 34,000 ceiling (51,000 at synthesis) | 41,671 | torgau_rob placement 5 |
@@ -60,10 +60,8 @@ CI holds coverage to its bar at both levels from the freeze on. The outline at t
 
 ## Open items
 
-- The partition misses the placed-timing goal at resize by 16.7 ps: three completion-lane outputs
-  (`read_hold[0]`, `read_hold[3]`, `dsp_credit`) leave through an x1 inverter with 199 ps of slew,
-  which only timing repair resizes, and the flow repairs timing only after the tree, where the
-  partition reaches -7.4 ps. The top meets its goal (+9.0 ps, placement 8).
+- The routed partition of trial 6 was built before the setup repair at resize (context_store
+  placement 7), so the next routing trial starts from the repaired placement.
 - The partition's detailed routing (routing trial 6) was still running at this commit. Its global
   route has no overflow, but after the repair at global route setup misses by up to 112.1 ps
   (return register and SRAM read data) and hold buffers take 11.9% of the cell area against 10%,
