@@ -60,6 +60,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_REPO)/flow/scripts/scan_enable_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_placed.tcl
+# After the resize stage, rows through macros are cut (row_repair.tcl) and the tree for scan_en is
+# replaced by one built by location (scan_enable_tree.tcl).
+export POST_RESIZE_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_resized.tcl
+# The egress port buffers stand at their pins, over the staging column that is flush with the east
+# edge, and the nearest free rows lie 33 um west of it, beyond the detailed placer's default reach
+# of 27 um (57 cells unplaced, DPL-0036).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {80 40}
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 15

@@ -1,0 +1,4 @@
+# After the resize stage of the top: rows that run through a macro are cut, and scan_en gets a tree
+# built by location.
+source [file join [file dirname [info script]] row_repair.tcl]
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
