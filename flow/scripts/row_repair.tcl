@@ -4,7 +4,8 @@
 # (DPL-0033). Each row that a macro or partition crosses, halo included, is cut around it here,
 # the end caps inside a macro go, and each new row end gets an end cap like the rest of its row.
 set block [ord::get_db_block]
-set halo_x [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
+# The floorplan's MACRO_ROWS_HALO_X, which the flow no longer exports at placement
+set halo_x [ord::microns_to_dbu [expr {[info exists ::env(MACRO_ROWS_HALO_X)] ? $::env(MACRO_ROWS_HALO_X) : 1.08}]]
 
 set macros {}
 foreach inst [$block getInsts] {

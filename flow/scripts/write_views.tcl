@@ -11,6 +11,14 @@ read_db $::env(VIEW_SOURCE)
 # mode set the SDC holds test_mode at 0 and leaves scan_en free, so the views keep the scan paths
 # but not the raw reset's bypass around the reset synchronizer.
 set ::env(SDC_PORT_DRIVERS) 0
+# A database with a clock tree is timed with it. With the tree left ideal, the views' setup and hold
+# arcs carried no internal latency while their clock-tree paths did (270 ps at SS), so the top's
+# tree clocked the partition pins that much early and every processor input missed by up to
+# 242 ps after the top's tree (views of routing trial 6 at global route).
+set tree_built [expr {![string match *3_* [file tail $::env(VIEW_SOURCE)]]}]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
 read_sdc [file join [file dirname [info script]] ../../constraints/$::env(DESIGN_NAME).sdc]
 unset_timing_derate
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -20,6 +28,9 @@ if {[string match *6_final* $::env(VIEW_SOURCE)]} {
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 set view_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner -scene $view_corner $view_file

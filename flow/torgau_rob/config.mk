@@ -78,3 +78,9 @@ export TNS_END_PERCENT = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_REPO)/flow/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_REPO)/flow/scripts/cts_repair.tcl
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_grt.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_final.tcl
