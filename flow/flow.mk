@@ -5,6 +5,14 @@ FLOW_DESIGNS := context_store torgau_rob
 # The platform overwrites DONT_USE_CELLS from a design's config, so the list goes on the command
 # line. DFFHQx4 has no scan twin, and every flop must become an SDFHx1.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# From the clock tree on, the HB delay cells are free for hold repair, and every other *xp* cell
+# stays barred. With BUFx2 chains half of the partition's hold buffers stood in the 10 um band of
+# its processor pins, which detailed routing could not clear (routing trial 6: 5,477 of 11,392);
+# with the delay cells the tree's repair inserted 4,101 hold buffers instead of 7,264 (6.5% of cell
+# area against 8.1%).
+FLOW_DONT_USE_LATE := *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* \
+  MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1I*xp*_ASAP7* OAI*xp*_ASAP7* XNOR2xp*_ASAP7* \
+  XOR2xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Four threads each by default, so that two runs share the machine. A run repeats exactly only at
 # the same thread count, so a record names it.
@@ -14,6 +22,12 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_REPO)/build/flow-$(1) \
   NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
+# The stages from the clock tree on, each started after the one before is complete
+orfs_late = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_REPO)/flow/$(1)/config.mk \
+  WORK_HOME=$(FLOW_REPO)/build/flow-$(1) \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE_LATE)"
 
 results = $(FLOW_REPO)/build/flow-$(1)/results/asap7/$(1)/base
 STORE_RESULTS := $(FLOW_REPO)/build/flow-context_store/results/asap7/context_store/base
@@ -49,17 +63,20 @@ $(PLACE_TARGETS): place-%:
 	  CHECK_ODB=$(call results,$*)/3_3_place_gp.odb
 
 # Each later stage starts from the database of the one before.
+# Placement is made complete first, with the early list, so that the later stages' list never
+# reaches synthesis or placement.
 $(CTS_TARGETS): cts-%: place-%
-	$(call orfs,$*) cts
+	$(call orfs,$*) place
+	$(call orfs_late,$*) cts
 
 $(GRT_TARGETS): grt-%: cts-%
-	$(call orfs,$*) 5_1_grt
+	$(call orfs_late,$*) 5_1_grt
 
 $(ROUTE_TARGETS): route-%: grt-%
-	$(call orfs,$*) route
+	$(call orfs_late,$*) route
 
 $(FINAL_TARGETS): final-%: route-%
-	$(call orfs,$*) finish
+	$(call orfs_late,$*) finish
 
 $(CHECK_TARGETS): check-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(FLOW_REPO)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \

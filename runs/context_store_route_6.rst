@@ -55,3 +55,48 @@ Both are for the routed database to confirm; detailed routing was started on thi
 
 Not checked here: detailed routing, which was still running when this record was written, and
 any sign-off check on this trial.
+
+Detailed routing
+----------------
+
+Detailed routing of the global-route database above, with the configuration of commit 29c2f31
+(the pin window of this trial, before the setup repair at resize) and ten threads, capped at 20
+iterations. It did not converge::
+
+    [INFO DRT-0199]   Number of violations = 44725.    iteration 0, 36:45
+    [INFO DRT-0199]   Number of violations = 16662.    iteration 1, 50:40
+    [INFO DRT-0199]   Number of violations = 16718.    iteration 2, 40:19
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0    553      0    439      0     89      0
+    EOL                  0    565      0    613      0    394      0    135      0     20
+    Metal Spacing        3    320      0   2044      0    334      0    122      0     20
+    Recheck              7    152      0    104      0     16      0      0      0      0
+    Short                0    958    128   1422     33    745     27    249      7     31
+    eolKeepOut           0   2301      0   1920      0   2186      0    691      0     90
+
+It used 24 to 27 GB and about 40 minutes an iteration, so it was stopped in iteration 3.
+
+The placement explains where the router struggles. Counting signal pins and cell area in 10 x 10 um
+bins of the global-route database, the row of bins along the south edge, where the 2,148
+processor pins stand (of 4,346 pins), holds up to 1,789 pins a bin against a mean of 565, and up
+to 79% cell area against 51.7% for the block::
+
+    bin (x, y)  pins  cell area
+    7,0         1789  0.79
+    2,0         1560  0.67
+    1,0         1537  0.65
+    8,0         1500  0.69
+
+The same count on the detailed placement and after the tree does not show that row among the
+densest bins. What fills it is hold repair: the 10 um band along the south edge holds 3,501 hold
+buffers after the tree and 5,477 after the repair at global route, nearly half of the block's
+11,392. The processor inputs arrive 12 ps after the mean register clock at the least, so each
+register behind them needs its hold time and the clock spread made up in buffers, and the
+resizer puts them beside the registers, which global placement drew against the pins.
+
+The next routing trial has to keep those hold buffers out of the pin row: delay cells instead of
+BUFx2 chains (the platform's exclusion of every *xp* cell also bars the HB delay cells), and the
+input registers kept off the edge.
+
+A second run of the same database with two iterations gives a routed database with its violations
+left in, for the sign-off run of this trial (below).
