@@ -103,6 +103,13 @@ foreach entry [expr {[info exists ::macro_clock_pins] ? $::macro_clock_pins : {}
   puts [format "Clock tree: %s/%s at %.1f ps" $inst_name $pin_name [tap_arrival $inst_name/$pin_name]]
 }
 
+# CLOCK BALANCE
+# Related clocks whose trees the builder made on their own are brought to the reference clock's
+# median (clock_balance.tcl), before the port budgets are measured against the tree.
+if {[info exists ::env(CLOCK_BALANCE)]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+}
+
 # PORT BUDGETS AFTER THE TREE
 # Port delays count from the mean clock arrival at the registers, which exists only once the tree
 # is built. The SDC is read again here and repair runs after it, because ORFS repairs inside its

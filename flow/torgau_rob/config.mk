@@ -78,6 +78,9 @@ export TNS_END_PERCENT = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_REPO)/flow/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_REPO)/flow/scripts/cts_repair.tcl
+# axi_clk's tree is delayed at its root to core_clk's median register arrival, since the two are
+# timed against each other with aligned edges (clock_balance.tcl).
+export CLOCK_BALANCE = axi_clk
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_grt.tcl
