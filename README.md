@@ -18,10 +18,16 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The design is not signed off. The partition has reached detailed routing (routing trial 6, global
-route without overflow) and the top global placement with resizing. Both levels meet the placed
-timing goal at resize (partition +0.5 ps, top +9.0 ps); GDS, the partition's views from a routed database and a whole sign-off run are still
-to come at both levels.
+The design is not signed off. The partition's routing trial 6 was detailed-routed without
+converging (16,718 violations left after iteration 2 of a run stopped in iteration 3): hold
+buffers on the processor inputs filled the 10 um band along its pin edge. A second run of the same
+database, cut at two iterations, gives the routed, dirty partition that the sign-off run of this
+commit read (runs/context_store_route_6.rst). Routing trial 7 frees the HB delay cells for hold
+repair and reaches global route with -74.1 ps setup and 7.6% hold buffers, without the crowded
+band; its detailed routing is next. The top is placed again on the routed partition's pins
+(placement 9) and is in its clock tree: a tree for `scan_en` built by location, views of the
+partition with its tree propagated, and `axi_clk` delayed to `core_clk`'s arrival
+(runs/torgau_rob_route_1.rst). The top has no global route, detailed route or GDS yet.
 
 Figures come from the runs named, recorded in [runs/](runs/runs.rst). Timing is at SS (0.63 V,
 100 C) with typical-only SRAM views, so every timing figure is an estimate.
