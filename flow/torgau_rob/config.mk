@@ -60,6 +60,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_REPO)/flow/scripts/scan_enable_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_placed.tcl
+# After the resize stage, rows through macros are cut (row_repair.tcl) and the tree for scan_en is
+# replaced by one built by location (scan_enable_tree.tcl).
+export POST_RESIZE_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_resized.tcl
+# The egress port buffers stand at their pins, over the staging column that is flush with the east
+# edge, and the nearest free rows lie 33 um west of it, beyond the detailed placer's default reach
+# of 27 um (57 cells unplaced, DPL-0036).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {80 40}
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 15
@@ -71,3 +78,12 @@ export TNS_END_PERCENT = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_REPO)/flow/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_REPO)/flow/scripts/cts_repair.tcl
+# axi_clk's tree is delayed at its root to core_clk's median register arrival, since the two are
+# timed against each other with aligned edges (clock_balance.tcl).
+export CLOCK_BALANCE = axi_clk
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_grt.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_final.tcl
