@@ -220,3 +220,43 @@ where the stage computes them.
      -
      -
      - 51.7%
+   * - :doc:`context_store_route_6`, detailed routing
+     - detailed route, stopped in iteration 3 (not converging)
+     -
+     -
+     -
+     - 0
+     - 16,718 router violations after iteration 2
+     - hold buffers 5,477 in the south pin band
+   * - :doc:`context_store_route_7`
+     - global route with repair
+     - -74.1
+     - -608.0
+     - -16.1 against the 15 ps margin
+     - 0
+     - not run
+     - hold buffers 7.6%, SLVT 10.4%
+   * - :doc:`torgau_rob_route_1`, placement 9
+     - detailed placement
+     -
+     -
+     -
+     -
+     -
+     - scan wire 3.50 um
+   * - :doc:`torgau_rob_route_1`, tree attempt 1
+     - clock tree repair (stopped)
+     - -242.0
+     -
+     -
+     -
+     -
+     - 1,310 setup endpoints, ideal partition views
+   * - :doc:`torgau_rob_route_1`, tree attempt 2
+     - clock tree, hold repair (stopped)
+     - -361.0
+     - -31,613.9
+     - -853.7
+     -
+     -
+     - axi_clk tree 880 ps ahead of core_clk

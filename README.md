@@ -10,7 +10,7 @@ each copy holding the contexts of four processors in eight SRAMs.
 
 ![context_store at global route, routing trial 6: four SRAM stacks, the band above them with the fenced return-chain stages](runs/images/context_store_route_6.png)
 
-![torgau_rob at resize, placement 8: the four partitions in a 2x2 array, the west band, and the east band with the staging SRAMs and link regfiles](runs/images/torgau_rob_place_8.png)
+![torgau_rob after detailed placement, placement 9: the four partitions in a 2x2 array, the west band, and the east band with the staging SRAMs and link regfiles](runs/images/torgau_rob_place_9.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the review of the plan in
@@ -38,20 +38,20 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). Timing is 
 | Completion to first egress beat | at most 8 cycles | 8 cycles | testbench `latency` |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 99.8% and 99.8% | `signoff --only coverage`, commit cee7faf; both pass the bar in `make ci` at ac98b98 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | partition 29 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | `signoff --only mutants`, commit 0f14b04 |
-| Core clock, partition | 1.111 ns, WNS no worse than -56 ps at placement | +0.5 ps at resize in `func`, with setup repaired by sizing at resize (-72.7 ps without it in routing trial 6) | context_store placement 7 |
-| Core clock, top | 1.111 ns, WNS no worse than -56 ps at placement | +9.0 ps at resize in `func`, no functional path violates | torgau_rob placement 8 |
+| Core clock, partition | 1.111 ns, WNS no worse than -56 ps at placement | +0.5 ps at resize in `func`; in the flow's own mode -10.2 ps after the tree and -74.1 ps at global route | context_store placement 7, routing trial 7 |
+| Core clock, top | 1.111 ns, WNS no worse than -56 ps at placement | +9.0 ps at resize in `func`, no functional path violates (placement 8); after the tree 1,000 setup endpoints open, worst -367.5 ps at the east reset synchronizer | torgau_rob placement 8, routing trial 1 |
 | Cells, partition | 25,000 planned, 50,000 ceiling | 29,739 | context_store routing trial 3 |
 | Cells, top | 17,000 planned, 34,000 ceiling (51,000 at synthesis) | 41,671 | torgau_rob placement 5 |
 | Partition utilization | 52% | 51.7% | context_store routing trial 6 |
-| Top channels | at most 12 um | the floorplan check passes in the 642.654 x 320.760 um outline | torgau_rob placement 8 |
-| Scan chains | 16 a level, lengths within 2% | partition 16 of 526 to 527 flops (0.19%), top 16 of 459 to 460 (0.22%) | context_store routing trial 6, torgau_rob placement 8 |
-| Scan wire | under 5 um a connection, routed | partition 3.16 um, top 3.47 um, straight-line at placement | same runs |
-| Setup and hold, every mode, SS and FF | closed | partition, flow's own mode: after its tree setup -7.4 ps and hold +14.3 ps, at global route setup -112.1 ps; no sign-off timing run yet | context_store routing trial 6 |
-| SLVT share | at most 35% of cells | partition 8.9% | context_store routing trial 6, `scripts/cell_shares.tcl` |
-| Hold buffers | under 10% of cell area | partition 8.1% after its tree, 11.9% after the hold repair at global route, not met | context_store routing trial 6, `scripts/cell_shares.tcl` |
-| Global routing | no overflow | partition 0 (trial 4: 9,547 at iteration 5) | context_store routing trial 6 |
+| Top channels | at most 12 um | the floorplan check passes in the 642.654 x 320.760 um outline | torgau_rob placement 9 |
+| Scan chains | 16 a level, lengths within 2% | partition 16 of 526 to 527 flops (0.19%), top 16 of 459 to 460 (0.22%) | context_store routing trial 6, torgau_rob placement 9 |
+| Scan wire | under 5 um a connection, routed | partition 3.16 um, top 3.50 um, straight-line at placement; routed wire not measured | context_store routing trial 6, torgau_rob placement 9 |
+| Setup and hold, every mode, SS and FF | closed | partition, flow's own mode: after its tree setup -10.2 ps and hold +14.9 ps, at global route setup -74.1 ps and hold 16.1 ps short of the flow's 15 ps margin; no sign-off timing of a routed trial yet | context_store routing trial 7 |
+| SLVT share | at most 35% of cells | partition 10.4% | context_store routing trial 7 at global route, `scripts/cell_shares.tcl` |
+| Hold buffers | under 10% of cell area | partition 6.5% after its tree and 7.6% at global route with HB delay cells (trial 6 with BUFx2: 8.1% and 11.9%) | context_store routing trial 7, `scripts/cell_shares.tcl` |
+| Global routing | no overflow | partition 0 (trial 4: 9,547 at iteration 5); the top is not globally routed yet | context_store routing trials 6 and 7 |
 | Static IR drop | 3% at 1.25 times workload power | not measured | |
-| DRC, LVS | clean | not run | |
+| DRC, LVS | clean | partition: detailed routing of trial 6 left 16,718 router violations after iteration 2 and did not converge; sign-off DRC and LVS not run on it yet | context_store routing trial 6 |
 
 ## RTL freeze
 
@@ -66,25 +66,26 @@ CI holds coverage to its bar at both levels from the freeze on. The outline at t
 
 ## Open items
 
-- The routed partition of trial 6 was built before the setup repair at resize (context_store
-  placement 7), so the next routing trial starts from the repaired placement.
-- The partition's detailed routing (routing trial 6) was still running at this commit. Its global
-  route has no overflow, but after the repair at global route setup misses by up to 112.1 ps
-  (return register and SRAM read data) and hold buffers take 11.9% of the cell area against 10%,
-  because with routed clock wire the SRAM column taps no longer reach the SRAMs early enough
-  (hold misses on `addr_in`). Both need the routed database and a fix of the taps.
-- The top's scan-enable tree is built for slew and load only since `scan_en` is kept out of timing
-  during placement (the resizer inside timing-driven placement stopped on it, `RSZ-2008`), so the
-  flow's own mode sees scan-enable paths 1.65 ns late. Sign-off holds `scan_en` constant, but the
-  flow's hold repair of the shift paths after the tree needs a sound tree.
-- No routed database, GDS or whole sign-off run exists yet at either level, so `make flat-timing`
-  has no SPEF to read and refuses. On placed databases it estimates -829.4 ps of setup at SS, and
-  paths from every partition's write buffer into the tracker's link regfiles miss by 373 to 677 ps
-  (runs/verification.rst). Every such check stands in [signoff/pending](signoff/pending) with its
-  reason and current figure.
-- The top placement 8 read the partition's views of the RTL freeze (bus pins down to 81 um); the
-  routed partition's pins stand in the top 51.66 um of its edges, so the top must be placed again
-  on the routed views.
+- The partition has no clean routed database. Routing trial 6's detailed routing did not converge
+  (44,725, 16,662 and 16,718 violations after iterations 0 to 2, about 40 minutes an iteration at
+  ten threads), because hold buffers on the processor inputs filled the pin band along the south
+  edge. Routing trial 7 keeps that band clear with HB delay cells; its detailed routing has not
+  run. Its setup at global route is -74.1 ps, worst into the return register beside the east
+  edge (`ret_out_data`), and its hold repair ends 16.1 ps short of the flow's margin.
+- No GDS, whole sign-off run or final netlist of either level has landed yet, so the project's
+  own scripts (flat timing, scan shift, BIST, four-state check) have not run on final netlists.
+  Every such check stands in [signoff/pending](signoff/pending) with its reason and current figure.
+- The top's tree (routing trial 1) clocks its registers 1,078 ps after the edge, balanced against
+  the partitions' own trees. After it, 1,000 setup endpoints are open; the worst is the east reset
+  synchronizer's clear pin, 590 um from the reset port (-367.5 ps), which timing repair does not
+  move. The top's global route, detailed route and GDS are still to come.
+- The staging SRAMs stand flush with the top's east edge, over the egress pins, so the egress
+  port buffers are placed up to 78 um from their pins, west of the column.
+- The SRAM column taps of the partition: with routed clock wire (trial 6 at global route) they
+  no longer reached the SRAMs early enough for `addr_in` hold; trial 7 has not been checked for it
+  with routed wire.
+- The partition views that the top's tree used come from trial 6's global-route database
+  (estimated parasitics); the top must be timed again on the routed partition's views.
 - Mutants that survive although both levels pass the bars: at the partition, an inverted clock on
   one write-buffer beat gate (zero-delay simulation can't see it), the write-issue test of the
   bus select, a queue-table entry enable and a start-queue entry enable; at the top, a constant in
