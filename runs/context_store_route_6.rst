@@ -53,8 +53,6 @@ to 11.9%, over the 10% limit. The SRAM address misses mean that with routed cloc
 column taps no longer reach the SRAMs early enough, which the tree's own estimate did not show.
 Both are for the routed database to confirm; detailed routing was started on this database.
 
-Not checked here: detailed routing, which was still running when this record was written, and
-any sign-off check on this trial.
 
 Detailed routing
 ----------------
@@ -98,5 +96,5 @@ The next routing trial has to keep those hold buffers out of the pin row: delay 
 BUFx2 chains (the platform's exclusion of every *xp* cell also bars the HB delay cells), and the
 input registers kept off the edge.
 
-A second run of the same database with two iterations gives a routed database with its violations
-left in, for the sign-off run of this trial (below).
+A second run of the same database, cut after iteration 2, is to give a routed database with its
+violations left in, for a whole sign-off run of this trial.

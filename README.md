@@ -21,8 +21,8 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 The design is not signed off. The partition's routing trial 6 was detailed-routed without
 converging (16,718 violations left after iteration 2 of a run stopped in iteration 3): hold
 buffers on the processor inputs filled the 10 um band along its pin edge. A second run of the same
-database, cut at two iterations, gives the routed, dirty partition that the sign-off run of this
-commit read (runs/context_store_route_6.rst). Routing trial 7 frees the HB delay cells for hold
+database, cut after iteration 2, is to give a routed partition with its violations left in, for a
+whole sign-off run (runs/context_store_route_6.rst). Routing trial 7 frees the HB delay cells for hold
 repair and reaches global route with -74.1 ps setup and 7.6% hold buffers, without the crowded
 band; its detailed routing is next. The top is placed again on the routed partition's pins
 (placement 9) and is in its clock tree: a tree for `scan_en` built by location, views of the
