@@ -7,9 +7,9 @@ FLOW_DESIGNS := context_store torgau_rob
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # From the clock tree on, the HB delay cells are free for hold repair, and every other *xp* cell
 # stays barred. With BUFx2 chains half of the partition's hold buffers stood in the 10 um band of
-# its processor pins, which detailed routing could not clear (routing trial 6: 5,477 of 11,392);
-# with the delay cells the tree's repair inserted 4,101 hold buffers instead of 7,264 (6.5% of cell
-# area against 8.1%).
+# its processor pins (routing trial 6: 5,477 of 11,392), where detailed routing left 722
+# violations; with the delay cells the tree's repair inserted 4,101 hold buffers instead of 7,264
+# (6.5% of cell area against 8.1%).
 FLOW_DONT_USE_LATE := *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* \
   MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1I*xp*_ASAP7* OAI*xp*_ASAP7* XNOR2xp*_ASAP7* \
   XOR2xp*_ASAP7* SDF* ICG* DFFHQx4*

@@ -74,27 +74,37 @@ iterations. It did not converge::
 
 It used 24 to 27 GB and about 40 minutes an iteration, so it was stopped in iteration 3.
 
-The placement explains where the router struggles. Counting signal pins and cell area in 10 x 10 um
-bins of the global-route database, the row of bins along the south edge, where the 2,148
-processor pins stand (of 4,346 pins), holds up to 1,789 pins a bin against a mean of 565, and up
-to 79% cell area against 51.7% for the block::
+Where the router struggles comes from its violation report after iteration 2
+(``5_route_drc.rpt``), binned by 10 um of height::
 
-    bin (x, y)  pins  cell area
-    7,0         1789  0.79
-    2,0         1560  0.67
-    1,0         1537  0.65
-    8,0         1500  0.69
+    y (um)      0   10   20   30   40   50    60   70    80   90   100   110  120  130  140
+    violations  722 302  894  707  382  1409  2466 980  1257 523  3969  2420 538  143  6
 
-The same count on the detailed placement and after the tree does not show that row among the
-densest bins. What fills it is hold repair: the 10 um band along the south edge holds 3,501 hold
-buffers after the tree and 5,477 after the repair at global route, nearly half of the block's
-11,392. The processor inputs arrive 12 ps after the mean register clock at the least, so each
-register behind them needs its hold time and the clock spread made up in buffers, and the
-resizer puts them beside the registers, which global placement drew against the pins.
+6,389 of the 16,718 lie between y 100 and 120 um, the top of the SRAM stacks, and there mostly
+within 10 um of the west edge of an SRAM column (x 20 to 30, 80 to 90, 140 to 150, 190 to 210 um),
+where the SRAM pins stand. The nets named in them are the SRAMs' read data and the return chain::
 
-The next routing trial has to keep those hold buffers out of the pin row: delay cells instead of
-BUFx2 chains (the platform's exclusion of every *xp* cell also bars the HB delay cells), and the
-input registers kept off the edge.
+    g_proc[].u_bank.a_rdata[]   3889
+    chain[]                     3313
+    g_proc[].u_bank.b_rdata[]   2289
+    types: EolKeepOut on M2 969, M4 954, M3 610; shorts on M3 458, M2 437, M4 381
+
+Each processor's 512 read-data wires leave its SRAM column's pins and turn up into the band of
+the return-chain stages above the stacks, at the same corner, next to the chain's own wires.
+
+A second, smaller cause lies along the south edge, where the 2,148 processor pins stand (722
+violations in the lowest 10 um). Counting signal pins and cell area in 10 x 10 um bins of the
+global-route database, that row holds up to 1,789 pins a bin against a mean of 565, and up to
+79% cell area against 51.7% for the block; on the detailed placement and after the tree it is not
+among the densest. What fills it is hold repair: the 10 um band holds 3,501 hold buffers after
+the tree and 5,477 after the repair at global route. The processor inputs arrive 12 ps after the
+mean register clock at the least, so each register behind them needs its hold time and the clock
+spread made up in buffers, which the resizer puts beside the registers, near the pins.
+
+The next routing trial has to spread the read-data and return-chain wiring at the top of each SRAM
+column, which placement and global routing did not flag (no overflow), and keep hold buffers out of
+the pin row: delay cells instead of BUFx2 chains (the platform's exclusion of every *xp* cell also
+bars the HB delay cells) serve the second.
 
 A second run of the same database, cut after iteration 2, is to give a routed database with its
 violations left in, for a whole sign-off run of this trial.

@@ -4,7 +4,8 @@ context_store routing trial 7
 Placement 7 (routing trial 6 with the setup repair at resize), with the HB delay cells free for
 hold repair from the clock tree on (``FLOW_DONT_USE_LATE`` in ``flow/flow.mk``); synthesis and
 placement keep the old list. The question was whether hold buffers still fill the processor-pin
-band along the south edge, which kept trial 6's detailed routing from converging. Figures are at
+band along the south edge, one of the two places where trial 6's detailed routing did not
+converge (the larger one, at the top of the SRAM stacks, is not addressed here). Figures are at
 SS with typical-only SRAM views, so they are estimates. Four threads.
 
 After the tree (the tree and repair took 9 minutes)::

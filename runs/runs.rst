@@ -227,7 +227,7 @@ where the stage computes them.
      -
      - 0
      - 16,718 router violations after iteration 2
-     - hold buffers 5,477 in the south pin band
+     - 6,389 violations at the top of the SRAM stacks (read data, return chain)
    * - :doc:`context_store_route_7`
      - global route with repair
      - -74.1

@@ -19,12 +19,13 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 ## Status
 
 The design is not signed off. The partition's routing trial 6 was detailed-routed without
-converging (16,718 violations left after iteration 2 of a run stopped in iteration 3): hold
-buffers on the processor inputs filled the 10 um band along its pin edge. A second run of the same
-database, cut after iteration 2, is to give a routed partition with its violations left in, for a
-whole sign-off run (runs/context_store_route_6.rst). Routing trial 7 frees the HB delay cells for hold
-repair and reaches global route with -74.1 ps setup and 7.6% hold buffers, without the crowded
-band; its detailed routing is next. The top is placed again on the routed partition's pins
+converging (16,718 violations after iteration 2): most of them sit where each processor's SRAM
+read data leave the SRAM pins and turn up into the return-chain band above the stacks, and a
+smaller share in the processor-pin band along the south edge, which hold buffers fill. The same
+database, routed again and cut after iteration 2, gives a routed partition with its violations
+left in, for a whole sign-off run (runs/context_store_route_6.rst). Routing trial 7 frees the HB
+delay cells for hold repair and reaches global route with -74.1 ps setup and 7.6% hold buffers,
+with the south band clear; the read-data corner is not yet addressed. The top is placed again on the routed partition's pins
 (placement 9) and is in its clock tree: a tree for `scan_en` built by location, views of the
 partition with its tree propagated, and `axi_clk` delayed to `core_clk`'s arrival
 (runs/torgau_rob_route_1.rst). The top has no global route, detailed route or GDS yet.
@@ -68,8 +69,10 @@ CI holds coverage to its bar at both levels from the freeze on. The outline at t
 
 - The partition has no clean routed database. Routing trial 6's detailed routing did not converge
   (44,725, 16,662 and 16,718 violations after iterations 0 to 2, about 40 minutes an iteration at
-  ten threads), because hold buffers on the processor inputs filled the pin band along the south
-  edge. Routing trial 7 keeps that band clear with HB delay cells; its detailed routing has not
+  ten threads). 6,389 of the violations lie at the top of the SRAM stacks, within 10 um of each
+  column's pins, on the SRAM read data and the return chain; 722 lie in the processor-pin band
+  along the south edge, where hold buffers crowd. Routing trial 7 keeps that band clear with HB
+  delay cells, but nothing yet spreads the read-data corner, and its detailed routing has not
   run. Its setup at global route is -74.1 ps, worst into the return register beside the east
   edge (`ret_out_data`), and its hold repair ends 16.1 ps short of the flow's margin.
 - No GDS, whole sign-off run or final netlist of either level has landed yet, so the project's
