@@ -114,7 +114,9 @@ if {$::env(MAX_ROUTING_LAYER) ne $top_layer} {
 } else {
   pass "routing layers up to $top_layer"
 }
-set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+# CHECK_WIRE_LAYER lowers the layer that pins and wires are held to, to see the check fail.
+set wire_layer [expr {[info exists ::env(CHECK_WIRE_LAYER)] ? $::env(CHECK_WIRE_LAYER) : $top_layer}]
+set top_level [[$tech findLayer $wire_layer] getRoutingLevel]
 set high_pins 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -129,24 +131,29 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$high_pins} {
-  fail "$high_pins signal pin shapes above $top_layer"
+  fail "$high_pins signal pin shapes above $wire_layer"
 }
+# Routed wires are read segment by segment; a placed database has none.
 set high_wires 0
+set decoder [odb::new_dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL" && [llength [$wire getGeometry]]} {
-    foreach box [$wire getGeometry] {
-      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > $top_level} {
-        incr high_wires
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      incr high_wires
     }
   }
 }
 if {$high_wires} {
-  fail "$high_wires signal wire shapes above $top_layer"
+  fail "$high_wires signal wire shapes above $wire_layer"
 }
 
 # MACROS
