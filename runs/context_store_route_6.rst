@@ -108,3 +108,49 @@ bars the HB delay cells) serve the second.
 
 A second run of the same database, cut after iteration 2, is to give a routed database with its
 violations left in, for a whole sign-off run of this trial.
+
+Routed database and whole sign-off run
+--------------------------------------
+
+The second run of detailed routing (ten threads) stopped after iteration 2 with the same 16,718
+violations, as set (``DETAILED_ROUTE_END_ITERATION=2``), in 2 hours 6 minutes. Fill, the final
+report and the GDS followed. The partition's views for the top were written from this database,
+one corner a session, with its SPEF.
+
+The project's own scripts on this routed netlist, with the top's RTL where a top is needed::
+
+    scan shift: PASS, 16 chains, 1070 cycles, 8693 bits compared
+    xcheck: 24 headers in, 24 out, 0 unknown samples of control outputs
+    bist: PASS, 40 of 40 macros pass from the TAP and from AXI
+    cell_shares: 47937 cells, 4264 SLVT (8.9%, limit 35.0%)
+    cell_shares: 11392 hold buffers, 830.5 of 6954.5 um2 (11.9%, limit 10.0%)
+    scan_report context_store: 16 chains, 526 to 527 flops, spread 0.19%, 2.91 um a connection over 8459, 16 lockup latches
+    utilization 55.5% of a 236.9 x 148.5 um core, 52086 instances
+    FAIL partition utilization 55.5% is not within 3 points of 52%
+
+The floorplan check first stopped on this database, its first routed one (``dbWire`` has no
+``getGeometry`` in this OpenROAD); it now reads wires with the wire decoder, and with the layer
+limit lowered to M4 it fails as it should (2,258 pin and 364,593 wire shapes above M4). The first
+views also carried no wire delay, since extraction alone does not hand the parasitics to the
+timer; they are now written with the final SPEF (setup arc of ``proc_done_context[2]`` at SS
+55.7 ps before, 222.7 ps after; clock-tree path up to 537.7 ps).
+
+The whole sign-off run (``signoff run signoff/context_store.toml -j 12``) on this database, with
+the pending list of the time, gave these results where they came in (the rows that stood in the
+pending list for checks that now pass are taken out)::
+
+    PASS  size, design, coverage, bench
+    pass  antenna (the kit has no antenna rules), placement, structure, grid, macros, parasitics,
+          corners, equiv, rtl, power (70.6 mW), ir (worst drop 0.44%)
+    OPEN  crossings    212 crossings with no [[crossing]] entry: the static straps store_id and
+                       ret_east into the write buffer and the return path
+    OPEN  lvs          625 shorts, from the routing violations left in
+    OPEN  electrical   slew over on 396 pins at SS, worst 0.438 ns against 0.32 ns on the write
+                       buffer's beat-clock leaf buffers
+    OPEN  slack        setup/func/SS -150.0 ps (u_write_buffer.shown_beat1 to SRAM wd_in[224]),
+                       1340 of 19004 endpoints; output_setup/func/SS -40.7 ps (dsp_out_data);
+                       setup/func/TT -15.3 ps; hold/func/FF -19.0 ps (proc_req_valid[3] to the
+                       request queue's write pointer), 61 endpoints; setup/shift and capture/SS
+                       -190.0 ps from core_rst_n
+
+Every item here is an estimate: the SRAM views are typical only, and the layout has shorts.

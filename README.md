@@ -8,7 +8,7 @@ the dispatcher, the order tracker with its egress arbiter, egress staging, an AX
 slave and an IEEE 1149.1 TAP. The partition `context_store` is hardened once and placed four times,
 each copy holding the contexts of four processors in eight SRAMs.
 
-![context_store at global route, routing trial 6: four SRAM stacks, the band above them with the fenced return-chain stages](runs/images/context_store_route_6.png)
+![context_store routed (routing trial 6, detailed routing cut after iteration 2, filled): four SRAM stacks with their pins facing west, the return-chain band above them](runs/images/context_store_route_6_final.png)
 
 ![torgau_rob after detailed placement, placement 9: the four partitions in a 2x2 array, the west band, and the east band with the staging SRAMs and link regfiles](runs/images/torgau_rob_place_9.png)
 
@@ -22,10 +22,11 @@ The design is not signed off. The partition's routing trial 6 was detailed-route
 converging (16,718 violations after iteration 2): most of them sit where each processor's SRAM
 read data leave the SRAM pins and turn up into the return-chain band above the stacks, and a
 smaller share in the processor-pin band along the south edge, which hold buffers fill. The same
-database, routed again and cut after iteration 2, gives a routed partition with its violations
-left in, for a whole sign-off run (runs/context_store_route_6.rst). Routing trial 7 frees the HB
-delay cells for hold repair and reaches global route with -74.1 ps setup and 7.6% hold buffers,
-with the south band clear; the read-data corner is not yet addressed. The top is placed again on the routed partition's pins
+database, routed again and cut after iteration 2, went through fill, GDS, its views and a whole
+sign-off run with its violations left in (runs/context_store_route_6.rst): setup -150.0 ps at SS,
+625 LVS shorts, 212 unlisted crossings from two static straps, IR drop 0.44%. Routing trial 7
+frees the HB delay cells for hold repair and reaches global route with -74.1 ps setup and 7.6%
+hold buffers, with the south band clear; the read-data corner is not yet addressed. The top is placed again on the routed partition's pins
 (placement 9) and is in its clock tree: a tree for `scan_en` built by location, views of the
 partition with its tree propagated, and `axi_clk` delayed to `core_clk`'s arrival
 (runs/torgau_rob_route_1.rst). The top has no global route, detailed route or GDS yet.
@@ -43,16 +44,16 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). Timing is 
 | Core clock, top | 1.111 ns, WNS no worse than -56 ps at placement | +9.0 ps at resize in `func`, no functional path violates (placement 8); after the tree 1,000 setup endpoints open, worst -367.5 ps at the east reset synchronizer | torgau_rob placement 8, routing trial 1 |
 | Cells, partition | 25,000 planned, 50,000 ceiling | 29,739 | context_store routing trial 3 |
 | Cells, top | 17,000 planned, 34,000 ceiling (51,000 at synthesis) | 41,671 | torgau_rob placement 5 |
-| Partition utilization | 52% | 51.7% | context_store routing trial 6 |
+| Partition utilization | 52% | 51.7% at placement, 55.5% routed (outside 52% within 3 points, after the tree and hold repair) | context_store routing trial 6, `scripts/check_floorplan.tcl` |
 | Top channels | at most 12 um | the floorplan check passes in the 642.654 x 320.760 um outline | torgau_rob placement 9 |
 | Scan chains | 16 a level, lengths within 2% | partition 16 of 526 to 527 flops (0.19%), top 16 of 459 to 460 (0.22%) | context_store routing trial 6, torgau_rob placement 9 |
-| Scan wire | under 5 um a connection, routed | partition 3.16 um, top 3.50 um, straight-line at placement; routed wire not measured | context_store routing trial 6, torgau_rob placement 9 |
-| Setup and hold, every mode, SS and FF | closed | partition, flow's own mode: after its tree setup -10.2 ps and hold +14.9 ps, at global route setup -74.1 ps and hold 16.1 ps short of the flow's 15 ps margin; no sign-off timing of a routed trial yet | context_store routing trial 7 |
-| SLVT share | at most 35% of cells | partition 10.4% | context_store routing trial 7 at global route, `scripts/cell_shares.tcl` |
-| Hold buffers | under 10% of cell area | partition 6.5% after its tree and 7.6% at global route with HB delay cells (trial 6 with BUFx2: 8.1% and 11.9%) | context_store routing trial 7, `scripts/cell_shares.tcl` |
+| Scan wire | under 5 um a connection, routed | partition 2.91 um, top 3.50 um, straight-line; routed wire not measured | context_store routing trial 6 (routed placement), torgau_rob placement 9 |
+| Setup and hold, every mode, SS and FF | closed | partition routed with its routing violations left in: setup -150.0 ps in `func` at SS (1,340 endpoints), -15.3 ps at TT, hold -19.0 ps at FF, -190.0 ps from the raw reset in `shift` and `capture`; routing trial 7 at global route -74.1 ps in the flow's mode | context_store routing trial 6, whole sign-off run; routing trial 7 |
+| SLVT share | at most 35% of cells | partition 8.9% routed, 10.4% at global route | context_store routing trials 6 and 7, `scripts/cell_shares.tcl` |
+| Hold buffers | under 10% of cell area | partition routed 11.9% (BUFx2, not met); 7.6% at global route with HB delay cells | context_store routing trials 6 and 7, `scripts/cell_shares.tcl` |
 | Global routing | no overflow | partition 0 (trial 4: 9,547 at iteration 5); the top is not globally routed yet | context_store routing trials 6 and 7 |
-| Static IR drop | 3% at 1.25 times workload power | not measured | |
-| DRC, LVS | clean | partition: detailed routing of trial 6 left 16,718 router violations after iteration 2 and did not converge; sign-off DRC and LVS not run on it yet | context_store routing trial 6 |
+| Static IR drop | 3% at 1.25 times workload power | partition 0.44% worst at 70.6 mW (its share is 0.8%); top not measured | context_store routing trial 6, whole sign-off run |
+| DRC, LVS | clean | partition: 16,718 router violations left after iteration 2, LVS 625 shorts | context_store routing trial 6, whole sign-off run |
 
 ## RTL freeze
 
@@ -75,9 +76,15 @@ CI holds coverage to its bar at both levels from the freeze on. The outline at t
   delay cells, but nothing yet spreads the read-data corner, and its detailed routing has not
   run. Its setup at global route is -74.1 ps, worst into the return register beside the east
   edge (`ret_out_data`), and its hold repair ends 16.1 ps short of the flow's margin.
-- No GDS, whole sign-off run or final netlist of either level has landed yet, so the project's
-  own scripts (flat timing, scan shift, BIST, four-state check) have not run on final netlists.
-  Every such check stands in [signoff/pending](signoff/pending) with its reason and current figure.
+- The partition's whole sign-off run is of a database with routing violations left in, so its LVS
+  shorts and its timing are not the design's own. Its other open items: 212 crossings from the
+  static straps `store_id` and `ret_east` have no [[crossing]] entry, and 396 pins are over the
+  slew limit at SS, worst on the write buffer's beat-clock leaf buffers. Routed, the partition
+  stands at 55.5% utilization against 52% within 3 points.
+- The top has no GDS, whole sign-off run or final netlist, so flat timing and the final-netlist
+  runs of scan shift, BIST and the four-state check at the top are still to come; they pass with
+  the routed partition netlist under the top's RTL. Every such check stands in
+  [signoff/pending](signoff/pending) with its reason and current figure.
 - The top's tree (routing trial 1) clocks its registers 1,078 ps after the edge, balanced against
   the partitions' own trees. After it, 1,000 setup endpoints are open; the worst is the east reset
   synchronizer's clear pin, 590 um from the reset port (-367.5 ps), which timing repair does not
