@@ -84,3 +84,24 @@ are measured and the repair starts::
 
     Clock balance: axi_clk median 172.0 -> 1061.8 ps with 11 delay cells, core_clk median 1048.9 ps
     RSZ-0094 Found 1000 endpoints with setup violations.
+    final |  305 | 2333 | 180 | 16 | 214 | -0.0% | -367.484 | -22158.8 | -32845.0 | 628 | u_east_reset.stage2_n$_DFF_PN0_/RESETN
+    [INFO RSZ-0046] Found 4967 endpoints with hold violations.
+    final |  103 | 6232 | 0 | +0.4% | -22.946 | -117.406 | u_store3/proc_req_valid[3]
+    [INFO RSZ-0032] Inserted 6232 hold buffers.
+    worst slack max -367.5
+    worst slack min -22.9
+    tns max -39432.9
+    cell_shares: 61801 cells, 5242 SLVT (8.5%, limit 35.0%)
+    cell_shares: 6232 hold buffers, 633.0 of 8104.4 um2 (7.8%, limit 10.0%)
+
+The stage took 1 hour 50 minutes, nearly all of it in setup repair. 628 setup endpoints stay open,
+the worst the east reset synchronizer's clear pin, which the repair did not move from -367.5 ps:
+the raw reset runs 590 um from the west edge under a one-period bound. Hold ends 22.9 ps short
+of the flow's 15 ps margin at a partition's processor input. The SLVT and hold-buffer shares are
+within their limits after the tree. The staging SRAMs are clocked 40 to 157 ps before the
+registers' median, the link regfiles' write clocks about 118 ps before it.
+
+Global routing was started on this database with the partition's views from its routed database
+(the SPEF views of routing trial 6); it had not finished at this record.
+
+Not run on this trial: global and detailed routing, GDS and any sign-off check.
