@@ -98,8 +98,8 @@ The stage took 1 hour 50 minutes, nearly all of it in setup repair. 628 setup en
 the worst the east reset synchronizer's clear pin, which the repair did not move from -367.5 ps:
 the raw reset runs 590 um from the west edge under a one-period bound. Hold ends 22.9 ps short
 of the flow's 15 ps margin at a partition's processor input. The SLVT and hold-buffer shares are
-within their limits after the tree. The staging SRAMs are clocked 40 to 157 ps before the
-registers' median, the link regfiles' write clocks about 118 ps before it.
+within their limits after the tree. The staging SRAMs are clocked 5 to 122 ps before the
+registers' median (1,066.6 ps), the link regfiles' write clocks 131 to 136 ps before it.
 
 Global routing was started on this database with the partition's views from its routed database
 (the SPEF views of routing trial 6); it had not finished at this record.
