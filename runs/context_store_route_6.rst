@@ -141,9 +141,9 @@ pending list for checks that now pass are taken out)::
 
     PASS  size, design, coverage, bench
     pass  antenna (the kit has no antenna rules), placement, structure, grid, macros, parasitics,
-          corners, equiv, rtl, power (70.6 mW), ir (worst drop 0.44%)
+          corners, equiv, rtl, gatesim, power (70.6 mW), ir (worst drop 0.44%)
     OPEN  crossings    212 crossings with no [[crossing]] entry: the static straps store_id and
-                       ret_east into the write buffer and the return path
+                       ret_east into the write buffer and the return path, and the raw reset
     OPEN  lvs          625 shorts, from the routing violations left in
     OPEN  electrical   slew over on 396 pins at SS, worst 0.438 ns against 0.32 ns on the write
                        buffer's beat-clock leaf buffers
@@ -154,3 +154,10 @@ pending list for checks that now pass are taken out)::
                        -190.0 ps from core_rst_n
 
 Every item here is an estimate: the SRAM views are typical only, and the layout has shorts.
+
+The crossings now have entries in the partition's configuration: the raw reset into the reset
+synchronizer in ``func`` and ``bist`` (scheme reset), the raw reset around it in ``capture``
+(scheme other), and the two straps, which the top ties to constants (scheme static). The
+``crossings`` check alone on the same database then passes every item but the pending row it made
+obsolete (``--only crossings``); static and other are taken on their reasons and not verified.
+

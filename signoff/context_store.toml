@@ -40,6 +40,29 @@ sdc = ["constraints/context_store.sdc"]
 name = "bist"
 sdc = ["constraints/context_store.sdc"]
 
+# CROSSINGS
+# The raw reset reaches only the store's reset synchronizer in the functional modes (specification,
+# Clocks, resets and modes).
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously, released through the store's two-stage reset synchronizer"
+
+# In capture, test mode passes the raw reset around the synchronizer, so the tester resets every
+# register directly while the clocks stand still.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["capture"]
+reason = "test mode bypasses the reset synchronizer in capture; the tester changes the raw reset only with the clocks stopped"
+
+# store_id and ret_east are tied to constants at each of the top's four instances.
+[[crossing]]
+scheme = "static"
+from = ["store_id", "ret_east"]
+reason = "straps tied to constants where the top instantiates the store; they never change"
+
 # SCAN
 [[allow]]
 what = "latch"
