@@ -145,6 +145,9 @@ pending list for checks that now pass are taken out)::
     OPEN  crossings    212 crossings with no [[crossing]] entry: the static straps store_id and
                        ret_east into the write buffer and the return path, and the raw reset
     OPEN  lvs          625 shorts, from the routing violations left in
+    OPEN  drc          12 rules break in the 77 of 384 windows checked: M4.S.2 316, M4.AUX.3 184,
+                       M4.S.1 142, M5.S.2 112, V4.S.1-2-3 111, V5.S.1-2-3 38, V3.S.2 24,
+                       M6.S.2 16, V3.S.1 7, M5.AUX.3 4, V3.W.1 4, M3.W.1 2
     OPEN  electrical   slew over on 396 pins at SS, worst 0.438 ns against 0.32 ns on the write
                        buffer's beat-clock leaf buffers
     OPEN  slack        setup/func/SS -150.0 ps (u_write_buffer.shown_beat1 to SRAM wd_in[224]),
