@@ -53,7 +53,7 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). Timing is 
 | Hold buffers | under 10% of cell area | partition routed 11.9% (BUFx2, not met); 7.6% at global route with HB delay cells | context_store routing trials 6 and 7, `scripts/cell_shares.tcl` |
 | Global routing | no overflow | partition 0 (trial 4: 9,547 at iteration 5); the top is not globally routed yet | context_store routing trials 6 and 7 |
 | Static IR drop | 3% at 1.25 times workload power | partition 0.44% worst at 70.6 mW (its share is 0.8%); top not measured | context_store routing trial 6, whole sign-off run |
-| DRC, LVS | clean | partition: 16,718 router violations left after iteration 2, LVS 625 shorts | context_store routing trial 6, whole sign-off run |
+| DRC, LVS | clean | partition: 16,718 router violations left after iteration 2; sign-off DRC breaks 12 rules in the 77 of 384 windows checked, LVS 625 shorts | context_store routing trial 6, whole sign-off run |
 
 ## RTL freeze
 
