@@ -156,7 +156,18 @@ pending list for checks that now pass are taken out)::
                        request queue's write pointer), 61 endpoints; setup/shift and capture/SS
                        -190.0 ps from core_rst_n
 
-Every item here is an estimate: the SRAM views are typical only, and the layout has shorts.
+    OPEN  clocks       port skew 96.4 ps at SS against 55.6 ps (295 of 4,863 port registers
+                       over); clock slew 226 ps at TT on 4 register clock pins against 60 ps
+    OPEN  record       runs/signoff.csv has no row for the partition
+    PASS  lock, size, design, coverage, bench, mutants
+    pass  sdc, constrained, exceptions
+    SIGNOFF FAIL context_store (not signed off): 6 passed; failed: gatesim, equiv, rtl, structure,
+      placement, macros, grid, antenna, power, ir, corners, parasitics, sdc, constrained,
+      exceptions; open: crossings, routing, drc, lvs, slack, clocks, electrical, record
+
+The checks listed as failed failed only on their pending rows, which named no longer failing
+items; those rows are gone from the pending list. The run took 37 minutes. Every timing item is
+an estimate: the SRAM views are typical only, and the layout has shorts.
 
 The crossings now have entries in the partition's configuration: the raw reset into the reset
 synchronizer in ``func`` and ``bist`` (scheme reset), the raw reset around it in ``capture``

@@ -23,8 +23,9 @@ converging (16,718 violations after iteration 2): most of them sit where each pr
 read data leave the SRAM pins and turn up into the return-chain band above the stacks, and a
 smaller share in the processor-pin band along the south edge, which hold buffers fill. The same
 database, routed again and cut after iteration 2, went through fill, GDS, its views and a whole
-sign-off run with its violations left in (runs/context_store_route_6.rst): setup -150.0 ps at SS,
-625 LVS shorts, 212 unlisted crossings from two static straps, IR drop 0.44%. Routing trial 7
+sign-off run with its violations left in (runs/context_store_route_6.rst): SIGNOFF FAIL, with
+setup -150.0 ps at SS, 625 LVS shorts, 12 DRC rules broken, port skew 96.4 ps, IR drop 0.44%, and
+212 crossings from the raw reset and two static straps unlisted (now listed). Routing trial 7
 frees the HB delay cells for hold repair and reaches global route with -74.1 ps setup and 7.6%
 hold buffers, with the south band clear; the read-data corner is not yet addressed. The top is placed again on the routed partition's pins
 (placement 9) and is in its clock tree: a tree for `scan_en` built by location, views of the
