@@ -260,3 +260,20 @@ where the stage computes them.
      -
      -
      - axi_clk tree 880 ps ahead of core_clk
+   * - :doc:`torgau_rob_route_1`, tree attempt 3
+     - clock tree and repair; global route stopped in pin access
+     - -367.5
+     - -39,432.9
+     - -22.9 against the 15 ps margin
+     -
+     -
+     - hold buffers 7.8%, SLVT 8.5%
+   * - :doc:`context_store_route_6`, routed
+     - detailed route cut after iteration 2, GDS, whole sign-off run
+     - -150.0 (sign-off, ``func``, SS)
+     -
+     - -19.0 (sign-off, FF)
+     - 0
+     - 16,718 router violations; 12 DRC rules; 625 LVS shorts
+     - 55.5%, hold buffers 11.9%
+

@@ -101,7 +101,19 @@ of the flow's 15 ps margin at a partition's processor input. The SLVT and hold-b
 within their limits after the tree. The staging SRAMs are clocked 5 to 122 ps before the
 registers' median (1,066.6 ps), the link regfiles' write clocks 131 to 136 ps before it.
 
-Global routing was started on this database with the partition's views from its routed database
-(the SPEF views of routing trial 6); it had not finished at this record.
+Global routing
+--------------
+
+Global routing, started on this database with the partition's views from its routed database
+(the SPEF views of routing trial 6), stopped in pin access after 39 seconds::
+
+    [ERROR DRT-0073] No access point for u_store0/core_clk (context_store).
+    [ERROR DRT-0073] No access point for u_store2/core_clk (context_store).
+
+The partition's clock pin is a 0.024 um wide M5 rectangle at the middle of its north edge
+(x 119.517 to 119.541 um), which no M5 track crosses at its centre (the partition's own detailed
+routing warned of it, ``DRT-0422``). In the west column of partitions it falls between the top's
+tracks; in the east column it happens to meet one. The pin has to stand on the M5 track grid of
+both levels, with the partitions placed on that grid.
 
 Not run on this trial: global and detailed routing, GDS and any sign-off check.
