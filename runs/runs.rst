@@ -5,8 +5,9 @@ The RTL is frozen at commit b113647, with the die outlines of 239.058 x 150.660 
 for ``context_store`` and 642.654 x 320.760 um (206,138 um2) for ``torgau_rob``. Later RTL changes
 name the report, review or failing test that asks for them. Coverage runs in CI from the freeze on.
 
-The testbench, coverage and mutant figures are in :doc:`verification`. Every figure below is at SS (0.63 V, 100 C) with typical-only SRAM and regfile views, and at the top with
-the partition's placed views, so all of them are estimates. Hold, overflow and DRC are given only
+The testbench, coverage and mutant figures are in :doc:`verification`. Every figure below is at SS (0.63 V, 100 C) unless marked as a sign-off figure at another corner,
+with typical-only SRAM and regfile views, and at the top with the partition's placed or
+global-route views, so all of them are estimates. Hold, overflow and DRC are given only
 where the stage computes them.
 
 .. list-table::
