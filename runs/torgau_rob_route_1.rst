@@ -113,7 +113,10 @@ Global routing, started on this database with the partition's views from its rou
 The partition's clock pin is a 0.024 um wide M5 rectangle at the middle of its north edge
 (x 119.517 to 119.541 um), which no M5 track crosses at its centre (the partition's own detailed
 routing warned of it, ``DRT-0422``). In the west column of partitions it falls between the top's
-tracks; in the east column it happens to meet one. The pin has to stand on the M5 track grid of
-both levels, with the partitions placed on that grid.
+tracks; in the east column it happens to meet one. The top places the partitions on its M5 pitch,
+so the pin's centre at 119.529 um missed the tracks of both columns by 3 nm, and only the exact
+pin width was left to the router. The partition's pin script now puts the pin's centre on the
+nearest M5 track (119.532 um, checked on a floorplan of the partition), which lands on a top
+track in both columns; the partition has to be built again from its floorplan for it.
 
 Not run on this trial: global and detailed routing, GDS and any sign-off check.

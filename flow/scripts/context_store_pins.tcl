@@ -48,7 +48,21 @@ place_edge_pins $east right [expr {$height - 1}] [expr {$height - 51.66}] {M4}
 # Completion lanes, egress requests, credits, BIST and scan face the channel. The clock and the
 # egress requests enter at the middle of the edge, because each request reaches the SRAM address
 # flops of all four processors in the same cycle.
-place_pin -pin_name core_clk -layer M5 -location [list [expr {$width / 2}] [expr {$height - 0.2}]] -pin_size {0.024 0.4}
+# The pin's centre stands on an M5 track. At the middle of the edge it missed the nearest one by
+# 3 nm, which left the top's router no access point to it (DRT-0073, torgau_rob routing trial 1);
+# the top places the partitions on its M5 pitch, so a pin on the partition's track is on the top's.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set clock_x [ord::microns_to_dbu [expr {$width / 2}]]
+set track_x ""
+foreach x [$m5_grid getGridX] {
+  if {$track_x eq "" || abs($x - $clock_x) < abs($track_x - $clock_x)} {
+    set track_x $x
+  }
+}
+if {$track_x eq ""} {
+  error "context_store_pins: no M5 track for core_clk"
+}
+place_pin -pin_name core_clk -layer M5 -location [list [ord::dbu_to_microns $track_x] [expr {$height - 0.2}]] -pin_size {0.024 0.4}
 set requests {}
 foreach base {erq_valid erq_proc erq_context} {
   lappend requests {*}[bus_bits $base]

@@ -90,8 +90,9 @@ CI holds coverage to its bar at both levels from the freeze on. The outline at t
   the partitions' own trees. After it, 1,000 setup endpoints are open; the worst is the east reset
   synchronizer's clear pin, 590 um from the reset port (-367.5 ps), which timing repair does not
   move. The top's global route stopped in pin access: the partition's clock pin, 0.024 um wide on
-  M5 at the middle of its north edge, lies on no M5 track in the west column of partitions
-  (`DRT-0073`). The top's global route, detailed route and GDS are still to come.
+  M5 at the middle of its north edge, missed the M5 tracks by 3 nm (`DRT-0073`); the partition's
+  pin script now centres it on a track, which needs a new partition build. The top's global route,
+  detailed route and GDS are still to come.
 - The staging SRAMs stand flush with the top's east edge, over the egress pins, so the egress
   port buffers are placed up to 78 um from their pins, west of the column.
 - The SRAM column taps of the partition: with routed clock wire (trial 6 at global route) they
