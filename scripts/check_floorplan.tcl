@@ -158,7 +158,7 @@ if {$high_wires} {
 
 # MACROS
 # Partition SRAMs stand in pairs, A above B in one column, with pins facing west into their
-# processor's logic. At the top the north row of partitions is mirrored and the memories stay in
+# processor's logic: B in R0 and A mirrored (MX), so that A's read data sit at its top. At the top the north row of partitions is mirrored and the memories stay in
 # the east band with their pins facing west.
 set macros {}
 foreach inst [$block getInsts] {
@@ -175,8 +175,8 @@ if {$design eq "context_store"} {
   foreach {a b} $srams {
     set a_box [$a getBBox]
     set b_box [$b getBBox]
-    if {[$a getOrient] ne "R0" || [$b getOrient] ne "R0"} {
-      fail "[$a getName] and [$b getName] are not both R0"
+    if {[$a getOrient] ne "MX" || [$b getOrient] ne "R0"} {
+      fail "[$a getName] is [$a getOrient] and [$b getName] [$b getOrient], not MX above R0"
     } elseif {[$a_box xMin] != [$b_box xMin] || [$a_box yMin] <= [$b_box yMax] ||
               [um [expr {[$a_box yMin] - [$b_box yMax]}]] > 5} {
       fail "[$a getName] does not stand right above [$b getName]"
