@@ -128,8 +128,11 @@ if {!$test_inputs_held} {
 # ASYNCHRONOUS INPUTS
 # The raw reset is asynchronous to core_clk. It reaches the synchronizer's clear pins, and in
 # shift and capture every register, so it is bounded to one period and has no hold check. Its
-# input delay only marks the port as driven.
+# input delay only marks the port as driven, and is given against the clock's edge at the port,
+# not against the registers' mean arrival: -ignore_clock_latency leaves the reference pin's
+# arrival in the input delay, so with the tree built the bound lost the whole insertion delay
+# (the routed partition of routing trial 6 missed it by 190 ps in shift and capture).
 set reset_port [ports_matching core_rst_n]
-set_input_delay {*}$core_outside 0 $reset_port
+set_input_delay -clock core_clk 0 $reset_port
 set_max_delay 1111 -ignore_clock_latency -from $reset_port
 set_false_path -hold -from $reset_port

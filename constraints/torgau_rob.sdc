@@ -162,10 +162,14 @@ if {!$test_inputs_held} {
 # ASYNCHRONOUS RESETS
 # Each raw reset is asynchronous to every clock. It reaches its synchronizer's clear pins, the
 # TAP's own clear pins, and in shift and capture every register, so it is bounded to one core
-# period and has no hold check. The input delays only mark the ports as driven.
-set_input_delay {*}$core_outside 0 [ports_matching core_rst_n]
-set_input_delay {*}$axi_outside 0 [ports_matching axi_rst_n]
-set_input_delay {*}$tck_outside 0 [ports_matching trst_n]
+# period and has no hold check. The input delays only mark the ports as driven, and are given
+# against each clock's edge at its port, not against the registers' mean arrival:
+# -ignore_clock_latency leaves the reference pin's arrival in the input delay, so with the tree
+# built the bound lost the whole insertion delay (routing trial 1: the core reset synchronizer,
+# 26 ps of wire from the port, missed it by 158.5 ps, the east one by 562.8 ps).
+set_input_delay -clock core_clk 0 [ports_matching core_rst_n]
+set_input_delay -clock axi_clk 0 [ports_matching axi_rst_n]
+set_input_delay -clock tck 0 [ports_matching trst_n]
 set reset_ports [ports_matching {core_rst_n axi_rst_n trst_n}]
 set_max_delay 1111 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

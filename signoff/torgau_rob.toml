@@ -1,5 +1,8 @@
 include = ["signoff/torgau_rob.limits.toml", "signoff/torgau_rob.bumps.toml"]
 design = "design.json"
+# axi_clk is divided from core_clk outside the block with rising edges aligned (Specification,
+# Clocks, resets and modes), and the SDC times the two against each other.
+related_clocks = [["axi_clk", "core_clk"]]
 
 [files]
 synth = "build/flow-torgau_rob/results/asap7/torgau_rob/base/1_2_yosys.v"
@@ -56,3 +59,45 @@ input_ns = [0.0, 0.222]
 output_ns = [0.0, 0.222]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
+
+# CROSSINGS
+# In capture, test mode passes each raw reset around its synchronizer, so the tester resets every
+# register directly while the clocks stand still.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["capture"]
+reason = "test mode bypasses the reset synchronizers in capture; the tester changes the raw resets only with the clocks stopped"
+
+# Each partition takes the raw reset at its own pin and releases it through its own two-stage
+# synchronizer, which the partition's sign-off lists.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_store*.core_rst_n"]
+reason = "the context store's raw reset input, synchronized inside the partition"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+reason = "asserted asynchronously, released through the two-stage reset synchronizers of core_clk (west and east) and axi_clk"
+
+# IEEE 1149.1 clears the TAP controller asynchronously with TRST*, which the tester releases with
+# TCK stopped and TMS high, so the controller leaves Test-Logic-Reset only on a later TCK edge.
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 TRST* clears the TAP controller asynchronously; it is released with TCK stopped and TMS high"
+
+# The TAP's BIST request, and BIST busy and done back to the TAP, each pass a two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_request", "u_bist.done", "u_bist.dispatch_hold"]
+reason = "single control bits between tck and core_clk, each through a two-flop synchronizer"
+
+# The TAP captures the BIST fail bits only while the synchronized done is set, and the BIST
+# controller holds them from done until the next start.
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.fail"]
+reason = "held from BIST done until the next start; the TAP captures them only behind done, which a two-flop synchronizer brings into tck"
