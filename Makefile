@@ -156,3 +156,15 @@ flat-timing:
 
 clean:
 	rm -rf build/flow-* build/signoff
+
+# SCAN REPORT
+# Chains at each level, with the scan wire judged by routed metal on the final database
+.PHONY: scan-report
+scan-report:
+	status=0; \
+	for level in $(LEVELS); do \
+	  results=build/flow-$$level/results/asap7/$$level/base; \
+	  SCAN_WIRE=routed SCAN_ODB=$$results/6_final.odb SCAN_CHAIN_FILE=$$results/$${level}_scan_chains.txt \
+	    openroad -no_init -threads 2 -exit scripts/scan_report.tcl || status=1; \
+	done; \
+	exit $$status

@@ -21,16 +21,17 @@ proc distance {from to} {
   expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
 
-# Sinks of a net through buffers and inverters, each with the number of inverters passed
-proc sinks {net} {
+# Sinks of a net through buffers and inverters, each with the number of inverters passed and
+# the hops (net, driving pin, load pin) that lead to it
+proc sinks {net {driver NULL}} {
   set found {}
-  set queue [list [list $net 0]]
+  set queue [list [list $net 0 {} $driver]]
   while {[llength $queue]} {
     set queue [lassign $queue entry]
-    lassign $entry net inversions
+    lassign $entry net inversions hops driver
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend found [list PORT $bterm [$bterm getName] $inversions]
+        lappend found [list PORT $bterm [$bterm getName] $inversions [linsert $hops end [list $net $driver $bterm]]]
       }
     }
     foreach iterm [$net getITerms] {
@@ -40,18 +41,212 @@ proc sinks {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
+      set hop [list $net $driver $iterm]
       if {[regexp {^(BUF|HB|INV)} $master kind] || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
         set kind [expr {[string match INV* $master] ? "INV" : "BUF"}]
-        set next [[$inst findITerm Y] getNet]
+        set output [$inst findITerm Y]
+        set next [$output getNet]
         if {$next ne "NULL"} {
-          lappend queue [list $next [expr {$inversions + ($kind eq "INV")}]]
+          lappend queue [list $next [expr {$inversions + ($kind eq "INV")}] [linsert $hops end $hop] $output]
         }
       } else {
-        lappend found [list INST $inst [[$iterm getMTerm] getName] $inversions]
+        lappend found [list INST $inst [[$iterm getMTerm] getName] $inversions [linsert $hops end $hop]]
       }
     }
   }
   return $found
+}
+
+proc pin_name {term} {
+  if {[string match *dbBTerm $term]} {
+    return [$term getName]
+  }
+  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+
+# Shapes on routing layers, grown by half the wire width so that a wire whose edge lands on the
+# pin reaches it
+proc pin_shapes {term} {
+  set shapes {}
+  if {[string match *dbBTerm $term]} {
+    foreach bpin [$term getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  } else {
+    foreach geometry [$term getGeometries] {
+      lassign $geometry layer rect
+      lappend shapes [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  set grown {}
+  foreach shape $shapes {
+    lassign $shape layer x1 y1 x2 y2
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set margin [expr {[$layer getWidth] / 2}]
+    lappend grown [list [$layer getName] [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+  }
+  return $grown
+}
+
+# Routed metal from one pin of a net to another, along the net's wire
+# The wire is read as a graph of points. Vias add no length, and every pin of the net is a node
+# joined at no length to the wire points on its shapes, because the router can pass through pin
+# metal. Returns {ok length} or {miss reason}.
+proc routed_wire {net driver load} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return [list miss "net [$net getName] has no routed wire"]
+  }
+
+  # Segments and vias
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set segments {}
+  set vias {}
+  set last {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+      set last [list [[$decoder getLayer] getName] {*}[lrange [$decoder getPoint] 0 1]]
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [list [[$decoder getLayer] getName] {*}[lrange [$decoder getPoint] 0 1]]
+      if {[llength $last] && [lindex $last 0] eq [lindex $point 0] && $last ne $point} {
+        lappend segments [list {*}$last {*}[lrange $point 1 2]]
+      }
+      set last $point
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      if {[llength $last]} {
+        lassign $last -> x y
+        lappend vias [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName] $x $y]
+        set last [list [[$decoder getLayer] getName] $x $y]
+      }
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+
+  # Points where wires meet or touch a pin
+  set points {}
+  foreach segment $segments {
+    lassign $segment layer x1 y1 x2 y2
+    lappend points [list $layer $x1 $y1] [list $layer $x2 $y2]
+  }
+  foreach via $vias {
+    lassign $via bottom top x y
+    lappend points [list $bottom $x $y] [list $top $x $y]
+  }
+  foreach first $segments {
+    lassign $first layer x1 y1 x2 y2
+    if {$y1 != $y2} {
+      continue
+    }
+    foreach second $segments {
+      lassign $second other u1 v1 u2 v2
+      if {$other eq $layer && $u1 == $u2 && $v1 != $v2 &&
+          $u1 >= min($x1, $x2) && $u1 <= max($x1, $x2) && $y1 >= min($v1, $v2) && $y1 <= max($v1, $v2)} {
+        lappend points [list $layer $u1 $y1]
+      }
+    }
+  }
+  set terms [concat [$net getITerms] [$net getBTerms]]
+  foreach term $terms {
+    dict set shapes $term [pin_shapes $term]
+    foreach shape [dict get $shapes $term] {
+      lassign $shape layer left bottom right top
+      foreach segment $segments {
+        lassign $segment other x1 y1 x2 y2
+        if {$other ne $layer || max($x1, $x2) < $left || min($x1, $x2) > $right || max($y1, $y2) < $bottom || min($y1, $y2) > $top} {
+          continue
+        }
+        set x [expr {min(max(($left + $right) / 2, min($x1, $x2), $left), max($x1, $x2), $right)}]
+        set y [expr {min(max(($bottom + $top) / 2, min($y1, $y2), $bottom), max($y1, $y2), $top)}]
+        lappend points [list $layer $x $y]
+      }
+    }
+  }
+  set points [lsort -unique $points]
+
+  # Edges
+  set rows {}
+  set columns {}
+  foreach point $points {
+    lassign $point layer x y
+    dict lappend rows "$layer $y" $x
+    dict lappend columns "$layer $x" $y
+  }
+  set edges {}
+  foreach segment $segments {
+    lassign $segment layer x1 y1 x2 y2
+    if {$y1 == $y2} {
+      set along [lsort -integer -unique [lmap x [dict get $rows "$layer $y1"] {
+        expr {$x >= min($x1, $x2) && $x <= max($x1, $x2) ? $x : [continue]}}]]
+      set nodes [lmap x $along {list $layer $x $y1}]
+    } else {
+      set along [lsort -integer -unique [lmap y [dict get $columns "$layer $x1"] {
+        expr {$y >= min($y1, $y2) && $y <= max($y1, $y2) ? $y : [continue]}}]]
+      set nodes [lmap y $along {list $layer $x1 $y}]
+    }
+    for {set i 1} {$i < [llength $along]} {incr i} {
+      set length [expr {[lindex $along $i] - [lindex $along $i-1]}]
+      dict lappend edges [lindex $nodes $i-1] [lindex $nodes $i] $length
+      dict lappend edges [lindex $nodes $i] [lindex $nodes $i-1] $length
+    }
+  }
+  foreach via $vias {
+    lassign $via bottom top x y
+    dict lappend edges [list $bottom $x $y] [list $top $x $y] 0
+    dict lappend edges [list $top $x $y] [list $bottom $x $y] 0
+  }
+  foreach term $terms {
+    foreach shape [dict get $shapes $term] {
+      lassign $shape layer left bottom right top
+      foreach point $points {
+        lassign $point other x y
+        if {$other eq $layer && $x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+          dict lappend edges [list pin $term] $point 0
+          dict lappend edges $point [list pin $term] 0
+        }
+      }
+    }
+  }
+  foreach term [list $driver $load] {
+    if {![dict exists $edges [list pin $term]]} {
+      return [list miss "pin [pin_name $term] is not reached by the wire of net [$net getName]"]
+    }
+  }
+
+  # Shortest path from driver to load
+  set source [list pin $driver]
+  set target [list pin $load]
+  set reach [dict create $source 0]
+  set open [list $source]
+  while {[llength $open]} {
+    set nearest [lindex $open 0]
+    foreach node $open {
+      if {[dict get $reach $node] < [dict get $reach $nearest]} {
+        set nearest $node
+      }
+    }
+    if {$nearest eq $target} {
+      return [list ok [dict get $reach $target]]
+    }
+    set open [lsearch -all -inline -exact -not $open $nearest]
+    foreach {next length} [dict get $edges $nearest] {
+      set total [expr {[dict get $reach $nearest] + $length}]
+      if {![dict exists $reach $next]} {
+        lappend open $next
+        dict set reach $next $total
+      } elseif {$total < [dict get $reach $next]} {
+        dict set reach $next $total
+      }
+    }
+  }
+  return [list miss "wire of net [$net getName] is open between [pin_name $driver] and [pin_name $load]"]
 }
 
 # Clock port behind a clock pin, through buffers, inverters and clock gates
@@ -83,6 +278,12 @@ proc is_first_stage {inst} {
   expr {[string match *.stage1\$* $name] || [string match *.stage1 $name]}
 }
 
+# SCAN_WIRE=routed judges the scan wire by routed metal instead of the straight line between cells.
+set wire_mode [expr {[info exists ::env(SCAN_WIRE)] ? $::env(SCAN_WIRE) : "straight"}]
+if {$wire_mode ni {straight routed}} {
+  fail "SCAN_WIRE is $wire_mode, not straight or routed"
+}
+
 # TRACE
 # Each free scan input is followed from pin to pin to a scan output. Scan inputs that feed a
 # partition belong to that partition's own chains.
@@ -109,13 +310,16 @@ foreach bterm [lsort -dictionary [lmap port [$block getBTerms] {$port getName}]]
   }
 
   set cells {}
-  set point [center [$block findBTerm $bterm]]
+  set driver [$block findBTerm $bterm]
+  set point [center $driver]
   set wire 0
+  set routed 0
+  set measured 0
   set inversions 0
   set end ""
   while {$end eq ""} {
     set next {}
-    foreach sink [sinks $net] {
+    foreach sink [sinks $net $driver] {
       lassign $sink kind object pin passed
       if {$kind eq "PORT" && [string match scan_out* $pin]} {
         lappend next $sink
@@ -129,8 +333,27 @@ foreach bterm [lsort -dictionary [lmap port [$block getBTerms] {$port getName}]]
       set end broken
       break
     }
-    lassign [lindex $next 0] kind object pin passed
+    lassign [lindex $next 0] kind object pin passed hops
     incr inversions $passed
+
+    # Routed wire of the connection, summed over its buffered hops
+    set length 0
+    foreach hop $hops {
+      lassign [routed_wire {*}$hop] status value
+      if {$status ne "ok"} {
+        set length ""
+        if {$wire_mode eq "routed"} {
+          fail "chain $index connection [expr {[llength $cells] + 1}]: $value"
+        }
+        break
+      }
+      incr length $value
+    }
+    if {$length ne ""} {
+      incr routed $length
+      incr measured
+    }
+
     if {$kind eq "PORT"} {
       set drivers 0
       foreach iterm [[$object getNet] getITerms] {
@@ -155,18 +378,19 @@ foreach bterm [lsort -dictionary [lmap port [$block getBTerms] {$port getName}]]
       break
     }
     if {[string match DLL* [[$object getMaster] getName]]} {
-      set net [[$object findITerm Q] getNet]
+      set driver [$object findITerm Q]
     } else {
       incr inversions
-      set net [[$object findITerm QN] getNet]
+      set driver [$object findITerm QN]
     }
+    set net [$driver getNet]
     if {$net eq "NULL"} {
       fail "chain from $bterm ends open at [$object getName]"
       set end broken
     }
   }
   if {$end ne "broken"} {
-    dict set chains $index [list $bterm $end $cells $wire $inversions]
+    dict set chains $index [list $bterm $end $cells $wire $inversions $routed $measured]
   }
 }
 
@@ -177,6 +401,8 @@ set lengths {}
 set latches 0
 set total_wire 0
 set connections 0
+set total_routed 0
+set routed_connections 0
 # The chain file lists the same chains in the same order
 set listed_cells {}
 if {[info exists ::env(SCAN_CHAIN_FILE)]} {
@@ -198,7 +424,7 @@ if {[info exists ::env(SCAN_CHAIN_FILE)]} {
   close $stream
 }
 dict for {index chain} $chains {
-  lassign $chain start end cells wire inversions
+  lassign $chain start end cells wire inversions routed measured
   set flops 0
   set previous "NULL"
   set previous_domain ""
@@ -245,8 +471,14 @@ dict for {index chain} $chains {
   lappend lengths $flops
   incr total_wire $wire
   incr connections [expr {[llength $cells] + 1}]
-  puts [format "chain %2d  %-12s %-13s %5d flops  %d latches  %s  %.1f um" $index $start $end $flops \
-    [expr {[llength $cells] - $flops}] [expr {$inversions % 2 ? "inverting" : "true     "}] [ord::dbu_to_microns $wire]]
+  incr total_routed $routed
+  incr routed_connections $measured
+  set routed_note [format "%.1f um routed" [ord::dbu_to_microns $routed]]
+  if {$measured != [llength $cells] + 1} {
+    append routed_note " over $measured of [expr {[llength $cells] + 1}] connections"
+  }
+  puts [format "chain %2d  %-12s %-13s %5d flops  %d latches  %s  %.1f um straight-line  %s" $index $start $end $flops \
+    [expr {[llength $cells] - $flops}] [expr {$inversions % 2 ? "inverting" : "true     "}] [ord::dbu_to_microns $wire] $routed_note]
   if {[info exists ::env(SCAN_CHAIN_FILE)]} {
     if {![dict exists $listed_cells $index]} {
       fail "chain $index is not in the chain file"
@@ -277,13 +509,27 @@ if {[llength $lengths]} {
   set longest [tcl::mathfunc::max {*}$lengths]
   set spread [expr {$shortest ? 100.0 * ($longest - $shortest) / $shortest : 100.0}]
   set average [expr {[ord::dbu_to_microns $total_wire] / $connections}]
-  puts [format "scan_report %s: %d chains, %d to %d flops, spread %.2f%%, %.2f um a connection over %d, %d lockup latches" \
-    $design [dict size $chains] $shortest $longest $spread $average $connections $latches]
+  if {$routed_connections} {
+    set routed_average [expr {[ord::dbu_to_microns $total_routed] / $routed_connections}]
+    set routed_note [format "%.2f um routed over %d" $routed_average $routed_connections]
+  } else {
+    set routed_note "no routed wire"
+  }
+  puts [format "scan_report %s: %d chains, %d to %d flops, spread %.2f%%, %.2f um a connection straight-line over %d, %s, %d lockup latches" \
+    $design [dict size $chains] $shortest $longest $spread $average $connections $routed_note $latches]
   if {$spread > 2.0} {
     fail [format "chain lengths spread %.2f%%, more than 2%%" $spread]
   }
-  if {$average >= 5.0} {
-    fail [format "scan connections average %.2f um, not under 5 um" $average]
+
+  # Judged scan wire
+  if {$wire_mode eq "routed"} {
+    if {$routed_connections == 0} {
+      fail "no scan connection has routed wire"
+    } elseif {$routed_average >= 5.0} {
+      fail [format "scan connections average %.2f um of routed wire, not under 5 um" $routed_average]
+    }
+  } elseif {$average >= 5.0} {
+    fail [format "scan connections average %.2f um straight-line, not under 5 um" $average]
   }
 }
 if {$faults} {
