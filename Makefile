@@ -87,6 +87,7 @@ signoff:
 	$(MAKE) --no-print-directory xcheck NETLIST=$(TOP_FINAL)/6_final.odb PARTITION=$(STORE_FINAL)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory bist-sim NETLIST=$(TOP_FINAL)/6_final.odb PARTITION=$(STORE_FINAL)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory shares-context_store shares-torgau_rob || status=1; \
+	$(MAKE) --no-print-directory scan-report || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	exit $$status
 

@@ -48,7 +48,7 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). Timing is 
 | Partition utilization | 52% | 51.7% at placement, 55.5% routed (outside 52% within 3 points, after the tree and hold repair) | context_store routing trial 6, `scripts/check_floorplan.tcl` |
 | Top channels | at most 12 um | the floorplan check passes in the 642.654 x 320.760 um outline | torgau_rob placement 9 |
 | Scan chains | 16 a level, lengths within 2% | partition 16 of 526 to 527 flops (0.19%), top 16 of 459 to 460 (0.22%) | context_store routing trial 6, torgau_rob placement 9 |
-| Scan wire | under 5 um a connection, routed | partition 2.91 um, top 3.50 um, straight-line; routed wire not measured | context_store routing trial 6 (routed placement), torgau_rob placement 9 |
+| Scan wire | under 5 um a connection, routed | partition 3.35 um routed (2.91 um straight-line); top 3.50 um straight-line, not routed yet | context_store routing trial 6 (`SCAN_WIRE=routed scripts/scan_report.tcl`), torgau_rob placement 9 |
 | Setup and hold, every mode, SS and FF | closed | partition routed with its routing violations left in: setup -150.0 ps in `func` at SS (1,340 endpoints), -15.3 ps at TT, hold -19.0 ps at FF, -190.0 ps from the raw reset in `shift` and `capture`; routing trial 7 at global route -74.1 ps in the flow's mode | context_store routing trial 6, whole sign-off run; routing trial 7 |
 | SLVT share | at most 35% of cells | partition 8.9% routed, 10.4% at global route | context_store routing trials 6 and 7, `scripts/cell_shares.tcl` |
 | Hold buffers | under 10% of cell area | partition routed 11.9% (BUFx2, not met); 7.6% at global route with HB delay cells | context_store routing trials 6 and 7, `scripts/cell_shares.tcl` |
@@ -125,6 +125,7 @@ both levels. Other targets:
 | `make xcheck`, `make bist-sim` | four-state check of the control outputs, and BIST from the TAP and AXI, on RTL or netlists |
 | `make shares-context_store` | SLVT and hold-buffer shares of a database |
 | `make flat-timing` | both levels timed flat in every mode and corner, from the final netlists and SPEF (`FLAT_PARASITICS=placement` estimates from placed databases) |
+| `make scan-report` | chains, lockup latches and scan wire of each level's final database, the wire measured as routed metal from each scan driver to its load |
 | `make bumps` | the top's IR sources, one a bump, from its power grid |
 | `make chains` | copies the scan chain definitions that the flow writes into scan/ (now those of context_store routing trial 4 and torgau_rob placement 5) |
 | `make signoff` | both levels to GDS, the whole sign-off run, and the project's own scripts on the final netlists |
