@@ -70,7 +70,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {80 40}
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 15
-export TNS_END_PERCENT = 100
+# Setup repair works on the worst fifth of the violating endpoints. With all of them the repair
+# after the tree took 95 of the stage's 110 minutes and ended with 628 endpoints open (routing
+# trial 1).
+export TNS_END_PERCENT = 20
 
 # CLOCK TREE
 # Repair after the tree is left to the hook, which reads the SDC again so that the port delays
