@@ -90,3 +90,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_grt.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_final.tcl
+
+# GDS
+# The partition's own GDS goes into the top's, kept as a cell. The kit ships no layout for the
+# fakeram and fakeregfile macros, which stay empty cells.
+export ADDITIONAL_GDS = $(STORE_VIEWS)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
