@@ -121,7 +121,11 @@ estimate_parasitics -placement
 # REPAIR
 # Hold repair at the partition's wide inputs needs more buffers than the resizer's default share of
 # 20% of the instances, about 18% in routing trial 5 on top of the other repairs.
-repair_timing_helper -max_buffer_percent 30
+if {[info exists ::env(REPAIR_HOLD_ONLY)] && $::env(REPAIR_HOLD_ONLY)} {
+  repair_timing_helper -hold -max_buffer_percent 30
+} else {
+  repair_timing_helper -max_buffer_percent 30
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

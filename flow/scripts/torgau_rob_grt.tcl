@@ -3,3 +3,12 @@
 # most of it on the total slack of endpoints that miss by a few picoseconds. The top repairs its
 # worst fifth of violating endpoints here as after the tree, and skips the last-gasp pass.
 set ::env(SKIP_LAST_GASP) 1
+
+# HOLD-ONLY REPAIR
+# With REPAIR_HOLD_ONLY the timing repair of this stage fixes hold alone; repair_design still runs.
+if {[info exists ::env(REPAIR_HOLD_ONLY)] && $::env(REPAIR_HOLD_ONLY)} {
+  rename ::repair_timing_helper ::repair_timing_helper_both
+  proc ::repair_timing_helper {args} {
+    ::repair_timing_helper_both -hold {*}$args
+  }
+}

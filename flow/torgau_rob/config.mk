@@ -74,6 +74,11 @@ export HOLD_SLACK_MARGIN = 15
 # after the tree took 95 of the stage's 110 minutes and ended with 628 endpoints open (routing
 # trial 1).
 export TNS_END_PERCENT = 20
+# After the tree and at global route only hold is repaired. The setup misses after the tree run
+# from the partitions' read_hold outputs through the egress arbiter to the link regfiles' read
+# address, and 50 minutes of setup repair moved the worst of them from -303.4 to -302.1 ps
+# (routing trial 2).
+export REPAIR_HOLD_ONLY = 1
 
 # CLOCK TREE
 # Repair after the tree is left to the hook, which reads the SDC again so that the port delays
