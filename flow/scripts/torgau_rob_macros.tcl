@@ -26,8 +26,10 @@ set core_bottom [ord::dbu_to_microns [$core yMin]]
 # Two rows of two with a 12 um channel between them and between the columns. The north row is
 # mirrored so that its processor pins face the north edge and its inner edge faces the channel.
 # Origins are set exactly so that every partition pin lands on a top track: x on the M5 pitch,
-# y on the M4 pitch, and a mirrored copy half an M4 pitch off it, which takes 24 nm from the
-# channel between the rows.
+# y on the M4 pitch for the south row, and for the mirrored north row where its pins, mirrored
+# about the partition's height, meet the same tracks. With the north row half an M4 pitch low
+# (routing trial 2), every M4 pin of the mirrored copies lay between tracks (DRT-0418), and one of
+# them had no access point at all (DRT-0073, u_store0/dsp_in_context[0]).
 set stores [instances_of context_store 4]
 set store_master [[$block findInst [lindex $stores 0]] getMaster]
 set store_width [ord::dbu_to_microns [$store_master getWidth]]
@@ -36,7 +38,14 @@ set pitch 0.048
 set west_band 24.0
 set channel 12.0
 set south_y [expr {round(($die_height - 2 * $store_height - $channel) / 2 / $pitch) * $pitch}]
-set north_y [expr {$south_y + $store_height + $channel - $pitch / 2}]
+set m4_offset [lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY] 0]
+set pitch_dbu [ord::microns_to_dbu $pitch]
+set south_dbu [ord::microns_to_dbu $south_y]
+set height_dbu [$store_master getHeight]
+set mirrored [expr {(2 * $m4_offset - $height_dbu - $south_dbu) % $pitch_dbu}]
+set north_dbu [expr {$south_dbu + $height_dbu + [ord::microns_to_dbu $channel]}]
+set north_dbu [expr {$north_dbu - ($north_dbu - $mirrored) % $pitch_dbu}]
+set north_y [ord::dbu_to_microns $north_dbu]
 set east_x [expr {round(($west_band + $store_width + $channel) / $pitch - 0.5) * $pitch}]
 place_macro -macro_name [lindex $stores 0] -location [list $west_band $north_y] -orientation MX -exact
 place_macro -macro_name [lindex $stores 1] -location [list $east_x $north_y] -orientation MX -exact
