@@ -1,7 +1,14 @@
 # REPAIR EFFORT AT GLOBAL ROUTE
 # The partition's repair at global route took 59 minutes of its 92-minute stage (routing trial 6),
 # most of it on the total slack of endpoints that miss by a few picoseconds. The top repairs its
-# worst fifth of violating endpoints here, without the last-gasp pass; the tree's repair has
-# already worked on every endpoint.
-set ::env(TNS_END_PERCENT) 20
+# worst fifth of violating endpoints here as after the tree, and skips the last-gasp pass.
 set ::env(SKIP_LAST_GASP) 1
+
+# HOLD-ONLY REPAIR
+# With REPAIR_HOLD_ONLY the timing repair of this stage fixes hold alone; repair_design still runs.
+if {[info exists ::env(REPAIR_HOLD_ONLY)] && $::env(REPAIR_HOLD_ONLY)} {
+  rename ::repair_timing_helper ::repair_timing_helper_both
+  proc ::repair_timing_helper {args} {
+    ::repair_timing_helper_both -hold {*}$args
+  }
+}

@@ -70,7 +70,15 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {80 40}
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 15
-export TNS_END_PERCENT = 100
+# Setup repair works on the worst fifth of the violating endpoints. With all of them the repair
+# after the tree took 95 of the stage's 110 minutes and ended with 628 endpoints open (routing
+# trial 1).
+export TNS_END_PERCENT = 20
+# After the tree and at global route only hold is repaired. The setup misses after the tree run
+# from the partitions' read_hold outputs through the egress arbiter to the link regfiles' read
+# address, and 50 minutes of setup repair moved the worst of them from -303.4 to -302.1 ps
+# (routing trial 2).
+export REPAIR_HOLD_ONLY = 1
 
 # CLOCK TREE
 # Repair after the tree is left to the hook, which reads the SDC again so that the port delays
@@ -87,3 +95,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_grt.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_final.tcl
+
+# GDS
+# The partition's own GDS goes into the top's, kept as a cell. The kit ships no layout for the
+# fakeram and fakeregfile macros, which stay empty cells.
+export ADDITIONAL_GDS = $(STORE_VIEWS)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
