@@ -77,3 +77,10 @@ export POST_CTS_TCL = $(STORE_REPO)/flow/scripts/cts_repair.tcl
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(STORE_REPO)/flow/scripts/context_store_grt.tcl
+
+# DETAILED ROUTE
+# Two search-and-repair iterations after the first: in routing trial 9 iteration 0 left 29,859
+# violations and iteration 1 8,015, and each later iteration takes about 40 minutes at ten
+# threads for a few hundred fewer. The routed database is dirty by this cap, and its DRC count is
+# listed, not hidden.
+export DETAILED_ROUTE_END_ITERATION ?= 2
