@@ -35,7 +35,8 @@ proc pin_edge {bterm} {
   return inside
 }
 
-# Port that drives a net, through any buffers that placement added.
+# Port that drives a net, through any buffers or hold delay cells that the flow added: from the
+# tree on, hold repair may put an HB cell at the root of scan_en (routing trial 9).
 proc driving_port {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -43,7 +44,7 @@ proc driving_port {net} {
     }
     set next "NULL"
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
         set next [[[$iterm getInst] findITerm A] getNet]
       }
     }
