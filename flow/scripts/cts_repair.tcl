@@ -126,7 +126,10 @@ if {[info exists ::env(REPAIR_HOLD_ONLY)] && $::env(REPAIR_HOLD_ONLY)} {
 } else {
   repair_timing_helper -max_buffer_percent 30
 }
-detailed_placement
+# The legalization after the repair has the configured reach (LEGALIZE_ARGS), wider than the
+# placement stage's: with the default 27 um, 208 to 254 of the top's hold buffers in the strip
+# between the south partitions and the die edge found no free site (DPL-0036, routing trial 3).
+detailed_placement {*}[env_var_or_empty LEGALIZE_ARGS]
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

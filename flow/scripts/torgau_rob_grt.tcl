@@ -12,3 +12,16 @@ if {[info exists ::env(REPAIR_HOLD_ONLY)] && $::env(REPAIR_HOLD_ONLY)} {
     ::repair_timing_helper_both -hold {*}$args
   }
 }
+
+# LEGALIZATION REACH
+# The stage legalizes after each repair with the detailed placer's default reach of 27 um, short
+# of the free rows for the port and hold buffers crowded along the south and east edges (post-tree
+# repair of routing trial 3: 254 cells unplaced, DPL-0036). A call without options gets the
+# configured reach (LEGALIZE_ARGS).
+rename ::detailed_placement ::detailed_placement_default
+proc ::detailed_placement {args} {
+  if {[llength $args] == 0} {
+    set args [env_var_or_empty LEGALIZE_ARGS]
+  }
+  ::detailed_placement_default {*}$args
+}

@@ -67,6 +67,14 @@ export POST_RESIZE_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_resized.tcl
 # edge, and the nearest free rows lie 33 um west of it, beyond the detailed placer's default reach
 # of 27 um (57 cells unplaced, DPL-0036).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {80 40}
+# The flow passes DETAIL_PLACEMENT_ARGS to the placement stage only, so the legalizations after the
+# post-tree and global-route repairs take their reach from LEGALIZE_ARGS. After the tree, the hold
+# buffers of the processor inputs fill the 2.6 um strip between the south partitions and the die
+# edge, whose nearest free rows are the west band and the channel between the partition columns,
+# up to 160 um along the strip (with the default reach of 27 um, 208 to 254 cells unplaced after
+# the post-tree repair, routing trial 3). Cells that find a site nearer keep it; the reach only
+# sets how far the placer may look.
+export LEGALIZE_ARGS = -max_displacement {300 100}
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 15
