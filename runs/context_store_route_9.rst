@@ -3,7 +3,13 @@ context_store routing trial 9
 
 Routing trial 7's flow with the partition's clock pin centred on an M5 track, and a floorplan
 that spreads the read-data corner at the top of each SRAM stack. Figures are at SS with
-typical-only SRAM views, so they are estimates. Eight threads.
+typical-only SRAM views, so they are estimates. Eight threads to global routing, ten after it.
+
+The trial was built twice from the same files: first to global routing, then again from synthesis
+on the main line (commit d2867e6, which adds only the cap on detailed routing), through detailed
+routing, fill, GDS and a whole sign-off run. The second build repeated the first to the last
+figure through global routing (wire length 1,133,859 um, setup -10.352 ps over 6 endpoints, hold
++13.973 ps).
 
 Routing trial 8, the same flow with the old floorplan, was taken to global route only. It is
 the baseline below.
@@ -66,3 +72,71 @@ with its repair took 22 minutes (45 in trial 8)::
     cell_shares: 5099 hold buffers, 520.2 of 6643.3 um2 (7.8%, limit 10.0%)
 
 The tree taps the SRAM columns 125 to 150 ps before the registers' median (388 ps).
+
+Detailed routing
+----------------
+
+Detailed routing ran its first three iterations, as the configuration now caps it
+(``DETAILED_ROUTE_END_ITERATION``), at ten threads in 1 hour 52 minutes and 26.9 GB::
+
+    iteration 0   29,859 violations   (trial 6: 44,725)
+    iteration 1    8,015              (trial 6: 16,662)
+    iteration 2    7,196              (trial 6: 16,718)
+    Total wire length = 1039097 um.
+    Total number of vias = 657900.
+
+The routing check of the sign-off run reads the same 7,196. By type: end-of-line keep-out 2,952,
+metal spacing 1,544, shorts 1,180, end-of-line spacing 755, cut spacing 335, cut shorts 47. By
+layer: M3 2,983, M2 2,277, M4 1,253, M5 281, vias 382. 3,948 of the markers name an SRAM's read
+data (``b_rdata`` 2,389, ``a_rdata`` 1,559), and 1,515 name a supply net. Across the die, 1,954
+lie in the return band (y 100 to 120 um) and most of the rest in the four stack columns
+(x 60 to 80, 120 to 140 and 180 to 200 um) and along the south band (y 10 to 30 um, 999 at
+y 20 to 30 um). SRAM B still stands in R0, so its read data leave at its bottom and climb the whole
+stack to the return band: the mirrored A halved the corner of trial 6, and B's read data are now
+the larger share.
+
+Final stage
+-----------
+
+Fill, the final report, SPEF and GDS took 6 minutes. From the final database (the project's own
+scripts, each on ``6_final.odb`` of this build)::
+
+    check_floorplan: utilization 54.6% of a 236.9 x 148.5 um core, 45954 instances  -> ok
+    check_floorplan: 8427 scan enables driven from scan_en over 233 nets
+    check_floorplan: context_store passes
+    cell_shares: 41805 cells, 3892 SLVT (9.3%, limit 35.0%)
+    cell_shares: 5099 hold buffers, 520.2 of 6643.3 um2 (7.8%, limit 10.0%)
+    cell_shares: PASS
+    scan_report context_store: 16 chains, 526 to 527 flops, spread 0.19%, 3.13 um a connection
+      straight-line over 8459, 3.48 um routed over 8459, 16 lockup latches
+    scan_report: context_store passes
+    scan shift: PASS, 16 chains, 1070 cycles, 8693 bits compared
+    xcheck: 24 headers in, 24 out, 0 unknown samples of control outputs (top RTL, this netlist)
+    bist: PASS, 40 of 40 macros pass from the TAP and from AXI (top RTL, this netlist)
+
+The floorplan check first failed every scan flop on this database ("8427 scan flops not enabled
+from scan_en"): hold repair at global route had put an HB4xp67 delay cell at the root of
+``scan_en``, and the check traced the enable back to its port through buffers only. It now passes
+delay cells too; with one flop's SE cut on a copy of the database it still fails that flop.
+
+The partition's views for the top (abstract and Liberty, one corner a session, with the final
+SPEF) were written from this database.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/context_store.toml -j 8 --record`` on this database, with the pending list of
+routing trial 6, gave::
+
+    PASS  lock, placement, size, design, structure, grid, equiv, macros, crossings (9 of 9),
+          coverage, parasitics, corners, bench, power, rtl, gatesim, ir, mutants
+    OPEN  lvs          447 shorts (trial 6: 625), from the routing violations left in
+    OPEN  routing      7,196 router violations left
+    OPEN  drc          9 rules break in the 77 of 384 windows checked: M4.S.2 80, M4.AUX.3 70,
+                       M4.S.1 62, M5.S.2 20, V4.S.1-2-3 20, V3.S.2 4, V5.S.1-2-3 3, M2.S.6 2,
+                       V3.S.1 1, 262 in all (trial 6: 12 rules, 960)
+    OPEN  electrical   slew over the limit on 280 pins at SS, 99 at TT, 105 at FF; worst
+                       place14997/A 0.449 ns and _30299_/A2 0.444 ns against 0.32 ns
+    OPEN  slack        setup/func/SS and setup/bist/SS -71.7 ps (ret_in_valid to
+                       u_return.ret_out_data[5]), 496 of 19,004 endpoints, 8.0 ns in all; every
+                       hold item, both shift and capture items and every TT and FF item pass

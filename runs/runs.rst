@@ -278,3 +278,51 @@ where the stage computes them.
      - 16,718 router violations; 12 DRC rules; 625 LVS shorts
      - 55.5%, hold buffers 11.9%
 
+   * - :doc:`context_store_route_9`, trial 8
+     - global route with repair (old floorplan)
+     - -40.1
+     -
+     - +11.7
+     - 0
+     - not run
+     - hold buffers 8.6%, SLVT 10.9%
+   * - :doc:`context_store_route_9`, global route
+     - global route with repair
+     - -10.4
+     - -17.6
+     - +14.0
+     - 0
+     - not run
+     - hold buffers 7.8%, SLVT 9.3%
+   * - :doc:`context_store_route_9`, routed
+     - detailed route capped after iteration 2, GDS, whole sign-off run
+     - -71.7 (sign-off, ``func``, SS)
+     - -8,007 (sign-off)
+     - +10.4 (sign-off)
+     - 0
+     - 7,196 router violations; 9 DRC rules; 447 LVS shorts
+     - 54.6%, hold buffers 7.8%, SLVT 9.3%
+   * - :doc:`torgau_rob_route_2`, tree
+     - clock tree with hold repair only; global route stopped in pin access
+     - -485.5
+     - -156,000
+     - -47.9
+     -
+     -
+     - 6,715 hold buffers
+   * - :doc:`torgau_rob_route_3`, tree attempt 1
+     - clock tree, legalization failed (715 cells)
+     -
+     -
+     - -133.2
+     -
+     -
+     - views of the partition's tree database
+   * - :doc:`torgau_rob_route_3`, tree attempt 4
+     - clock tree with hold repair only
+     - -522.1
+     - -200,640.2
+     - -55.9
+     -
+     -
+     - 7,276 hold buffers, placed wire +17% in legalization
