@@ -95,6 +95,12 @@ y 20 to 30 um). SRAM B still stands in R0, so its read data leave at its bottom 
 stack to the return band: the mirrored A halved the corner of trial 6, and B's read data are now
 the larger share.
 
+.. figure:: images/context_store_route_9_congestion.png
+
+   The flow's routing congestion map of the final database with the router's 7,196 markers (white),
+   written by the flow's final report and scaled down: the markers run up the west side of each
+   stack, where the pins and SRAM B's climbing read data meet, and along the band above the stacks.
+
 Final stage
 -----------
 
@@ -140,3 +146,51 @@ routing trial 6, gave::
     OPEN  slack        setup/func/SS and setup/bist/SS -71.7 ps (ret_in_valid to
                        u_return.ret_out_data[5]), 496 of 19,004 endpoints, 8.0 ns in all; every
                        hold item, both shift and capture items and every TT and FF item pass
+
+The worst setup path at SS in ``func``, from the sign-off's timing report (clock-tree lines cut)::
+
+    Startpoint: ret_in_valid (input port clocked by core_clk)
+    Endpoint: u_return.ret_out_data[5]$_DFF_P_
+                                  0.6100    1.0051   input external delay
+         44   56.3479    0.0460    0.0237    1.0334 v input2161/Y (BUFx12f_ASAP7_75t_SL)
+          1    1.7906    0.0209    0.1002    1.1336 v _33992_/Y (AND2x2_ASAP7_75t_R)
+          1   17.0892    0.1452    0.0739    1.2075 v g_proc[0].u_return_stage/_618_/Y (AO21x1_ASAP7_75t_SL)
+          1   19.1142    0.1598    0.1154    1.3230 v g_proc[1].u_return_stage/_618_/Y (AO21x1_ASAP7_75t_SL)
+          1   16.8653    0.0910    0.0956    1.4186 v g_proc[2].u_return_stage/_618_/Y (AO21x2_ASAP7_75t_L)
+          1    2.3178    0.0265    0.0583    1.4769 v g_proc[3].u_return_stage/_618_/Y (AO21x1_ASAP7_75t_SL)
+                                            1.4776   data arrival time
+                                  1.4602 ^ u_return.ret_out_data[5]$_DFF_P_/CLK, through u_return.u_row_gate
+                                            1.4059   data required time
+                                           -0.0717   slack (VIOLATED)
+
+Each return stage's AO21 drives 17 to 19 fF of routed wire to the next stage, about 60 um east,
+and the gated row clock of ``ret_out_data`` reaches its registers 46 ps before the partition's
+mean register clock. Global routing's estimate had left this path 10 ps short; the routed wire
+is longer. The other failing items of the run::
+
+    OPEN  clocks       port_skew/func/SS/core_clk: 56.6 ps (at most 55.6), 13 of 4863 port
+                       registers over, worst g_proc[0].u_bank.rsp_data[249] (trial 6: 96.4 ps,
+                       295 over); slew/func/TT 179.9 ps (at most 60) on 4 register clock pins,
+                       worst g_proc[0].u_bank.rsp_valid (trial 6: 226 ps)
+    OPEN  electrical   the worst slews are on data nets: place14997/A (driven by an INVx1 over a
+                       long wire) and the A2 pins of _30299_ and _32725_ (a BUFx5 over a long net)
+    FAIL  record       the pending row for runs/signoff.csv named nothing that fails: the run wrote
+                       the file, and the row is gone
+    SIGNOFF FAIL context_store (not signed off): 21 passed; failed: record; open: routing, drc,
+      lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals,
+      faults
+
+Static IR drop is 0.41% on VDD and 0.37% on VSS at 69.7 mW of workload power (the check's limit for
+the partition is 0.8%). The run took 69 minutes at eight jobs.
+
+.. figure:: images/context_store_route_9_ir.png
+
+   The flow's own static IR map of the final database (its estimate, 3.6 mV at most; the sign-off's
+   figure is 2.86 mV), with the router's markers, scaled down.
+
+The layout (fill shown, routing hidden) is ``images/context_store_route_9_final.png``, written by
+``scripts/layout_picture.tcl``.
+
+Next steps that these results call for: a scripted repair stage on the routed database (the
+return chain's drive strengths and the long data nets over the slew limit), and a floorplan in
+which SRAM B's read data no longer climb the whole stack.
