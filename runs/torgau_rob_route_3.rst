@@ -96,3 +96,28 @@ The stage took 31 minutes. The legalization spread the hold buffers up to 57.3 u
 repair put them and raised the placed wire length by 17%. Setup is not repaired in this flow
 (``REPAIR_HOLD_ONLY``), and its worst paths are those of the first attempt, from the partitions'
 ``read_hold`` through the egress arbiter.
+
+Global route
+------------
+
+Pin access found every pin, the partitions' among them (11.5 minutes). Global routing then needed
+extra iterations to remove overflow, about 1.3 to 2.5 minutes each. The flow's congestion
+reports, each capped at 10,000 gcells a direction, give::
+
+    after extra iteration   5: 118,175 overflow over the 20,000 gcells listed, 18,186 of them at y < 40 um
+    after extra iteration  10: 113,435, 17,959 at y < 40 um
+    after extra iteration  15:  96,055, 14,558 at y < 40 um
+
+    violation type: Horizontal congestion
+        srcs: net:net3358 net:net3445 net:net8797 net:net8824 net:proc_rsp_data[2816] ...
+        comment: capacity:0 usage:7 overflow:7
+        bbox = (204.6300, 13.1100) - (205.2000, 13.6800) on Layer -
+
+Nine in ten of the listed gcells lie in the south strip and the south partitions' lowest 40 um,
+x 0 to 280 um, where the processor ports' nets, their port buffers and the hold buffers of the
+partitions' processor inputs meet. Over a partition the routing capacity is 0 (its abstract
+blocks its layers), so the strip's ten rows and its wires carry the whole processor interface of
+the south row. The run was still in its extra iterations when this record was written; at the
+rate the overflow falls it cannot reach zero in the 30 allowed, and the floorplan has to give the
+processor interface room: a south strip wide enough for the port and hold buffers, or the hold
+buffers of the processor inputs inside the partition.
