@@ -87,13 +87,13 @@ Detailed routing ran its first three iterations, as the configuration now caps i
 
 The routing check of the sign-off run reads the same 7,196. By type: end-of-line keep-out 2,952,
 metal spacing 1,544, shorts 1,180, end-of-line spacing 755, cut spacing 335, cut shorts 47. By
-layer: M3 2,983, M2 2,277, M4 1,253, M5 281, vias 382. 3,948 of the markers name an SRAM's read
-data (``b_rdata`` 2,389, ``a_rdata`` 1,559), and 1,515 name a supply net. Across the die, 1,954
+layer: M3 2,983, M2 2,277, M4 1,253, M5 281, vias 382. 2,817 of the markers name an SRAM's read
+data (1,782 SRAM B's ``b_rdata``, 1,165 SRAM A's ``a_rdata``, some both), and 1,515 name a supply
+net. Across the die, 1,954
 lie in the return band (y 100 to 120 um) and most of the rest in the four stack columns
 (x 60 to 80, 120 to 140 and 180 to 200 um) and along the south band (y 10 to 30 um, 999 at
 y 20 to 30 um). SRAM B still stands in R0, so its read data leave at its bottom and climb the whole
-stack to the return band: the mirrored A halved the corner of trial 6, and B's read data are now
-the larger share.
+stack to the return band, and its read data now carry more markers than A's.
 
 .. figure:: images/context_store_route_9_congestion.png
 

@@ -72,7 +72,7 @@ CI holds coverage to its bar at both levels from the freeze on. The outline at t
 
 - The partition has no clean routed database. Routing trial 9's detailed routing, capped after
   iteration 2, left 7,196 violations (29,859, 8,015 and 7,196 after iterations 0 to 2, 1 hour 52
-  minutes at ten threads). 3,948 of them name an SRAM's read data, 2,389 of those SRAM B's, which
+  minutes at ten threads). 2,817 of them name an SRAM's read data, 1,782 of those SRAM B's, which
   stands in R0 and so sends its read data from the bottom of each stack up to the return band;
   1,954 lie in the return band itself. A return stage of its own for each SRAM, or B's read data
   leaving nearer the band, is the next floorplan step.
