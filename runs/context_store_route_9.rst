@@ -194,3 +194,17 @@ The layout (fill shown, routing hidden) is ``images/context_store_route_9_final.
 Next steps that these results call for: a scripted repair stage on the routed database (the
 return chain's drive strengths and the long data nets over the slew limit), and a floorplan in
 which SRAM B's read data no longer climb the whole stack.
+
+As a probe of that repair stage, not a flow stage, the resizer was run once on the final database
+in the flow's own mode with the final SPEF read (two threads, the platform's default cell list,
+nothing written back, no rerouting, so the repaired nets carry estimated wire)::
+
+    worst slack max -72.9
+    [INFO RSZ-0034] Found 73 slew violations.
+    [INFO RSZ-0038] Inserted 70 buffers in 73 nets.
+        final |       0 |     233 |        0 |     22 |    11 |    +0.0% |  -22.756 |      -22.8 |      -42.6 |      5 | u_return.ret_out_data\[273\]$_DFF_P_/D
+    worst slack max -22.8
+    worst slack min 9.4
+
+Resizing 233 cells and cloning 22 brought setup from -72.9 to -22.8 ps over 5 endpoints, and hold stayed
+positive (+9.4 ps).

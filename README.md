@@ -82,7 +82,8 @@ CI holds coverage to its bar at both levels from the freeze on. The outline at t
   of routed wire each); 280 data pins are over the slew limit at SS where routed wire is longer than
   global routing estimated; port skew is 56.6 ps against 55.6 ps on 13 registers, and 4 register
   clock pins see 179.9 ps of slew at TT. No repair runs on the routed database yet: a scripted
-  post-route repair stage is the next flow step.
+  post-route repair stage is the next flow step (a probe of the resizer on the final database, with
+  no rerouting, reached -22.8 ps over 5 endpoints).
 - The top has no detailed route, GDS, whole sign-off run or final netlist, so flat timing and the
   final-netlist runs of scan shift, BIST and the four-state check at the top are still to come; they
   pass with the routed partition netlist under the top's RTL. Every such check stands in
