@@ -326,3 +326,11 @@ where the stage computes them.
      -
      -
      - 7,276 hold buffers, placed wire +17% in legalization
+   * - :doc:`torgau_rob_route_3`, global route
+     - global route, stopped in extra iteration 22 (not converging)
+     -
+     -
+     -
+     - 109,117 over the listed gcells after extra iteration 20
+     -
+     - nine in ten overflowing gcells in the south strip

@@ -107,6 +107,7 @@ reports, each capped at 10,000 gcells a direction, give::
     after extra iteration   5: 118,175 overflow over the 20,000 gcells listed, 18,186 of them at y < 40 um
     after extra iteration  10: 113,435, 17,959 at y < 40 um
     after extra iteration  15:  96,055, 14,558 at y < 40 um
+    after extra iteration  20: 109,117, 16,903 at y < 40 um
 
     violation type: Horizontal congestion
         srcs: net:net3358 net:net3445 net:net8797 net:net8824 net:proc_rsp_data[2816] ...
@@ -117,7 +118,9 @@ Nine in ten of the listed gcells lie in the south strip and the south partitions
 x 0 to 280 um, where the processor ports' nets, their port buffers and the hold buffers of the
 partitions' processor inputs meet. Over a partition the routing capacity is 0 (its abstract
 blocks its layers), so the strip's ten rows and its wires carry the whole processor interface of
-the south row. The run was still in its extra iterations when this record was written; at the
-rate the overflow falls it cannot reach zero in the 30 allowed, and the floorplan has to give the
-processor interface room: a south strip wide enough for the port and hold buffers, or the hold
-buffers of the processor inputs inside the partition.
+the south row. The overflow rose again between iterations 15 and 20, and the iterations had
+slowed to about 7 minutes each, so the run was stopped in extra iteration 22, 1 hour 18 minutes
+into the stage. The floorplan has to give the processor interface room: a south strip wide enough
+for the port and hold buffers, or the hold buffers of the processor inputs inside the partition.
+
+Not run on this trial: detailed routing, GDS and any sign-off check.

@@ -53,7 +53,7 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). [runs/sign
 | Setup and hold, every mode, SS and FF | closed | partition routed with its routing violations left in: setup -71.7 ps in `func` and `bist` at SS (496 of 19,004 endpoints); hold, `shift`, `capture`, TT and FF pass; top after the tree -522.1 ps setup, -55.9 ps hold | context_store routing trial 9, whole sign-off run; torgau_rob routing trial 3 |
 | SLVT share | at most 35% of cells | partition 9.3% routed | context_store routing trial 9, `scripts/cell_shares.tcl` |
 | Hold buffers | under 10% of cell area | partition 7.8% routed | context_store routing trial 9, `scripts/cell_shares.tcl` |
-| Global routing | no overflow | partition 0 (trial 4: 9,547 at iteration 5); top: overflow after 15 extra iterations, nine in ten gcells in the south strip | context_store routing trial 9, torgau_rob routing trial 3 |
+| Global routing | no overflow | partition 0 (trial 4: 9,547 at iteration 5); top: overflow not converging, stopped in extra iteration 22, nine in ten gcells in the south strip | context_store routing trial 9, torgau_rob routing trial 3 |
 | Static IR drop | 3% at 1.25 times workload power | partition 0.41% worst at 69.7 mW (its share is 0.8%); top not measured | context_store routing trial 9, whole sign-off run |
 | DRC, LVS | clean | partition: 7,196 router violations left after iteration 2; sign-off DRC breaks 9 rules (262 markers) in the 77 of 384 windows checked, LVS 447 shorts | context_store routing trial 9, whole sign-off run |
 
@@ -103,7 +103,8 @@ CI holds coverage to its bar at both levels from the freeze on. The outline at t
   processor ports' buffers and the hold buffers of the partitions' processor inputs (7,276 hold
   buffers at the top after the tree), and legalizing them needed a reach of up to 57 um, which
   raised the placed wire length by 17%. Global routing then keeps overflow there (96,055 over the
-  20,000 gcells listed after 15 extra iterations, nine in ten in the strip). The floorplan has to
+  20,000 gcells listed after 15 extra iterations and 109,117 after 20, nine in ten in the strip),
+  and was stopped. The floorplan has to
   give the processor interface room, as a wider south strip or with those hold buffers inside
   the partition; the outline of the RTL freeze does not.
 - The staging SRAMs stand flush with the top's east edge, over the egress pins, so the egress
