@@ -97,6 +97,12 @@ repair put them and raised the placed wire length by 17%. Setup is not repaired 
 (``REPAIR_HOLD_ONLY``), and its worst paths are those of the first attempt, from the partitions'
 ``read_hold`` through the egress arbiter.
 
+.. figure:: images/torgau_rob_route_3_cts.png
+
+   The top after the tree (fourth attempt), written by ``scripts/layout_picture.tcl``: the four
+   partitions in a 2x2 array, the cells of the west band and of the channels, the east band with
+   the staging SRAMs and link regfiles, and the strips along the south and north edges.
+
 Global route
 ------------
 

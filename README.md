@@ -10,7 +10,7 @@ each copy holding the contexts of four processors in eight SRAMs.
 
 ![context_store routed (routing trial 9, detailed routing capped after iteration 2, filled): four SRAM stacks with their pins facing west, SRAM A mirrored above SRAM B, the return-chain band above them](runs/images/context_store_route_9_final.png)
 
-![torgau_rob after detailed placement, placement 9: the four partitions in a 2x2 array, the west band, and the east band with the staging SRAMs and link regfiles](runs/images/torgau_rob_place_9.png)
+![torgau_rob after its clock tree, routing trial 3 (placement 11): the four partitions in a 2x2 array, the west band, and the east band with the staging SRAMs and link regfiles](runs/images/torgau_rob_route_3_cts.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the review of the plan in
