@@ -7,8 +7,9 @@
 # hold without hold buffers, while their read data still reach the next registers after those
 # registers' clock.
 set block [ord::get_db_block]
-set early [expr {[info exists ::env(MACRO_CLOCK_EARLY_PS)] ? $::env(MACRO_CLOCK_EARLY_PS) : 170}]
+set macro_early [expr {[info exists ::env(MACRO_CLOCK_EARLY_PS)] ? $::env(MACRO_CLOCK_EARLY_PS) : 170}]
 set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -16,6 +17,10 @@ proc tap_arrival {pin} {
   set arrival [get_property [get_pins $pin] arrival_max_rise]
   expr {$arrival eq "" || $arrival eq "INF" ? -1 : $arrival}
 }
+
+# Clock nets that the builder ran across a partition or the keep-out (clock_detours.tcl)
+source [file join [file dirname [info script]] clock_detours.tcl]
+estimate_parasitics -placement
 
 if {[info exists ::partition_clock_pins] && [llength $::partition_clock_pins]} {
   source [file join [file dirname [info script]] partition_clock_spine.tcl]
@@ -61,7 +66,7 @@ dict for {column entries} $columns {
     }
   }
   set median [lindex [lsort -real $sinks] [expr {[llength $sinks] / 2}]]
-  set target [expr {$median - $early}]
+  set target [expr {$median - $macro_early}]
 
   # Macro pins of the column sit on its west edge
   set ys {}
@@ -102,6 +107,37 @@ dict for {column entries} $columns {
   puts [format "Clock tree: %d macro pins at x %.1f um on %s from %s (%.1f ps, median register %.1f ps)" \
     [llength $entries] [ord::dbu_to_microns $column_x] [$tap getName] [$best getName] \
     [tap_arrival [$best getName]/Y] $median]
+
+  # Pad buffers ahead of a tap whose best tree buffer is still more than 20 ps earlier than the
+  # target, which would take that time from the paths into the macros' address and enable. (In
+  # routing trial 4 the partition clock spine had overwritten this script's early setting with the
+  # partition's insertion delay, so every tap aimed 238 ps too early and took the tree's root.)
+  estimate_parasitics -placement
+  set macro_pin [lindex $entries 0 0]/[lindex $entries 0 1]
+  set pads 0
+  set count 1
+  while {[set now [tap_arrival $macro_pin]] >= 0 && $now < $target - 20 && $pads < 16} {
+    for {set i 0} {$i < $count} {incr i} {
+      set input [[$tap findITerm A] getNet]
+      set pad [odb::dbInst_create $block $pad_master [$tap getName]_pad_[incr pads]]
+      $pad setLocation [expr {$tap_x - [ord::microns_to_dbu 2]}] $tap_y
+      $pad setPlacementStatus PLACED
+      [$pad findITerm A] connect $input
+      set pad_net [odb::dbNet_create $block [$pad getName]_clk]
+      $pad_net setSigType CLOCK
+      [$pad findITerm Y] connect $pad_net
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect $pad_net
+    }
+    estimate_parasitics -placement
+    set step [expr {([tap_arrival $macro_pin] - $now) / $count}]
+    if {$step <= 1} {
+      error "macro clock taps: a pad buffer added [format %.1f $step] ps"
+    }
+    set count [expr {max(1, int(($target - [tap_arrival $macro_pin]) / $step - 0.5))}]
+  }
+  puts [format "Clock tree: %s with %d pad buffers, macro pins at %.1f ps against the target %.1f ps" \
+    [$tap getName] $pads [tap_arrival $macro_pin] $target]
 }
 global_connect
 estimate_parasitics -placement

@@ -58,16 +58,16 @@ proc spine_pad {block master name net loads x y} {
 }
 
 # Insertion delay of the partition, from its slow view
-set early ""
+set partition_insertion ""
 foreach lib [split $::env(SLOW_LIB_FILES)] {
   if {[string match *context_store_slow.lib $lib]} {
     set text [read [set stream [open $lib]]]
     close $stream
     regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-      $text -> early
+      $text -> partition_insertion
   }
 }
-if {$early eq ""} {
+if {$partition_insertion eq ""} {
   error "partition clock spine: no max_clock_tree_path on core_clk in the partition's slow view"
 }
 
@@ -156,10 +156,10 @@ set start_median $median
 set start_partition $partition
 set register_pads 0
 set count 1
-while {abs($median - $partition - $early) > 8 && $pads + $register_pads < 120} {
+while {abs($median - $partition - $partition_insertion) > 8 && $pads + $register_pads < 120} {
   set before [expr {$median - $partition}]
   for {set i 0} {$i < $count} {incr i} {
-    if {$median - $partition > $early} {
+    if {$median - $partition > $partition_insertion} {
       set pad [spine_pad $block $pad_master partition_clock_pad_[incr pads] $root [list $spine_input] \
         $pad_x $pad_y]
       set spine_input [$pad findITerm A]
@@ -181,12 +181,12 @@ while {abs($median - $partition - $early) > 8 && $pads + $register_pads < 120} {
   if {$step <= 1} {
     error "partition clock spine: a pad buffer moved the balance by [format %.1f $step] ps"
   }
-  set count [expr {max(1, int(abs($median - $partition - $early) / $step - 0.5))}]
+  set count [expr {max(1, int(abs($median - $partition - $partition_insertion) / $step - 0.5))}]
 }
 puts [format "Partition clock spine: %d trunk buffers, %d taps, %d spine pads, %d register pads" \
   $stage [llength $taps] $pads $register_pads]
 puts [format "Partition clock spine: partition pins %.1f -> %.1f ps, register median %.1f -> %.1f ps, partition insertion %.1f ps" \
-  $start_partition $partition $start_median $median $early]
+  $start_partition $partition $start_median $median $partition_insertion]
 foreach tap $taps {
   puts [format "Partition clock spine: %s %.1f ps" [$tap getName] [column_arrival $tap]]
 }
