@@ -321,6 +321,9 @@ if {$design ne "context_store"} {
       }
     }
   }
+  set path_itr [odb::new_dbWirePathItr]
+  set wire_path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
   foreach net [$block getNets] {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
@@ -329,11 +332,17 @@ if {$design ne "context_store"} {
         }
       }
     }
+    # Routed wires, shape by shape (dbWire has no geometry list of its own)
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach box [$wire getGeometry] {
-        if {[overlaps $box $x1 $y1 $x2 $y2]} {
-          incr inside
+      odb::dbWirePathItr_begin $path_itr $wire
+      while {[odb::dbWirePathItr_getNextPath $path_itr $wire_path]} {
+        while {[odb::dbWirePathItr_getNextShape $path_itr $path_shape]} {
+          set shape [odb::dbWirePathShape_shape_get $path_shape]
+          if {[odb::dbShape_xMax $shape] > $x1 && [odb::dbShape_yMax $shape] > $y1 &&
+              [odb::dbShape_xMin $shape] < $x2 && [odb::dbShape_yMin $shape] < $y2} {
+            incr inside
+          }
         }
       }
     }

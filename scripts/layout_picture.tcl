@@ -1,5 +1,6 @@
 # Writes a small layout picture of a database for the README and the run records.
-# Run with openroad -gui and QT_QPA_PLATFORM=offscreen; PICTURE_ODB, PICTURE_PNG and PICTURE_WIDTH come from the environment.
+# Run with openroad -gui and QT_QPA_PLATFORM=offscreen; PICTURE_ODB, PICTURE_PNG and PICTURE_WIDTH come from the environment,
+# and PICTURE_ROUTING=1 shows the routed wires.
 read_db $::env(PICTURE_ODB)
 
 gui::set_display_controls "*" visible false
@@ -9,7 +10,10 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
+# Routed wires are shown only when PICTURE_ROUTING is 1
+if {!([info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING))} {
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+}
 gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true

@@ -46,6 +46,23 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches that the flow stitches at the end of every scan chain, and at the top where a chain passes from axi_clk to core_clk"
 
+# Ports that the interface leaves constant or unused (Torgau-ROB interface, AXI registers and
+# Parser), found by the structure check on the routed netlist of routing trial 5.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register port answers OKAY (00) or SLVERR (10) only, so the low response bit is always 0 (interface, AXI registers, protocol rules)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the register word index is address[11:2] and address[1:0] is ignored (interface, AXI registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["prs_last"]
+reason = "the dispatcher counts the two beats of a header itself; prs_last is a rule on the parser (low on beat 0, high on beat 1) that an assertion in the dispatcher checks in simulation, and no logic needs it (interface, Parser)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
