@@ -377,3 +377,27 @@ where the stage computes them.
      - 284, on three clock nets across partitions
      -
      - wire length 1,324,394 um
+   * - :doc:`torgau_rob_route_5`, tree
+     - clock tree with detours around the partitions and the keep-out, hold repair only
+     - -595.4
+     - -222,903.7
+     - -158.3
+     -
+     -
+     - 3,851 hold buffers (4.9% of cell area), registers at 765 ps
+   * - :doc:`torgau_rob_route_5`, global route
+     - global route, hold repair on it
+     -
+     -
+     - -41.9
+     - 0
+     -
+     - wire length 1,308,592 um, 1,060 hold buffers more
+   * - :doc:`torgau_rob_route_5`, detailed route and final
+     - detailed route capped after iteration 1, fill, GDS; sign-off run killed out of memory twice
+     - -591.3 (sign-off, SS)
+     - -240,500 (sign-off, SS)
+     - -63.7 (sign-off, FF)
+     -
+     - 5,448 router violations
+     - SLVT 6.5%, hold buffers 6.2% of cell area, IR drop 14.8%
