@@ -229,7 +229,8 @@ coverage,gatesim,routing,lvs,clocks,sdc,constrained,exceptions,levels,goals,faul
 with nothing else running) was killed the same way 26 minutes in, its process having grown from
 7 to 43.8 GB in three minutes, again while the routing check was between two tiles and LVS had
 not written anything. No ``report.json`` was written by either run, so the record check has
-nothing of the top's to hold later runs to.
+nothing of the top's to hold later runs to. Since the routing check alone stays under 14 GB, the
+growth comes with LVS, which was under way in both runs.
 
 The checks that printed a verdict, with the pending list of routing trial 4 (whose rows for the
 unrouted top no longer apply):
@@ -258,7 +259,13 @@ unrouted top no longer apply):
        capacitance on ``clock_balance_axi_clk_1`` (25.7 fF against 23.0 fF) and ``_52181_``
    * - ir
      - 0 of 2 items: 14.832% on VDD, 11.388% on VSS against 1.6%
-   * - routing, drc, lvs, clocks, sdc, constrained, exceptions, levels, goals, faults, record
+   * - routing
+     - no verdict in either whole run; run alone (``--only routing``, 22 minutes, its process
+       under 14 GB): 4 of 33 items pass (no open over 76,823 signal nets, no wire outside the die
+       or above M7); 653 shorts, the first listed M2 supply wires meeting the obstructions of the
+       staging SRAMs and of ``u_store2`` and ``u_store3``; 5,154 rule markers in 28 rule items,
+       Lef58EolKeepOut on M2 1,786, Metal_Spacing on M3 827, Short on M2 372
+   * - drc, lvs, clocks, sdc, constrained, exceptions, levels, goals, faults, record
      - no verdict (both runs killed)
 
 The worst setup paths at SS in ``func`` (from the sign-off's own timing tables)::
@@ -284,8 +291,13 @@ Next
 - A wider halo on the partitions' east edges and a lower placement density in the east band, where
   most of the router's violations lie.
 - Buffering that sees the partitions for signal nets, as ``clock_detours.tcl`` does for the clock
-  (``_22571_``, ``prs_length``), before the global route.
+  (``_22571_``, ``prs_length``), before the global route. A probe of ``5_1_grt.odb`` with the same
+  test as that script's (both L-shaped routes cross a partition or the keep-out) finds 8 signal
+  nets with 10 such connections.
 - The tree: the builder's long-wire buffers and the detour buffers come after its balancing, and
   leave ``egress_stall_q`` and the south strip's registers late; a tap for each staging SRAM.
-- The regfiles' supply connection, where the drop is 14.8%.
+- The regfiles' supply: each link regfile, 8.4 um wide, meets one or two of the core grid's M5
+  straps a supply at their 5.4 um pitch (``u_tracker.g_links[1]``: one each, 60 vias in all,
+  against six M5 straps a supply over each staging SRAM), and the memories' grid adds none of its
+  own; the drop there is 14.8%.
 - The RTL change on the ``read_hold`` path, with this record as its reason.

@@ -31,8 +31,9 @@ to reach a detailed route, GDS and final netlist, on the routed partition's view
 the clock around the partitions and the keep-out, its global route ends without overflow, and
 detailed routing, capped after iteration 1, left 5,448 violations, most of them in the east band.
 Its whole sign-off run could not finish: the kernel killed the sign-off's own process out of memory
-twice (41.5 and 43.8 GB of the machine's 47 GB), so routing, DRC, LVS, clocks, the SDC checks,
-levels and the record have no verdict for the top, while the checks that finished fail on setup
+twice (41.5 and 43.8 GB of the machine's 47 GB), so DRC, LVS, clocks, the SDC checks, levels and
+the record have no verdict for the top. The routing check, run alone, finds 653 shorts and 5,154
+rule markers and no open; the checks that finished in the whole run fail on setup
 (-591.3 ps at SS: the parser's length field and the partitions' `read_hold` crossing the die),
 hold (-63.7 ps at FF), slew (694 pins at SS) and IR drop (14.8% at the link regfiles), and pass
 the rest. Scan shift through all 80 chains, BIST of all 40 macros and the four-state check pass on
@@ -60,7 +61,7 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). [runs/sign
 | Hold buffers | under 10% of cell area | partition 7.8% routed; top 6.2% routed | context_store routing trial 9, torgau_rob routing trial 5, `scripts/cell_shares.tcl` |
 | Global routing | no overflow | partition 0 (trial 4: 9,547 at iteration 5); top 0 (trial 4: 284 on three clock nets across partitions) | context_store routing trial 9, torgau_rob routing trial 5 |
 | Static IR drop | 3% at 1.25 times workload power | partition 0.41% worst at 69.7 mW (its share is 0.8%); top 14.8% on VDD at the link regfiles, at 96.7 mW from the 40 bumps (its share is 1.6%) | context_store routing trial 9, whole sign-off run; torgau_rob routing trial 5, sign-off IR check |
-| DRC, LVS | clean | partition: 7,196 router violations left after iteration 2; sign-off DRC breaks 9 rules (262 markers) in the 77 of 384 windows checked, LVS 447 shorts. Top: 5,448 router violations left after iteration 1; sign-off DRC and LVS did not finish (out of memory) | context_store routing trial 9, whole sign-off run; torgau_rob routing trial 5 |
+| DRC, LVS | clean | partition: 7,196 router violations left after iteration 2; sign-off DRC breaks 9 rules (262 markers) in the 77 of 384 windows checked, LVS 447 shorts. Top: 5,448 router violations left after iteration 1; the sign-off's routing check finds 653 shorts and 5,154 rule markers, no open; sign-off DRC and LVS did not finish (out of memory) | context_store routing trial 9, whole sign-off run; torgau_rob routing trial 5 |
 
 ## RTL freeze
 
@@ -96,10 +97,11 @@ and the hold buffers of the processor inputs stand, and global routing did not c
   no rerouting, reached -22.8 ps over 5 endpoints).
 - The top's whole sign-off run does not finish on this machine (routing trial 5). Started twice, it
   was killed by the kernel out of memory both times, with the sign-off's own process at 41.5 and
-  43.8 GB of 47 GB, once while DRC checked its windows (30 of 442 done) and once while the routing
-  check traced the wires. Its routing, DRC, LVS, clocks, SDC, constraint, exception, levels and
-  record checks therefore have no verdict for the top; the checks that finished are given in the
-  run record with their figures, and the pending list says which is which.
+  43.8 GB of 47 GB: the first time with DRC (30 of its 442 windows done) and LVS under way, the
+  second time, without DRC, with LVS under way. The routing check run alone finished in 22 minutes
+  under 14 GB, so the growth comes with LVS. DRC, LVS, clocks, SDC, constraint, exception, levels
+  and record checks have no verdict for the top; the checks that finished are given in the run
+  record with their figures, and the pending list says which is which.
 - The top's detailed routing, capped after iteration 1, left 5,448 violations (routing trial 5):
   3,899 in the east band, 1,184 of them 6 to 26 um east of the east partitions' edges at y 120 to
   240 um, where the return and read-data pins meet the staging SRAMs, the link regfiles and the
@@ -110,8 +112,9 @@ and the hold buffers of the processor inputs stand, and global routing did not c
   every layer, and the router then takes them around. The net `_22571_` runs from a NOR2x1 in the
   west band to the east band, 506 um apart across both south partitions, unbuffered, with 2.439 ns
   of slew at SS; the parser's `prs_length[2]` reaches the dispatcher through 11 buffers in
-  1,019 ps. Buffering that sees the partitions is still to be written (the clock tree has it
-  since routing trial 5, `flow/scripts/clock_detours.tcl`).
+  1,019 ps. In the global-route database 8 signal nets (10 connections) cross a partition or the
+  keep-out both ways round. Buffering that sees the partitions is still to be written for them
+  (the clock tree has it since routing trial 5, `flow/scripts/clock_detours.tcl`).
 - The top's setup misses by up to 583.4 ps routed (routing trial 5) on the paths from a
   partition's `read_hold` register, which reaches the pin 660 ps after the partition's clock pin,
   across the die to the egress arbiter's request, grant and the link regfiles' read enable and
@@ -132,8 +135,10 @@ and the hold buffers of the processor inputs stand, and global routing did not c
   insertion delay (fixed in routing trial 5).
 - The top's static drop is 14.8% on VDD and 11.4% on VSS at the link regfiles in the south-east
   corner, against a share of 1.6% (routing trial 5, 96.7 mW from the 40 bumps); the flow's own
-  analysis with its default sources gives 5.6%. The regfiles' supply connection is the first
-  thing to read.
+  analysis with its default sources gives 5.6%. Each regfile, 8.4 um wide, meets only one or two
+  of the core grid's M5 straps a supply at their 5.4 um pitch (`u_tracker.g_links[1]`: one each,
+  60 vias in all), against six over each staging SRAM, and the memories' grid adds no straps of
+  its own; denser M5 straps over the regfiles are the next power-grid step.
 - The staging SRAMs stand flush with the top's east edge, over the egress pins, so the egress
   port buffers are placed up to 78 um from their pins, west of the column.
 - Mutants that survive although both levels pass the bars: at the partition, an inverted clock on
