@@ -229,8 +229,11 @@ coverage,gatesim,routing,lvs,clocks,sdc,constrained,exceptions,levels,goals,faul
 with nothing else running) was killed the same way 26 minutes in, its process having grown from
 7 to 43.8 GB in three minutes, again while the routing check was between two tiles and LVS had
 not written anything. No ``report.json`` was written by either run, so the record check has
-nothing of the top's to hold later runs to. Since the routing check alone stays under 14 GB, the
-growth comes with LVS, which was under way in both runs.
+nothing of the top's to hold later runs to. The routing check run alone stays under 14 GB. LVS
+run with ``--only lvs -j 4`` (its own ``--out``) stayed near 5 GB for 23 minutes, then grew by
+about 12 GB a minute, and a memory watchdog stopped it at 40.5 GB to keep the machine
+alive; LVS was under way in both killed runs. The sign-off's LVS thus needs more memory than this
+machine has for the top, and the pending list carries it as a ``tool:`` item.
 
 The checks that printed a verdict, with the pending list of routing trial 4 (whose rows for the
 unrouted top no longer apply):
@@ -265,7 +268,9 @@ unrouted top no longer apply):
        or above M7); 653 shorts, the first listed M2 supply wires meeting the obstructions of the
        staging SRAMs and of ``u_store2`` and ``u_store3``; 5,154 rule markers in 28 rule items,
        Lef58EolKeepOut on M2 1,786, Metal_Spacing on M3 827, Short on M2 372
-   * - drc, lvs, clocks, sdc, constrained, exceptions, levels, goals, faults, record
+   * - lvs
+     - no verdict: stopped at 40.5 GB when run on its own (above)
+   * - drc, clocks, sdc, constrained, exceptions, levels, goals, faults, record
      - no verdict (both runs killed)
 
 The worst setup paths at SS in ``func`` (from the sign-off's own timing tables)::

@@ -99,9 +99,13 @@ and the hold buffers of the processor inputs stand, and global routing did not c
   was killed by the kernel out of memory both times, with the sign-off's own process at 41.5 and
   43.8 GB of 47 GB: the first time with DRC (30 of its 442 windows done) and LVS under way, the
   second time, without DRC, with LVS under way. The routing check run alone finished in 22 minutes
-  under 14 GB, so the growth comes with LVS. DRC, LVS, clocks, SDC, constraint, exception, levels
-  and record checks have no verdict for the top; the checks that finished are given in the run
-  record with their figures, and the pending list says which is which.
+  under 14 GB; LVS run with `--only lvs` stayed near 5 GB for 23 minutes, then grew by about 12 GB
+  a minute to 40.5 GB and was stopped there. LVS therefore stands in the pending list as a `tool:`
+  item: the sign-off's LVS needs more memory than this machine has for the top. No check of the
+  project's own compares the top's GDS with its database yet; the nearest evidence is the
+  sign-off's routing check on the database (653 shorts, no open). DRC has not been run alone (442
+  windows). The checks that finished are given in the run record with their figures, and the
+  pending list says which is which.
 - The top's detailed routing, capped after iteration 1, left 5,448 violations (routing trial 5):
   3,899 in the east band, 1,184 of them 6 to 26 um east of the east partitions' edges at y 120 to
   240 um, where the return and read-data pins meet the staging SRAMs, the link regfiles and the
