@@ -179,7 +179,10 @@ both levels. Other targets:
 
 The project needs these tools of the machine, used where they are installed:
 
-- `signoff`, the sign-off command. Only its SIGNOFF PASS signs a level off.
+- `signoff`, the sign-off command. Only its SIGNOFF PASS signs a level off. On this machine (47 GB)
+  its LVS check cannot finish on the top, whose run grows past 40 GB (routing trial 5); that item
+  stays open in [signoff/pending](signoff/pending) as a `tool:` row, and no check of the
+  project's own stands in for it yet.
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), with the ASAP7 platform and its fakeram7 and
   fakeregfile macros, and OpenSTA (`sta`) for flat timing.
 - Python 3.11 or later, whose `tomllib` reads the modes of the sign-off configuration.
