@@ -16,12 +16,19 @@
 #    would move, which the builder had balanced where they stand.)
 # 2. A clock net connection whose two L-shaped routes both cross a blocked area (a partition or
 #    the keep-out) gets buffers at the corners of the shortest path around it, found on a 4 um grid.
+# 3. The same for signal nets between two standard cells. Placement's repair buffers them by
+#    straight-line distance too: in routing trial 5, 8 signal nets (10 connections) crossed a
+#    partition or the keep-out that way, and the router took them around unbuffered, among them
+#    _22571_, a NOR2x1 output 506 um long across both south partitions (2.439 ns of slew at SS).
+#    Their detour buffers are BUFx6f, with one more wherever a leg is longer than 120 um.
 # The final legalization of the stage then puts the moved and new cells on free sites.
 set block [ord::get_db_block]
 set detour_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set signal_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set leaf_reach [ord::microns_to_dbu [expr {[info exists ::env(CLOCK_LEAF_REACH_UM)] ? $::env(CLOCK_LEAF_REACH_UM) : 40}]]
 set grid [ord::microns_to_dbu 4]
 set detour_split [ord::microns_to_dbu 200]
+set signal_split [ord::microns_to_dbu 120]
 
 # Blocked areas: partitions (block masters with a core_clk pin, which obstruct every layer) and the
 # die's blockages (the keep-out, obstructed on every layer in the floorplan)
@@ -33,8 +40,13 @@ foreach inst [$block getInsts] {
     lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+# Placement blockages narrower than 20 um (the strips beside the partitions' pin edges) leave
+# every routing layer free and are not counted.
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
+  if {[$box dx] < [ord::microns_to_dbu 20] || [$box dy] < [ord::microns_to_dbu 20]} {
+    continue
+  }
   lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 if {![llength $blocked]} {
@@ -212,9 +224,22 @@ proc detour_path {from to} {
 }
 
 set detours 0
+set signal_detours 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+  set sig_type [$net getSigType]
+  if {$sig_type ni {CLOCK SIGNAL} || [$net isSpecial]} {
     continue
+  }
+  if {$sig_type eq "CLOCK"} {
+    set master $detour_master
+    set split $detour_split
+    set prefix clock_detour_
+    set label "Clock detours"
+  } else {
+    set master $signal_master
+    set split $signal_split
+    set prefix signal_detour_
+    set label "Signal detours"
   }
   set driver ""
   foreach iterm [$net getITerms] {
@@ -241,7 +266,7 @@ foreach net [$block getNets] {
     set to [list [expr {$sx / $grid}] [expr {$sy / $grid}]]
     set corners [detour_path $from $to]
     if {![llength $corners]} {
-      error "clock detours: no path around the blocked areas from [[$driver getInst] getName] to [[$iterm getInst] getName]"
+      error "detours: no path around the blocked areas from [[$driver getInst] getName] to [[$iterm getInst] getName]"
     }
     # A corner within three grid steps of either end needs no buffer of its own
     set corners [lmap corner $corners {
@@ -262,7 +287,7 @@ foreach net [$block getNets] {
         set point [list $sx $sy]
       }
       set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
-      set pieces [expr {int(ceil(double($length) / $detour_split))}]
+      set pieces [expr {int(ceil(double($length) / $split))}]
       for {set k 1} {$k < $pieces} {incr k} {
         lappend points [list [expr {[lindex $last 0] + ([lindex $point 0] - [lindex $last 0]) * $k / $pieces}] \
           [expr {[lindex $last 1] + ([lindex $point 1] - [lindex $last 1]) * $k / $pieces}]]
@@ -277,18 +302,23 @@ foreach net [$block getNets] {
     set route "([detour_um $dx], [detour_um $dy])"
     foreach point $points {
       lassign $point px py
-      set cell [odb::dbInst_create $block $detour_master clock_detour_[incr detours]]
-      $cell setLocation [expr {$px - [$detour_master getWidth] / 2}] $py
+      if {$sig_type eq "CLOCK"} {
+        set cell [odb::dbInst_create $block $master $prefix[incr detours]]
+      } else {
+        set cell [odb::dbInst_create $block $master $prefix[incr signal_detours]]
+      }
+      $cell setLocation [expr {$px - [$master getWidth] / 2}] $py
       $cell setPlacementStatus PLACED
       [$cell findITerm A] connect $input
-      set input [odb::dbNet_create $block [$cell getName]_clk]
-      $input setSigType CLOCK
+      set input [odb::dbNet_create $block [$cell getName]_[expr {$sig_type eq "CLOCK" ? "clk" : "out"}]]
+      $input setSigType $sig_type
       [$cell findITerm Y] connect $input
       append route " -> ([detour_um $px], [detour_um $py])"
     }
     $iterm connect $input
     append route " -> ([detour_um $sx], [detour_um $sy])"
-    puts "Clock detours: [$net getName] to [[$iterm getInst] getName]/[[$iterm getMTerm] getName] around the blocked areas, [llength $points] buffers: $route"
+    puts "$label: [$net getName] to [[$iterm getInst] getName]/[[$iterm getMTerm] getName] around the blocked areas, [llength $points] buffers: $route"
   }
 }
 puts "Clock detours: $moved leaf buffers moved to their registers, $detours detour buffers"
+puts "Signal detours: $signal_detours detour buffers"

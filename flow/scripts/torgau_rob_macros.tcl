@@ -73,4 +73,20 @@ foreach regfile [instances_of fakeregfile_128x64 4] {
   set regfile_x [expr {$regfile_x + $regfile_width + 10}]
 }
 
+# PIN EDGE STRIPS
+# The east partitions' east edges carry their return and read-data pins into the east band. In
+# routing trial 5 the band's cells stood against those edges behind the rows' halo of 1.08 um, and
+# 1,184 of the router's 5,448 violations lay at x 520 to 540 um, y 120 to 240 um, beside them. A
+# placement blockage 4.32 um wide beyond the halo, as high as each partition, leaves the router
+# room to reach the pins. Routing layers stay free.
+set strip_halo [expr {[info exists ::env(MACRO_ROWS_HALO_X)] ? $::env(MACRO_ROWS_HALO_X) : 1.08}]
+set strip_width 4.32
+foreach store [list [lindex $stores 1] [lindex $stores 3]] {
+  set box [[$block findInst $store] getBBox]
+  set x1 [$box xMax]
+  set x2 [expr {$x1 + [ord::microns_to_dbu [expr {$strip_halo + $strip_width}]]}]
+  odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]
+  puts "Pin edge strip: [ord::dbu_to_microns $x1] to [ord::dbu_to_microns $x2] um beside $store"
+}
+
 check_macros {R0 MX}

@@ -1,3 +1,11 @@
+# ROWS UNDER MACROS
+# The tapcell stage leaves two of the top's rows (152 and 355) whole across the partitions and the
+# staging column. Cut only at placement (row_repair.tcl, after the resize), they had already given
+# the grid followpin rails on M1 and M2 through u_store2, u_store3 and two staging SRAMs, which
+# the sign-off's routing check of routing trial 5 lists first among its 653 shorts (at y 42.12 to 42.39 and
+# 96.93 to 97.20 um). The rows are cut before the grid is built.
+source [file join [file dirname [info script]] row_repair.tcl]
+
 # SUPPLIES
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -31,7 +39,17 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells context_sto
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # MEMORIES
-# Their supply pins are M4 rails, joined by the M5 straps that cross them.
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeregfile_128x64} \
+# Their supply pins are M4 rails, joined by the M5 straps that cross them. The staging SRAMs, 33 um
+# wide, meet six of the core grid's M5 straps a supply. The link regfiles, 8.4 um wide, met only
+# one or two a supply at their 5.4 um pitch (u_tracker.g_links[1]: one each, 44 vias), and the
+# sign-off's drop analysis of routing trial 5 read 14.8% on VDD at that regfile. Their own grid
+# lays M5 straps at a third of that pitch over them and their halo, in place of the core grid's,
+# with five a supply over each regfile, and joins them to the core grid's M6 straps above.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_64x256} \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid memories -layers {M4 M5}
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells {fakeregfile_128x64} \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.6
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}

@@ -55,6 +55,74 @@ foreach inst $moved {
     [ord::dbu_to_microns [lindex [$inst getLocation] 0]] [ord::dbu_to_microns $ready_y]]
 }
 
+# PARSER SIDEBAND REGISTERS
+# The dispatcher registers the parser's sideband (source, length, meta: 52 bits) at the pins, and
+# its append stage registers it again for the order tracker in the east band. Global placement put
+# the pin registers next to the append registers: in routing trial 5, u_dispatcher.side_length[2]
+# stood at x 524.7 um, and prs_length[2] reached it from the west edge through 11 buffers in
+# 1,019 ps, the worst setup path of the sign-off's timing (-591.3 ps at SS). Each sideband register
+# goes beside its pin, 8 um into the west band, and the register-to-register path to the append
+# stage gets the whole cycle for the crossing. The detailed placer legalizes them.
+set side_x [ord::microns_to_dbu 8.0]
+set side_moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_dispatcher\.side_(source|length|meta)} [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  # Back from the data input through single-input cells to the pin: the port buffer and the
+  # buffers that timing-driven global placement strung along the way east (seven on
+  # side_length[0] in routing trial 5). Those that drive nothing else go along; a port buffer
+  # that also serves other loads stays.
+  set along {}
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set inputs {}
+    if {$driver ne ""} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+    }
+    if {$driver eq "" || [llength $inputs] != 1} {
+      set net "NULL"
+      break
+    }
+    set shared [expr {[llength [$net getITerms]] != 2}]
+    if {!$shared} {
+      lappend along $driver
+    }
+    set net [[lindex $inputs 0] getNet]
+    # A port buffer that serves other loads too stays where it is
+    if {$shared && ($net eq "NULL" || ![llength [$net getBTerms]])} {
+      set net "NULL"
+      break
+    }
+  }
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
+    error "sideband register [$inst getName] has no parser pin on its data input"
+  }
+  set pin_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set offset 0
+  foreach cell [concat [list $inst] $along] {
+    $cell setLocation [expr {$side_x - $offset}] $pin_y
+    $cell setPlacementStatus PLACED
+    set offset [expr {$offset + [[$cell getMaster] getWidth]}]
+  }
+  incr side_moved
+}
+if {$side_moved != 52} {
+  error "expected 52 parser sideband registers, found $side_moved"
+}
+puts "Parser sideband: $side_moved registers moved beside their pins at x [ord::dbu_to_microns $side_x] um"
+
 source [file join [file dirname [info script]] placed_checks.tcl]
 
 source [file join [file dirname [info script]] keepout_clear.tcl]
