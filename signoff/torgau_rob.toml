@@ -1,5 +1,8 @@
 include = ["signoff/torgau_rob.limits.toml", "signoff/torgau_rob.bumps.toml"]
 design = "design.json"
+# The timing audits walk each of the top's 20,000 ports one at a time in a single thread, and
+# took over 60 minutes a mode in routing trial 5; every tool's time-out is four times the default.
+patience = 4
 # axi_clk is divided from core_clk outside the block with rising edges aligned (Specification,
 # Clocks, resets and modes), and the SDC times the two against each other.
 related_clocks = [["axi_clk", "core_clk"]]

@@ -1,5 +1,5 @@
 # MACRO CLOCK TAPS
-# The macro clock pins held off the tree in cts_prepare.tcl get a buffer per macro column, fed from
+# The macro clock pins held off the tree in cts_prepare.tcl get a buffer per macro, fed from
 # the tree buffer whose output arrives closest to a set time before the registers' median clock
 # (MACRO_CLOCK_EARLY_PS at the slow corner, of which about 30 ps go to the new buffer and its
 # wire), nearer ones first. The macros then capture
@@ -30,11 +30,15 @@ set columns {}
 foreach entry [expr {[info exists ::macro_clock_pins] ? $::macro_clock_pins : {}}] {
   lassign $entry inst_name pin_name net_name
   set box [[$block findInst $inst_name] getBBox]
-  dict lappend columns [list $net_name [$box xMin]] $entry
+  # One tap for each macro, beside its clock pin. With one tap for the whole staging column
+  # (routing trial 5), the tap's wire along the 190 um column took 69 to 186 ps, against the 30 ps
+  # that MACRO_CLOCK_EARLY_PS allows for the tap, and clocked the staging SRAMs 41 to 158 ps after
+  # their target.
+  dict lappend columns [list $net_name [$box xMin] $inst_name] $entry
 }
 
 dict for {column entries} $columns {
-  lassign $column net_name column_x
+  lassign $column net_name column_x macro_name
   set root [$block findNet $net_name]
 
   # Tree buffers behind the root through buffers and inverters only, so never behind a gate
