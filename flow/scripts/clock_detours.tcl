@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
 # every routing layer free and are not counted.
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[$box dx] < [ord::microns_to_dbu 20] || [$box dy] < [ord::microns_to_dbu 20]} {
+  if {[$box getDX] < [ord::microns_to_dbu 20] || [$box getDY] < [ord::microns_to_dbu 20]} {
     continue
   }
   lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
