@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 LEVELS := context_store torgau_rob
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
-.PHONY: ci bench early flow-ci model signoff views bumps chains units xcheck bist-sim flat-timing clean
+.PHONY: ci bench early flow-ci model signoff views bumps chains units xcheck bist-sim flat-timing gds-check clean
 
 # CONTINUOUS INTEGRATION
 # The partition is placed and held to its floorplan targets; both levels run their bench and
@@ -89,7 +89,21 @@ signoff:
 	$(MAKE) --no-print-directory shares-context_store shares-torgau_rob || status=1; \
 	$(MAKE) --no-print-directory scan-report || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory gds-check || status=1; \
 	exit $$status
+
+# GDS AGAINST DATABASE
+# The stand-in for the sign-off's LVS of the top, which needs more memory than this machine has:
+# the top's GDS holds every instance of its final database at the same origin and orientation,
+# and a label for every port inside its pin. It traces no wire (scripts/gds_db_compare.py).
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+gds-check:
+	mkdir -p build/gds_check
+	GDS_ODB=$(TOP_FINAL)/6_final.odb GDS_TABLE=build/gds_check/torgau_rob.tsv \
+	  openroad -no_init -exit scripts/gds_db_dump.tcl > build/gds_check/torgau_rob_dump.log 2>&1 \
+	  || { tail -n 3 build/gds_check/torgau_rob_dump.log; exit 1; }
+	$(GDS_PYTHON) scripts/gds_db_compare.py build/gds_check/torgau_rob.tsv $(TOP_FINAL)/6_final.gds torgau_rob \
+	  > build/gds_check/torgau_rob.txt; status=$$?; cat build/gds_check/torgau_rob.txt; exit $$status
 
 # FLAT TIMING
 # Both levels' netlists linked, with the partition's SPEF read below each of its instances, in one
