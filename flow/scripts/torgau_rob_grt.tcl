@@ -46,3 +46,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Clock rules: non-default rule taken off $ndr_nets nets"
+
+# STRAY GATES
+# A gate left far from all it connects to goes back among them, without its buffer chain.
+source [file join [file dirname [info script]] stray_gates.tcl]
