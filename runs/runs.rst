@@ -401,3 +401,19 @@ where the stage computes them.
      -
      - 5,448 router violations
      - SLVT 6.5%, hold buffers 6.2% of cell area, IR drop 14.8%
+   * - :doc:`torgau_rob_route_6`, tree
+     - new floorplan grid and placement, signal detours, a tap for each macro, hold repair only
+     - -936.4
+     - -309,468.8
+     - +10.4
+     -
+     -
+     - 3,605 hold buffers, registers at 745 ps, staging SRAMs at 590 to 608 ps
+   * - :doc:`torgau_rob_route_6`, global route
+     - stray gate moved back, global route, hold repair on it
+     -
+     -
+     - met (15 ps margin)
+     - 0
+     -
+     - wire length 1,232,053 um, 1,114 hold buffers more

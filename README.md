@@ -97,15 +97,15 @@ and the hold buffers of the processor inputs stand, and global routing did not c
   no rerouting, reached -22.8 ps over 5 endpoints).
 - The top's whole sign-off run does not finish on this machine (routing trial 5). Started twice, it
   was killed by the kernel out of memory both times, with the sign-off's own process at 41.5 and
-  43.8 GB of 47 GB: the first time with DRC (30 of its 442 windows done) and LVS under way, the
-  second time, without DRC, with LVS under way. The routing check run alone finished in 22 minutes
-  under 14 GB; LVS run with `--only lvs` stayed near 5 GB for 23 minutes, then grew by about 12 GB
-  a minute to 40.5 GB and was stopped there. LVS therefore stands in the pending list as a `tool:`
-  item: the sign-off's LVS needs more memory than this machine has for the top. No check of the
-  project's own compares the top's GDS with its database yet; the nearest evidence is the
-  sign-off's routing check on the database (653 shorts, no open). DRC has not been run alone (442
-  windows). The checks that finished are given in the run record with their figures, and the
-  pending list says which is which.
+  43.8 GB of 47 GB, with LVS under way. LVS run alone stayed near 5 GB for 22 minutes, then grew by
+  about 12 GB a minute and was stopped at 40.5 GB, and at 40.8 GB on a retry; held to 22 GB of
+  memory with a 64 GB swap file it ran 102 minutes to about 80 GB and was stopped without a
+  verdict. LVS therefore stands in the pending list as a `tool:` item, with `make gds-check`
+  standing in (it passes on routing trial 5: 276,309 instances and 10,004 ports); no whole run of
+  the top can end here, so the top has no recorded sign-off figures. The routing check run alone
+  finished in 22 minutes under 14 GB. DRC has not been run alone (442 windows). The checks that
+  finished are given in the run records with their figures, and the pending list says which is
+  which.
 - The top's detailed routing, capped after iteration 1, left 5,448 violations (routing trial 5):
   3,899 in the east band, 1,184 of them 6 to 26 um east of the east partitions' edges at y 120 to
   240 um, where the return and read-data pins meet the staging SRAMs, the link regfiles and the
@@ -173,6 +173,7 @@ both levels. Other targets:
 | `make scan-report` | chains, lockup latches and scan wire of each level's final database, the wire measured as routed metal from each scan driver to its load |
 | `make bumps` | the top's IR sources, one a bump, from its power grid |
 | `make chains` | copies the scan chain definitions that the flow writes into scan/ (now those of context_store routing trial 9 and torgau_rob routing trial 4) |
+| `make gds-check` | the top's GDS held to its final database: every instance at its origin and orientation, a label for every port (the stand-in for the sign-off's LVS of the top) |
 | `make signoff` | both levels to GDS, the whole sign-off run, and the project's own scripts on the final netlists |
 
 ## Tools
@@ -180,9 +181,13 @@ both levels. Other targets:
 The project needs these tools of the machine, used where they are installed:
 
 - `signoff`, the sign-off command. Only its SIGNOFF PASS signs a level off. On this machine (47 GB)
-  its LVS check cannot finish on the top, whose run grows past 40 GB (routing trial 5); that item
-  stays open in [signoff/pending](signoff/pending) as a `tool:` row, and no check of the
-  project's own stands in for it yet.
+  its LVS check cannot finish on the top: run alone it grows past 40 GB, and held to 22 GB of
+  memory with 64 GB of swap it reached about 80 GB in 102 minutes without a verdict (routing trial
+  5). That item stays open in [signoff/pending](signoff/pending) as a `tool:` row, and
+  `make gds-check` stands in for the part of it that a small check can do: the top's GDS holds
+  every instance of its final database at the same origin and orientation, and a label for every
+  port inside its pin. It traces no wire, so it finds no open or short; those rest on the
+  sign-off's routing check of the database.
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), with the ASAP7 platform and its fakeram7 and
   fakeregfile macros, and OpenSTA (`sta`) for flat timing.
 - Python 3.11 or later, whose `tomllib` reads the modes of the sign-off configuration.
