@@ -321,7 +321,9 @@ is ready while its next beat is in its slot and no older header of its processor
 two cycles after beat 0 is on ``dsp_in`` at the earliest. A ready cycle in which the pair is taken
 counts even if an older header of another processor holds the write-data bus, and one in which the
 pair is free and the write only waits for the bus does not. The arbiter grants no queue whose head
-lies in a processor with ``read_hold`` high, so the write gets the pair within a bounded time.
+lies in a processor whose ``read_hold`` was high in the cycle before: the order tracker registers
+the holds of all four stores beside the arbiter, because the store's register is a die's width away
+from the arbiter's request logic. The write gets the pair within a bounded time.
 
 The store also carries the return path. A west store (``ret_east`` = 0) puts its own beats on
 ``ret_out`` in cycle 6 of the completion-to-egress table. An east store registers each ``erq``
@@ -556,7 +558,8 @@ Cycle G is the arbitration cycle (cycle 2 above).
    * - Cycle
      - Work
    * - G
-     - Requests are head-done and not ``read_hold`` of the head's processor. Round robin picks a
+     - Requests are head-done and not held: the order tracker's register of ``read_hold`` (the
+       store's hold one cycle later) is low for the head's processor. Round robin picks a
        queue, the head slot goes straight to the regfile read address. Grant, slot and
        ``erq_valid`` are registered at the end of G.
    * - G+1
@@ -654,11 +657,12 @@ pulse in cycle x at the end of x, chooses the target in x+1, and accepts beat 0 
 
 The unblocked loop is L0 = 8 cycles (7 for a near store), one cycle longer than when the slots
 were loaded from the pins. Every cycle that a beat waits adds one. A header can lose its pair for
-at most W = 10 cycles: 4 lost cycles before ``read_hold`` rises, 2
-cycles for an egress read granted in the cycle before the arbiter saw ``read_hold``, and 2 cycles
-for each of two dones that wait with two counted requests each. It can also wait for the write-data
-bus while at most two older headers of other processors are written, which takes 4 cycles. So the
-loop is at most L = L0 + W + 4 = 22 cycles.
+at most W = 12 cycles: 4 lost cycles before ``read_hold`` rises, 2
+cycles for an egress read granted in the cycle before the arbiter saw ``read_hold``, 2 cycles for
+the order tracker's register on ``read_hold``, and 2 cycles for each of two dones that wait with two
+counted requests each. It can also wait for the write-data bus while at most two older headers of
+other processors are written, which takes 4 cycles. So the loop is at most L = L0 + W + 4 = 24
+cycles.
 
 At full rate a store receives one header every 8 cycles and its four processors take turns, so a
 header never waits behind another header of the same processor. With N buffer headers the credit of
@@ -676,22 +680,27 @@ header i must be back before header i+N is due, so L <= 8N.
      - 8 spare
      - 16 spare
    * - back-to-back egress reads, ``read_hold``
-     - 14
-     - 2 spare
-     - 10 spare
+     - 16
+     - 0 spare
+     - 8 spare
    * - and two waiting dones
-     - 18
-     - 2 short
-     - 6 spare
+     - 20
+     - 4 short
+     - 4 spare
    * - and two older headers on the write-data bus
-     - 22
-     - 6 short
-     - 2 spare
+     - 24
+     - 8 short
+     - 0 spare
 
-We use ``WB_HEADERS`` = 3, which still covers the worst case, with 2 cycles to spare instead of 7
-before the slots were loaded from the feedthrough and shared the write-data bus. The bound holds only while the arbiter masks with ``read_hold``
-combinationally in its arbitration cycle. Each register added on ``read_hold`` at the top adds 2
-lost cycles to W.
+We use ``WB_HEADERS`` = 3, which still covers the worst case, with no cycle to spare (2 before the
+order tracker registered ``read_hold``, 7 before the slots were loaded from the feedthrough and
+shared the write-data bus). The bound holds only while the arbiter masks with the order tracker's
+register of ``read_hold`` in its arbitration cycle, one cycle after the store's register. Each
+further register on ``read_hold`` at the top would add 2 lost cycles to W and break the bound. The
+register was added after the top's routing trials 5 and 6, whose timing reports gave the path from
+a store's ``read_hold`` through the arbiter to the link regfiles' read address and the head markers
+as the worst functional path (-583.4 ps routed in trial 5, -511.6 and -515.1 ps after the tree in
+trial 6).
 
 The spacing of 8 cycles assumes that every processor has a free context. With 16 contexts, when
 most processors are full, the dealing order can send three headers in a row to one store, which

@@ -68,12 +68,26 @@ module order_tracker
   logic [QUEUES-1:0]                grant_queue_q;
   logic [SLOT_BITS-1:0]             grant_slot_q;
 
+  // READ HOLD REGISTER
+  // The partitions' read holds cross the die to the east band, so they are registered here, beside
+  // the arbiter, which masks with the registered hold (specification, write-buffer depth: the
+  // register adds 2 lost cycles to the bound W).
+  logic [PROCS-1:0]                 read_hold_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_hold_q <= '0;
+    end else begin
+      read_hold_q <= read_hold;
+    end
+  end
+
   egress_arbiter u_arbiter (
     .clk           (clk),
     .rst_n         (rst_n),
     .head_done     (head_done),
     .head          (head),
-    .read_hold     (read_hold),
+    .read_hold     (read_hold_q),
     .stg_ready     (stg_ready),
     .grant_fire    (grant_fire),
     .grant_queue   (grant_queue),
@@ -374,7 +388,7 @@ module order_tracker
       assert ((note_hit & (note_hit - NOTES'(1))) == '0);
       assert (!(grant_fire && loop_lookup_valid_q && grant_queue[loop_lookup_queue_q]));
       assert (!(grant_fire && append_lookup_valid_q && grant_queue[append_lookup_queue_q]));
-      assert (!(grant_fire && read_hold[grant_head[SLOT_BITS-1 -: PROC_BITS]]));
+      assert (!(grant_fire && read_hold_q[grant_head[SLOT_BITS-1 -: PROC_BITS]]));
       assert (!grant_valid_q || granted_last == (tail[granted_index] == grant_slot_q));
       assert (!(grant_fire && write_enable_q[grant_head[SLOT_BITS-1 -: 2]] && !write_link_only_q && write_address_q == grant_head[ADDRESS_BITS-1:0]));
       for (int l = 0; l < PROCS; l++) begin
