@@ -49,8 +49,10 @@ foreach blockage [$block getBlockages] {
   }
   lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+# The partition has neither, and its tree crosses only SRAMs, which leave the upper layers free.
 if {![llength $blocked]} {
-  error "clock detours: no partition or blockage found"
+  puts "Clock detours: no partition or blockage in [$block getName], none needed"
+  return
 }
 
 proc detour_inside {blocked x y} {
