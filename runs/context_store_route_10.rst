@@ -1,0 +1,72 @@
+context_store routing trial 10
+==============================
+
+Routing trial 9's floorplan and settings, built again from synthesis on the current flow scripts,
+because no database of trial 9 was left to build on. The scripts shared with the top had changed
+since trial 9 (the macro clock taps, legalization after the repairs, the clock detours), so the
+figures differ from trial 9's. Eight threads to global routing, ten after it. Figures are at SS with
+typical-only SRAM views, so they are estimates.
+
+Tree stage
+----------
+
+The first build stopped in the tree stage::
+
+    Error: cts.tcl, 90 clock detours: no partition or blockage found
+
+The clock detour script, written for the top, refused a level without partitions or a keep-out. It
+now reports that the partition needs no detours and returns::
+
+    Clock detours: no partition or blockage in context_store, none needed
+    Clock tree: macro_clock_tap_1 with 0 pad buffers, macro pins at 249.2 ps against the target 217.5 ps
+
+The taps clock the SRAMs at 240 to 260 ps, 135 to 154 ps before the register median of 388 to
+395 ps (trial 9: 125 to 150 ps before).
+
+Results
+-------
+
+=====================================  ============  ============
+Stage                                  trial 9       trial 10
+=====================================  ============  ============
+utilization at placement               51.9%         51.9%
+setup after resize                     +0.1 ps       +0.1 ps
+setup after the tree                   +0.6 ps       0.0 ps
+global-route wire length               1,133,859 um  1,124,587 um
+setup at global route, after repair    -10.4 ps      -4.5 ps
+endpoints open at global route         6             1
+hold at global route, after repair     +14.0 ps      +15.0 ps
+detailed routing, iteration 0          29,859        28,861
+detailed routing, iteration 1          8,015         7,431
+detailed routing, iteration 2          7,196         6,596
+detailed routing time (ten threads)    1 h 52 min    1 h 35 min
+routed wire length                     1,039,097 um  1,034,214 um
+SLVT share, final                      9.3%          9.3%
+hold buffers, final (cell area)        7.8%          7.6%
+=====================================  ============  ============
+
+Global routing ended without overflow (M2 46.9%, M3 49.4%, M4 48.1%, M5 39.5%, M6 41.4%) in a
+stage of 15.3 minutes. Detailed routing, capped after iteration 2, peaked at 26.0 GB. By type its
+6,596 markers are end-of-line keep-out 2,683, metal spacing 1,369, shorts 1,145, end-of-line
+spacing 658, cut spacing 333 and cut shorts 50, with 358 to recheck.
+
+.. figure:: images/context_store_route_10_final.png
+
+   context_store routing trial 10, final database, cells and macros without wires.
+
+Final stage
+-----------
+
+The project's own scripts on ``6_final.odb`` of this build::
+
+    cell_shares: 41603 cells, 3867 SLVT (9.3%, limit 35.0%)
+    cell_shares: 4925 hold buffers, 502.4 of 6622.2 um2 (7.6%, limit 10.0%)
+    cell_shares: PASS
+    scan_report context_store: 16 chains, 526 to 527 flops, spread 0.19%, 3.13 um a connection
+      straight-line over 8459, 3.47 um routed over 8459, 16 lockup latches
+    scan_report: context_store passes
+
+The final report's own drop analysis (the flow's default sources) gives 0.61% on VDD.
+
+The partition's views for the top (abstract and Liberty, one corner a session, with the final SPEF)
+were written from this database.
