@@ -128,12 +128,15 @@ levels, with the three surviving mutants listed in the run records.
      - Headers are written in order per processor only, and the oldest header whose pair is free
        takes the shared write-data bus. ``read_hold`` stops grants to that processor after 4 lost
        cycles, and the write buffer has 3 headers, from a credit loop of at most 22 cycles against
-       one header per 8 cycles.
+       one header per 8 cycles. The loop later grew to 24 cycles, with no cycle to spare, when the
+       order tracker registered ``read_hold`` beside the arbiter for the top's timing.
      - Store unit bench ``rate``, no credit stall and start at most 10 cycles after beat 0 in a
        west store and 11 in an east store (pass), 28 cycles without ``read_hold`` in the first
        design. Store unit bench ``read_hold``, a lone header in each write-buffer slot under
        back-to-back egress reads, with the rise and fall of ``read_hold`` and the start two cycles
-       after beat 1, 10 cycles after beat 0 in a west store and 11 in an east store (pass).
+       after beat 1, 10 cycles after beat 0 in a west store and 11 in an east store (pass), 12
+       and 13 with the registered ``read_hold``. Tracker unit bench, no grant whose processor had
+       ``read_hold`` in the cycle before arbitration (pass).
        ``hotspot`` and ``dealing`` (pass). With 16 contexts a
        store can run out of credits when most processors are full and three headers in a row go to
        it. Its processors are then skipped, which is the credit rule, so ``dealing`` checks

@@ -389,9 +389,9 @@ One SRAM pair (one processor's contexts)
   In each cycle the pair does one access. An egress read wins, then the requests counted by a
   waiting done, then a dispatch write, then other processor requests. A processor's requests are
   performed in order, so its reads see its earlier writes. A dispatch write that loses 4 cycles
-  raises ``read_hold`` for that processor, and the arbiter then grants none of its queues until
-  the write is done. Processor request latency therefore varies and has no fixed bound while egress
-  reads continue.
+  raises ``read_hold`` for that processor, and from the next cycle on the arbiter grants none of
+  its queues until the write is done. Processor request latency therefore varies and has no fixed
+  bound while egress reads continue.
 
 One context
   A write accepted in the same cycle as the done of its context, or earlier, is in the header that

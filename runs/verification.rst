@@ -473,6 +473,100 @@ passed for all four processors, because a header sent three cycles after the ris
 slot after the fall. The headers are therefore sent in the cycle after the third lost cycle and in
 the cycle after the rise.
 
+Registered read hold
+--------------------
+
+The order tracker now registers the four stores' ``read_hold`` beside the arbiter, and the arbiter
+masks its requests with that register, so a hold reaches the arbitration one cycle later. The
+specification's write-buffer depth counts 2 more lost cycles for it (W = 12, L = 24). Three benches
+still had the arbiter see ``read_hold`` in its arbitration cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - On the new RTL
+     - Corrected check
+   * - ``order_tracker_tb``
+     - fails, "granted slot 105, expected 67 (queue 0)" with seed 1 and "grt_valid 0, expected 1"
+       with seed 2, because its model masked with the hold of the arbitration cycle
+     - the model masks with ``read_hold`` of the cycle before, and no grant may come out whose
+       processor had ``read_hold`` in the cycle before its arbitration cycle
+   * - ``context_store_tb``
+     - passes, because it models the arbiter itself
+     - scripted and random grants masked with the previous cycle's ``read_hold``, start within
+       5 + 4 + 2 + 2 cycles of beat 0 in ``read_hold`` and 4 + 12 in ``rate``
+   * - ``torgau_tb``
+     - passes
+     - ``START_LIMIT`` 18, 6 cycles unblocked and 12 lost
+
+The tracker bench also requires two new cases, a grant in the cycle in which the processor's
+``read_hold`` rises and a queue skipped in the cycle after it falls. Only in those cycles does the
+registered hold differ from the old one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before the register
+     - With the register
+   * - store ``read_hold``, west
+     - 5 lost cycles, start 10 cycles after beat 0 (limit 11)
+     - 7 lost cycles, start 12 (limit 13)
+   * - store ``read_hold``, east
+     - 6 lost cycles, start 11 (limit 11)
+     - 8 lost cycles, start 13 (limit 13)
+   * - store ``rate``, west and east
+     - start at most 10 and 11 cycles after beat 0 (limit 14)
+     - 10 and 11 (limit 16)
+   * - top ``read_hold``, west and east stores
+     - start 12 and 13 cycles after beat 0 (limit 16)
+     - 12 and 15 (limit 18)
+   * - tracker, seeds 1 and 2
+     -
+     - 477 and 400 hold skips, 210 and 180 of them after the fall, 88 and 98 grants as the hold
+       rises
+
+In the store bench the extra read is the one granted in the rise cycle, which now takes the pair
+for two more cycles. We ran ``make units`` (18 of 18 pass), ``make xcheck`` (24 headers, no unknown
+sample, 53 s), and ``signoff run --only lock,design,bench,coverage`` for both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``context_store``
+     - ``torgau_rob``
+   * - bench
+     - 15 of 15 items pass, 68 s
+     - 17 of 17 items pass, 449.7 headers/us
+   * - coverage
+     - 100% of lines (372), 100% of branches (148), the store bench's ``read_hold`` run
+       passing as the extra bench
+     - 99.8% of lines (1,072 of 1,074), 99.8% of branches (498 of 499)
+
+We saw the tracker bench fail on three faults in scratch copies of the RTL, with both seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - the arbiter masks with ``read_hold`` itself, as before the register
+     - fail, "grant of slot 67 while its processor had read_hold in the cycle before arbitration"
+       and the model's grant compare
+   * - no mask
+     - fail, the same two checks
+   * - a second register on ``read_hold``
+     - fail, "grant of slot 257 while its processor had read_hold in the cycle before arbitration"
+
+With the second register the top bench still passes, with starts 14 and 15 cycles after beat 0
+against 18, because its cases have no waiting done. The store bench passes with a second register
+in its arbiter model, with its starts unchanged, because its grants come two cycles apart and the
+grant in the rise cycle already takes the pair. Only the tracker bench sees that fault. Mutants
+were not run again. The specification's table of top bench runs still gives 16 cycles for
+``read_hold``.
+
 Four-state check
 ----------------
 

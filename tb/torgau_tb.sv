@@ -30,9 +30,9 @@ module torgau_tb;
   localparam int LATENCY_LIMIT = 8;
 
   // Beat 0 to start with the start channel always ready and every processor dealt in turn: 6 cycles
-  // unblocked, plus at most 10 cycles that a dispatch write can lose at its SRAM pair
+  // unblocked, plus at most 12 cycles that a dispatch write can lose at its SRAM pair
   // (specification, write-buffer depth)
-  localparam int START_LIMIT = 16;
+  localparam int START_LIMIT = 18;
   localparam real THROUGHPUT_FLOOR = 402.0;   // headers per microsecond
 
   // CLOCKS AND RESETS

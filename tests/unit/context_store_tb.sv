@@ -155,6 +155,7 @@ module context_store_tb;
   bit              grant_next;
   int              grant_slot;               // p*32+c, or -1 for a west-neighbour header
   int              last_grant;
+  logic [P-1:0]    hold_q;                   // read_hold one cycle earlier, as the arbiter sees it
   int              expect_cycle[$];
   logic [BEAT_BITS-1:0] expect_data[$];
   bit              expect_last[$];
@@ -472,8 +473,9 @@ module context_store_tb;
   endtask
 
   // TRACKER MODEL
-  // The grant for the next cycle is chosen now from this cycle's read_hold, as the arbiter
-  // registers its grant.
+  // The grant for the next cycle is chosen now, as the arbiter registers its grant, and masked
+  // with the previous cycle's read_hold, as the order tracker registers the holds before the
+  // arbiter.
   task automatic drive_tracker();
     erq_valid = 1'b0;
     erq_proc = '0;
@@ -527,7 +529,7 @@ module context_store_tb;
       if (hold_other_reads.size() != 0 && int'(cycle) + 1 >= hold_base) begin
         grant_next = 1'b1;
         grant_slot = hold_other_reads.pop_front();
-      end else if (hold_reads.size() != 0 && hold_target_cycle >= 0 && !read_hold[hold_proc]) begin
+      end else if (hold_reads.size() != 0 && hold_target_cycle >= 0 && !hold_q[hold_proc]) begin
         grant_next = 1'b1;
         grant_slot = hold_reads.pop_front();
       end
@@ -539,7 +541,7 @@ module context_store_tb;
       int pick;
       pick = -2;
       for (int i = 0; i < ready_list.size() && pick == -2; i++) begin
-        if (!read_hold[ready_list[i] / 32]) begin
+        if (!hold_q[ready_list[i] / 32]) begin
           pick = i;
         end
       end
@@ -553,6 +555,8 @@ module context_store_tb;
         state[grant_slot / 32][grant_slot % 32] = LEAVING;
       end
     end
+
+    hold_q = read_hold;
   endtask
 
   // HANDSHAKES AT THE END OF THIS CYCLE
@@ -814,9 +818,10 @@ module context_store_tb;
     wait_until_idle(4000);
     if (hold_cycles == 0) fail("read_hold never asserted");
     // Beat 0 on the bus to proc_start_valid is 4 cycles unblocked. A dispatch write waits at most
-    // 4 cycles before read_hold, 2 for the egress read granted meanwhile and 2 per done that waits
-    // with two requests, at most two of them.
-    if (max_start_lag > 4 + 10) fail($sformatf("start %0d cycles after beat 0", max_start_lag));
+    // 4 cycles before read_hold, 2 for the egress read granted meanwhile, 2 for the read granted
+    // while the tracker's register still shows the hold low and 2 per done that waits with two
+    // requests, at most two of them.
+    if (max_start_lag > 4 + 12) fail($sformatf("start %0d cycles after beat 0", max_start_lag));
     $display("rate: beat 0 to start at most %0d cycles", max_start_lag);
     $display("rate: %0d headers, %0d credit stalls, fewest spare credits %0d, read_hold high for %0d cycles",
              headers_sent, credit_stalls, fewest_spare, hold_cycles);
@@ -893,11 +898,12 @@ module context_store_tb;
     hold_case = 1'b0;
     if (hold_lost < 4) fail($sformatf("processor %0d slot %0d: write lost only %0d cycles", p, slot, hold_lost));
     // Start follows beat 1 by two cycles, and beat 0 by at most 5 unblocked, 4 lost before
-    // read_hold and 2 for the read granted just before it
+    // read_hold, 2 for the read granted just before it and 2 for the read granted in its rise
+    // cycle, which the tracker's register still shows low
     if (hold_start_cycle < 0 || hold_start_cycle != hold_beat1_cycle + 2) begin
       fail($sformatf("processor %0d slot %0d: start in cycle %0d, beat 1 written in %0d", p, slot, hold_start_cycle, hold_beat1_cycle));
     end
-    if (hold_start_cycle < 0 || hold_start_cycle - hold_target_cycle > 5 + 4 + 2) begin
+    if (hold_start_cycle < 0 || hold_start_cycle - hold_target_cycle > 5 + 4 + 2 + 2) begin
       fail($sformatf("processor %0d slot %0d: start %0d cycles after beat 0", p, slot, hold_start_cycle - hold_target_cycle));
     end
     $display("read_hold: processor %0d slot %0d, %0d lost cycles, start %0d cycles after beat 0",
@@ -967,6 +973,7 @@ module context_store_tb;
     ret_in_last = 1'b0;
     ret_in_data = '0;
     last_grant = -10;
+    hold_q = '0;
     last_dsp_valid = 1'b0;
     for (int p = 0; p < P; p++) begin
       hold_fall_cycle[p] = -1;

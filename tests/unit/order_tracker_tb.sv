@@ -112,7 +112,8 @@ module order_tracker_tb;
   int                       reread_done_slot;
   bit                       reread_active;
   bit                       last_stg_ready;
-  logic [PROCS-1:0]         last_read_hold;
+  logic [PROCS-1:0]         hold_q;              // read_hold one cycle earlier, as the arbiter sees it
+  logic [PROCS-1:0]         last_hold_q;
   bit                       last_grt_valid;
 
   // HAZARD COVERAGE
@@ -125,6 +126,8 @@ module order_tracker_tb;
   int cover_lookup_completion;
   int cover_all_lanes;
   int cover_hold_skip;
+  int cover_hold_rise_grant;
+  int cover_hold_fall_skip;
   int cover_stall_block;
   int cover_reread_blocked;
   int cover_loop_rate;
@@ -289,8 +292,8 @@ module order_tracker_tb;
       if (!last_stg_ready) begin
         fail("grant while stg_ready was low");
       end
-      if (last_read_hold[processor_of(int'(grt_slot))]) begin
-        fail($sformatf("grant of slot %0d while its processor had read_hold", grt_slot));
+      if (last_hold_q[processor_of(int'(grt_slot))]) begin
+        fail($sformatf("grant of slot %0d while its processor had read_hold in the cycle before arbitration", grt_slot));
       end
       if (cycle - dut_last_grant[queue] < 3) begin
         fail($sformatf("queue %0d granted %0d cycles apart", queue, cycle - dut_last_grant[queue]));
@@ -302,7 +305,6 @@ module order_tracker_tb;
     end
     last_grt_valid = grt_valid;
     last_stg_ready = stg_ready;
-    last_read_hold = read_hold;
     if (reread_due && sbr_sideband !== slot_sideband[reread_done_slot]) begin
       fail($sformatf("re-read sideband of slot %0d wrong", reread_done_slot));
     end
@@ -321,8 +323,11 @@ module order_tracker_tb;
       for (int k = 1; k <= QUEUES; k++) begin
         queue = (last_queue + k) % QUEUES;
         if (eligible(queue, cycle)) begin
-          if (read_hold[processor_of(queue_slots[queue][0])]) begin
+          if (hold_q[processor_of(queue_slots[queue][0])]) begin
             held = 1'b1;
+            if (!read_hold[processor_of(queue_slots[queue][0])]) begin
+              cover_hold_fall_skip++;
+            end
           end else if (stg_ready) begin
             winner = queue;
             break;
@@ -355,6 +360,9 @@ module order_tracker_tb;
     if (winner >= 0) begin
       slot = queue_slots[winner].pop_front();
       expect_slot = slot;
+      if (read_hold[processor_of(slot)]) begin
+        cover_hold_rise_grant++;
+      end
       if (successor_at[slot] >= cycle - 2 && successor_at[slot] <= cycle) begin
         cover_note_age[int'(cycle + 1 - successor_at[slot])]++;
         if (store_of(successor[slot]) == store_of(slot)) begin
@@ -375,6 +383,10 @@ module order_tracker_tb;
         release_at[slot] = cycle + longint'($urandom_range(4, 20));
       end
     end
+
+    // The arbiter masks with the hold registered one cycle before
+    last_hold_q = hold_q;
+    hold_q = read_hold;
 
     // Slot release after egress
     for (int s = 0; s < SLOTS; s++) begin
@@ -441,7 +453,8 @@ module order_tracker_tb;
     last_append_cycle = -100;
     append_gap = 2;
     last_stg_ready = 1'b1;
-    last_read_hold = '0;
+    hold_q = '0;
+    last_hold_q = '0;
     set_phase(0);
 
     repeat (4) @(posedge clk);
@@ -495,14 +508,16 @@ module order_tracker_tb;
     require(cover_lookup_completion, "completion in the lookup cycle");
     require(cover_all_lanes, "sixteen completion lanes at once");
     require(cover_hold_skip, "read_hold skip");
+    require(cover_hold_rise_grant, "grant in the cycle in which read_hold rises");
+    require(cover_hold_fall_skip, "skip in the cycle after read_hold falls");
     require(cover_stall_block, "grant held back by stg_ready");
     require(cover_reread_blocked, "re-read against a grant on the same regfile");
     require(cover_loop_rate, "one queue granted every third cycle");
 
-    $display("grants %0d, completion before append %0d, note ages %0d/%0d/%0d, same store %0d, append at advance %0d, after empty %0d, lookup completion %0d, all lanes %0d, hold skips %0d, stall blocks %0d, re-reads blocked %0d, loop rate %0d",
+    $display("grants %0d, completion before append %0d, note ages %0d/%0d/%0d, same store %0d, append at advance %0d, after empty %0d, lookup completion %0d, all lanes %0d, hold skips %0d (%0d after the fall), grants as it rises %0d, stall blocks %0d, re-reads blocked %0d, loop rate %0d",
              grants, cover_before_append, cover_note_age[1], cover_note_age[2], cover_note_age[3], cover_note_same_store,
              cover_append_at_advance, cover_append_after_empty, cover_lookup_completion, cover_all_lanes, cover_hold_skip,
-             cover_stall_block, cover_reread_blocked, cover_loop_rate);
+             cover_hold_fall_skip, cover_hold_rise_grant, cover_stall_block, cover_reread_blocked, cover_loop_rate);
     if (errors != 0) begin
       $display("FAIL: %0d errors", errors);
       $fatal(1);
