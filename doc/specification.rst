@@ -983,7 +983,7 @@ package. It has 12 runs, and all of them pass at 16 contexts under the sign-off 
      - pass
    * - ``read_hold``
      - a lone header of each processor in each write-buffer slot while egress reads take its SRAM
-       pair, started within 16 cycles of beat 0
+       pair, started within 18 cycles of beat 0
      - pass
 
 Each unit also has a bench of its own at its ports (``make units``). Two short simulations of the

@@ -70,8 +70,8 @@ module order_tracker
 
   // READ HOLD REGISTER
   // The partitions' read holds cross the die to the east band, so they are registered here, beside
-  // the arbiter, which masks with the registered hold (specification, write-buffer depth: the
-  // register adds 2 lost cycles to the bound W).
+  // the arbiter. The register costs a dispatch write 2 more lost cycles, which the write buffer's
+  // three headers still cover, with no cycle to spare.
   logic [PROCS-1:0]                 read_hold_q;
 
   always_ff @(posedge clk) begin

@@ -123,9 +123,11 @@ and the hold buffers of the processor inputs stand, and global routing did not c
   partition's `read_hold` register, which reaches the pin 660 ps after the partition's clock pin,
   across the die to the egress arbiter's request, grant and the link regfiles' read enable and
   address in one cycle. Timing repair had not moved it (routing trial 2: -303.4 to -302.1 ps in 50
-  minutes), so the top repairs hold alone. Closing it needs an RTL change in the order tracker's
-  path from `read_hold`, which the RTL freeze admits with this report as its reason; none is made
-  yet.
+  minutes), so the top repairs hold alone. The order tracker now registers the partitions' read
+  holds beside the arbiter (an RTL change after the freeze, with this report as its reason), which
+  the write buffer's bound still covers with no cycle to spare (W = 12, L = 24). The benches pass on
+  it; the top has been rebuilt with it only to placement (routing trial 7), and no routed timing of
+  it exists yet.
 - The top's hold misses by up to 63.7 ps at FF routed (routing trial 5), into `egress_stall_q`,
   whose clock comes through two long-wire buffers that the tree builder's wire repair inserted after
   its balancing; the global-route repair stopped there (`RSZ-0064`). The tree's detour around
