@@ -70,3 +70,24 @@ The final report's own drop analysis (the flow's default sources) gives 0.61% on
 
 The partition's views for the top (abstract and Liberty, one corner a session, with the final SPEF)
 were written from this database.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/context_store.toml -j 8`` on this database (without ``--record``, so the
+record check compares with routing trial 9) gave SIGNOFF FAIL with 21 checks passing, the bench
+run on the RTL with the order tracker's register on ``read_hold``::
+
+    OPEN  lvs          448 shorts, from the routing violations left in
+    OPEN  slack        setup/func/SS -98.0 ps, ret_in_valid to u_return.ret_out_data[5], 468 of 19004
+                       hold/func/SS -10.3 ps, u_sram_a.u_mem/rd_out[96] to g_proc[0].u_bank.rsp_data[96], 69
+                       output_setup/func/SS -38.7 ps on dsp_out_data[390], 3 endpoints
+    OPEN  electrical   slew over the limit on 260 pins at SS, 100 at TT, 111 at FF, worst 0.678 ns
+    OPEN  clocks       slew 184.8 ps at TT on 3 register clock pins (port skew now passes)
+    OPEN  routing      6,596 router violations
+    OPEN  drc          8 rules broken in the windows checked
+    FAIL  record       setup_slack_ns -98.0 ps against -71.7 ps; bench_hotspot_burst_cycles 30 against 29
+
+Fewer router violations did not give better timing: setup is 26.3 ps worse than trial 9's on the
+same return-chain path, and hold now misses at SS on SRAM read data. The record is kept at trial
+9's figures. The top's placement (routing trial 7) reads this build's routed views.
