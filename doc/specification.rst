@@ -1051,11 +1051,11 @@ a drain that stops moving with a context still allocated is a deadlock.
    * - messages
      - 2 processors x 2 contexts, 2 queues, channels one message deep
      - 39,817,202
-     - 217 s
+     - 137 s
    * - pipeline
      - 2 processors with 2 and 1 contexts, 2 queues
-     - 522,134
-     - 58 s
+     - 555,146
+     - 43 s
 
 Times are for 4 threads. Both models report no error.
 
@@ -1066,7 +1066,8 @@ It checks that a context has one owner and is never dealt while allocated, that 
 with its processor's last write and in the arrival order of its source, and that nothing deadlocks.
 
 The pipeline model follows the order tracker and one SRAM pair cycle by cycle, with the tables
-above and the store's priority, done rule and ``read_hold``. The processor may present a write and
+above and the store's priority, done rule and ``read_hold``, which the arbiter sees one cycle late
+through the order tracker's register, as in the design. The processor may present a write and
 its done in the same cycle, the append may be held so that completions come before appends, and the
 arbiter may grant any eligible queue or none.
 

@@ -31,7 +31,9 @@ orfs_late = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME
 
 results = $(FLOW_REPO)/build/flow-$(1)/results/asap7/$(1)/base
 STORE_RESULTS := $(FLOW_REPO)/build/flow-context_store/results/asap7/context_store/base
-# CI describes the partition by its placed database, a release by its routed one.
+# CI describes the partition by its placed database, a release by its routed one. A top trial may
+# start from the partition's global-route database (5_1_grt), whose clock tree is built, while the
+# partition's detailed routing runs; its sign-off then reads the routed views.
 STORE_VIEW_STAGE ?= 3_3_place_gp
 STORE_VIEWS := $(STORE_RESULTS)/context_store.lef $(STORE_RESULTS)/context_store_slow.lib \
   $(STORE_RESULTS)/context_store_typical.lib $(STORE_RESULTS)/context_store_fast.lib
@@ -83,7 +85,7 @@ $(CHECK_TARGETS): check-%:
 	  CHECK_ODB=$(call results,$*)/3_3_place_gp.odb
 
 # PARTITION VIEWS
-views-context_store: $(if $(filter 6_final,$(STORE_VIEW_STAGE)),final-context_store,place-context_store)
+views-context_store: $(if $(filter 6_final,$(STORE_VIEW_STAGE)),final-context_store,$(if $(filter 5_1_grt,$(STORE_VIEW_STAGE)),grt-context_store,place-context_store))
 	$(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk $(STORE_VIEWS)
 
 # Each corner's Liberty is written in a session of its own, because with several corners loaded the

@@ -6,7 +6,8 @@ const
   SLOTS: PROCS * CONTEXTS;
   DEALT_SLOTS: 3;                  -- the second processor uses one context only
   REQUEST_DEPTH: 2;
-  HOLD_AFTER: 2;                   -- lost cycles before read_hold rises, 4 in the design
+  HOLD_AFTER: 2;                   -- lost cycles before read_hold rises, 4 in the design;
+                                   -- the arbiter sees it one cycle later, as in the design
   NOTE_CYCLES: 3;
 
   -- Each of these is true in the design. make model-fail sets one false at a time.
@@ -71,6 +72,7 @@ type
     word: array [slot_t] of boolean;       -- beat 1 word holds the processor write
 
     -- ORDER TRACKER
+    read_hold_q: array [proc_t] of boolean;  -- each store's read_hold, registered beside the arbiter
     map: array [slot_t] of boolean;
     marker: array [slot_t] of boolean;
     link: array [slot_t] of slot_t;
@@ -175,7 +177,7 @@ begin
   return hw.nonempty[q]
     & hw.head_done[q]
     & !hw.grant_valid
-    & !hw.store[proc_of(hw.head[q])].read_hold;
+    & !hw.read_hold_q[proc_of(hw.head[q])];
 end;
 
 function grant_ok(g: grant_t): boolean;
@@ -280,6 +282,7 @@ begin
       hw.store[p].lost := o.store[p].lost + 1;
     endif;
     hw.store[p].read_hold := hw.store[p].lost = HOLD_AFTER;
+    hw.read_hold_q[p] := o.store[p].read_hold;
 
     if issued[p] then
       for i := 0 to REQUEST_DEPTH - 1 do
@@ -600,6 +603,7 @@ begin
     hw.store[p].buffer_valid := false;
     hw.store[p].lost := 0;
     hw.store[p].read_hold := false;
+    hw.read_hold_q[p] := false;
     hw.store[p].request_count := 0;
     hw.store[p].done_waiting := false;
     hw.store[p].lane_valid := false;

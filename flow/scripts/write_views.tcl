@@ -31,6 +31,9 @@ if {[string match *6_final* $::env(VIEW_SOURCE)]} {
     error "no SPEF beside $::env(VIEW_SOURCE)"
   }
   read_spef $spef
+} elseif {[string match *5_1_grt* $::env(VIEW_SOURCE)]} {
+  # A global-route database keeps its routes, so the views take the global route's wires.
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
