@@ -305,6 +305,22 @@ where the stage computes them.
      - 0
      - 7,196 router violations; 9 DRC rules; 447 LVS shorts
      - 54.6%, hold buffers 7.8%, SLVT 9.3%
+   * - :doc:`context_store_route_10`, global route
+     - trial 9's floorplan on the current scripts, global route with repair
+     - -4.5
+     -
+     - +15.0
+     - 0
+     - not run
+     - wire length 1,124,587 um
+   * - :doc:`context_store_route_10`, routed
+     - detailed route capped after iteration 2, GDS, whole sign-off run
+     - -98.0 (sign-off, ``func``, SS)
+     -
+     - -10.3 (sign-off, SS)
+     - 0
+     - 6,596 router violations; 8 DRC rules; 448 LVS shorts
+     - hold buffers 7.6%, SLVT 9.3%
    * - :doc:`torgau_rob_route_2`, tree
      - clock tree with hold repair only; global route stopped in pin access
      - -485.5

@@ -500,6 +500,13 @@ still had the arbiter see ``read_hold`` in its arbitration cycle.
      - passes
      - ``START_LIMIT`` 18, 6 cycles unblocked and 12 lost
 
+The top bench's ``START_LIMIT`` of 18 counts the unblocked cycles and W, but not the 4 cycles that
+the specification's L allows for a wait on the write-data bus behind two older headers of other
+processors. It is tighter than the specification there: a start that waited for the bus in the
+``read_hold`` test would fail the bench although the write buffer's depth covers it. No run has
+failed on it (starts 12 and 15 cycles after beat 0); the store bench's bound of 5 + 4 + 2 + 2 does
+count the bus.
+
 The tracker bench also requires two new cases, a grant in the cycle in which the processor's
 ``read_hold`` rises and a queue skipped in the cycle after it falls. Only in those cycles does the
 registered hold differ from the old one.

@@ -19,14 +19,16 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 ## Status
 
 The design is not signed off. The partition's routing trial 9 mirrors SRAM A so that its read data
-leave at the top of each stack, next to the return band, and widens the return-chain fences. It
-went through detailed routing (capped after iteration 2, 7,196 violations left against trial 6's
-16,718), fill, GDS, its views and a whole sign-off run with its violations left in
-(runs/context_store_route_9.rst): SIGNOFF FAIL, with 21 checks passing, setup -71.7 ps at SS on
-the return chain's input (hold and the TT and FF corners pass), 447 LVS shorts, 9 DRC rules broken
-(262 markers in the windows checked), port skew 56.6 ps against 55.6 ps, and 280 pins over the
-slew limit at SS. Most of the router violations now lie on SRAM B's read data, which still leave
-at the bottom of each stack. The top's routing trial 5 (runs/torgau_rob_route_5.rst) is the first
+leave at the top of each stack, next to the return band, and widens the return-chain fences. Routing
+trial 10 (runs/context_store_route_10.rst) built that floorplan again on the current flow scripts,
+through detailed routing (capped after iteration 2, 6,596 violations left against trial 9's 7,196),
+fill, GDS, its views and a whole sign-off run with its violations left in: SIGNOFF FAIL, with 21
+checks passing, setup -98.0 ps at SS on the return chain's input, hold -10.3 ps at SS from the
+SRAMs' read data, 448 LVS shorts, 8 DRC rules broken, clock slew on 3 pins at TT, and 260 pins over
+the slew limit at SS; the record check fails against trial 9's recorded figures (setup, and the
+hotspot bench's burst of 30 cycles against 29 since the order tracker's register on `read_hold`).
+Trial 9's whole run (SIGNOFF FAIL, 21 passing, setup -71.7 ps) is the one recorded. Most of the
+router violations lie around the SRAMs' pin columns. The top's routing trial 5 (runs/torgau_rob_route_5.rst) is the first
 to reach a detailed route, GDS and final netlist, on the routed partition's views: its tree takes
 the clock around the partitions and the keep-out, its global route ends without overflow, and
 detailed routing, capped after iteration 1, left 5,448 violations, most of them in the east band.
@@ -48,20 +50,20 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). [runs/sign
 | Completion to first egress beat | at most 8 cycles | 8 cycles | testbench `latency` |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 99.8% and 99.8% | `signoff --only coverage`, commit cee7faf; both pass the bar in `make ci` at ac98b98 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | partition 29 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | `signoff --only mutants`, commit 0f14b04 |
-| Core clock, partition | 1.111 ns, WNS no worse than -56 ps at placement | +0.1 ps at resize in `func`; -10.4 ps at global route in the flow's mode; routed -71.7 ps at SS in `func` (return chain input) | context_store routing trial 9, whole sign-off run |
+| Core clock, partition | 1.111 ns, WNS no worse than -56 ps at placement | +0.1 ps at resize in `func`; -4.5 ps at global route in the flow's mode; routed -98.0 ps at SS in `func` (return chain input) | context_store routing trial 10, whole sign-off run |
 | Core clock, top | 1.111 ns, WNS no worse than -56 ps at placement | +9.0 ps at resize in `func`, no functional path violates (placement 8); routed -591.3 ps at SS in `func`, `prs_length[2]` to the dispatcher's side buffer, and -583.4 ps from a partition's `read_hold` through the egress arbiter to the link regfiles' read address (setup not repaired after the tree) | torgau_rob placement 8; routing trial 5, sign-off timing (run killed before its end) |
 | Cells, partition | 25,000 planned, 50,000 ceiling | 29,739 | context_store routing trial 3 |
 | Cells, top | 17,000 planned, 34,000 ceiling (51,000 at synthesis) | 41,671 | torgau_rob placement 5 |
 | Partition utilization | 52% | 51.9% at placement, 54.6% routed (within 52% and 3 points) | context_store routing trial 9, `scripts/check_floorplan.tcl` |
 | Top channels | at most 12 um | 11.982 and 12.0 um; the floorplan check passes on the routed database in the 642.654 x 339.930 um outline | torgau_rob routing trial 5, `scripts/check_floorplan.tcl` |
-| Scan chains | 16 a level, lengths within 2% | partition 16 of 526 to 527 flops (0.19%), top 16 of 459 to 460 (0.22%); scan shift passes through all 80 chains on both final netlists | context_store routing trial 9, torgau_rob routing trial 5 |
-| Scan wire | under 5 um a connection, routed | partition 3.48 um routed (3.13 um straight-line); top 4.73 um routed (4.36 um straight-line); both layouts have router violations left in | context_store routing trial 9, torgau_rob routing trial 5 (`SCAN_WIRE=routed scripts/scan_report.tcl`) |
-| Setup and hold, every mode, SS and FF | closed | partition routed with its routing violations left in: setup -71.7 ps in `func` and `bist` at SS (496 of 19,004 endpoints); hold, `shift`, `capture`, TT and FF pass. Top routed: setup -591.3 ps in `func` and `bist`, -1,094.8 ps in `shift` and `capture` (from `core_rst_n`), hold -63.7 ps at FF; flat across both levels setup -1,094.8 ps, hold -116.1 ps at FF | context_store routing trial 9, whole sign-off run; torgau_rob routing trial 5, sign-off timing and `make flat-timing` |
-| SLVT share | at most 35% of cells | partition 9.3% routed; top 6.5% routed | context_store routing trial 9, torgau_rob routing trial 5, `scripts/cell_shares.tcl` |
-| Hold buffers | under 10% of cell area | partition 7.8% routed; top 6.2% routed | context_store routing trial 9, torgau_rob routing trial 5, `scripts/cell_shares.tcl` |
+| Scan chains | 16 a level, lengths within 2% | partition 16 of 526 to 527 flops (0.19%), top 16 of 459 to 460 (0.22%); scan shift passes through all 80 chains on both final netlists (partition trial 9) | context_store routing trials 9 and 10, torgau_rob routing trial 5 |
+| Scan wire | under 5 um a connection, routed | partition 3.47 um routed (3.13 um straight-line); top 4.73 um routed (4.36 um straight-line); both layouts have router violations left in | context_store routing trial 10, torgau_rob routing trial 5 (`SCAN_WIRE=routed scripts/scan_report.tcl`) |
+| Setup and hold, every mode, SS and FF | closed | partition routed with its routing violations left in: setup -98.0 ps in `func` and `bist` at SS (468 of 19,004 endpoints), hold -10.3 ps at SS in `func`, `shift` and `capture` (69 endpoints, SRAM read data), output setup -38.7 ps at SS; TT and FF pass (trial 9: setup -71.7 ps, hold passed). Top routed: setup -591.3 ps in `func` and `bist`, -1,094.8 ps in `shift` and `capture` (from `core_rst_n`), hold -63.7 ps at FF; flat across both levels setup -1,094.8 ps, hold -116.1 ps at FF | context_store routing trial 10, whole sign-off run; torgau_rob routing trial 5, sign-off timing and `make flat-timing` (on partition trial 9) |
+| SLVT share | at most 35% of cells | partition 9.3% routed; top 6.5% routed | context_store routing trial 10, torgau_rob routing trial 5, `scripts/cell_shares.tcl` |
+| Hold buffers | under 10% of cell area | partition 7.6% routed; top 6.2% routed | context_store routing trial 10, torgau_rob routing trial 5, `scripts/cell_shares.tcl` |
 | Global routing | no overflow | partition 0 (trial 4: 9,547 at iteration 5); top 0 (trial 4: 284 on three clock nets across partitions) | context_store routing trial 9, torgau_rob routing trial 5 |
 | Static IR drop | 3% at 1.25 times workload power | partition 0.41% worst at 69.7 mW (its share is 0.8%); top 14.8% on VDD at the link regfiles, at 96.7 mW from the 40 bumps (its share is 1.6%) | context_store routing trial 9, whole sign-off run; torgau_rob routing trial 5, sign-off IR check |
-| DRC, LVS | clean | partition: 7,196 router violations left after iteration 2; sign-off DRC breaks 9 rules (262 markers) in the 77 of 384 windows checked, LVS 447 shorts. Top: 5,448 router violations left after iteration 1; the sign-off's routing check finds 653 shorts and 5,154 rule markers, no open; sign-off DRC and LVS did not finish (out of memory) | context_store routing trial 9, whole sign-off run; torgau_rob routing trial 5 |
+| DRC, LVS | clean | partition: 6,596 router violations left after iteration 2; sign-off DRC breaks 8 rules in the windows checked, LVS 448 shorts (trial 9: 7,196, 9 rules, 447). Top: 5,448 router violations left after iteration 1; the sign-off's routing check finds 653 shorts and 5,154 rule markers, no open; sign-off DRC and LVS did not finish (out of memory) | context_store routing trial 10, whole sign-off run; torgau_rob routing trial 5 |
 
 ## RTL freeze
 
