@@ -80,6 +80,26 @@ $(ROUTE_TARGETS): route-%: grt-%
 $(FINAL_TARGETS): final-%: route-%
 	$(call orfs_late,$*) finish
 
+# POST-ROUTE REPAIR
+# eco-NAME repairs the routed database with the parasitics of a sign-off run of its final database
+# (ECO_SIGNOFF, that run's --out folder), keeps the router's database as 5_route_pre_eco.odb, and
+# runs the final stage again on the repaired one. A second ECO starts again from the router's.
+ECO_SIGNOFF ?=
+ECO_DRT_END_ITER ?= 1
+ECO_TARGETS := $(addprefix eco-,$(FLOW_DESIGNS))
+.PHONY: $(ECO_TARGETS)
+$(ECO_TARGETS): eco-%:
+	@test -n "$(ECO_SIGNOFF)" || { echo "eco-$*: set ECO_SIGNOFF to a sign-off run's folder"; exit 1; }
+	@ls $(ECO_SIGNOFF)/parasitics/*.spef >/dev/null || { echo "eco-$*: no SPEF in $(ECO_SIGNOFF)/parasitics"; exit 1; }
+	test -f $(call results,$*)/5_route_pre_eco.odb || cp -p $(call results,$*)/5_route.odb $(call results,$*)/5_route_pre_eco.odb
+	$(call orfs_late,$*) run RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/post_route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE=$(call results,$*)/5_route_pre_eco.odb ECO_OUTPUT=$(call results,$*)/5_4_eco.odb \
+	  ECO_SPEF_SLOW=$(firstword $(wildcard $(ECO_SIGNOFF)/parasitics/*ss*.spef $(ECO_SIGNOFF)/parasitics/*slow*.spef)) \
+	  ECO_SPEF_FAST=$(firstword $(wildcard $(ECO_SIGNOFF)/parasitics/*ff*.spef $(ECO_SIGNOFF)/parasitics/*fast*.spef)) \
+	  ECO_DRT_END_ITER=$(ECO_DRT_END_ITER)
+	cp -p $(call results,$*)/5_4_eco.odb $(call results,$*)/5_route.odb
+	$(call orfs_late,$*) finish
+
 $(CHECK_TARGETS): check-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(FLOW_REPO)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(call results,$*)/3_3_place_gp.odb
