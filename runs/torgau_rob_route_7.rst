@@ -1,0 +1,71 @@
+torgau_rob routing trial 7
+==========================
+
+The top rebuilt from synthesis on the RTL with the order tracker's register on the partitions'
+``read_hold`` (commit 184eda8), with routing trial 6's floorplan, placement hooks, tree and global
+route scripts. The reason for the RTL change is trial 5's sign-off timing and trial 6's tree probe:
+the paths from a partition's ``read_hold`` through the egress arbiter to the link regfiles' read
+address missed setup by up to 583.4 ps. Figures are at SS and FF with typical-only SRAM and
+regfile views, so all of them are estimates.
+
+Inputs and threads
+------------------
+
+No database of routing trial 6 and none of the partition's routing trial 10 was left on this
+machine, so the partition was built again from synthesis with trial 10's settings and thread counts
+(eight threads to global routing, ten after). It came out the same as trial 10: global-route
+repair ended at -4.466 ps, detailed routing left 28,861 violations after iteration 0, and the routed
+wire length is 1,034,214 um, as in trial 10's record.
+
+The top started from the partition's **global-route views** (``STORE_VIEW_STAGE=5_1_grt``, one
+corner a session, global-route parasitics), so that it could be placed while the partition was
+routed. Their clock-tree path at SS is 407.0 ps (max) from ``core_clk`` to the registers. The
+top's sign-off reads the views of the partition's final database. Five threads to placement, six
+for the tree, eight for global routing.
+
+Placement
+---------
+
+Synthesis, floorplan and global placement took 35 minutes (global placement 27). The hooks
+report::
+
+    Parser sideband: 52 registers moved beside their pins at x 8.0 um
+    Scan stitch: 16 chains of 460 to 461 flops (spread 0.22%), 17 lockup latches
+    Scan stitch: 3.67 um a connection over 7399 connections, 2.82 um between flops
+    Pin edge strips: 2 cut back
+
+The chains hold 7,366 flops, with 7,399 connections against trial 6's 7,383: the 16 more are the
+``read_hold`` registers.
+``scripts/check_floorplan.tcl`` passes on the placed database (73.3% of a 640.5 x 337.8 um core,
+64,190 instances, channels 11.982 and 12.0 um, keep-out empty and blocked on every layer).
+
+Clock tree
+----------
+
+The stage took 32.9 minutes. The hooks report::
+
+    Signal detours: 70 detour buffers                                 (16 connections)
+    Clock detours: 0 leaf buffers moved to their registers, 0 detour buffers
+    Partition clock spine: partition pins 307.4 -> 343.2 ps, register median 750.8 -> 748.5 ps, partition insertion 407.0 ps
+    Clock tree: macro_clock_tap_1 .. _4 (staging SRAMs): macro pins at 575.6 to 592.8 ps against the target 536.6 ps
+    Clock tree: macro_clock_tap_5 .. _8 (link regfiles' wclk): 580.8 to 593.0 ps
+    Clock balance: axi_clk median 179.3 -> 757.5 ps with 6 delay cells, core_clk median 749.9 ps
+
+The hold repair inserted 3,491 buffers (trial 6: 3,605) for 3,201 endpoints and met its 15 ps
+margin. A probe of the tree's database in a session of its own (``4_cts.odb``, ``func``, slow
+corner, placement parasitics) finds worst setup -326.5 ps and TNS -125,409.3 ps (trial 6 at this
+stage: -936.4 and -309,468.8 ps):
+
+- **The ``read_hold`` paths are gone**: the new registers ``u_tracker.read_hold_q`` meet setup
+  with 562.2 ps or more, and no path from a partition's ``read_hold`` pin is among the failing
+  ones.
+- The worst paths now start at the egress arbiter's ``grant_slot_q`` and end at the partitions'
+  egress request pins (``u_store0/erq_proc[1]`` -326.5 ps, ``u_store2`` alike), then the staging
+  clock gates' enables (-316.8 ps) and the dispatcher's ``append_take_q`` (-304.3 ps). The launch
+  register's clock arrives at 1,053.1 ps against the register median of 749.9 ps: its leaf buffer
+  (``clkbuf_leaf_153``, 24 sinks of the order tracker at x 544 to 555 um in the east band) hangs
+  from a level-4 tree buffer at (272.2, 104.5) um, in the channel between the partition columns,
+  through two long-wire buffers of the tree builder's wire repair (``wire28241`` at
+  (399.0, 165.2) um, ``wire28240`` at (519.5, 104.8) um), 148.4, 158.4 and 120.8 ps. The same
+  mechanism made trial 5's hold miss into ``egress_stall_q``. Setup is not repaired after the tree
+  at the top.

@@ -48,8 +48,8 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). [runs/sign
 |---|---|---|---|
 | Throughput | at least 402 headers/us | 449.7 headers/us | testbench `workload`, CONTEXTS 16 |
 | Completion to first egress beat | at most 8 cycles | 8 cycles | testbench `latency` |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.8% and 99.8% | `signoff --only coverage`, commit cee7faf; both pass the bar in `make ci` at ac98b98 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | partition 29 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | `signoff --only mutants`, commit 0f14b04 |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.8% and 99.8% (1,072 of 1,074 lines, 498 of 499 branches) | `signoff --only coverage`, partition at commit cee7faf, top at commit 6aed37f (with the order tracker's `read_hold` register); both pass the bar in `make ci` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | partition 29 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | `signoff --only mutants`, partition at commit 0f14b04, top at commit 6aed37f |
 | Core clock, partition | 1.111 ns, WNS no worse than -56 ps at placement | +0.1 ps at resize in `func`; -4.5 ps at global route in the flow's mode; routed -98.0 ps at SS in `func` (return chain input) | context_store routing trial 10, whole sign-off run |
 | Core clock, top | 1.111 ns, WNS no worse than -56 ps at placement | +9.0 ps at resize in `func`, no functional path violates (placement 8); routed -591.3 ps at SS in `func`, `prs_length[2]` to the dispatcher's side buffer, and -583.4 ps from a partition's `read_hold` through the egress arbiter to the link regfiles' read address (setup not repaired after the tree) | torgau_rob placement 8; routing trial 5, sign-off timing (run killed before its end) |
 | Cells, partition | 25,000 planned, 50,000 ceiling | 29,739 | context_store routing trial 3 |
@@ -128,8 +128,11 @@ and the hold buffers of the processor inputs stand, and global routing did not c
   minutes), so the top repairs hold alone. The order tracker now registers the partitions' read
   holds beside the arbiter (an RTL change after the freeze, with this report as its reason), which
   the write buffer's bound still covers with no cycle to spare (W = 12, L = 24). The benches pass on
-  it; the top has been rebuilt with it only to placement (routing trial 7), and no routed timing of
-  it exists yet.
+  it. In the top's routing trial 7, built on it, the new registers meet setup by 562.2 ps or more
+  after the tree and no path from a `read_hold` pin fails (tree probe, placement parasitics); the
+  worst setup there, -326.5 ps, starts at the arbiter's `grant_slot_q`, whose clock comes 303 ps
+  after the register median through two long-wire buffers of the tree builder's wire repair
+  (runs/torgau_rob_route_7.rst).
 - The top's hold misses by up to 63.7 ps at FF routed (routing trial 5), into `egress_stall_q`,
   whose clock comes through two long-wire buffers that the tree builder's wire repair inserted after
   its balancing; the global-route repair stopped there (`RSZ-0064`). The tree's detour around
