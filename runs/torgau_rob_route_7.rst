@@ -69,3 +69,44 @@ stage: -936.4 and -309,468.8 ps):
   (399.0, 165.2) um, ``wire28240`` at (519.5, 104.8) um), 148.4, 158.4 and 120.8 ps. The same
   mechanism made trial 5's hold miss into ``egress_stall_q``. Setup is not repaired after the tree
   at the top.
+
+Global route
+------------
+
+The stray-gate hook moved one gate back beside its load (``Stray gates: _70233_ moved from
+(590.0, 18.8) to (619.3, 155.3) um, 1 real loads, 1 buffers removed``). The global route converged
+without overflow after three extra iterations (2.7 minutes, after 5.3 minutes of pin access)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1845901        344882           18.68%             0 /  0 /  0
+    M3             2358600        523688           22.20%             0 /  0 /  0
+    M4             1741645        351350           20.17%             0 /  0 /  0
+    M5             1767410        288833           16.34%             0 /  0 /  0
+    M6             1372668        165138           12.03%             0 /  0 /  0
+    M7             1395930         52953            3.79%             0 /  0 /  0
+    Total         10482154       1726844           16.47%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1117280 um        (trial 6: 1,232,053 um)
+
+The electrical repair buffered 56 nets (54 buffers, 3 resized). The hold repair found 4,645
+endpoints under its 15 ps margin and met it everywhere with 3,185 hold buffers in 52 minutes
+(trial 6: 1,114 buffers in 30 minutes); the last endpoints were the processor response outputs
+(``proc_rsp_data``). The stage took 64.1 minutes at eight threads. ``scripts/cell_shares.tcl`` on
+the stage's database::
+
+    cell_shares: 62662 cells, 3794 SLVT (6.1%, limit 35.0%)
+    cell_shares: 7422 hold buffers, 756.3 of 8170.2 um2 (9.3%, limit 10.0%)
+
+Hold buffers now take 9.3% of cell area, against 6.2% in trial 5's final database: the share
+passes, with 0.7 points left. The partition's global-route views, which this trial reads in place of
+routed ones, are the first suspect for the extra hold work; it has not been measured against a
+build on the routed views.
+
+A probe of the stage's database (``func``, slow corner, global-route parasitics) finds worst setup
+-294.1 ps, TNS -127,995.3 ps and worst hold +15.3 ps (against the flow's own SDC, with ``scan_en``
+left free). The ``read_hold_q`` registers meet setup by 388.9 ps or more. The worst paths:
+
+- ``egr_ready`` into the staging clock gates' enables (``u_staging.g_out[7].u_gate.u_icg/ENA``
+  -294.1 ps, ``g_out[6]`` -269.3 ps): the input's budget of 610 ps counts from the mean register
+  clock of 858.4 ps, and the clock gate is clocked at 549.3 ps, ahead of its own group's tree,
+  so the path has 1,111 - 610 - 309 ps less its setup of 91.4 ps;
+- the order tracker's ``head_marker`` registers (-265.4 ps and a few dozen more within 10 ps).
