@@ -53,3 +53,44 @@ The project's own scripts on the new final database::
     scan_report context_store: 16 chains, 526 to 527 flops, spread 0.19%, 3.13 um a connection
       straight-line over 8459, 3.48 um routed over 8459, 16 lockup latches
     scan_report: context_store passes
+
+Sign-off run, stopped
+---------------------
+
+``signoff run signoff/context_store.toml -j 6 --record`` on this database was stopped after 37
+minutes, with the routing check done and DRC, the timing audits (clocks, sdc, constrained,
+exceptions), gate-level simulation, levels, goals, faults and the record still running or not
+started, so that the top's final stage could take the partition's trial 10 database back (below).
+It wrote no record; ``runs/signoff.csv`` is unchanged. The checks that finished:
+
+- pass: lock, placement, size, structure, grid, design, equiv, crossings, rtl, macros, coverage,
+  power, parasitics, corners, bench, ir;
+- lvs: **522 shorts** (trial 10: 448);
+- slack: setup **-459.4 ps** at SS in ``func`` and ``bist``,
+  ``u_write_buffer.shown_beat0[1]`` to ``g_proc[3].u_bank.u_sram_a.u_mem/wd_in[4]``, 374 of 19,004
+  endpoints (trial 10: -98.0 ps, 468 endpoints); -31.6 ps at TT on one endpoint; output setup
+  -98.9 ps at SS on ``dsp_out_data[432]`` (5 endpoints); **hold passes** in every mode and corner
+  (trial 10: -10.3 ps at SS on 69 endpoints);
+- electrical: slew over the limit on **87 pins at SS**, 26 at TT and 20 at FF (trial 10: 260, 100
+  and 111), but worst 1.380 ns on ``_30392_/A2`` (trial 10: 0.678 ns), and capacitance over the
+  limit on 8 to 9 pins, worst ``wire21385/Y`` at 58.4 fF against 23.0 fF, a long-wire buffer that
+  the repair inserted;
+- routing: 30 of 34 items fail, the router's violations.
+
+Result
+------
+
+The repair did what it was asked on the sign-off's parasitics, but routing again from the whole
+die made the wires of the repaired nets longer than any estimate the repair had used: the buffers
+it added for long wires now drive longer ones, the write buffer's data to the SRAMs lost 360 ps, and
+shorts grew by 74. Trial 11 is worse than trial 10 on setup, slew, router violations and LVS, and
+better only on hold and the number of slew pins. It is not used: the partition's database was
+taken back to trial 10 (``5_route_pre_eco.odb`` copied back as ``5_route.odb`` and the final stage
+run again, whose filled database hashes the same as trial 10's), and the top's final stage and
+sign-off read trial 10's GDS and views.
+
+What the next repair stage needs, from this run: route only the changed nets with the rest of the
+routing kept (the guides of the untouched nets, and the router's ECO mode, as the sign-off's
+closing notes describe for a clean block), so that the SPEF stays true for every other net; and a
+repair that sizes and buffers with the routed detours in view around the SRAM pin columns. Both are
+still to be written.
