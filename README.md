@@ -83,20 +83,25 @@ and the hold buffers of the processor inputs stand, and global routing did not c
 
 ## Open items
 
-- The partition has no clean routed database. Routing trial 9's detailed routing, capped after
-  iteration 2, left 7,196 violations (29,859, 8,015 and 7,196 after iterations 0 to 2, 1 hour 52
-  minutes at ten threads). 2,817 of them name an SRAM's read data, 1,782 of those SRAM B's, which
-  stands in R0 and so sends its read data from the bottom of each stack up to the return band;
-  1,954 lie in the return band itself. A return stage of its own for each SRAM, or B's read data
-  leaving nearer the band, is the next floorplan step.
+- The partition has no clean routed database. Routing trial 10's detailed routing, capped after
+  iteration 2, left 6,596 violations (28,861, 7,431 and 6,596 after iterations 0 to 2, 1 hour 29 to
+  35 minutes at ten threads), most of them around the SRAMs' pin columns. In trial 9 (7,196 left),
+  2,817 named an SRAM's read data, 1,782 of those SRAM B's, which stands in R0 and so sends its read
+  data from the bottom of each stack up to the return band, and 1,954 lay in the return band itself.
+  A return stage of its own for each SRAM, or B's read data leaving nearer the band, is the next
+  floorplan step.
 - The partition's whole sign-off run is of a database with routing violations left in, so its LVS
-  shorts and its timing are not the design's own. Its setup misses by 71.7 ps at SS on the return
-  chain's input (`ret_in_valid` through the four return stages, whose AO21 cells drive 17 to 19 fF
-  of routed wire each); 280 data pins are over the slew limit at SS where routed wire is longer than
-  global routing estimated; port skew is 56.6 ps against 55.6 ps on 13 registers, and 4 register
-  clock pins see 179.9 ps of slew at TT. No repair runs on the routed database yet: a scripted
-  post-route repair stage is the next flow step (a probe of the resizer on the final database, with
-  no rerouting, reached -22.8 ps over 5 endpoints).
+  shorts and its timing are not the design's own. In routing trial 10 its setup misses by 98.0 ps
+  at SS on the return chain's input (`ret_in_valid` through the four return stages), hold by
+  10.3 ps at SS on the SRAMs' read data, which met a 15 ps margin at global route; 260 data pins
+  are over the slew limit at SS where routed wire is longer than global routing estimated, and 3
+  register clock pins see 184.8 ps of slew at TT (trial 9: setup -71.7 ps, hold passed, port skew
+  56.6 ps against 55.6 ps, which trial 10 passes). The scripted post-route repair stage (`make eco-context_store`) ran
+  once, in routing trial 11 (runs/context_store_route_11.rst): on the sign-off's parasitics it
+  brought setup to -4.5 ps, hold to +3.0 ps and the slew pins from 260 to 33, but the router then
+  went over the whole die again, and the sign-off found setup -459.4 ps, 87 slew pins with the worst
+  at 1.380 ns, 7,542 router violations and 522 LVS shorts; hold passed. That database is not used.
+  The stage needs to route only the changed nets, with the rest of the routing kept.
 - The top's whole sign-off run does not finish on this machine (routing trial 5). Started twice, it
   was killed by the kernel out of memory both times, with the sign-off's own process at 41.5 and
   43.8 GB of 47 GB, with LVS under way. LVS run alone stayed near 5 GB for 22 minutes, then grew by
