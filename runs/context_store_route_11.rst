@@ -94,3 +94,8 @@ routing kept (the guides of the untouched nets, and the router's ECO mode, as th
 closing notes describe for a clean block), so that the SPEF stays true for every other net; and a
 repair that sizes and buffers with the routed detours in view around the SRAM pin columns. Both are
 still to be written.
+
+.. figure:: images/context_store_route_11_final.png
+
+   context_store routing trial 11, final database after the post-route repair (not used), cells
+   and macros without wires.

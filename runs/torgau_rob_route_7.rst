@@ -110,3 +110,34 @@ left free). The ``read_hold_q`` registers meet setup by 388.9 ps or more. The wo
   clock of 858.4 ps, and the clock gate is clocked at 549.3 ps, ahead of its own group's tree,
   so the path has 1,111 - 610 - 309 ps less its setup of 91.4 ps;
 - the order tracker's ``head_marker`` registers (-265.4 ps and a few dozen more within 10 ps).
+
+Detailed route and final
+------------------------
+
+Detailed routing, capped after iteration 1 as in trials 5 and 6, took 87.2 minutes at nine
+threads (19.6 GB at the peak) and left **7,329 violations** (31,889 after iteration 0; trial 5:
+5,448, trial 6: 4,691), by type end-of-line keep-out 3,571, metal spacing 1,247, shorts 1,129,
+end-of-line spacing 874, cut spacing 261, cut shorts 35 and corner spacing 2, with 210 to recheck.
+Routed wire length 1,008,155 um. The final stage (twelve threads, 9.9 minutes for its report)
+merged the partition's routing trial 10 GDS; its own drop analysis with the flow's default sources
+gives 4.89% on VDD.
+
+The partition's database was taken back to routing trial 10 before the top's final stage (see the
+partition's routing trial 11), and its views were written again from that final database for the
+sign-off: the slow view's clock-tree path is 402.3 ps (max), 4.7 ps under the global-route views
+that the top was built on.
+
+The project's own scripts on ``6_final.odb``::
+
+    cell_shares: 62662 cells, 3794 SLVT (6.1%, limit 35.0%)
+    cell_shares: 7422 hold buffers, 756.3 of 8170.2 um2 (9.3%, limit 10.0%)
+    cell_shares: PASS
+    scan_report torgau_rob: 16 chains, 460 to 461 flops, spread 0.22%, 3.53 um a connection
+      straight-line over 7399, 3.90 um routed over 7399, 17 lockup latches
+    scan_report: torgau_rob passes
+
+The routed scan wire is 3.90 um a connection (trial 5: 4.73 um).
+
+.. figure:: images/torgau_rob_route_7_final.png
+
+   torgau_rob routing trial 7, final database, cells and macros without wires.
