@@ -321,6 +321,15 @@ where the stage computes them.
      - 0
      - 6,596 router violations; 8 DRC rules; 448 LVS shorts
      - hold buffers 7.6%, SLVT 9.3%
+   * - :doc:`context_store_route_11`, routed
+     - trial 10 built again, post-route repair and a second detailed route, sign-off run stopped
+       before DRC
+     - -459.4 (sign-off, ``func``, SS)
+     -
+     - met (sign-off)
+     - 0
+     - 7,542 router violations; 522 LVS shorts
+     - hold buffers 7.8%, SLVT 9.6%; not used
    * - :doc:`torgau_rob_route_2`, tree
      - clock tree with hold repair only; global route stopped in pin access
      - -485.5
@@ -433,3 +442,27 @@ where the stage computes them.
      - 0
      -
      - wire length 1,232,053 um, 1,114 hold buffers more
+   * - :doc:`torgau_rob_route_7`, tree
+     - RTL with the ``read_hold`` register, trial 6's scripts, hold repair only
+     - -326.5
+     - -125,409.3
+     - met (15 ps margin)
+     -
+     -
+     - 3,491 hold buffers, registers at 750 ps
+   * - :doc:`torgau_rob_route_7`, global route
+     - global route, hold repair on it
+     - -294.1
+     - -127,995.3
+     - +15.3
+     - 0
+     -
+     - wire length 1,117,280 um, 3,185 hold buffers more (9.3% of cell area)
+   * - :doc:`torgau_rob_route_7`, detailed route and final
+     - detailed route capped after iteration 1, fill, GDS; sign-off in two parts without DRC and LVS
+     - -235.9 (sign-off, ``func``, SS)
+     -
+     - -84.9 (sign-off, FF)
+     -
+     - 7,329 router violations; 1,045 shorts in the routing check
+     - SLVT 6.1%, hold buffers 9.3% of cell area, IR drop 13.6%

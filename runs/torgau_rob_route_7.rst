@@ -141,3 +141,57 @@ The routed scan wire is 3.90 um a connection (trial 5: 4.73 um).
 .. figure:: images/torgau_rob_route_7_final.png
 
    torgau_rob routing trial 7, final database, cells and macros without wires.
+
+Sign-off
+--------
+
+A whole run of the top does not fit in this machine's memory (LVS, see the pending list), and DRC
+is most of a top's run, so the checks were run in two parts on the final database, with the
+partition's routing trial 10 views and GDS:
+
+- ``signoff run signoff/torgau_rob.toml -j 8 --only design,size,equiv,rtl,structure,crossings,
+  placement,macros,grid,routing,power,ir,corners,parasitics,slack,electrical,levels,goals,gatesim,
+  faults,record``: SIGNOFF FAIL, 13 passed (size, placement, design, structure, grid, crossings,
+  equiv, gatesim, rtl, macros, power, parasitics, corners), faults not applicable;
+- ``signoff run signoff/torgau_rob.toml -j 4 --only clocks,sdc,constrained,exceptions``: the
+  timing audits, below.
+
+Bench, coverage and mutants ran on the same RTL apart from these (coverage 99.8% of lines and
+branches, 29 of 30 and 20 of 20 mutants). DRC and LVS were not run. Worst paths by mode::
+
+    setup/func/SS     -235.9 ps  egr_ready to u_staging.g_out[7].u_gate.u_icg/ENA, 1362 of 24121 endpoints
+    setup/func/TT      -72.7 ps  the same path, 5 endpoints; func/FF meets (+15.0 ps)
+    setup/shift/SS    -238.0 ps  core_rst_n to u_tracker.done_map[140]/D, 574 endpoints
+    output_setup/shift/SS  -356.6 ps  core_rst_n to egr_valid, 6 endpoints (capture the same)
+    output_setup/shift/FF  -125.5 ps  axi_rst_n to s_axi_awready, 6 endpoints
+    output_setup/func/SS    -72.2 ps  u_store3/scan_out[8] to scan_out[56], 4 endpoints
+    hold/*/FF          -84.9 ps  u_staging.grant_sideband[3][24] to u_tracker.head[289]/SI, 69 to 70 endpoints
+    hold/*/TT          -72.2 ps  the same path, 31 endpoints; at SS -53.4 ps, 26 endpoints
+
+Against trial 5's sign-off timing: the worst `func` setup went from -591.3 to -235.9 ps and the
+failing endpoints from 1,989 to 1,362; the raw reset in `shift` and `capture` from -1,094.8 to
+-356.6 ps; hold at FF from -63.7 to -84.9 ps, now on a scan path from the staging sideband
+registers into the order tracker.
+
+Electrical: slew over the limit on 229 pins at SS, 39 at TT and 32 at FF, worst 1.499 ns on
+``_38346_/Y``; 15 ports meet logic with no buffer between (``scan_out[64]``, ``scan_out[66]`` to
+``[69]`` and 10 more), which trial 5's run did not report. IR: 13.6% on VDD (95.0 mV at
+``u_tracker.g_links[1].u_regfile.u_mem``) and 10.7% on VSS, at 95.1 mW from the 40 bumps
+(trial 5: 14.8% and 11.4% at 96.7 mW). Routing: 1,045 shorts and rule markers in 31 items, the
+most Lef58EolKeepOut on M2 (2,250), Metal_Spacing on M3 (879) and Short on M2 (623). Levels: the
+partition's GDS was judged by no run in this build. Goals: not judged, since the bench was left
+out of that run. Record: the top has none.
+
+The project's own checks on both final netlists (top routing trial 7, partition routing trial
+10)::
+
+    scan shift: PASS, 80 chains, 1070 cycles, 44526 bits compared
+    xcheck: PASS
+    bist: PASS, 40 of 40 macros pass from the TAP and from AXI
+    gds_db_compare: torgau_rob: 263131 instances and 10004 ports in the database; 0 instances
+      missing from the GDS, 0 extra, 0 ports without a label
+    flat_timing (make flat-timing), worst setup and hold in ps:
+      func    slow  setup -233.1  hold -53.4    fast  setup  +87.8  hold -84.9
+      shift   slow  setup -356.6  hold -53.4    fast  setup -125.5  hold -84.9
+      capture slow  setup -356.6  hold -53.4    fast  setup -125.5  hold -84.9
+      bist    slow  setup -233.1  hold -53.4
