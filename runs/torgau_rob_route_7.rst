@@ -194,4 +194,4 @@ The project's own checks on both final netlists (top routing trial 7, partition 
       func    slow  setup -233.1  hold -53.4    fast  setup  +87.8  hold -84.9
       shift   slow  setup -356.6  hold -53.4    fast  setup -125.5  hold -84.9
       capture slow  setup -356.6  hold -53.4    fast  setup -125.5  hold -84.9
-      bist    slow  setup -233.1  hold -53.4
+      bist    slow  setup -233.1  hold -53.4    fast  setup  +87.8  hold -84.9
