@@ -110,15 +110,19 @@ and the hold buffers of the processor inputs stand, and global routing did not c
   verdict. LVS therefore stands in the pending list as a `tool:` item, with `make gds-check`
   standing in (it passes on routing trial 5: 276,309 instances and 10,004 ports); no whole run of
   the top can end here, so the top has no recorded sign-off figures. The routing check run alone
-  finished in 22 minutes under 14 GB. DRC has not been run alone (442 windows). The checks that
-  finished are given in the run records with their figures, and the pending list says which is
-  which.
+  finished in 22 minutes under 14 GB. DRC has not been run alone (442 windows). In routing trial 7
+  every other check was run, in two parts, and `make gds-check` passes there (263,131 instances,
+  10,004 ports); LVS was not tried again on trial 7, because the machine's memory was taken by the
+  partition's and the top's runs, and its router shorts (1,045 at the top, 448 in each partition)
+  are still in the GDS that it would trace. The checks that finished are given in the run records
+  with their figures, and the pending list says which is which.
 - The top's detailed routing, capped after iteration 1, left 5,448 violations (routing trial 5):
   3,899 in the east band, 1,184 of them 6 to 26 um east of the east partitions' edges at y 120 to
   240 um, where the return and read-data pins meet the staging SRAMs, the link regfiles and the
   egress logic in a fifth of the die's width, behind a partition halo of 1.08 um; 1,056 in the
   channel between the partition rows. A wider halo on the partitions' east edges and a lower
-  placement density in the east band are the next floorplan steps.
+  placement density in the east band are the next floorplan steps. Routing trial 7, on the same
+  floorplan as trial 6, left 7,329 (trial 6: 4,691); their places have not been counted yet.
 - Placement and its repairs buffer nets by straight-line distance, across partitions that block
   every layer, and the router then takes them around. The net `_22571_` runs from a NOR2x1 in the
   west band to the east band, 506 um apart across both south partitions, unbuffered, with 2.439 ns
@@ -138,23 +142,35 @@ and the hold buffers of the processor inputs stand, and global routing did not c
   worst setup there, -326.5 ps, starts at the arbiter's `grant_slot_q`, whose clock comes 303 ps
   after the register median through two long-wire buffers of the tree builder's wire repair
   (runs/torgau_rob_route_7.rst).
+- In routing trial 7 the top's worst setup, -235.9 ps at SS, runs from `egr_ready` into the
+  staging clock gates' enables: the input's budget of 610 ps counts from the mean register clock,
+  and the clock gate is clocked about 309 ps earlier, ahead of its group's tree. Its worst hold,
+  -84.9 ps at FF, is a scan path from the staging sideband registers into the order tracker's
+  `head` registers, and 15 top scan outputs (`scan_out[64]`, `[66]` to `[69]` and 10 more) leave
+  with no port buffer. Hold buffers take 9.3% of cell area (limit 10%), 3,185 of them added at
+  global route against 1,114 in trial 6, on the partition's global-route views.
 - The top's hold misses by up to 63.7 ps at FF routed (routing trial 5), into `egress_stall_q`,
   whose clock comes through two long-wire buffers that the tree builder's wire repair inserted after
   its balancing; the global-route repair stopped there (`RSZ-0064`). The tree's detour around
   `u_store2` (two buffers, added after the builder balanced the tree) clocks the south strip's
   registers 265 ps after the register median at SS. In `shift` and `capture`, `core_rst_n` misses
-  setup by up to 1,094.8 ps at SS into 1,177 endpoints.
+  setup by up to 1,094.8 ps at SS into 1,177 endpoints (routing trial 7: -238.0 ps into 574
+  registers and -356.6 ps to `egr_valid`).
 - The staging SRAMs' clock tap now comes from a tree buffer at 557.0 ps, and the SRAMs are clocked
   at 625.7 to 742.6 ps at SS against a target of 584.5 ps: the tap's wire along the 190 um column
   takes 69 to 186 ps where the tap setting allows 30. In routing trial 4 the taps had aimed 238 ps
   too early, because the partition clock spine overwrote the taps' setting with the partition's
-  insertion delay (fixed in routing trial 5).
+  insertion delay (fixed in routing trial 5). Since routing trial 6 each macro has a tap of its own;
+  in trial 7 the staging SRAMs are clocked at 575.6 to 592.8 ps against a target of 536.6 ps.
 - The top's static drop is 14.8% on VDD and 11.4% on VSS at the link regfiles in the south-east
   corner, against a share of 1.6% (routing trial 5, 96.7 mW from the 40 bumps); the flow's own
   analysis with its default sources gives 5.6%. Each regfile, 8.4 um wide, meets only one or two
   of the core grid's M5 straps a supply at their 5.4 um pitch (`u_tracker.g_links[1]`: one each,
   60 vias in all), against six over each staging SRAM, and the memories' grid adds no straps of
-  its own; denser M5 straps over the regfiles are the next power-grid step.
+  its own. Routing trial 6 gave the regfiles M5 straps of their own at 1.8 um; in trial 7 the drop
+  is still 13.6% on VDD and 10.7% on VSS at the same regfiles (95.1 mW), so the straps alone do
+  not cure it, and the next step is to find where the drop builds up between the bumps and the
+  regfiles.
 - The staging SRAMs stand flush with the top's east edge, over the egress pins, so the egress
   port buffers are placed up to 78 um from their pins, west of the column.
 - Mutants that survive although both levels pass the bars: at the partition, an inverted clock on
