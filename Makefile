@@ -93,8 +93,8 @@ signoff:
 	exit $$status
 
 # GDS AGAINST DATABASE
-# The stand-in for the sign-off's LVS of the top, which needs more memory than this machine has:
-# the top's GDS holds every instance of its final database at the same origin and orientation,
+# Written as the stand-in for the sign-off's LVS of the top while that did not finish on this machine
+# (routing trial 5; on routing trial 7 it ended): the top's GDS holds every instance of its final database at the same origin and orientation,
 # and a label for every port inside its pin. It traces no wire (scripts/gds_db_compare.py).
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 gds-check:

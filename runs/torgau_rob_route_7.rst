@@ -156,8 +156,16 @@ partition's routing trial 10 views and GDS:
 - ``signoff run signoff/torgau_rob.toml -j 4 --only clocks,sdc,constrained,exceptions``: the
   timing audits, below.
 
+- ``signoff run signoff/torgau_rob.toml -j 2 --only lvs``, held by a memory cgroup to 24 GB: it
+  ended in 26.9 minutes at 12.7 GB at the peak (trial 5's runs grew past 40 GB, and to about 80 GB
+  under a 22 GB limit, without a verdict). Its items: 517 shorts (``VDD to VSS to _00109_ to
+  _00296_``, ``egr_data[211] to net24839`` and 515 more), no open over 78,320 nets, every one of the
+  10,004 ports labelled, GDS wires, cells, wells and device layers as the database. It notes
+  ``traced to their pins, and not checked inside: context_store``;
+- ``signoff run signoff/torgau_rob.toml -j 6 --only drc``, started after the LVS run.
+
 Bench, coverage and mutants ran on the same RTL apart from these (coverage 99.8% of lines and
-branches, 29 of 30 and 20 of 20 mutants). DRC and LVS were not run. Worst paths by mode::
+branches, 29 of 30 and 20 of 20 mutants). Worst paths by mode::
 
     setup/func/SS     -235.9 ps  egr_ready to u_staging.g_out[7].u_gate.u_icg/ENA, 1362 of 24121 endpoints
     setup/func/TT      -72.7 ps  the same path, 5 endpoints; func/FF meets (+15.0 ps)

@@ -32,9 +32,9 @@ router violations lie around the SRAMs' pin columns. The top's routing trial 7 (
 tracker's register on `read_hold`: synthesis, placement, tree, global route (no overflow), detailed
 route (capped after iteration 1, 7,329 violations left; trial 5: 5,448), fill, GDS and final
 netlist, built on the partition's global-route views of routing trial 10 and judged with its routed
-views. The `read_hold` paths, trial 5's worst, now meet setup. Its sign-off was run in two parts
-without DRC and LVS (a whole run does not fit in this machine's memory): SIGNOFF FAIL, 13 checks
-passing, with setup -235.9 ps at SS (`egr_ready` into the staging clock gates; trial 5:
+views. The `read_hold` paths, trial 5's worst, now meet setup. Its sign-off was run in parts, with
+LVS and DRC alone after the rest (no whole run of the top has fitted in this machine's memory
+before): SIGNOFF FAIL, 13 checks passing in the main part, LVS 517 shorts and no open, with setup -235.9 ps at SS (`egr_ready` into the staging clock gates; trial 5:
 -591.3 ps), -238.0 ps into registers and -356.6 ps to `egr_valid` in `shift` and `capture` from the raw reset (trial 5: -1,094.8 ps), hold
 -84.9 ps at FF (trial 5: -63.7 ps), 229 pins over the slew limit at SS, IR drop 13.6% at the link
 regfiles, 1,045 shorts in the routing check, and the partition's GDS judged by no run in this build.
@@ -63,7 +63,7 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). [runs/sign
 | Hold buffers | under 10% of cell area | partition 7.6% routed; top 9.3% routed (7,422 buffers; trial 5: 6.2%) | context_store routing trial 10, torgau_rob routing trial 7, `scripts/cell_shares.tcl` |
 | Global routing | no overflow | partition 0 (trial 4: 9,547 at iteration 5); top 0 (trial 4: 284 on three clock nets across partitions) | context_store routing trial 10, torgau_rob routing trial 7 |
 | Static IR drop | 3% at 1.25 times workload power | partition 0.41% worst at 69.7 mW (its share is 0.8%); top 13.6% on VDD at the link regfiles, at 95.1 mW from the 40 bumps (its share is 1.6%) | context_store routing trial 9, whole sign-off run; torgau_rob routing trial 7, sign-off IR check |
-| DRC, LVS | clean | partition: 6,596 router violations left after iteration 2; sign-off DRC breaks 8 rules in the windows checked, LVS 448 shorts (trial 9: 7,196, 9 rules, 447). Top: 7,329 router violations left after iteration 1; the sign-off's routing check finds 1,045 shorts; sign-off DRC was not run and LVS does not fit in memory (`make gds-check` stands in and passes) | context_store routing trial 10, whole sign-off run; torgau_rob routing trial 7 |
+| DRC, LVS | clean | partition: 6,596 router violations left after iteration 2; sign-off DRC breaks 8 rules in the windows checked, LVS 448 shorts (trial 9: 7,196, 9 rules, 447). Top: 7,329 router violations left after iteration 1; the sign-off's routing check finds 1,045 shorts; LVS 517 shorts, no open; sign-off DRC on its own run (see the pending list); `make gds-check` passes | context_store routing trial 10, whole sign-off run; torgau_rob routing trial 7 |
 
 ## RTL freeze
 
@@ -102,20 +102,18 @@ and the hold buffers of the processor inputs stand, and global routing did not c
   went over the whole die again, and the sign-off found setup -459.4 ps, 87 slew pins with the worst
   at 1.380 ns, 7,542 router violations and 522 LVS shorts; hold passed. That database is not used.
   The stage needs to route only the changed nets, with the rest of the routing kept.
-- The top's whole sign-off run does not finish on this machine (routing trial 5). Started twice, it
-  was killed by the kernel out of memory both times, with the sign-off's own process at 41.5 and
-  43.8 GB of 47 GB, with LVS under way. LVS run alone stayed near 5 GB for 22 minutes, then grew by
-  about 12 GB a minute and was stopped at 40.5 GB, and at 40.8 GB on a retry; held to 22 GB of
-  memory with a 64 GB swap file it ran 102 minutes to about 80 GB and was stopped without a
-  verdict. LVS therefore stands in the pending list as a `tool:` item, with `make gds-check`
-  standing in (it passes on routing trial 5: 276,309 instances and 10,004 ports); no whole run of
-  the top can end here, so the top has no recorded sign-off figures. The routing check run alone
-  finished in 22 minutes under 14 GB. DRC has not been run alone (442 windows). In routing trial 7
-  every other check was run, in two parts, and `make gds-check` passes there (263,131 instances,
-  10,004 ports); LVS was not tried again on trial 7, because the machine's memory was taken by the
-  partition's and the top's runs, and its router shorts (1,045 at the top, 448 in each partition)
-  are still in the GDS that it would trace. The checks that finished are given in the run records
-  with their figures, and the pending list says which is which.
+- The top has no whole sign-off run, so it has no recorded sign-off figures. On routing trial 5 a
+  whole run was killed by the kernel out of memory twice (the sign-off's own process at 41.5 and
+  43.8 GB of 47 GB, with LVS under way), and LVS run alone grew past 40 GB, and to about 80 GB in
+  102 minutes when held to 22 GB of memory with a 64 GB swap file, without a verdict. Tried again on
+  routing trial 7 (`--only lvs`, held to 24 GB), LVS ended in 27 minutes at 12.7 GB with a verdict:
+  517 shorts, no open, every port labelled; it traced the partitions to their pins and not inside,
+  which the trial 5 runs had not reported, and why it did so there and not then has not been
+  found. The `tool:` row is gone. Trial 7's other checks ran in two parts, DRC alone after them;
+  the audits of clocks, the SDC, constraints and exceptions run one mode at a time in a single
+  thread each and take over an hour a mode here. `make gds-check` passes on trial 7 (263,131
+  instances, 10,004 ports). The checks that finished are given in the run records with their
+  figures, and the pending list says which is which.
 - The top's detailed routing, capped after iteration 1, left 5,448 violations (routing trial 5):
   3,899 in the east band, 1,184 of them 6 to 26 um east of the east partitions' edges at y 120 to
   240 um, where the return and read-data pins meet the staging SRAMs, the link regfiles and the
@@ -201,21 +199,18 @@ both levels. Other targets:
 | `make scan-report` | chains, lockup latches and scan wire of each level's final database, the wire measured as routed metal from each scan driver to its load |
 | `make bumps` | the top's IR sources, one a bump, from its power grid |
 | `make chains` | copies the scan chain definitions that the flow writes into scan/ (now those of context_store routing trial 10 and torgau_rob routing trial 7) |
-| `make gds-check` | the top's GDS held to its final database: every instance at its origin and orientation, a label for every port (the stand-in for the sign-off's LVS of the top) |
+| `make gds-check` | the top's GDS held to its final database: every instance at its origin and orientation, a label for every port (written as a stand-in for the sign-off's LVS of the top, when that did not finish) |
 | `make signoff` | both levels to GDS, the whole sign-off run, and the project's own scripts on the final netlists |
 
 ## Tools
 
 The project needs these tools of the machine, used where they are installed:
 
-- `signoff`, the sign-off command. Only its SIGNOFF PASS signs a level off. On this machine (47 GB)
-  its LVS check cannot finish on the top: run alone it grows past 40 GB, and held to 22 GB of
-  memory with 64 GB of swap it reached about 80 GB in 102 minutes without a verdict (routing trial
-  5). That item stays open in [signoff/pending](signoff/pending) as a `tool:` row, and
-  `make gds-check` stands in for the part of it that a small check can do: the top's GDS holds
-  every instance of its final database at the same origin and orientation, and a label for every
-  port inside its pin. It traces no wire, so it finds no open or short; those rest on the
-  sign-off's routing check of the database.
+- `signoff`, the sign-off command. Only its SIGNOFF PASS signs a level off. Its LVS check did not
+  finish on the top of routing trial 5 on this machine (47 GB: past 40 GB alone, about 80 GB in
+  102 minutes under a 22 GB memory limit with swap); on routing trial 7 it ended in 27 minutes at
+  12.7 GB. `make gds-check` is kept beside it: the top's GDS holds every instance of its final
+  database at the same origin and orientation, and a label for every port inside its pin.
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), with the ASAP7 platform and its fakeram7 and
   fakeregfile macros, and OpenSTA (`sta`) for flat timing.
 - Python 3.11 or later, whose `tomllib` reads the modes of the sign-off configuration.
