@@ -20,6 +20,12 @@ database with ``--only parasitics,slack,electrical`` gave trial 10's figures aga
 and hold -10.3 ps at SS, 260, 100 and 111 pins over the slew limit at SS, TT and FF), and its
 parasitics (``SS.spef``, ``FF.spef``) fed the repair.
 
+After trial 11 (below) the partition was taken back to this database, and a whole run of it,
+``signoff run signoff/context_store.toml -j 8`` in 58.5 minutes, gave **SIGNOFF OPEN**: 21 checks
+pass, and every failing item (routing, drc, lvs 448 shorts, slack, clocks 184.8 ps of clock slew
+at TT on 3 pins, electrical, and the record check against trial 9's figures) stands in the pending
+list with trial 10's figures.
+
 Post-route repair
 -----------------
 
