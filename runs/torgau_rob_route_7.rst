@@ -162,7 +162,14 @@ partition's routing trial 10 views and GDS:
   _00296_``, ``egr_data[211] to net24839`` and 515 more), no open over 78,320 nets, every one of the
   10,004 ports labelled, GDS wires, cells, wells and device layers as the database. It notes
   ``traced to their pins, and not checked inside: context_store``;
-- ``signoff run signoff/torgau_rob.toml -j 6 --only drc``, started after the LVS run.
+- ``signoff run signoff/torgau_rob.toml -j 6 --only drc``, started after the LVS run: it cuts 442
+  windows for the top and had checked 126 of them after 50 minutes, when this record was written;
+  it has no verdict here.
+
+The timing audits (``--only clocks,sdc,constrained,exceptions -j 4``) run one single-threaded
+session a mode: ``func`` and ``shift`` at SS took 99 minutes each, and ``capture`` and ``bist``
+were still running when this record was written, so clocks, sdc, constrained and exceptions have
+no verdict for trial 7.
 
 Bench, coverage and mutants ran on the same RTL apart from these (coverage 99.8% of lines and
 branches, 29 of 30 and 20 of 20 mutants). Worst paths by mode::
