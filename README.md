@@ -24,7 +24,7 @@ trial 10 (runs/context_store_route_10.rst) built that floorplan again on the cur
 through detailed routing (capped after iteration 2, 6,596 violations left against trial 9's 7,196),
 fill, GDS, its views and a whole sign-off run with its violations left in: 21 checks passing, and
 SIGNOFF OPEN once its failures stood in the pending list (a whole run of the same database built
-again in the next session, runs/context_store_route_11.rst), with setup -98.0 ps at SS on the return chain's input, hold -10.3 ps at SS from the
+again later, runs/context_store_route_11.rst), with setup -98.0 ps at SS on the return chain's input, hold -10.3 ps at SS from the
 SRAMs' read data, 448 LVS shorts, 8 DRC rules broken, clock slew on 3 pins at TT, and 260 pins over
 the slew limit at SS; the record check fails against trial 9's recorded figures (setup, and the
 hotspot bench's burst of 30 cycles against 29 since the order tracker's register on `read_hold`).
