@@ -138,6 +138,30 @@ The project's own scripts on ``6_final.odb``::
 
 The routed scan wire is 3.90 um a connection (trial 5: 4.73 um).
 
+Where the router's violations lie, counted from the flow's ``5_route_drc.rpt`` in 40 um squares
+and read against the flow's congestion map below: 5,836 of the 7,329 (80%) lie east of x 500 um,
+5,283 of them between the partitions' east edge and the staging SRAMs' pins (x 500 to 620 um,
+y 80 to 200 um); 1,151 lie along the 12 um channel between the partition rows (x 220 to 500 um,
+y 155 to 180 um), most where it meets the channel between the columns and where it opens into the
+east band; and 150 in the west band beside the parser pins (x under 24 um). The cell area of the east band's busiest squares
+(a probe of ``6_final.odb`` summing the masters' areas, fill and tap cells apart) is 36 to 50% of
+the square, so the cause is wiring, not cell density: the partitions' dispatch and return buses
+of the west column pass through the row channel into the same part of the east band that the
+egress logic, the order tracker and the staging SRAMs' west-facing pins use. 1,148 of the markers
+involve VDD or VSS. The congestion map shows the channel red over most of its length at global
+route, which reported no overflow in any layer.
+
+.. figure:: images/torgau_rob_route_7_congestion.png
+
+   The flow's routing congestion map of routing trial 7's final database with the router's 7,329
+   markers (white), written by the flow's final report and scaled down.
+
+.. figure:: images/torgau_rob_route_7_ir.png
+
+   The flow's own static IR map of the same database (its default sources on the top straps, its
+   estimate 33.4 mV at most), scaled down; the sign-off's figure from the 40 bumps is 13.6% on
+   VDD, at the link regfiles along the south edge, as here.
+
 .. figure:: images/torgau_rob_route_7_final.png
 
    torgau_rob routing trial 7, final database, cells and macros without wires.
