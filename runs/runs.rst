@@ -321,6 +321,14 @@ where the stage computes them.
      - 0
      - 6,596 router violations; 8 DRC rules; 448 LVS shorts
      - hold buffers 7.6%, SLVT 9.3%
+   * - :doc:`context_store_route_10`, built again, recorded
+     - the same database built again, whole sign-off run with ``--record``
+     - -98.0 (sign-off, ``func``, SS)
+     -
+     - -10.3 (sign-off, SS)
+     - 0
+     - 6,596 router violations; 8 DRC rules; 448 LVS shorts
+     - record of the partition from this run on
    * - :doc:`context_store_route_11`, routed
      - trial 10 built again, post-route repair and a second detailed route, sign-off run stopped
        before DRC
@@ -459,10 +467,10 @@ where the stage computes them.
      -
      - wire length 1,117,280 um, 3,185 hold buffers more (9.3% of cell area)
    * - :doc:`torgau_rob_route_7`, detailed route and final
-     - detailed route capped after iteration 1, fill, GDS; sign-off in two parts without DRC and LVS
+     - detailed route capped after iteration 1, fill, GDS, whole sign-off run (recorded)
      - -235.9 (sign-off, ``func``, SS)
-     -
+     - -91,030 (sign-off, ``func``, SS)
      - -84.9 (sign-off, FF)
-     -
-     - 7,329 router violations; 1,045 shorts in the routing check
-     - SLVT 6.1%, hold buffers 9.3% of cell area, IR drop 13.6%
+     - 0
+     - 7,329 router violations; 1,045 shorts in the routing check; 12 DRC rules; 517 LVS shorts
+     - SLVT 6.1%, hold buffers 9.3% of cell area, IR drop 13.6%, port skew 237.7 ps

@@ -169,9 +169,9 @@ route, which reported no overflow in any layer.
 Sign-off
 --------
 
-A whole run of the top does not fit in this machine's memory (LVS, see the pending list), and DRC
-is most of a top's run, so the checks were run in two parts on the final database, with the
-partition's routing trial 10 views and GDS:
+The checks were first run in parts on the final database, with the partition's routing trial 10
+views and GDS, since no whole run of the top had fitted in this machine's memory before (LVS) and
+DRC is most of a top's run; a whole run followed (below):
 
 - ``signoff run signoff/torgau_rob.toml -j 8 --only design,size,equiv,rtl,structure,crossings,
   placement,macros,grid,routing,power,ir,corners,parasitics,slack,electrical,levels,goals,gatesim,
@@ -234,3 +234,62 @@ The project's own checks on both final netlists (top routing trial 7, partition 
       shift   slow  setup -356.6  hold -53.4    fast  setup -125.5  hold -84.9
       capture slow  setup -356.6  hold -53.4    fast  setup -125.5  hold -84.9
       bist    slow  setup -233.1  hold -53.4    fast  setup  +87.8  hold -84.9
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/torgau_rob.toml -j 10 --record`` on the same final database and the
+partition's routing trial 10 views and GDS (the partition's own recorded run beside it at five
+jobs) took 112 minutes (6,739 s); the machine's memory in use, read now and then while both runs went
+side by side, reached about 35 GB of 47 GB. It ended in SIGNOFF
+FAIL with 17 checks passing; every failed check (sdc, constrained, exceptions, goals, record)
+failed only on its pending row, since nothing failed under it any more. Those rows were removed.
+The checks and their times::
+
+    PASS  lock, size, placement, design, structure, grid, equiv, bench (12 runs), coverage,
+          gatesim, mutants, macros, rtl, parasitics, power, corners, crossings      (up to 1,432 s)
+    PASS  sdc 44 of 45, constrained 33 of 34, exceptions 3 of 4, goals 1 of 2: each fails only
+          on its stale pending row                                                   (6,233 to 6,278 s)
+    OPEN  electrical   slew 229 pins at SS, worst 1.499 ns; 15 ports without a buffer       1,000 s
+    OPEN  slack        58 of 84 items pass; worst paths as in the main part above           1,005 s
+    OPEN  ir           13.571% on VDD, 10.734% on VSS, at 95.11 mW                          1,417 s
+    OPEN  lvs          517 shorts, no open                                                  2,203 s
+    OPEN  routing      4 of 35 items pass; 1,045 shorts                                     4,086 s
+    OPEN  clocks       34 of 44 items pass                                                  6,235 s
+    OPEN  drc          3 of 15 items pass; 12 rules break in 442 of 2,210 windows           6,739 s
+    OPEN  levels       context_store: no run of its own has judged this GDS
+    FAIL  record       23 figures written to runs/signoff.csv, not compared
+    N/A   frozen, antenna, rebuilt, faults
+
+The timing audits ran at last, one single-threaded session a mode side by side (about 100
+minutes): the constraints (sdc, constrained, exceptions) pass in every mode, with the note that
+the raw resets ``axi_rst_n``, ``core_rst_n`` and ``trst_n`` are timed by ``set_max_delay``
+alone. The clocks check fails on two items::
+
+    port_skew/func/SS/core_clk  237.7 ps (at most 55.6), u_dispatcher.idle at 474.2 ps against
+                                the mean of 711.9 ps; 424 of 1,173 port registers over
+                                (202.9 ps at TT, 100 over; 184.3 ps at FF, 5 over); bist the same
+    slew/func/TT                116.9 ps (at most 60) on u_dispatcher.dsp_data[484]; 15 of 7,463
+                                register clock pins over; shift, capture and bist the same
+
+The earliest port register, the dispatcher's ``idle``, is clocked 237.7 ps ahead of the port
+registers' mean at SS; the tree's arrivals at the port registers were not traced further for
+this record, nor were the leaf nets of the 15 slow clock pins.
+
+DRC: 982 markers in 12 rules (M4.S.2 364, M4.S.1 258, M4.AUX.3 214, V4.S.1-2-3 63, M5.S.2 46,
+V5.S.1-2-3 14, V3.S.2 9, V3.W.1 5, M6.S.2 4, M6.S.1 2, V3.S.1 2, M2.S.6 1), 496 of them east of
+x 500 um and 127 along the channel between the partition rows, where the router's violations lie
+(above). The deck checks a sample of 442 of the die's 2,210 windows; 196,089 markers in 18 rules
+that stock blocks break too are not judged.
+
+Levels: the partition's own recorded run, on the same GDS, had ended in SIGNOFF FAIL (its stale
+record row) by the time the top's levels check ran, and the check asks for a run that says PASS;
+the item stays open while the partition is open.
+
+Coverage 99.8% of lines and branches (1,072 of 1,074 lines, 498 of 499 branches; not covered:
+``rtl/top/bist_controller.sv`` lines 109 and 110), mutants 29 of 30 and control 20 of 20, all 12
+bench runs pass, 449.7 headers/us.
+
+The recorded figures (``runs/signoff.csv``): setup_slack_ns -0.357 (the raw reset to
+``egr_valid`` in ``shift``), hold_slack_ns -0.085, power 95.11 mW, wire length 1,008,160 um, cell
+area 8,218.9 um2 (macros aside), 41,783 cells at synthesis, 116,254 timed endpoints, 8 exceptions.
