@@ -103,3 +103,10 @@ against +10.4 ps, the hotspot bench's burst 30 cycles against 29, wire length 1,
 clocks, electrical) carry the figures of the pending rows written from the run above; its only
 failed check was record, whose pending row nothing failed under any more, and that row was then
 removed from the pending list (SIGNOFF FAIL, 21 checks passing).
+
+A run of the same database after that, ``signoff run signoff/context_store.toml -j 5`` into a
+folder of its own (74 minutes, beside the top's whole run), compares with the new record::
+
+    PASS  record       25 of 25 items passed
+    SIGNOFF OPEN context_store (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks,
+      electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
