@@ -272,9 +272,16 @@ alone. The clocks check fails on two items::
     slew/func/TT                116.9 ps (at most 60) on u_dispatcher.dsp_data[484]; 15 of 7,463
                                 register clock pins over; shift, capture and bist the same
 
-The earliest port register, the dispatcher's ``idle``, is clocked 237.7 ps ahead of the port
-registers' mean at SS; the tree's arrivals at the port registers were not traced further for
-this record, nor were the leaf nets of the 15 slow clock pins.
+A probe of ``6_final.odb`` at SS in ``func``, with the flow's own final SPEF in place of the
+sign-off's extraction (its mean comes out at 749.0 ps against the sign-off's 711.9 ps), read the
+clock arrival at each of the 1,182 ``core_clk`` port registers that the audit lists outside the
+partitions. They fall into two groups about 100 ps apart, each balanced in itself by the tree:
+the dispatcher's 512 ``dsp_data`` output registers in the west band (638.0 to 722.1 ps, median
+701.7) and the staging's 520 egress output registers in the east band (574.8 to 847.0 ps, median
+802.3), with a few early outliers in the channel between the partition columns, the dispatcher's
+``idle`` and ``append_take_q`` at x 264 um (505 ps) and ``take_q`` (577 ps). The tree builder
+balances registers, not port registers against each other; the two bands need one latency
+target for their port registers. The leaf nets of the 15 slow clock pins were not traced.
 
 DRC: 982 markers in 12 rules (M4.S.2 364, M4.S.1 258, M4.AUX.3 214, V4.S.1-2-3 63, M5.S.2 46,
 V5.S.1-2-3 14, V3.S.2 9, V3.W.1 5, M6.S.2 4, M6.S.1 2, V3.S.1 2, M2.S.6 1), 496 of them east of

@@ -157,6 +157,12 @@ and the hold buffers of the processor inputs stand, and global routing did not c
   registers 265 ps after the register median at SS. In `shift` and `capture`, `core_rst_n` misses
   setup by up to 1,094.8 ps at SS into 1,177 endpoints (routing trial 7: -238.0 ps into 574
   registers and -356.6 ps to `egr_valid`).
+- The top's port registers on `core_clk` are 237.7 ps apart at SS (routing trial 7, whole
+  sign-off run; limit 55.6 ps): a probe of the final database finds the dispatcher's 512 output
+  registers in the west band (median 701.7 ps) and the staging's 520 egress output registers in
+  the east band (median 802.3 ps) each balanced in itself but about 100 ps apart, with three
+  dispatcher registers in the central channel at 505 to 577 ps. The tree needs one latency target
+  for the port registers of both bands.
 - The staging SRAMs' clock tap now comes from a tree buffer at 557.0 ps, and the SRAMs are clocked
   at 625.7 to 742.6 ps at SS against a target of 584.5 ps: the tap's wire along the 190 um column
   takes 69 to 186 ps where the tap setting allows 30. In routing trial 4 the taps had aimed 238 ps
