@@ -284,7 +284,8 @@ balances registers, not port registers against each other; the two bands need on
 target for their port registers. Of the 15 slow clock pins, the worst (``u_dispatcher.dsp_data[484]``, at x 18.7 um in the west
 band) hangs on ``clknet_leaf_32_core_clk_regs``: a BUFx24 leaf buffer at (152.2, 165.8) um in the
 channel between the partition rows drives 8 sinks spread from x 18.7 to 213.7 um along it, so
-the leaf wire runs up to 135 um each way; the other 14 pins were not traced.
+the leaf wire runs up to 134 um west and 62 um east of the buffer; the other 14 pins were not
+traced.
 
 DRC: 982 markers in 12 rules (M4.S.2 364, M4.S.1 258, M4.AUX.3 214, V4.S.1-2-3 63, M5.S.2 46,
 V5.S.1-2-3 14, V3.S.2 9, V3.W.1 5, M6.S.2 4, M6.S.1 2, V3.S.1 2, M2.S.6 1), 496 of them east of
