@@ -207,6 +207,17 @@ branches, 29 of 30 and 20 of 20 mutants). Worst paths by mode::
     hold/*/FF          -84.9 ps  u_staging.grant_sideband[3][24] to u_tracker.head[289]/SI, 69 to 70 endpoints
     hold/*/TT          -72.2 ps  the same path, 31 endpoints; at SS -53.4 ps, 26 endpoints
 
+A probe of ``6_final.odb`` at FF in ``func`` with the flow's final SPEF gives the same worst
+hold path, -84.9 ps: the scan connection from ``u_staging.grant_sideband[3][24]`` (QN) to
+``u_tracker.head[289]`` (SI) has no hold buffer, and the capturing register is clocked 166.9 ps
+after the launching one (616.7 against 449.8 ps). Both hang from the register tree's level-4
+buffers through long-wire buffers that the tree builder's wire repair added after balancing:
+the capture side's ``clkbuf_4_14__f`` drives ``wire28234`` and ``wire28233`` (86.7 and 76.4 ps)
+before its leaf buffer, the launch side's ``clkbuf_4_0__f`` drives ``max_length28255``,
+``wire28254`` and ``wire28253`` (12.4, 60.6 and 39.7 ps). The mechanism is the one behind the
+late ``grant_slot_q`` clock after the tree (above) and trial 5's hold miss into
+``egress_stall_q``.
+
 Against trial 5's sign-off timing: the worst `func` setup went from -591.3 to -235.9 ps and the
 failing endpoints from 1,989 to 1,362; the raw reset in `shift` and `capture` from -1,094.8 to
 -356.6 ps; hold at FF from -63.7 to -84.9 ps, now on a scan path from the staging sideband
