@@ -147,7 +147,9 @@ and the hold buffers of the processor inputs stand, and global routing did not c
   staging clock gates' enables: the input's budget of 610 ps counts from the mean register clock,
   and the clock gate is clocked about 309 ps earlier, ahead of its group's tree. Its worst hold,
   -84.9 ps at FF, is a scan path from the staging sideband registers into the order tracker's
-  `head` registers, and 15 top scan outputs (`scan_out[64]`, `[66]` to `[69]` and 10 more) leave
+  `head` registers, with no hold buffer and the capture clocked 166.9 ps after the launch through
+  the tree builder's long-wire buffers (a probe of the final database); the flow's hold repair at
+  global route had met its 15 ps margin, and why it did not see this path is not found; and 15 top scan outputs (`scan_out[64]`, `[66]` to `[69]` and 10 more) leave
   with no port buffer. Hold buffers take 9.3% of cell area (limit 10%), 3,185 of them added at
   global route against 1,114 in trial 6, on the partition's global-route views.
 - The top's hold misses by up to 63.7 ps at FF routed (routing trial 5), into `egress_stall_q`,
