@@ -106,7 +106,11 @@ and the hold buffers of the processor inputs stand, and global routing did not c
   brought setup to -4.5 ps, hold to +3.0 ps and the slew pins from 260 to 33, but the router then
   went over the whole die again, and the sign-off found setup -459.4 ps, 87 slew pins with the worst
   at 1.380 ns, 7,542 router violations and 522 LVS shorts; hold passed. That database is not used.
-  The stage needs to route only the changed nets, with the rest of the routing kept.
+  The stage needs to route only the changed nets, with the rest of the routing kept. Its log shows
+  that the router read 531,631 guides and assigned tracks to 224,229 vertical and 178,130
+  horizontal wires, as many as the first detailed route of the same floorplan (527,423 guides,
+  222,872 and 176,948 wires): it routed every net from its guide, not only the 775 whose wires
+  the stage had taken off.
 - The top's first whole sign-off run is of routing trial 7 (112 minutes at ten jobs, the
   partition's recorded run beside it): on routing trial 5 whole runs had been killed by the kernel
   out of memory twice, and LVS alone had grown past 40 GB without a verdict; on trial 7 LVS ends in
