@@ -473,4 +473,4 @@ where the stage computes them.
      - -84.9 (sign-off, FF)
      - 0
      - 7,329 router violations; 1,045 shorts in the routing check; 12 DRC rules; 517 LVS shorts
-     - SLVT 6.1%, hold buffers 9.3% of cell area, IR drop 13.6%, port skew 237.7 ps
+     - SLVT 6.1%, hold buffers 9.3% of cell area, IR drop 15.0% at 373.9 mW with the partitions, port skew 237.7 ps

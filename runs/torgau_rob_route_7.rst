@@ -159,8 +159,9 @@ route, which reported no overflow in any layer.
 .. figure:: images/torgau_rob_route_7_ir.png
 
    The flow's own static IR map of the same database (its default sources on the top straps, its
-   estimate 33.4 mV at most), scaled down; the sign-off's figure from the 40 bumps is 13.6% on
-   VDD, at the link regfiles along the south edge, as here.
+   estimate 33.4 mV at most), scaled down; the sign-off's figure from the 40 bumps is 15.0% on
+   VDD with the partitions' power counted (13.6% at the top's own power), at the link regfiles
+   along the south edge, as here.
 
 .. figure:: images/torgau_rob_route_7_final.png
 
@@ -313,5 +314,31 @@ Coverage 99.8% of lines and branches (1,072 of 1,074 lines, 498 of 499 branches;
 bench runs pass, 449.7 headers/us.
 
 The recorded figures (``runs/signoff.csv``): setup_slack_ns -0.357 (the raw reset to
-``egr_valid`` in ``shift``), hold_slack_ns -0.085, power 95.11 mW, wire length 1,008,160 um, cell
+``egr_valid`` in ``shift``), hold_slack_ns -0.085, power 95.11 mW (the top alone, see below), wire length 1,008,160 um, cell
 area 8,218.9 um2 (macros aside), 41,783 cells at synthesis, 116,254 timed endpoints, 8 exceptions.
+
+Second whole sign-off run
+-------------------------
+
+After the stale pending rows were removed, ``signoff run signoff/torgau_rob.toml -j 9`` into a
+folder of its own (``build/signoff/torgau_rob-check``, 3 hours 5 minutes, since the partition's
+check run and the CI run shared the machine and the audits of the four modes ran partly one after
+another) compared with the record::
+
+    SIGNOFF FAIL torgau_rob (not signed off): 21 passed; failed: record; open: routing, ir, drc,
+      lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+    PASS  sdc 44 of 44, constrained 33 of 33, exceptions 3 of 3, goals 1 of 1
+    FAIL  record       24 of 25 items passed: power_mw 373.94, recorded as 95.109
+    OPEN  ir           15.005% on VDD, 105 mV at macro_clock_tap_6 (540.5, 18.1 um);
+                       11.199% on VSS, 78.4 mV at u_tracker.g_links[2].u_regfile.u_mem
+    OPEN  levels       context_store: build/signoff/context_store/report.json says FAIL
+
+Every other item gave the first run's figures. The difference is the partitions' power: this run
+found the partition's own run in ``build/signoff/context_store`` and counted each of the four
+copies with its 69.71 mW (95.11 + 4 x 69.71 = 373.95 mW), and the drop grew with it to 15.0% on
+VDD. In the recorded run the partition's recorded run, started a minute later beside it, had
+emptied that folder, so the top's power and IR figures were its own alone (95.11 mW, 13.6%) and
+the level check found no report of the partition at all. The record's power figure is therefore
+short of the design's, and a pending row says so. Sign-off runs of the two levels do not run
+side by side from here on. The partition's report read here is its recorded run's, which says
+FAIL on the then stale record row; its later run into a folder of its own says OPEN.

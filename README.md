@@ -20,7 +20,8 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 The design is not signed off. Both levels have a routed database, a GDS and a whole sign-off run
 of every mode at SS, TT and FF, with their router violations left in, and both runs are recorded
-in runs/signoff.csv:
+in runs/signoff.csv (the top's recorded power, 95.1 mW, leaves out the partitions, whose report was
+being rewritten beside it; a later run counts them, 373.9 mW, and the pending list says so):
 
 - `context_store`, routing trial 10 (runs/context_store_route_10.rst): detailed routing capped
   after iteration 2 left 6,596 violations, most of them around the SRAMs' pin columns. Its whole
@@ -32,12 +33,13 @@ in runs/signoff.csv:
   tracker's register on `read_hold`, built on the partition's global-route views of routing trial
   10 and judged with its routed views: global route without overflow, detailed routing capped
   after iteration 1 with 7,329 violations left, 80% of them in the east band beside the staging
-  SRAMs' pins. Its whole run (112 minutes at ten jobs) passes 17 checks, and after its stale
-  pending rows were removed every failure stands on the pending list: setup -235.9 ps at SS in
+  SRAMs' pins. Its recorded whole run (112 minutes at ten jobs) passed 17 checks; a second
+  whole run after its stale pending rows were removed passes 21, and its one failure beyond the
+  pending list, the recorded power that left out the partitions, is now a pending row: setup -235.9 ps at SS in
   `func` (`egr_ready` into the staging clock gates), -238.0 ps into registers and -356.6 ps to
   `egr_valid` from the raw reset in `shift` and `capture`, hold -84.9 ps at FF on a scan path;
   port skew 237.7 ps on `core_clk` against 55.6 ps and clock slew on 15 pins at TT; 229 pins over
-  the slew limit at SS; IR drop 13.6% at the link regfiles; 1,045 shorts in the routing check,
+  the slew limit at SS; IR drop 15.0% beside the link regfiles at 373.9 mW with the partitions; 1,045 shorts in the routing check,
   517 LVS shorts and no open, 12 DRC rules broken in the 442 windows checked; and the level check
   open while the partition is. The timing constraints (sdc, constrained, exceptions) pass in
   every mode.
@@ -67,7 +69,7 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). [runs/sign
 | SLVT share | at most 35% of cells | partition 9.3% routed; top 6.1% routed | context_store routing trial 10, torgau_rob routing trial 7, `scripts/cell_shares.tcl` |
 | Hold buffers | under 10% of cell area | partition 7.6% routed; top 9.3% routed (7,422 buffers; trial 5: 6.2%) | context_store routing trial 10, torgau_rob routing trial 7, `scripts/cell_shares.tcl` |
 | Global routing | no overflow | partition 0 (trial 4: 9,547 at iteration 5); top 0 (trial 4: 284 on three clock nets across partitions) | context_store routing trial 10, torgau_rob routing trial 7 |
-| Static IR drop | 3% at 1.25 times workload power | partition 0.41% worst at 69.7 mW (its share is 0.8%); top 13.6% on VDD at the link regfiles, at 95.1 mW from the 40 bumps (its share is 1.6%) | context_store routing trial 10, whole sign-off run; torgau_rob routing trial 7, whole sign-off run |
+| Static IR drop | 3% at 1.25 times workload power | partition 0.41% worst at 69.7 mW (its share is 0.8%); top 15.0% on VDD beside the link regfiles, at 373.9 mW with the four partitions, from the 40 bumps (its share is 1.6%; 13.6% at the top's own 95.1 mW in the recorded run, which missed the partitions' power) | context_store routing trial 10, whole sign-off run; torgau_rob routing trial 7, whole sign-off run |
 | DRC, LVS | clean | partition: 6,596 router violations left after iteration 2; sign-off DRC breaks 8 rules in the windows checked, LVS 448 shorts (trial 9: 7,196, 9 rules, 447). Top: 7,329 router violations left after iteration 1; the sign-off's routing check finds 1,045 shorts; LVS 517 shorts, no open; DRC breaks 12 rules (982 markers) in 442 of 2,210 windows; `make gds-check` passes | context_store routing trial 10, whole sign-off run; torgau_rob routing trial 7, whole sign-off run |
 
 ## RTL freeze
@@ -181,7 +183,8 @@ and the hold buffers of the processor inputs stand, and global routing did not c
   of the core grid's M5 straps a supply at their 5.4 um pitch (`u_tracker.g_links[1]`: one each,
   60 vias in all), against six over each staging SRAM, and the memories' grid adds no straps of
   its own. Routing trial 6 gave the regfiles M5 straps of their own at 1.8 um; in trial 7 the drop
-  is still 13.6% on VDD and 10.7% on VSS at the same regfiles (95.1 mW), so the straps alone do
+  is still 13.6% on VDD and 10.7% on VSS at the same regfiles at the top's own 95.1 mW, and 15.0%
+  and 11.2% with the partitions' power counted (373.9 mW), so the straps alone do
   not cure it, and the next step is to find where the drop builds up between the bumps and the
   regfiles.
 - The staging SRAMs stand flush with the top's east edge, over the egress pins, so the egress
