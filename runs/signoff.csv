@@ -40,7 +40,7 @@ torgau_rob,exceptions,8
 torgau_rob,hold_slack_ns,-0.084888
 torgau_rob,max_delays_ns,1.111
 torgau_rob,period_ns,1.111
-torgau_rob,power_mw,95.1093
+torgau_rob,power_mw,373.943
 torgau_rob,setup_slack_ns,-0.356649
 torgau_rob,synth_cells,41783
 torgau_rob,timed_endpoints,116254

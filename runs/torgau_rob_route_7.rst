@@ -342,3 +342,16 @@ the level check found no report of the partition at all. The record's power figu
 short of the design's, and a pending row says so. Sign-off runs of the two levels do not run
 side by side from here on. The partition's report read here is its recorded run's, which says
 FAIL on the then stale record row; its later run into a folder of its own says OPEN.
+
+Third whole sign-off run, recorded again
+----------------------------------------
+
+``signoff run signoff/torgau_rob.toml -j 14 --record`` into ``build/signoff/torgau_rob-record2``,
+alone on the machine with the partition's report in place, gave::
+
+    SIGNOFF OPEN torgau_rob (not signed off): 21 passed; open: routing, ir, drc, lvs, slack,
+      clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+with IR 15.005% on VDD and 11.199% on VSS, and wrote the record again: ``power_mw`` is now
+373.943 (the top with its four partitions); every other figure is as before. The pending row for
+the record was removed.
