@@ -331,7 +331,8 @@ reaches. That is 85 bumps, 40 on ``VDD`` and 45 on ``VSS``, and none over the ke
 sign-off's IR analysis takes exactly these points as ideal sources, so the drop in the bumps, the
 package and the chip's own distribution is not in its figures.
 
-Below M9 the top grid has M8 straps 1.6 um wide at 25 um pitch, M7 straps at 10.8 um, M5 and M6
+Below M9 the top grid has M8 straps 1.6 um wide at 25 um pitch in routing trial 7 (10 um in the
+flow since, see run record *torgau_rob IR trace*), M7 straps at 10.8 um, M5 and M6
 straps at 5.4 um and rails on M1 and M2. Each partition's supply pins are its M6 straps, which the
 top's M7 straps join.
 
