@@ -58,9 +58,22 @@ views:
 	$(FLOW) views-context_store
 
 # The scan chain definitions that the flow writes, copied into scan/ for the hand-off
-chains:
+chains: scan-definitions
 	cp build/flow-context_store/results/asap7/context_store/base/context_store_scan_chains.txt \
 	  build/flow-torgau_rob/results/asap7/torgau_rob/base/torgau_rob_scan_chains.txt scan/
+
+# SCAN CHAIN DEFINITIONS
+# Each level's chains traced in its final database against the flow's chain file. The top's file
+# takes the lengths of the chains through the partitions from the partition's chain file.
+.PHONY: scan-definitions
+scan-definitions:
+	for level in $(LEVELS); do \
+	  results=build/flow-$$level/results/asap7/$$level/base; \
+	  SCAN_ODB=$$results/6_final.odb SCAN_CHAIN_FILE=$$results/$${level}_scan_chains.txt \
+	  SCAN_PARTITION_CHAIN_FILE=$(STORE_FINAL)/context_store_scan_chains.txt \
+	  SCAN_DEFINITIONS=scan/$${level}_scan_definitions.txt \
+	    openroad -no_init -threads 2 -exit scripts/scan_definitions.tcl || exit 1; \
+	done
 
 # The top's IR sources, one a bump, from its floorplan's M9 straps
 bumps:
@@ -183,3 +196,61 @@ scan-report:
 	    openroad -no_init -threads 2 -exit scripts/scan_report.tcl || status=1; \
 	done; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# Every view of both levels from their final databases, under build/handoff with a manifest. The
+# GDS, netlist and SPEF are the final stage's own files beside each database. The platform's
+# extraction rules hold one model, so that one SPEF serves every corner. Liberty and LEF come from
+# write_views.tcl, one corner a session, and the partition's are written first because the top's
+# Liberty is written with them.
+.PHONY: handoff
+HANDOFF := build/handoff
+HANDOFF_STORE_ODB ?= $(STORE_FINAL)/6_final.odb
+HANDOFF_TOP_ODB ?= $(TOP_FINAL)/6_final.odb
+HANDOFF_CORNERS := SS TT FF
+handoff_modes = $(shell python3 -c 'import sys, tomllib; \
+  print(*(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' signoff/$(1).toml)
+handoff_libs = '$$($(2)_NLDM_LIB_FILES) $(if $(filter torgau_rob,$(1)),$$(MEMORY_LIBS) \
+  $(CURDIR)/$(HANDOFF)/context_store/context_store_$(3).lib,$$(ADDITIONAL_LIBS))'
+handoff_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(HANDOFF)/work \
+  RESULTS_DIR=$(CURDIR)/$(HANDOFF)/$(1) NUM_CORES=2 SS_LIB_FILES=$(call handoff_libs,$(1),WC,SS) \
+  TT_LIB_FILES=$(call handoff_libs,$(1),TC,TT) FF_LIB_FILES=$(call handoff_libs,$(1),BC,FF) run
+
+define handoff_inputs
+test -n "$(call handoff_modes,$(1))" || { echo "handoff: no modes in signoff/$(1).toml"; exit 1; }
+for file in $(2) $(addprefix $(basename $(2)),.v .spef .gds); do \
+  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
+  test ! $$file -ot $(2) || { echo "handoff: $$file is older than $(2)"; exit 1; }; \
+done
+endef
+
+# Each mode's SDC is resolved on the routed database with the slow and fast corners loaded, so
+# that its port budgets stand on the register nearest the tree's mean arrival at both.
+define handoff_level
+mkdir -p $(HANDOFF)/$(1)
+cp $(basename $(2)).gds $(HANDOFF)/$(1)/$(1).gds
+cp $(basename $(2)).v $(HANDOFF)/$(1)/$(1).v
+for corner in $(HANDOFF_CORNERS); do cp $(basename $(2)).spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; done
+for corner in $(HANDOFF_CORNERS); do \
+  $(call handoff_run,$(1)) RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+    VIEW_SOURCE=$(abspath $(2)) VIEW_CORNER=$$corner >/dev/null \
+    || { tail -n 5 $(HANDOFF)/work/logs/asap7/$(1)/base/views_$$corner.log; exit 1; }; \
+done
+for mode in $(call handoff_modes,$(1)); do \
+  $(call handoff_run,$(1)) CORNERS='SS FF' RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode \
+    HANDOFF_SOURCE=$(abspath $(2)) HANDOFF_MODE=$$mode HANDOFF_CONSTRAINTS=$(CURDIR)/constraints/$(1).sdc \
+    HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/$(1)/$(1)_$$mode.sdc >/dev/null \
+    || { tail -n 5 $(HANDOFF)/work/logs/asap7/$(1)/base/sdc_$$mode.log; exit 1; }; \
+done
+endef
+
+handoff:
+	$(call handoff_inputs,context_store,$(HANDOFF_STORE_ODB))
+	$(call handoff_inputs,torgau_rob,$(HANDOFF_TOP_ODB))
+	rm -rf $(HANDOFF)
+	$(call handoff_level,context_store,$(HANDOFF_STORE_ODB))
+	$(call handoff_level,torgau_rob,$(HANDOFF_TOP_ODB))
+	python3 scripts/handoff_manifest.py $(HANDOFF) --corners $(HANDOFF_CORNERS) \
+	  --level context_store $(HANDOFF_STORE_ODB) '$(call handoff_modes,context_store)' \
+	  --level torgau_rob $(HANDOFF_TOP_ODB) '$(call handoff_modes,torgau_rob)'
