@@ -110,3 +110,11 @@ folder of its own (74 minutes, beside the top's whole run), compares with the ne
     PASS  record       25 of 25 items passed
     SIGNOFF OPEN context_store (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks,
       electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Next
+----
+
+Most of the router's violations still lie around the SRAMs' pin columns and in the return band,
+as in trial 9, where SRAM B's read data (1,782 of the 2,817 markers on read data) leave from the
+bottom of each stack because B stands in R0. The next floorplan step is a return stage of its own
+for each SRAM, or SRAM B's read data leaving nearer the return band.

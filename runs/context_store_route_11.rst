@@ -47,9 +47,12 @@ The router did not keep the rest of the routing: its iteration 0 went over the w
 (33.7 minutes, 18,857 violations) and iteration 1 took 40.0 minutes, peaking at 25.9 GB. It left
 **7,542 violations against the 6,596 it started from**, by type end-of-line keep-out 3,050, metal
 spacing 1,658, shorts 1,591, end-of-line spacing 741, cut spacing 424, cut shorts 69, corner
-spacing 1 and 8 to recheck; routed wire length 1,037,483 um. A repair stage that leaves the
-router's earlier work in place needs the nets' guides and the router's incremental mode, which this
-run did not reach.
+spacing 1 and 8 to recheck; routed wire length 1,037,483 um. The router's log shows that it read
+531,631 guides and assigned tracks to 224,229 vertical and 178,130 horizontal wires, as many as
+the first detailed route of the same floorplan (527,423 guides, 222,872 and 176,948 wires), so it
+routed every net from its guide and not only the 775 whose wires the stage had taken off. A
+repair stage that leaves the router's earlier work in place needs the nets' guides and the
+router's incremental mode, which this run did not reach.
 
 The project's own scripts on the new final database::
 

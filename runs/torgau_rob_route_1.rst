@@ -22,7 +22,8 @@ Three faults stopped or hurt the stages after it, none of them new in this place
   x 634 to 641 um, on top of the staging SRAMs, which stand flush with the core's east edge. The
   nearest free rows lie 33 um west of them, beyond the placer's default reach of 27 um. The top
   now gives the detailed placer a reach of 80 x 40 um (``DETAIL_PLACEMENT_ARGS``); the largest
-  move was then 77.7 um.
+  move was then 77.7 um. While the staging SRAMs stand over the egress pins, the egress port
+  buffers are placed up to 78 um from their pins, west of the column.
 - The placer's check then stopped on two end caps inside staging SRAMs 0 and 1 (``DPL-0033``):
   the tapcell stage had left rows 152 and 355 whole across the staging column. Each row that runs
   through a macro is now cut around it after resize (``flow/scripts/row_repair.tcl``)::

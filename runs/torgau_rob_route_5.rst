@@ -232,8 +232,10 @@ not written anything. No ``report.json`` was written by either run, so the recor
 nothing of the top's to hold later runs to. The routing check run alone stays under 14 GB. LVS
 run with ``--only lvs -j 4`` (its own ``--out``) stayed near 5 GB for 23 minutes, then grew by
 about 12 GB a minute, and a memory watchdog stopped it at 40.5 GB to keep the machine
-alive; LVS was under way in both killed runs. The sign-off's LVS thus needs more memory than this
-machine has for the top, and the pending list carries it as a ``tool:`` item.
+alive; LVS was under way in both killed runs. A later run of LVS alone, held by a 22 GB memory
+limit with swap, reached about 80 GB in 102 minutes without a verdict. The sign-off's LVS thus
+needs more memory than this machine has for the top, and the pending list carries it as a
+``tool:`` item.
 
 The checks that printed a verdict, with the pending list of routing trial 4 (whose rows for the
 unrouted top no longer apply):
@@ -283,10 +285,12 @@ The worst setup paths at SS in ``func`` (from the sign-off's own timing tables):
 
 ``prs_length[2]`` reaches its register through 11 buffers, 1,019 ps from the pin (``wire28441``
 268 ps, ``wire28197`` 189 ps, ``place27852`` 157 ps): placement buffered it by straight-line
-distance and the router took it around the partitions. The hold misses at FF are on
-``egress_stall_q`` (52 endpoints, -63.7 ps), whose clock comes through the builder's long-wire
-buffers, and the output hold misses (-7.3 ps) on 179 processor response outputs fed straight from
-the partitions.
+distance and the router took it around the partitions. ``_22571_``, the worst slew at 2.439 ns,
+runs unbuffered from a NOR2x1 in the west band to its load in the east band, 506 um apart across
+both south partitions. In ``shift`` and ``capture`` the raw reset ``core_rst_n`` misses setup by
+up to 1,094.8 ps into 1,177 endpoints. The hold misses at FF are on ``egress_stall_q``
+(52 endpoints, -63.7 ps), whose clock comes through the builder's long-wire buffers, and the
+output hold misses (-7.3 ps) on 179 processor response outputs fed straight from the partitions.
 
 Next
 ----

@@ -186,7 +186,8 @@ DRC is most of a top's run; a whole run followed (below):
   under a 22 GB limit, without a verdict). Its items: 517 shorts (``VDD to VSS to _00109_ to
   _00296_``, ``egr_data[211] to net24839`` and 515 more), no open over 78,320 nets, every one of the
   10,004 ports labelled, GDS wires, cells, wells and device layers as the database. It notes
-  ``traced to their pins, and not checked inside: context_store``;
+  ``traced to their pins, and not checked inside: context_store``, which trial 5's runs never
+  reported. Why LVS now ends within the machine's memory has not been found;
 - ``signoff run signoff/torgau_rob.toml -j 6 --only drc``, started after the LVS run: it cuts 442
   windows for the top and had checked 126 of them after 50 minutes, when this record was written;
   it has no verdict here.
@@ -217,7 +218,8 @@ the capture side's ``clkbuf_4_14__f`` drives ``wire28234`` and ``wire28233`` (86
 before its leaf buffer, the launch side's ``clkbuf_4_0__f`` drives ``max_length28255``,
 ``wire28254`` and ``wire28253`` (12.4, 60.6 and 39.7 ps). The mechanism is the one behind the
 late ``grant_slot_q`` clock after the tree (above) and trial 5's hold miss into
-``egress_stall_q``.
+``egress_stall_q``. The flow's hold repair at global route had met its 15 ps margin everywhere,
+and why it did not see this path has not been found.
 
 Against trial 5's sign-off timing: the worst `func` setup went from -591.3 to -235.9 ps and the
 failing endpoints from 1,989 to 1,362; the raw reset in `shift` and `capture` from -1,094.8 to

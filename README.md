@@ -1,235 +1,105 @@
 # Torgau-ROB
 
 Torgau-ROB is the header dispatch and reorder block of an enterprise edge switch, in ASAP7 at
-900 MHz. It takes 1,024-bit header vectors from the parser, deals each one round-robin to one of 16
-run-to-completion match-action processors, holds it in a context while the processor works on it,
-and sends it to the traffic manager in arrival order per source. The top level, `torgau_rob`, holds
-the dispatcher, the order tracker with its egress arbiter, egress staging, an AXI4-Lite register
-slave and an IEEE 1149.1 TAP. The partition `context_store` is hardened once and placed four times,
-each copy holding the contexts of four processors in eight SRAMs.
+900 MHz. It deals each 1,024-bit header from the parser round-robin to one of 16 match-action
+processors, holds it in a context while the processor works on it, and sends it to the traffic
+manager in arrival order per source. The top, `torgau_rob`, holds the dispatcher, the order
+tracker, egress staging, an AXI4-Lite slave and a TAP. The partition `context_store` is placed
+four times, each copy holding the contexts of four processors in eight SRAMs.
 
-![context_store routed (routing trial 9, detailed routing capped after iteration 2, filled): four SRAM stacks with their pins facing west, SRAM A mirrored above SRAM B, the return-chain band above them](runs/images/context_store_route_9_final.png)
+**Neither level is signed off.** The latest sign-off run of each level ends in SIGNOFF OPEN.
 
-![torgau_rob routed (routing trial 5, detailed routing capped after iteration 1, filled, routed wires shown): the four partitions in a 2x2 array, the channels between them full of wire, the west band, and the east band with the staging SRAMs and link regfiles under the keep-out](runs/images/torgau_rob_route_5_final.png)
+![torgau_rob routing trial 7](runs/images/torgau_rob_route_7_small.png)
 
-The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
-[doc/interface.rst](doc/interface.rst), and the review of the plan in
-[doc/design_review.rst](doc/design_review.rst).
+*The top of routing trial 7, final database without wires, scaled down. The staging SRAMs
+stand on the east edge, the link regfiles along the south edge.*
+
+See the [Torgau-ROB specification](doc/specification.rst), the
+[Torgau-ROB interface](doc/interface.rst), the [Torgau-ROB integration notes](doc/integration.rst),
+the [Design review](doc/design_review.rst) and the [Runs](runs/runs.rst).
 
 ## Status
 
-The design is not signed off. Both levels have a routed database, a GDS and a whole sign-off run
-of every mode at SS, TT and FF, with their router violations left in, and both runs are recorded
-in runs/signoff.csv (the top's first record, 95.1 mW, left out the partitions, whose report was
-being rewritten beside it; it was recorded again alone, at 373.9 mW with them, SIGNOFF OPEN):
+The figures come from partition routing trial 10 and top routing trial 7, and the Run column
+names the trial of each level. Both are built from the RTL of commit 184eda8, which adds the order
+tracker's `read_hold` register after the freeze at b113647 (later RTL commits change comments
+only). Their whole sign-off runs are recorded in [runs/signoff.csv](runs/signoff.csv) at commit
+8b6e753. The top's first record missed the partitions' power (95.1 mW), so it was recorded again
+at 373.9 mW. Detailed routing was capped, so both layouts carry router violations into sign-off.
+Timing uses typical-only SRAM views and is an estimate.
 
-- `context_store`, routing trial 10 (runs/context_store_route_10.rst): detailed routing capped
-  after iteration 2 left 6,596 violations, most of them around the SRAMs' pin columns. Its whole
-  runs end in SIGNOFF OPEN once the pending list holds its failures: 21 checks pass; setup misses
-  by 98.0 ps at SS on the return chain's input, hold by 10.3 ps at SS on the SRAMs' read data;
-  448 LVS shorts, 8 DRC rules broken in the windows checked, clock slew on 3 pins at TT and 260
-  pins over the slew limit at SS. The recorded run replaced routing trial 9's record.
-- `torgau_rob`, routing trial 7 (runs/torgau_rob_route_7.rst), the first on the RTL with the order
-  tracker's register on `read_hold`, built on the partition's global-route views of routing trial
-  10 and judged with its routed views: global route without overflow, detailed routing capped
-  after iteration 1 with 7,329 violations left, 80% of them in the east band beside the staging
-  SRAMs' pins. Its recorded whole run (112 minutes at ten jobs) passed 17 checks; a third,
-  recorded again alone, passes 21 and ends SIGNOFF OPEN, every failure on the pending list: setup -235.9 ps at SS in
-  `func` (`egr_ready` into the staging clock gates), -238.0 ps into registers and -356.6 ps to
-  `egr_valid` from the raw reset in `shift` and `capture`, hold -84.9 ps at FF on a scan path;
-  port skew 237.7 ps on `core_clk` against 55.6 ps and clock slew on 15 pins at TT; 229 pins over
-  the slew limit at SS; IR drop 15.0% beside the link regfiles at 373.9 mW with the partitions; 1,045 shorts in the routing check,
-  517 LVS shorts and no open, 12 DRC rules broken in the 442 windows checked; and the level check
-  open while the partition is. The timing constraints (sdc, constrained, exceptions) pass in
-  every mode.
-
-Scan shift through all 80 chains, the four-state check and BIST of all 40 macros pass on both final
-netlists, and `make gds-check` passes; flat timing fails in every mode.
-
-Figures come from the runs named, recorded in [runs/](runs/runs.rst). [runs/signoff.csv](runs/signoff.csv) is generated by `signoff run signoff/NAME.toml --record` (the partition's routing trial 10 and the top's routing trial 7, whole runs), and the sign-off's record check holds later runs of each level to it. Timing is at SS (0.63 V,
-100 C) with typical-only SRAM views, so every timing figure is an estimate.
-
-| Target | Specification | Measured | Run |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 402 headers/us | 449.7 headers/us | testbench `workload`, CONTEXTS 16 |
 | Completion to first egress beat | at most 8 cycles | 8 cycles | testbench `latency` |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.8% and 99.8% (1,072 of 1,074 lines, 498 of 499 branches) | partition: `signoff --only coverage` at commit cee7faf, and the recorded whole run of routing trial 10; top: the whole run of routing trial 7 (RTL with the order tracker's `read_hold` register); both pass the bar in `make ci` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | partition 29 of 30 and 17 of 20, top 29 of 30 and 20 of 20 | the whole runs of partition routing trial 10 (recorded) and top routing trial 7 |
-| Core clock, partition | 1.111 ns, WNS no worse than -56 ps at placement | +0.1 ps at resize in `func`; -4.5 ps at global route in the flow's mode; routed -98.0 ps at SS in `func` (return chain input) | context_store routing trial 10, whole sign-off run |
-| Core clock, top | 1.111 ns, WNS no worse than -56 ps at placement | routed -235.9 ps at SS in `func`, `egr_ready` into the staging clock gates (trial 5: -591.3 ps); the `read_hold` paths meet setup by 388.9 ps or more at global route; -326.5 ps after the tree (setup not repaired after the tree) | torgau_rob routing trial 7, whole sign-off run and tree probe |
-| Cells, partition | 25,000 planned, 50,000 ceiling | 29,739 | context_store routing trial 3 |
-| Cells, top | 17,000 planned, 34,000 ceiling (51,000 at synthesis) | 41,783 at synthesis; 63,774 placed with clock, hold and repair buffers (the sign-off's size check passes) | torgau_rob routing trial 7, sign-off run |
-| Partition utilization | 52% | 51.9% at placement, 54.6% routed (within 52% and 3 points) | context_store routing trial 9, `scripts/check_floorplan.tcl` |
-| Top channels | at most 12 um | 11.982 and 12.0 um; the floorplan check passes on the routed database in the 642.654 x 339.930 um outline | torgau_rob routing trial 5, `scripts/check_floorplan.tcl` |
-| Scan chains | 16 a level, lengths within 2% | partition 16 of 526 to 527 flops (0.19%), top 16 of 460 to 461 (0.22%); scan shift passes through all 80 chains on both final netlists | context_store routing trial 10, torgau_rob routing trial 7 |
-| Scan wire | under 5 um a connection, routed | partition 3.47 um routed (3.13 um straight-line); top 3.90 um routed (3.53 um straight-line); both layouts have router violations left in | context_store routing trial 10, torgau_rob routing trial 7 (`SCAN_WIRE=routed scripts/scan_report.tcl`) |
-| Setup and hold, every mode, SS and FF | closed | partition routed with its routing violations left in: setup -98.0 ps in `func` and `bist` at SS (468 of 19,004 endpoints), hold -10.3 ps at SS in `func`, `shift` and `capture` (69 endpoints, SRAM read data), output setup -38.7 ps at SS; TT and FF pass (trial 9: setup -71.7 ps, hold passed). Top routed: setup -235.9 ps in `func` and `bist` at SS, -238.0 ps into registers and -356.6 ps to `egr_valid` in `shift` and `capture` (from `core_rst_n`), hold -84.9 ps at FF; flat across both levels setup -356.6 ps, hold -84.9 ps at FF | context_store routing trial 10, whole sign-off run; torgau_rob routing trial 7, whole sign-off run and `make flat-timing` (on partition trial 10) |
-| Clock slew, port skew | 60 ps at TT; port registers' clocks within 55.6 ps on `core_clk` | partition: clock slew 184.8 ps on 3 of 8,445 register clock pins at TT, port skew 55.2 ps at SS (passes); top: clock slew 116.9 ps on 15 of 7,463 pins at TT, port skew 237.7 ps at SS (424 of 1,173 port registers over) | context_store routing trial 10, torgau_rob routing trial 7, whole sign-off runs |
-| SLVT share | at most 35% of cells | partition 9.3% routed; top 6.1% routed | context_store routing trial 10, torgau_rob routing trial 7, `scripts/cell_shares.tcl` |
-| Hold buffers | under 10% of cell area | partition 7.6% routed; top 9.3% routed (7,422 buffers; trial 5: 6.2%) | context_store routing trial 10, torgau_rob routing trial 7, `scripts/cell_shares.tcl` |
-| Global routing | no overflow | partition 0 (trial 4: 9,547 at iteration 5); top 0 (trial 4: 284 on three clock nets across partitions) | context_store routing trial 10, torgau_rob routing trial 7 |
-| Static IR drop | 3% at 1.25 times workload power | partition 0.41% worst at 69.7 mW (its share is 0.8%); top 15.0% on VDD beside the link regfiles, at 373.9 mW with the four partitions, from the 40 bumps (its share is 1.6%; 13.6% at the top's own 95.1 mW in the recorded run, which missed the partitions' power) | context_store routing trial 10, whole sign-off run; torgau_rob routing trial 7, whole sign-off run |
-| DRC, LVS | clean | partition: 6,596 router violations left after iteration 2; sign-off DRC breaks 8 rules in the windows checked, LVS 448 shorts (trial 9: 7,196, 9 rules, 447). Top: 7,329 router violations left after iteration 1; the sign-off's routing check finds 1,045 shorts; LVS 517 shorts, no open; DRC breaks 12 rules (982 markers) in 442 of 2,210 windows; `make gds-check` passes | context_store routing trial 10, whole sign-off run; torgau_rob routing trial 7, whole sign-off run |
+| Coverage, lines and branches | 90% | partition 100% and 100%, top 99.8% and 99.8% | partition `--only coverage` at cee7faf and 10, top 7 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 29 and 17, top 29 and 20 | partition 10, top 7 |
+| Core clock, partition | 1.111 ns, WNS no worse than -56 ps at placement | +0.1 ps at resize, -4.5 ps at global route, -98.0 ps routed at SS | partition 10 |
+| Core clock, top | as above | -235.9 ps routed at SS (trial 5: -591.3), -326.5 ps after the tree, where setup is not repaired | top 7, tree probe |
+| Cells, partition | 25,000 planned, 50,000 ceiling | 29,739 | partition 3 |
+| Cells, top | 17,000 planned, 34,000 ceiling (51,000 at synthesis) | 41,783 at synthesis, 63,774 placed with buffers | top 7 |
+| Partition utilization | 52% | 51.9% placed, 54.6% routed | partition 9, floorplan check |
+| Top channels | at most 12 um | 11.982 and 12.0 um | top 5, floorplan check |
+| Scan chains | 16 a level, lengths within 2% | partition 0.19%, top 0.22% | partition 10, top 7 |
+| Scan wire | under 5 um a connection, routed | partition 3.47 um, top 3.90 um | partition 10, top 7 |
+| Setup and hold, every mode, SS and FF | closed | partition setup -98.0 ps, hold -10.3 ps at SS. Top setup -235.9 ps in `func`, -356.6 ps in `shift` and `capture` (raw reset), hold -84.9 ps at FF. Flat -356.6 and -84.9 ps | partition 10, top 7, `make flat-timing` |
+| Clock slew, port skew | 60 ps at TT, 55.6 ps on `core_clk` | partition 184.8 ps on 3 pins, skew 55.2 ps. Top 116.9 ps on 15 pins, skew 237.7 ps | partition 10, top 7 |
+| SLVT share | at most 35% of cells | partition 9.3%, top 6.1% | partition 10, top 7 |
+| Hold buffers | under 10% of cell area | partition 7.6%, top 9.3% | partition 10, top 7 |
+| Global routing | no overflow | 0 at both levels | partition 10, top 7 |
+| Static IR drop | 3% at 1.25 times workload power (shares 0.8% and 1.6%) | partition 0.41% at 69.7 mW, top 15.0% on VDD at 373.9 mW | partition 10, top 7 |
+| DRC, LVS | clean | partition 6,596 router violations, 8 DRC rules in the windows checked, 448 LVS shorts. Top 7,329 router violations, 12 DRC rules in 442 of 2,210 windows, 517 LVS shorts, no open | partition 10, top 7 |
 
-## RTL freeze
+## Closed and open
 
-The RTL is frozen at commit b113647, the last commit that changed `rtl/`. From there on an RTL
-change needs a reason from a report, a review or a failing test, named in its commit and in runs/.
-CI holds coverage to its bar at both levels from the freeze on. The outlines:
+Throughput, latency, coverage, mutants, cells, utilization, channels, scan, the SLVT and
+hold-buffer shares, global routing and the partition's IR drop meet their targets. Scan shift
+through all 80 chains, the four-state check and BIST of all 40 macros pass on both final
+netlists.
 
-| Level | Width (um) | Height (um) | Area (um2) | Basis |
-|---|---|---|---|---|
-| `context_store` | 239.058 | 150.660 | 36,016 | 52% utilization of the placed netlist, 1.6 times as wide as tall less 2 um |
-| `torgau_rob` | 642.654 | 339.930 | 218,457 | 24 um west band, two partition columns and a 12 um channel, an east band of a fifth of the width; two partition rows, a 12 um channel and a 12.2 um strip of core below each row |
+Open, each with its figure in [signoff/pending](signoff/pending) and its cause in the run records:
 
-The top's outline at the freeze was 642.654 x 320.760 um (206,138 um2), half as high as wide. It
-left 2.6 um of core between each partition row and the die edge, where the processor ports' buffers
-and the hold buffers of the processor inputs stand, and global routing did not converge there
-(routing trial 3). The height grew to 339.93 um for routing trial 4. The RTL is unchanged.
+- The partition's router leaves its violations around the SRAMs' pin columns, so its LVS shorts
+  and timing are not the design's own. The post-route repair of trial 11 routed the whole die
+  again, made things worse and is not used.
+- 80% of the top's router violations lie in the east band, where the buses meet the staging
+  SRAMs' pins.
+- The top's worst setup is `egr_ready` into staging clock gates clocked 309 ps early. Hold misses
+  on a scan path behind the tree's long-wire buffers, and `core_clk`'s port registers fall into
+  two bands about 100 ps apart.
+- The top's IR drop is 15.0% against its 1.6% share. M8 straps under every bump row estimate 8.6%,
+  not yet from a flow run.
+- The top's LVS traces the partitions only to their pins, and its level check stays open while
+  the partition is.
+- Flat timing across both levels fails in every mode.
+- Five surviving mutants are argued, not proved, to change no port value.
 
-## Open items
-
-- The partition has no clean routed database. Routing trial 10's detailed routing, capped after
-  iteration 2, left 6,596 violations (28,861, 7,431 and 6,596 after iterations 0 to 2, 1 hour 29 to
-  35 minutes at ten threads), most of them around the SRAMs' pin columns. In trial 9 (7,196 left),
-  2,817 named an SRAM's read data, 1,782 of those SRAM B's, which stands in R0 and so sends its read
-  data from the bottom of each stack up to the return band, and 1,954 lay in the return band itself.
-  A return stage of its own for each SRAM, or B's read data leaving nearer the band, is the next
-  floorplan step.
-- The partition's whole sign-off run is of a database with routing violations left in, so its LVS
-  shorts and its timing are not the design's own. In routing trial 10 its setup misses by 98.0 ps
-  at SS on the return chain's input (`ret_in_valid` through the four return stages), hold by
-  10.3 ps at SS on the SRAMs' read data, which met a 15 ps margin at global route; 260 data pins
-  are over the slew limit at SS where routed wire is longer than global routing estimated, and 3
-  register clock pins see 184.8 ps of slew at TT (trial 9: setup -71.7 ps, hold passed, port skew
-  56.6 ps against 55.6 ps, which trial 10 passes). The scripted post-route repair stage (`make eco-context_store`) ran
-  once, in routing trial 11 (runs/context_store_route_11.rst): on the sign-off's parasitics it
-  brought setup to -4.5 ps, hold to +3.0 ps and the slew pins from 260 to 33, but the router then
-  went over the whole die again, and the sign-off found setup -459.4 ps, 87 slew pins with the worst
-  at 1.380 ns, 7,542 router violations and 522 LVS shorts; hold passed. That database is not used.
-  The stage needs to route only the changed nets, with the rest of the routing kept. Its log shows
-  that the router read 531,631 guides and assigned tracks to 224,229 vertical and 178,130
-  horizontal wires, as many as the first detailed route of the same floorplan (527,423 guides,
-  222,872 and 176,948 wires): it routed every net from its guide, not only the 775 whose wires
-  the stage had taken off.
-- The top's first whole sign-off run is of routing trial 7 (112 minutes at ten jobs, the
-  partition's recorded run beside it): on routing trial 5 whole runs had been killed by the kernel
-  out of memory twice, and LVS alone had grown past 40 GB without a verdict; on trial 7 LVS ends in
-  27 minutes at 12.7 GB run alone, and 2,203 s into the whole run, with the partitions traced to their pins and not inside, which the
-  trial 5 runs had not reported, and why has not been found. The timing audits take one
-  single-threaded session a mode, about 100 minutes each, side by side in a whole run; DRC, at
-  its sample of 442 windows, ends last. The top's patience is four times the default for them.
-- The top's detailed routing, capped after iteration 1, left 5,448 violations (routing trial 5):
-  3,899 in the east band, 1,184 of them 6 to 26 um east of the east partitions' edges at y 120 to
-  240 um, where the return and read-data pins meet the staging SRAMs, the link regfiles and the
-  egress logic in a fifth of the die's width, behind a partition halo of 1.08 um; 1,056 in the
-  channel between the partition rows. A wider halo on the partitions' east edges and a lower
-  placement density in the east band are the next floorplan steps. Routing trial 7, on the same
-  floorplan as trial 6, left 7,329 (trial 6: 4,691): 5,836 east of x 500 um, 5,283 of them between
-  the partitions' east edge and the staging SRAMs' pins at y 80 to 200 um, and 1,151 along the
-  channel between the partition rows. The cell area there is 36 to 50% of the ground, so the
-  cause is the wiring of the buses into the east band, not the cells' density.
-- Placement and its repairs buffer nets by straight-line distance, across partitions that block
-  every layer, and the router then takes them around. The net `_22571_` runs from a NOR2x1 in the
-  west band to the east band, 506 um apart across both south partitions, unbuffered, with 2.439 ns
-  of slew at SS; the parser's `prs_length[2]` reaches the dispatcher through 11 buffers in
-  1,019 ps. In the global-route database 8 signal nets (10 connections) cross a partition or the
-  keep-out both ways round. Buffering that sees the partitions is still to be written for them
-  (the clock tree has it since routing trial 5, `flow/scripts/clock_detours.tcl`).
-- The top's setup misses by up to 583.4 ps routed (routing trial 5) on the paths from a
-  partition's `read_hold` register, which reaches the pin 660 ps after the partition's clock pin,
-  across the die to the egress arbiter's request, grant and the link regfiles' read enable and
-  address in one cycle. Timing repair had not moved it (routing trial 2: -303.4 to -302.1 ps in 50
-  minutes), so the top repairs hold alone. The order tracker now registers the partitions' read
-  holds beside the arbiter (an RTL change after the freeze, with this report as its reason), which
-  the write buffer's bound still covers with no cycle to spare (W = 12, L = 24). The benches pass on
-  it. In the top's routing trial 7, built on it, the new registers meet setup by 562.2 ps or more
-  after the tree and no path from a `read_hold` pin fails (tree probe, placement parasitics); the
-  worst setup there, -326.5 ps, starts at the arbiter's `grant_slot_q`, whose clock comes 303 ps
-  after the register median through two long-wire buffers of the tree builder's wire repair
-  (runs/torgau_rob_route_7.rst).
-- In routing trial 7 the top's worst setup, -235.9 ps at SS, runs from `egr_ready` into the
-  staging clock gates' enables: the input's budget of 610 ps counts from the mean register clock,
-  and the clock gate is clocked about 309 ps earlier, ahead of its group's tree. Its worst hold,
-  -84.9 ps at FF, is a scan path from the staging sideband registers into the order tracker's
-  `head` registers, with no hold buffer and the capture clocked 166.9 ps after the launch through
-  the tree builder's long-wire buffers (a probe of the final database); the flow's hold repair at
-  global route had met its 15 ps margin, and why it did not see this path is not found; and 15 top scan outputs (`scan_out[64]`, `[66]` to `[69]` and 10 more) leave
-  with no port buffer. Hold buffers take 9.3% of cell area (limit 10%), 3,185 of them added at
-  global route against 1,114 in trial 6, on the partition's global-route views.
-- The top's hold misses by up to 63.7 ps at FF routed (routing trial 5), into `egress_stall_q`,
-  whose clock comes through two long-wire buffers that the tree builder's wire repair inserted after
-  its balancing; the global-route repair stopped there (`RSZ-0064`). The tree's detour around
-  `u_store2` (two buffers, added after the builder balanced the tree) clocks the south strip's
-  registers 265 ps after the register median at SS. In `shift` and `capture`, `core_rst_n` misses
-  setup by up to 1,094.8 ps at SS into 1,177 endpoints (routing trial 7: -238.0 ps into 574
-  registers and -356.6 ps to `egr_valid`).
-- The top's port registers on `core_clk` are 237.7 ps apart at SS (routing trial 7, whole
-  sign-off run; limit 55.6 ps): a probe of the final database finds the dispatcher's 512 output
-  registers in the west band (median 701.7 ps) and the staging's 520 egress output registers in
-  the east band (median 802.3 ps) each balanced in itself but about 100 ps apart, with three
-  dispatcher registers in the central channel at 505 to 577 ps. The tree needs one latency target
-  for the port registers of both bands.
-- The staging SRAMs' clock tap now comes from a tree buffer at 557.0 ps, and the SRAMs are clocked
-  at 625.7 to 742.6 ps at SS against a target of 584.5 ps: the tap's wire along the 190 um column
-  takes 69 to 186 ps where the tap setting allows 30. In routing trial 4 the taps had aimed 238 ps
-  too early, because the partition clock spine overwrote the taps' setting with the partition's
-  insertion delay (fixed in routing trial 5). Since routing trial 6 each macro has a tap of its own;
-  in trial 7 the staging SRAMs are clocked at 575.6 to 592.8 ps against a target of 536.6 ps.
-- The top's static drop is 14.8% on VDD and 11.4% on VSS at the link regfiles in the south-east
-  corner, against a share of 1.6% (routing trial 5, 96.7 mW from the 40 bumps); the flow's own
-  analysis with its default sources gives 5.6%. Each regfile, 8.4 um wide, meets only one or two
-  of the core grid's M5 straps a supply at their 5.4 um pitch (`u_tracker.g_links[1]`: one each,
-  60 vias in all), against six over each staging SRAM, and the memories' grid adds no straps of
-  its own. Routing trial 6 gave the regfiles M5 straps of their own at 1.8 um; in trial 7 the drop
-  is still 13.6% on VDD and 10.7% on VSS at the same regfiles at the top's own 95.1 mW, and 15.0%
-  and 11.2% with the partitions' power counted (373.9 mW), so the straps alone do
-  not cure it, and the next step is to find where the drop builds up between the bumps and the
-  regfiles.
-- The staging SRAMs stand flush with the top's east edge, over the egress pins, so the egress
-  port buffers are placed up to 78 um from their pins, west of the column.
-- Mutants that survive although both levels pass the bars: at the partition, an inverted clock on
-  one write-buffer beat gate (zero-delay simulation can't see it), the write-issue test of the
-  bus select, a queue-table entry enable and a start-queue entry enable; at the top, a constant in
-  the write buffer's age compare, whose out-of-range read returns 0 with the sign-off's seed. Each
-  is argued in runs/verification.rst not to change a specified port value, none proved.
-
-## Test command
+## Commands
 
     make ci
 
-This is what `.ci/run` calls, about 40 minutes in a clean clone on this machine. It runs the unit
-benches (`make units`), `signoff run --only lock,design,bench,coverage,mutants` at both levels (the
-partition is tested where it stands, inside the top's bench, and by its own unit bench), the
-partition's flow through global placement with the floorplan check, and `signoff run --early` at
-both levels. Other targets:
+This is what `.ci/run` calls, in about 40 minutes. It runs the unit benches,
+`signoff run --only lock,design,bench,coverage,mutants` at both levels (the partition is tested
+inside the top's bench and by its own unit bench), the partition's flow through global placement
+with the floorplan check, and `signoff run --early` at both levels.
 
-| target | what it does |
-|---|---|
-| `make model` | the order protocol models in rumur (outside CI, about five minutes) |
-| `make place-context_store`, `make place-torgau_rob` | the flow through global placement, with the floorplan and scan checks |
-| `make cts-context_store`, `make grt-context_store`, `make route-…`, `make final-…` | later flow stages of a level |
-| `make views` | the partition's abstract and timing views for the top, one corner a session |
-| `make xcheck`, `make bist-sim` | four-state check of the control outputs, and BIST from the TAP and AXI, on RTL or netlists |
-| `make shares-context_store` | SLVT and hold-buffer shares of a database |
-| `make flat-timing` | both levels timed flat in every mode and corner, from the final netlists and SPEF (`FLAT_PARASITICS=placement` estimates from placed databases) |
-| `make scan-report` | chains, lockup latches and scan wire of each level's final database, the wire measured as routed metal from each scan driver to its load |
-| `make bumps` | the top's IR sources, one a bump, from its power grid |
-| `make chains` | copies the scan chain definitions that the flow writes into scan/ (now those of context_store routing trial 10 and torgau_rob routing trial 7) |
-| `make gds-check` | the top's GDS held to its final database: every instance at its origin and orientation, a label for every port (written as a stand-in for the sign-off's LVS of the top, when that did not finish) |
-| `make signoff` | both levels to GDS, the whole sign-off run, and the project's own scripts on the final netlists |
+`make signoff` rebuilds both levels to GDS and runs the whole sign-off and the project's own
+scripts on the final databases. It takes hours and runs outside CI.
+
+`make handoff` writes the GDS, netlist, abstract, Liberty at SS, TT and FF, SPEF and one SDC a
+mode of both levels under `build/handoff`, with a manifest of each file's hash, source database
+and commit. The views come from databases that are not signed off.
+
+`make model` runs the order protocol models outside CI.
 
 ## Tools
 
-The project needs these tools of the machine, used where they are installed:
-
-- `signoff`, the sign-off command. Only its SIGNOFF PASS signs a level off. Its LVS check did not
-  finish on the top of routing trial 5 on this machine (47 GB: past 40 GB alone, about 80 GB in
-  102 minutes under a 22 GB memory limit with swap); on routing trial 7 it ended in 27 minutes at
-  12.7 GB. `make gds-check` is kept beside it: the top's GDS holds every instance of its final
-  database at the same origin and orientation, and a label for every port inside its pin.
-- OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), with the ASAP7 platform and its fakeram7 and
+- `signoff`, the installed sign-off command. Only its SIGNOFF PASS signs off a level. Its LVS did
+  not finish on the top of routing trial 5 on this machine (past 40 GB), and ended in 27 minutes
+  on trial 7. `make gds-check` was written to stand in for it and is kept. It holds every instance
+  and port label of the top's GDS to the final database, traces no wire, and passes.
+- OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform and its fakeram7 and
   fakeregfile macros, and OpenSTA (`sta`) for flat timing.
-- Python 3.11 or later, whose `tomllib` reads the modes of the sign-off configuration.
+- Python 3.11 or later, for `tomllib`.
 - Yosys with its built-in slang front end, Verilator 5 and Icarus Verilog.
-- rumur, Debian's package, for `make model`.
+- rumur, the Debian package, for `make model`.
