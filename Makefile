@@ -1,5 +1,3 @@
-# Torgau-ROB build and check targets. Long runs go under build/, which may be a link.
-
 SIGNOFF ?= signoff
 LEVELS := context_store torgau_rob
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
@@ -7,7 +5,7 @@ FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 .PHONY: ci bench early flow-ci model signoff views bumps chains units xcheck bist-sim flat-timing gds-check clean
 
 # CONTINUOUS INTEGRATION
-# The partition is placed and held to its floorplan targets; both levels run their bench and
+# The partition is placed and held to its floorplan targets, and both levels run their bench and
 # their early constraint checks.
 ci: units bench flow-ci early
 
@@ -82,7 +80,7 @@ bumps:
 	  BUMP_OUT=signoff/torgau_rob.bumps.toml openroad -no_init -exit scripts/bump_sources.tcl
 
 # FULL SIGN-OFF
-# Hours long; its failures are the next work. The top is built on the routed partition's views,
+# Hours long, and its failures are the next work. The top is built on the routed partition's views,
 # and the project's own simulations run on both final netlists. Every step runs even where an
 # earlier one failed, and the target fails if any did.
 STORE_FINAL := build/flow-context_store/results/asap7/context_store/base
@@ -106,9 +104,10 @@ signoff:
 	exit $$status
 
 # GDS AGAINST DATABASE
-# Written as the stand-in for the sign-off's LVS of the top while that did not finish on this machine
-# (routing trial 5; on routing trial 7 it ended): the top's GDS holds every instance of its final database at the same origin and orientation,
-# and a label for every port inside its pin. It traces no wire (scripts/gds_db_compare.py).
+# Stand-in for the sign-off's LVS of the top, which did not finish on this machine in routing
+# trial 5 (it ended in routing trial 7). The top's GDS must hold every instance of its final
+# database at the same origin and orientation, and a label for every port inside its pin. No wire
+# is traced.
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 gds-check:
 	mkdir -p build/gds_check

@@ -136,11 +136,10 @@ levels, with the three surviving mutants listed in the run records.
        back-to-back egress reads, with the rise and fall of ``read_hold`` and the start two cycles
        after beat 1, 10 cycles after beat 0 in a west store and 11 in an east store (pass), 12
        and 13 with the registered ``read_hold``. Tracker unit bench, no grant whose processor had
-       ``read_hold`` in the cycle before arbitration (pass).
-       ``hotspot`` and ``dealing`` (pass). With 16 contexts a
-       store can run out of credits when most processors are full and three headers in a row go to
-       it. Its processors are then skipped, which is the credit rule, so ``dealing`` checks
-       strictly only while every processor has free contexts.
+       ``read_hold`` in the cycle before arbitration (pass). ``hotspot`` and ``dealing`` (pass).
+       With 16 contexts a store can run out of credits when most processors are full and three
+       headers in a row go to it. Its processors are then skipped, which is the credit rule, so
+       ``dealing`` checks strictly only while every processor has free contexts.
    * - R13
      - An append one cycle before the grant of its queue's tail writes the old tail's link after
        the grant has read it. The head advance sees a self link, takes the granted header for the

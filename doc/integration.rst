@@ -221,11 +221,10 @@ Resets
      - none, the TAP flops clear and release directly
      - the TAP starts from Test-Logic-Reset
 
-Every reset is asynchronous and active low, and each acts alone. Assertion takes effect at once.
-The block's ready outputs, ``egr_valid``, ``proc_start_valid`` and the AXI valid outputs go low in
-the cycle in which their domain's reset falls, so no port accepts a transfer while the logic behind
-it is in reset. What each
-reset clears is given in *Torgau-ROB interface*, section Resets.
+Every reset is asynchronous and active low, and each acts alone. Assertion takes effect at once. The
+block's ready outputs, ``egr_valid``, ``proc_start_valid`` and the AXI valid outputs go low in the
+cycle in which their domain's reset falls, so no port accepts a transfer while the logic behind it
+is in reset. What each reset clears is given in *Torgau-ROB interface*, section Resets.
 
 The chip may release ``core_rst_n`` and ``axi_rst_n`` in either order. It must keep to these rules:
 
@@ -331,10 +330,10 @@ reaches. That is 85 bumps, 40 on ``VDD`` and 45 on ``VSS``, and none over the ke
 sign-off's IR analysis takes exactly these points as ideal sources, so the drop in the bumps, the
 package and the chip's own distribution is not in its figures.
 
-Below M9 the top grid has M8 straps 1.6 um wide at 25 um pitch in routing trial 7 (10 um in the
-flow since, see run record *torgau_rob IR trace*), M7 straps at 10.8 um, M5 and M6
-straps at 5.4 um and rails on M1 and M2. Each partition's supply pins are its M6 straps, which the
-top's M7 straps join.
+Below M9 the top grid has M8 straps 1.6 um wide at 25 um pitch in routing trial 7 (10 um in the flow
+since, see run record *torgau_rob IR drop trace*), M7 straps at 10.8 um, M5 and M6 straps at 5.4 um
+and rails on M1 and M2. Each partition's supply pins are its M6 straps, which the top's M7 straps
+join.
 
 At the sustained full-rate header workload, the heaviest, the block takes 373.9 mW, of which
 95.1 mW is the top's own and 69.7 mW each partition's (top routing trial 7, third whole sign-off

@@ -155,15 +155,15 @@ AXI4-Lite slave on ``axi_clk``: ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_a
 ``s_axi_r*`` with a 12-bit address, 32-bit data and a 4-bit write strobe. There is no PROT
 signal. TAP: ``tck``, ``trst_n``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``.
 
-Timing at the ports is given in the specification's port budgets.
+Timing at the ports is given in the *Torgau-ROB specification* (section Port budgets).
 
 Handshakes
 ==========
 
 Every channel with valid and ready transfers in a cycle in which both are high. A valid, once
 raised, must stay high with its payload unchanged until the transfer. This holds for the block's
-outputs (``egr_valid``, ``proc_start_valid``) and is required of the inputs. A ready may rise and fall
-freely. ``proc_rsp_valid`` has no ready and the processor must take every response.
+outputs (``egr_valid``, ``proc_start_valid``) and is required of the inputs. A ready may rise and
+fall freely. ``proc_rsp_valid`` has no ready and the processor must take every response.
 
 No port accepts a transfer while the logic behind it is in reset. ``prs_ready``, ``proc_req_ready``,
 ``proc_done_ready``, ``egr_valid``, ``proc_start_valid`` and the AXI ready and valid outputs are low

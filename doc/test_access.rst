@@ -76,7 +76,7 @@ register is loaded in Capture-DR and shifted LSB first, so bit 0 leaves on TDO f
    * - BIST_STATUS
      - 43
      - [0] busy, [1] done, [2] pass, [42:3] fail[39:0]
-     - busy and done through two-flop synchronizers on ``tck``; pass and fail only while the
+     - busy and done through two-flop synchronizers on ``tck``. Pass and fail only while the
        synchronized done is 1, otherwise 0
 
 The manufacturer identity 0x000 is not a JEDEC code. Chip integration must replace the IDCODE
@@ -216,14 +216,14 @@ other instruction, or five edges with TMS 1, ends scan mode.
        passes from ``axi_clk`` to ``core_clk``
      - ``core_clk``, and ``axi_clk`` for those 132 flops
 
-The figures come from the final databases of ``context_store`` routing trial 10 and
-``torgau_rob`` routing trial 7. ``make scan-definitions`` traces every chain in a level's final
-database, from its scan-in port through the SI and QN pins and lockup latches to its scan-out port,
-fails on any break, fork or difference from the flow's chain file, and writes the ports, length,
-lockup latches, clocks and ordered flops of each chain to ``scan/context_store_scan_definitions.txt``
-and ``scan/torgau_rob_scan_definitions.txt`` (generator ``scripts/scan_definitions.tcl``). The
-same run checks that every SE pin is driven true from ``scan_en`` and that every partition's
-``test_mode`` pin is driven true from the TAP's ``test_mode`` register.
+The figures come from the final databases of ``context_store`` routing trial 10 and ``torgau_rob``
+routing trial 7. ``make scan-definitions`` traces every chain in a level's final database, from its
+scan-in port through the SI and QN pins and lockup latches to its scan-out port, fails on any break,
+fork or difference from the flow's chain file, and writes the ports, length, lockup latches, clocks
+and ordered flops of each chain to ``scan/context_store_scan_definitions.txt`` and
+``scan/torgau_rob_scan_definitions.txt`` (generator ``scripts/scan_definitions.tcl``). The same run
+checks that every SE pin is driven true from ``scan_en`` and that every partition's ``test_mode``
+pin is driven true from the TAP's ``test_mode`` register.
 
 BIST through AXI
 ================
@@ -514,7 +514,7 @@ controller, which is 1.432 us at 900 MHz. The link register files set this lengt
 simulation counted the same edges for a run from the TAP and one from AXI. A run from the TAP adds
 2 to 3 cycles for the request's synchronizer and 2 to 3 ``tck`` cycles before the status shows
 done. A drain of traffic adds its own time (see below). The 900 MHz figure is the ``bist`` mode's
-clock, whose timing the routed databases do not yet close (README, section Status).
+clock, whose timing the routed databases do not yet close (*Torgau-ROB*, section Status).
 
 Requests that meet
 ==================

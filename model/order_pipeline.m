@@ -6,8 +6,8 @@ const
   SLOTS: PROCS * CONTEXTS;
   DEALT_SLOTS: 3;                  -- the second processor uses one context only
   REQUEST_DEPTH: 2;
-  HOLD_AFTER: 2;                   -- lost cycles before read_hold rises, 4 in the design;
-                                   -- the arbiter sees it one cycle later, as in the design
+  HOLD_AFTER: 2;                   -- lost cycles before read_hold rises (4 in the design)
+                                   -- seen by the arbiter one cycle later, as in the design
   NOTE_CYCLES: 3;
 
   -- Each of these is true in the design. make model-fail sets one false at a time.

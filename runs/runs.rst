@@ -8,10 +8,10 @@ The top's outline grew to 642.654 x 339.930 um (218,457 um2) for :doc:`torgau_ro
 because global routing did not converge in the 2.6 um strip below the south partitions
 (:doc:`torgau_rob_route_3`).
 
-The testbench, coverage and mutant figures are in :doc:`verification`. Every figure below is at SS (0.63 V, 100 C) unless marked as a sign-off figure at another corner,
-with typical-only SRAM and regfile views, and at the top with the partition's placed or
-global-route views, so all of them are estimates. Hold, overflow and DRC are given only
-where the stage computes them.
+The testbench, coverage and mutant figures are in :doc:`verification`. Every figure below is at SS
+(0.63 V, 100 C) unless marked as a sign-off figure at another corner, with typical-only SRAM and
+regfile views, and at the top with the partition's placed or global-route views, so all of them are
+estimates. Hold, overflow and DRC are given only where the stage computes them.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +265,7 @@ where the stage computes them.
      -
      - axi_clk tree 880 ps ahead of core_clk
    * - :doc:`torgau_rob_route_1`, tree attempt 3
-     - clock tree and repair; global route stopped in pin access
+     - clock tree and repair, global route stopped in pin access
      - -367.5
      - -39,432.9
      - -22.9 against the 15 ps margin
@@ -278,9 +278,8 @@ where the stage computes them.
      -
      - -19.0 (sign-off, FF)
      - 0
-     - 16,718 router violations; 12 DRC rules; 625 LVS shorts
+     - 16,718 router violations, 12 DRC rules, 625 LVS shorts
      - 55.5%, hold buffers 11.9%
-
    * - :doc:`context_store_route_9`, trial 8
      - global route with repair (old floorplan)
      - -40.1
@@ -303,7 +302,7 @@ where the stage computes them.
      - -8,007 (sign-off)
      - +10.4 (sign-off)
      - 0
-     - 7,196 router violations; 9 DRC rules; 447 LVS shorts
+     - 7,196 router violations, 9 DRC rules, 447 LVS shorts
      - 54.6%, hold buffers 7.8%, SLVT 9.3%
    * - :doc:`context_store_route_10`, global route
      - trial 9's floorplan on the current scripts, global route with repair
@@ -319,7 +318,7 @@ where the stage computes them.
      -
      - -10.3 (sign-off, SS)
      - 0
-     - 6,596 router violations; 8 DRC rules; 448 LVS shorts
+     - 6,596 router violations, 8 DRC rules, 448 LVS shorts
      - hold buffers 7.6%, SLVT 9.3%
    * - :doc:`context_store_route_10`, built again, recorded
      - the same database built again, whole sign-off run with ``--record``
@@ -327,7 +326,7 @@ where the stage computes them.
      -
      - -10.3 (sign-off, SS)
      - 0
-     - 6,596 router violations; 8 DRC rules; 448 LVS shorts
+     - 6,596 router violations, 8 DRC rules, 448 LVS shorts
      - record of the partition from this run on
    * - :doc:`context_store_route_11`, routed
      - trial 10 built again, post-route repair and a second detailed route, sign-off run stopped
@@ -336,10 +335,10 @@ where the stage computes them.
      -
      - met (sign-off)
      - 0
-     - 7,542 router violations; 522 LVS shorts
-     - hold buffers 7.8%, SLVT 9.6%; not used
+     - 7,542 router violations, 522 LVS shorts
+     - hold buffers 7.8%, SLVT 9.6% (not used)
    * - :doc:`torgau_rob_route_2`, tree
-     - clock tree with hold repair only; global route stopped in pin access
+     - clock tree with hold repair only, global route stopped in pin access
      - -485.5
      - -156,000
      - -47.9
@@ -401,7 +400,7 @@ where the stage computes them.
      -
      - 22,118 (3,630 over the listed gcells)
      -
-     - channel crossing and partition edges; processor strips clear
+     - channel crossing and partition edges, processor strips clear
    * - :doc:`torgau_rob_route_4`, global route, attempt 3
      - global route with a tenth of each layer kept back
      -
@@ -427,7 +426,7 @@ where the stage computes them.
      -
      - wire length 1,308,592 um, 1,060 hold buffers more
    * - :doc:`torgau_rob_route_5`, detailed route and final
-     - detailed route capped after iteration 1, fill, GDS; sign-off run killed out of memory twice
+     - detailed route capped after iteration 1, fill and GDS, sign-off run killed out of memory twice
      - -591.3 (sign-off, SS)
      - -240,500 (sign-off, SS)
      - -63.7 (sign-off, FF)
@@ -472,5 +471,5 @@ where the stage computes them.
      - -91,030 (sign-off, ``func``, SS)
      - -84.9 (sign-off, FF)
      - 0
-     - 7,329 router violations; 1,045 shorts in the routing check; 12 DRC rules; 517 LVS shorts
+     - 7,329 router violations, 1,045 shorts in the routing check, 12 DRC rules, 517 LVS shorts
      - SLVT 6.1%, hold buffers 9.3% of cell area, IR drop 15.0% at 373.9 mW with the partitions, port skew 237.7 ps

@@ -1,7 +1,7 @@
-# Writes the top's power sources for sign-off's IR analysis: one point a bump, at 50 um pitch
-# along each M9 supply strap, which lies under its bump column.
 read_db $::env(BUMP_ODB)
 set block [ord::get_db_block]
+
+# One bump every 50 um along each M9 supply strap, which lies under its bump column
 set pitch [ord::microns_to_dbu 50]
 set lines {}
 foreach net_name {VDD VSS} {

@@ -1,8 +1,9 @@
-# SLVT share of the standard cells and hold-buffer share of their area, against the
-# specification's limits (at most 35% SLVT cells, hold buffers under 10% of cell area).
 read_db $::env(SHARES_ODB)
 set block [ord::get_db_block]
 set um2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+
+# LIMITS
+# At most 35% SLVT cells, and hold buffers under 10% of cell area
 set slvt_limit [expr {[info exists ::env(SLVT_LIMIT_PCT)] ? $::env(SLVT_LIMIT_PCT) : 35.0}]
 set hold_limit [expr {[info exists ::env(HOLD_LIMIT_PCT)] ? $::env(HOLD_LIMIT_PCT) : 10.0}]
 

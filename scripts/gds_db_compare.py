@@ -5,10 +5,10 @@ database on two counts that LVS also judges, and on nothing else:
 
 - cells: every placed instance of the database stands in the GDS's top cell as an instance of its
   master's cell, at the same origin and orientation, and the top cell has no other instance
-  (vias, which the GDS writer makes cells of, aside);
+  (vias, which the GDS writer makes cells of, aside),
 - ports: every port has a text label of its name inside one of its pin shapes.
 
-It traces no wire, via or supply, so it finds no open and no short: those stay with the sign-off's
+It traces no wire, via or supply, so it finds no open and no short. Those stay with the sign-off's
 routing check on the database and its LVS. A macro whose cell in the GDS is empty (a fakeram7 or
 fakeregfile, which have no layout) is named as a black box.
 

@@ -1,7 +1,3 @@
-# GDS AGAINST DATABASE, PART 1: the database's side
-# Writes each placed instance's master, origin and orientation, and each port's pin boxes, from a
-# database (GDS_ODB) to a table (GDS_TABLE) that scripts/gds_db_compare.py holds the GDS to.
-# Part of the stand-in for the sign-off's LVS of the top, which does not fit this machine's memory.
 foreach var {GDS_ODB GDS_TABLE} {
   if {![info exists ::env($var)]} {
     error "gds_db_dump: $var is not set"
@@ -9,6 +5,10 @@ foreach var {GDS_ODB GDS_TABLE} {
 }
 read_db $::env(GDS_ODB)
 set block [ord::get_db_block]
+
+# INSTANCES AND PINS
+# The GDS is held to this table in place of the sign-off's LVS of the top, which does not fit this
+# machine's memory.
 set out [open $::env(GDS_TABLE) w]
 puts $out "dbu\t[$block getDbUnitsPerMicron]"
 set insts 0

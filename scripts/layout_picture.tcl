@@ -1,8 +1,7 @@
-# Writes a small layout picture of a database for the README and the run records.
-# Run with openroad -gui and QT_QPA_PLATFORM=offscreen; PICTURE_ODB, PICTURE_PNG and PICTURE_WIDTH come from the environment,
-# and PICTURE_ROUTING=1 shows the routed wires.
 read_db $::env(PICTURE_ODB)
 
+# DISPLAY
+# The picture needs openroad -gui, which runs without a display with QT_QPA_PLATFORM=offscreen.
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true

@@ -57,7 +57,7 @@ yosys -q -p "${liberty[*]} write_verilog -noattr $out/cells.v" >"$out/cells.log"
 sources=("$out/cells.v" "$repo/tests/scan/asap7_icg.sv" "$repo/rtl/macros/fakeram7_64x256.sv"
          "$repo/rtl/macros/fakeregfile_128x64.sv" "${netlists[@]}")
 
-# Taps and other cells without pins get empty modules; any other missing model stops the run
+# Taps and other cells without pins get empty modules, and any other missing model stops the run
 defined="$(cat "${sources[@]}" | sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' | sort -u)"
 used="$(cat "${netlists[@]}" | sed -n 's/^ *\([A-Za-z][A-Za-z0-9_]*\) [^ ]* *(.*/\1/p' | grep -v '^module$' | sort -u)"
 : >"$out/stubs.v"

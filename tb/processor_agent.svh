@@ -19,7 +19,7 @@
 
   localparam int READ_LATENCY_MIN = 4;
 
-  // One match-action processor: takes starts, reads word 0 to learn which header it holds,
+  // One match-action processor, which takes starts, reads word 0 to learn which header it holds,
   // reads and writes a few words and completes, several contexts at a time.
   class processor_agent;
     int           proc;

@@ -29,9 +29,8 @@ module torgau_tb;
   // Completion to first egress beat, header at its queue's head and egress idle
   localparam int LATENCY_LIMIT = 8;
 
-  // Beat 0 to start with the start channel always ready and every processor dealt in turn: 6 cycles
-  // unblocked, plus at most 12 cycles that a dispatch write can lose at its SRAM pair
-  // (specification, write-buffer depth)
+  // Beat 0 to start with the start channel always ready and every processor dealt in turn. That is
+  // 6 cycles unblocked, plus at most 12 cycles that a dispatch write can lose at its SRAM pair.
   localparam int START_LIMIT = 18;
   localparam real THROUGHPUT_FLOOR = 402.0;   // headers per microsecond
 
@@ -1330,7 +1329,7 @@ module torgau_tb;
     if (board.left_count == left_before)
       board.error("TAP reset: core traffic stopped");
 
-    // Core reset alone, with every core port busy; AXI and TAP keep working
+    // Core reset alone, with every core port busy, while AXI and TAP keep working
     tap_load(IR_BYPASS);
     u_axi.expect_write(REG_SCRATCH, 32'hCAFE_0001);
 

@@ -2,26 +2,14 @@
 # The tree builder places its buffers by straight-line distance and does not see that a partition
 # blocks every routing layer, nor the keep-out. In routing trial 4 it left two kinds of clock net
 # that global routing could not route without overflow (284 over 489 gcells, and each of the
-# stage's incremental routes ran all its congestion iterations on them):
-# - a leaf buffer put over the keep-out, which legalization then moved to the nearest free site,
-#   110 um from its registers on the far side of a partition (clknet_leaf_81_core_clk_regs, and the
-#   net feeding it, net28848);
-# - a branch from the channel between the partition rows straight across a partition to the
-#   processor strip below it (net28841).
-# This script runs on the built tree, before the partition spine, the macro taps and the hold
-# repair, so that they all see the final tree:
-# 1. A clock buffer whose loads are registers only (a leaf), whose distance from their centroid
-#    exceeds CLOCK_LEAF_REACH_UM and whose way to them crosses a blocked area goes to that
-#    centroid, with its dummy loads. (Without the last condition 123 leaves of the gated clocks
-#    would move, which the builder had balanced where they stand.)
-# 2. A clock net connection whose two L-shaped routes both cross a blocked area (a partition or
-#    the keep-out) gets buffers at the corners of the shortest path around it, found on a 4 um grid.
-# 3. The same for signal nets between two standard cells. Placement's repair buffers them by
-#    straight-line distance too: in routing trial 5, 8 signal nets (10 connections) crossed a
-#    partition or the keep-out that way, and the router took them around unbuffered, among them
-#    _22571_, a NOR2x1 output 506 um long across both south partitions (2.439 ns of slew at SS).
-#    Their detour buffers are BUFx6f, with one more wherever a leg is longer than 120 um.
-# The final legalization of the stage then puts the moved and new cells on free sites.
+# stage's incremental routes ran all its congestion iterations on them). One was a leaf buffer put
+# over the keep-out, which legalization then moved to the nearest free site, 110 um from its
+# registers on the far side of a partition (clknet_leaf_81_core_clk_regs, and the net feeding it,
+# net28848). The other was a branch from the channel between the partition rows straight across a
+# partition to the processor strip below it (net28841).
+# This runs on the built tree, before the partition spine, the macro taps and the hold repair, so
+# that they all see the final tree. The final legalization of the stage then puts the moved and new
+# cells on free sites.
 set block [ord::get_db_block]
 set detour_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set signal_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
@@ -96,6 +84,10 @@ proc detour_um {value} {
 }
 
 # 1. LEAF BUFFERS FAR FROM THEIR REGISTERS
+# A clock buffer whose loads are registers only (a leaf), whose distance from their centroid
+# exceeds CLOCK_LEAF_REACH_UM and whose way to them crosses a blocked area goes to that centroid,
+# with its dummy loads. Without the crossing condition 123 leaves of the gated clocks would move,
+# which the builder had balanced where they stand.
 set moved 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -145,6 +137,13 @@ foreach net [$block getNets] {
 }
 
 # 2. CONNECTIONS ACROSS A BLOCKED AREA
+# A clock net connection whose two L-shaped routes both cross a blocked area (a partition or the
+# keep-out) gets buffers at the corners of the shortest path around it, found on a 4 um grid.
+# Signal nets between two standard cells get the same, because placement's repair buffers them by
+# straight-line distance too. In routing trial 5, 8 signal nets (10 connections) crossed a
+# partition or the keep-out that way, and the router took them around unbuffered, among them
+# _22571_, a NOR2x1 output 506 um long across both south partitions (2.439 ns of slew at SS).
+# Their detour buffers are BUFx6f, with one more wherever a leg is longer than 120 um.
 set die [$block getDieArea]
 set columns [expr {[$die dx] / $grid + 1}]
 set rows [expr {[$die dy] / $grid + 1}]

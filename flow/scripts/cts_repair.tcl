@@ -2,10 +2,9 @@
 # The macro clock pins held off the tree in cts_prepare.tcl get a buffer per macro, fed from
 # the tree buffer whose output arrives closest to a set time before the registers' median clock
 # (MACRO_CLOCK_EARLY_PS at the slow corner, of which about 30 ps go to the new buffer and its
-# wire), nearer ones first. The macros then capture
-# address and enable before the flops beside them launch new values, which covers their 50 ps of
-# hold without hold buffers, while their read data still reach the next registers after those
-# registers' clock.
+# wire), nearer ones first. The macros then capture address and enable before the flops beside
+# them launch new values, which covers their 50 ps of hold without hold buffers, while their read
+# data still reach the next registers after those registers' clock.
 set block [ord::get_db_block]
 set macro_early [expr {[info exists ::env(MACRO_CLOCK_EARLY_PS)] ? $::env(MACRO_CLOCK_EARLY_PS) : 170}]
 set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -174,7 +173,7 @@ if {[info exists ::env(REPAIR_HOLD_ONLY)] && $::env(REPAIR_HOLD_ONLY)} {
   repair_timing_helper -max_buffer_percent 30
 }
 # The legalization after the repair has the configured reach (LEGALIZE_ARGS), wider than the
-# placement stage's: with the default 27 um, 208 to 254 of the top's hold buffers in the strip
+# placement stage's. With the default 27 um, 208 to 254 of the top's hold buffers in the strip
 # between the south partitions and the die edge found no free site (DPL-0036, routing trial 3).
 detailed_placement {*}[env_var_or_empty LEGALIZE_ARGS]
 check_placement -verbose

@@ -2,7 +2,7 @@
 # The resize stage buffers scan_en for slew and load only, and its tree reached the scan enables
 # 2.7 ns after the edge (top placement 8, -1,652.9 ps in the flow's own mode), which the repair
 # after the clock tree cannot mend on 7,450 loads. Its buffers are taken out here and a tree is
-# built by location instead: the loads are split in halves across the longer side of their box
+# built by location instead. The loads are split in halves across the longer side of their box
 # until each group has at most SCAN_ENABLE_LEAF loads, each group gets a buffer at its centre,
 # and the buffers are grouped the same way, level by level, up to the port buffer. The resizer
 # then mends slew and load on the long upper nets, and the detailed placer legalizes the buffers.

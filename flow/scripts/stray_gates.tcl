@@ -8,7 +8,7 @@
 # global route), and the path missed setup by 845.8 ps after the tree.
 # Before the global route, each such gate goes to the centroid of its drivers and real loads, its
 # chain of buffers is removed (buffers only, no inverter, so the logic is the same), and the
-# detailed placer legalizes it; the stage's repairs then buffer and repair the nets as they
+# detailed placer legalizes it. The stage's repairs then buffer and repair the nets as they
 # stand. A gate is stray when it lies more than STRAY_DISTANCE_UM (150) from that centroid while
 # its drivers and real loads lie within 60 um of it.
 set block [ord::get_db_block]

@@ -12,7 +12,7 @@ set_global_routing_layer_adjustment M2-M7 0.10
 set ::env(SKIP_LAST_GASP) 1
 
 # HOLD-ONLY REPAIR
-# With REPAIR_HOLD_ONLY the timing repair of this stage fixes hold alone; repair_design still runs.
+# With REPAIR_HOLD_ONLY this stage's timing repair fixes hold alone, and repair_design still runs.
 if {[info exists ::env(REPAIR_HOLD_ONLY)] && $::env(REPAIR_HOLD_ONLY)} {
   rename ::repair_timing_helper ::repair_timing_helper_both
   proc ::repair_timing_helper {args} {

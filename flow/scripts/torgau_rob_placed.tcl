@@ -58,7 +58,7 @@ foreach inst $moved {
 # PARSER SIDEBAND REGISTERS
 # The dispatcher registers the parser's sideband (source, length, meta: 52 bits) at the pins, and
 # its append stage registers it again for the order tracker in the east band. Global placement put
-# the pin registers next to the append registers: in routing trial 5, u_dispatcher.side_length[2]
+# the pin registers next to the append registers. In routing trial 5, u_dispatcher.side_length[2]
 # stood at x 524.7 um, and prs_length[2] reached it from the west edge through 11 buffers in
 # 1,019 ps, the worst setup path of the sign-off's timing (-591.3 ps at SS). Each sideband register
 # goes beside its pin, 8 um into the west band, and the register-to-register path to the append
@@ -71,8 +71,8 @@ foreach inst [$block getInsts] {
   }
   # Back from the data input through single-input cells to the pin: the port buffer and the
   # buffers that timing-driven global placement strung along the way east (seven on
-  # side_length[0] in routing trial 5). Those that drive nothing else go along; a port buffer
-  # that also serves other loads stays.
+  # side_length[0] in routing trial 5). Those that drive nothing else go along, and a port
+  # buffer that also serves other loads stays.
   set along {}
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$depth < 16 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr depth} {

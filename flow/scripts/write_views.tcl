@@ -23,9 +23,9 @@ read_sdc [file join [file dirname [info script]] ../../constraints/$::env(DESIGN
 unset_timing_derate
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[string match *6_final* $::env(VIEW_SOURCE)]} {
-  # extract_parasitics alone leaves the timer without them: the first views of a routed partition
-  # carried no wire delay (setup arc of proc_done_context[2] 55.7 ps, clock-tree paths of ideal
-  # wires). The final stage's SPEF of the same database is read instead.
+  # extract_parasitics alone leaves the timer without them, and the first views of a routed
+  # partition carried no wire delay (setup arc of proc_done_context[2] 55.7 ps, clock-tree paths
+  # of ideal wires). The final stage's SPEF of the same database is read instead.
   set spef [file rootname $::env(VIEW_SOURCE)].spef
   if {![file exists $spef]} {
     error "no SPEF beside $::env(VIEW_SOURCE)"

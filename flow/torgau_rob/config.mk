@@ -65,8 +65,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_REPO)/flow/scripts/scan_enable_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_placed.tcl
-# After the resize stage, rows through macros are cut (row_repair.tcl) and the tree for scan_en is
-# replaced by one built by location (scan_enable_tree.tcl).
+# After the resize stage, rows through macros are cut (row_repair.tcl), the tree for scan_en is
+# replaced by one built by location (scan_enable_tree.tcl), and the pin edge strips are cut back
+# clear of the rows' end caps (strip_trim.tcl).
 export POST_RESIZE_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_resized.tcl
 # The egress port buffers stand at their pins, over the staging column that is flush with the east
 # edge, and the nearest free rows lie 33 um west of it, beyond the detailed placer's default reach
@@ -77,8 +78,8 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {80 40}
 # buffers of the processor inputs fill the 2.6 um strip between the south partitions and the die
 # edge, whose nearest free rows are the west band and the channel between the partition columns,
 # up to 160 um along the strip (with the default reach of 27 um, 208 to 254 cells unplaced after
-# the post-tree repair, routing trial 3). Cells that find a site nearer keep it; the reach only
-# sets how far the placer may look.
+# the post-tree repair, routing trial 3). Cells that find a site nearer keep it, and the reach
+# only sets how far the placer may look.
 export LEGALIZE_ARGS = -max_displacement {300 100}
 
 # REPAIR
@@ -107,7 +108,7 @@ export CLOCK_BALANCE = axi_clk
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_grt.tcl
 # A route that keeps overflow after the congestion iterations is written out rather than lost, so
 # that its congestion report can be read before detailed routing starts.
-# Twenty congestion iterations: in routing trial 4 the overflow fell from 7,990 after 5 to 4,651
+# Twenty congestion iterations. In routing trial 4 the overflow fell from 7,990 after 5 to 4,651
 # after 15 and 3,293 after 25, about 2 minutes an iteration.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 

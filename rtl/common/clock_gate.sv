@@ -1,4 +1,4 @@
-// Integrated clock gate; the test enable passes shift clocks.
+// Integrated clock gate whose test enable passes shift clocks.
 module clock_gate (
   input  logic clk,
   input  logic enable,

@@ -1,4 +1,4 @@
-// Reset synchronizer: asserts asynchronously, releases on the second clock edge.
+// Reset synchronizer that asserts asynchronously and releases on the second clock edge.
 module reset_sync (
   input  logic clk,
   input  logic rst_n_raw,

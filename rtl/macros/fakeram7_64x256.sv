@@ -10,7 +10,7 @@ module fakeram7_64x256 (
 
   logic [255:0] mem [64];
 
-  // Write replaces the word; the read data holds its last value
+  // Write replaces the word, and the read data holds its last value
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;

@@ -1,4 +1,4 @@
-// Context store partition: four processors' headers in eight SRAMs, placed four times.
+// Context store partition, placed four times, with the headers of four processors in eight SRAMs.
 module context_store
   import torgau_pkg::*;
 (

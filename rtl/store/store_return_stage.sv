@@ -1,4 +1,5 @@
 // One processor's stage of the return chain, placed beside its SRAM pair.
+
 // Kept as a module of its own, because flattened synthesis would rebalance the chain into a tree
 // that gathers every processor's beat in the middle of the partition.
 (* keep_hierarchy *)

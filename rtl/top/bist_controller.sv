@@ -1,4 +1,4 @@
-// Memory BIST sequencer: drains dispatch, runs every March engine and collects the results.
+// Memory BIST sequencer that drains dispatch, runs every March engine and collects the results.
 module bist_controller
   import torgau_pkg::*;
 (

@@ -119,7 +119,7 @@ module tap_controller
   end
 
   // DATA REGISTERS
-  // One shift register serves every data register; its length follows the instruction
+  // One shift register serves every data register, with its length set by the instruction
   logic [STATUS_BITS-1:0] dr_shift_q;
   logic [STATUS_BITS-1:0] dr_capture;
   logic [STATUS_BITS-1:0] dr_shifted;

@@ -1,4 +1,4 @@
-// Header dispatch and reorder block: dispatcher, four context stores, order tracker, egress, control and test.
+// Top level of the header dispatch and reorder block.
 module torgau_rob
   import torgau_pkg::*;
 (

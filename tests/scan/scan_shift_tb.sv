@@ -1,4 +1,4 @@
-// Scan shift testbench: flushes a pattern through every chain of a netlist and checks scan_out.
+// Scan shift testbench that flushes a pattern through every chain of a netlist and checks scan_out.
 `ifndef SCAN_PORTS
 `define SCAN_PORTS 16
 `endif

@@ -109,7 +109,7 @@ module axi_regs_tb;
 
   // MASTER
   // Signals change at the falling edge and are looked at a little later, once the
-  // combinational outputs have settled; what is seen then is sampled at the next rising edge
+  // combinational outputs have settled. What is seen then is sampled at the next rising edge.
   task automatic next_cycle();
     @(negedge clk);
     #0.1;

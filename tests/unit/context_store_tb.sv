@@ -98,7 +98,7 @@ module context_store_tb;
   int              ready_list[$];            // p*32+c, completed and waiting for egress
   int              held_list[$];             // completed, kept back by the directed tests
 
-  // run controls
+  // Run controls
   bit              auto_dispatch;
   int              dispatch_gap;             // cycles from one beat 0 to the next
   int              dispatch_proc_mask;
@@ -114,7 +114,7 @@ module context_store_tb;
   bit              check_credit_stall;
   bit              starts_always_ready;
 
-  // counters
+  // Counters
   int              headers_sent;
   int              headers_left;
   int              credit_stalls;
@@ -130,7 +130,7 @@ module context_store_tb;
   int              beats_checked;
   int              west_beats_checked;
 
-  // dispatcher
+  // Dispatcher
   int              credit_usable[$];         // cycle from which each returned credit can be used
   int              credits_used;
   int              beat1_proc;
@@ -139,7 +139,7 @@ module context_store_tb;
   int              last_beat0;
   int              rr_proc;
 
-  // processors
+  // Processors
   bit              req_pending [P];
   bit              req_write   [P];
   int              req_context [P];
@@ -151,7 +151,7 @@ module context_store_tb;
   int              work_ctx    [P];
   int              ops_left    [P];
 
-  // tracker
+  // Tracker
   bit              grant_next;
   int              grant_slot;               // p*32+c, or -1 for a west-neighbour header
   int              last_grant;
@@ -189,7 +189,7 @@ module context_store_tb;
   int              hold_late[$];             // processors of beat 0s sent after that cycle
   int              hold_late_offset[$];
 
-  // feedthrough
+  // Feedthrough
   logic            last_dsp_valid;
   logic [1+PROC_BITS+CONTEXT_BITS+SOURCE_BITS+BEAT_BITS-1:0] last_dsp;
 
@@ -241,14 +241,14 @@ module context_store_tb;
 
   // OBSERVE OUTPUTS OF THIS CYCLE
   task automatic observe();
-    // credits: a pulse in cycle k is counted at its end, the next target is chosen in k+1 and
+    // A credit pulse in cycle k is counted at its end, the next target is chosen in k+1, and
     // the header is on the bus in k+3, one cycle later again for the far store
     if (dsp_credit) begin
       credit_usable.push_back(int'(cycle) + 3 + east);
       credits_seen++;
     end
 
-    // feedthrough
+    // Feedthrough
     if (dsp_out_valid !== last_dsp_valid) begin
       fail("dispatch feedthrough valid");
     end else if (last_dsp_valid && {dsp_out_last, dsp_out_proc, dsp_out_context, dsp_out_queue, dsp_out_data} !== last_dsp) begin
@@ -260,7 +260,7 @@ module context_store_tb;
       if (!read_hold[p] && last_hold[p] && hold_fall_cycle[p] < 0) hold_fall_cycle[p] = int'(cycle);
       last_hold[p] = read_hold[p];
 
-      // responses
+      // Responses
       if (proc_rsp_valid[p]) begin
         if (rsp_expect[p].size() == 0) begin
           fail($sformatf("processor %0d response without a read", p));
@@ -274,7 +274,7 @@ module context_store_tb;
         end
       end
 
-      // completions
+      // Completions
       if (cmp_valid[p]) begin
         int c;
         int lag;
@@ -295,7 +295,7 @@ module context_store_tb;
       end
     end
 
-    // return bus
+    // Return bus
     if (expect_cycle.size() != 0 && expect_cycle[0] < int'(cycle)) begin
       fail("return beat missing");
       void'(expect_cycle.pop_front());
@@ -424,7 +424,7 @@ module context_store_tb;
       end
     end
 
-    // beats for other stores pass through and take no credit
+    // Beats for other stores pass through and take no credit
     if (foreign_beats && $urandom_range(3) == 0) begin
       dsp_in_valid = 1'b1;
       dsp_in_last = 1'($urandom_range(1));
@@ -502,7 +502,7 @@ module context_store_tb;
           expect_slot.push_back(grant_slot);
         end
       end else begin
-        // a header of the west neighbour reaches ret_in in cycle 6 and leaves with own beats in 7
+        // A header of the west neighbour reaches ret_in in cycle 6 and leaves with own beats in 7
         for (int b = 0; b < 2; b++) begin
           logic [BEAT_BITS-1:0] beat;
           beat = random_word_pair();
@@ -524,7 +524,7 @@ module context_store_tb;
       ret_in_data = west_beats.pop_front();
     end
 
-    // scripted grants, which honour read_hold as the arbiter does in its arbitration cycle
+    // Scripted grants, which honour read_hold as the arbiter does in its arbitration cycle
     if (hold_case && int'(cycle) - last_grant >= 1) begin
       if (hold_other_reads.size() != 0 && int'(cycle) + 1 >= hold_base) begin
         grant_next = 1'b1;
@@ -536,7 +536,7 @@ module context_store_tb;
       if (grant_next) state[grant_slot / 32][grant_slot % 32] = LEAVING;
     end
 
-    // choose the grant of the next cycle, at most one every two cycles
+    // Choose the grant of the next cycle, at most one every two cycles
     if (auto_egress && int'(cycle) - last_grant >= 1) begin
       int pick;
       pick = -2;
@@ -630,7 +630,7 @@ module context_store_tb;
       if (read_hold[hold_proc]) fail($sformatf("read_hold of processor %0d high after its write", hold_proc));
     end
 
-    // older headers of other processors
+    // Older headers of other processors
     bus_taken = 1'b0;
     foreach (hold_older_proc[i]) begin
       if (!bus_taken && hold_older_beats[i] != 0 && now >= hold_older_ready[i] && !busy[hold_older_proc[i]]) begin
@@ -639,7 +639,7 @@ module context_store_tb;
       end
     end
 
-    // watched header
+    // Watched header
     if (hold_target_cycle >= 0 && now >= hold_target_cycle + 2 && hold_beats_written < 2) begin
       if (busy[hold_proc]) begin
         hold_lost++;
@@ -743,7 +743,7 @@ module context_store_tb;
     if (state[target][6] != STARTED) fail("setup headers were not started");
     started[target].delete();
 
-    // contexts 1 to 6 complete with nothing pending, straight into the lane register
+    // Contexts 1 to 6 complete with nothing pending, straight into the lane register
     for (int c = 1; c <= 6; c++) begin
       send_done(target, c);
       while (done_pending[target]) @(negedge clk);
@@ -753,7 +753,7 @@ module context_store_tb;
     end
     max_completion_lag = 0;
 
-    // egress reads of contexts 1 to 6 back to back, a new header for the same processor, and a
+    // Egress reads of contexts 1 to 6 back to back, a new header for the same processor, and a
     // write to context 0 in the same cycle as its done
     hold_completions = 1'b0;
     ready_list = held_list;
@@ -843,7 +843,7 @@ module context_store_tb;
     r = (p + 2) % P;
     w = (p + 3) % P;
 
-    // completed contexts to read out
+    // Completed contexts to read out
     hold_completions = 1'b1;
     auto_egress = 1'b0;
     auto_dispatch = 1'b1;
@@ -909,7 +909,7 @@ module context_store_tb;
     $display("read_hold: processor %0d slot %0d, %0d lost cycles, start %0d cycles after beat 0",
              p, slot, hold_lost, hold_start_cycle - hold_target_cycle);
 
-    // drain
+    // Drain
     foreach (hold_reads[i]) ready_list.push_back(hold_reads[i]);
     foreach (hold_other_reads[i]) ready_list.push_back(hold_other_reads[i]);
     hold_completions = 1'b0;
@@ -996,7 +996,7 @@ module context_store_tb;
     end
     running = 1'b1;
 
-    // credits arrive once, WB_HEADERS pulses, after the store leaves reset
+    // Credits arrive once, WB_HEADERS pulses, after the store leaves reset
     wait_cycles(12);
     if (credits_seen != WB_HEADERS) fail($sformatf("%0d initial credits", credits_seen));
 

@@ -61,7 +61,7 @@ module tap_controller_tb;
   end
 
   // TAP DRIVER
-  // TMS and TDI change on the falling edge; TDO is read just before the next falling edge
+  // TMS and TDI change on the falling edge, and TDO is read just before the next falling edge
   task automatic clock(input logic tms_value, input logic tdi_value, output logic tdo_value);
     @(negedge tck);
     tms = tms_value;
