@@ -185,8 +185,8 @@ after the partition pins, which lines the partitions' registers up with the top'
 
 Fourteen of the top's sixteen chains lie in the east band, so their ports stand on the east edge
 below the staging column. From the west edge they ran 550 um there and back, 5.21 um a connection
-against the target of 5 um (run record *torgau_rob placement 7*). The reset synchronizers of the
-core and the east band are fixed before placement beside the parser pins and the egress logic,
+against the target of 5 um (run record *torgau_rob placements 6 to 8*). The reset synchronizers of
+the core and the east band are fixed before placement beside the parser pins and the egress logic,
 because the raw reset, which also reaches the partitions, pulled them into the channels.
 
 In the partition's own frame the processor pins are on the south edge, the completion, egress
@@ -230,13 +230,14 @@ Dispatcher
 
 The dispatcher sits in the west band. ``prs_ready`` comes from a copy of the ready register that
 drives nothing else, ANDed with the reset. It is high for beat 0 only when a target is chosen, that
-processor has a free context, its store has a credit, and dispatch is neither held nor disabled. For beat 1 it is high while beat 1 of the current header is
-due. The target is the next processor after the last one in the dealing order 0, 4, 8, 12, 1, 5,
-9, 13, 2, 6, 10, 14, 3, 7, 11, 15, among processors with a free context whose store has a credit.
-Busy processors are masked as in the output-busy lines of iRGRR/PM (*iRGRR/PM: a new high-speed
-crossbar packet scheduling scheme*, section 3). While every processor has a free context, the
-order gives each store one header every 8 cycles at full rate, so its three write-buffer credits
-cover a credit loop of up to 24 cycles (`Write-buffer depth`_).
+processor has a free context, its store has a credit, and dispatch is neither held nor disabled. For
+beat 1 it is high while beat 1 of the current header is due. The target is the next processor after
+the last one in the dealing order 0, 4, 8, 12, 1, 5, 9, 13, 2, 6, 10, 14, 3, 7, 11, 15, among
+processors with a free context whose store has a credit. Busy processors are masked as in the
+output-busy lines of iRGRR/PM (*iRGRR/PM: a new high-speed crossbar packet scheduling scheme*,
+section 3). While every processor has a free context, the order gives each store one header every 8
+cycles at full rate, so its three write-buffer credits cover a credit loop of up to 24 cycles
+(`Write-buffer depth`_).
 
 The beat-0 accept is registered in the take register (``take_q``) together with the target's
 position, processor and context. The allocation map, the credit counts and the round-robin
@@ -321,7 +322,7 @@ is ready while its next beat is in its slot and no older header of its processor
 two cycles after beat 0 is on ``dsp_in`` at the earliest. A ready cycle in which the pair is taken
 counts even if an older header of another processor holds the write-data bus, and one in which the
 pair is free and the write only waits for the bus does not. The arbiter grants no queue whose head
-lies in a processor whose ``read_hold`` was high in the cycle before: the order tracker registers
+lies in a processor whose ``read_hold`` was high in the cycle before. The order tracker registers
 the holds of all four stores beside the arbiter, because the store's register is a die's width away
 from the arbiter's request logic. The write gets the pair within a bounded time.
 
@@ -355,7 +356,7 @@ Head, tail, nonempty and head-done of each queue are flops, and every slot has a
 and a head marker bit. A completion sets its map bit, and sets the head-done flag of its queue if
 the slot's marker is set. The arbiter is a 64-way round robin over queues that are nonempty with a
 done head, following the packet-mode rule of iRGRR/PM (section 3) and the pointer rule of iSLIP
-(*Research of an iSLIP scheduling algorithm and its implementation*, section 2): the grant holds
+(*Research of an iSLIP scheduling algorithm and its implementation*, section 2). The grant holds
 egress for both beats of the header, and the pointer moves past the granted queue only on a grant.
 A grant is issued only while ``stg_ready`` is high, so every grant issued is accepted. The search
 starts after the last granted queue and wraps, and starts at queue 0 after reset. Queues skipped
@@ -374,8 +375,9 @@ register or the skid behind it. Otherwise the header is written to staging, beat
 1 and beat 1 in SRAMs 2 and 3, 64 headers in all, and its slot is kept in flops (64 x 9 bits). The
 staging words have no room for the sideband, so it is read again from the link regfile
 (``sbr_valid``, ``sbr_slot``) before the staged header leaves. The context stays allocated until
-then, so its entry can't be overwritten. Headers leave in grant order. ``stg_ready`` is registered and counts headers granted but not yet arrived. ``free_valid``
-and ``header_out`` pulse when beat 1 transfers at egress.
+then, so its entry can't be overwritten. Headers leave in grant order. ``stg_ready`` is registered
+and counts headers granted but not yet arrived. ``free_valid`` and ``header_out`` pulse when beat 1
+transfers at egress.
 
 The egress output register has a skid of three beats behind it. Bypassed beats and beats read from
 the SRAMs enter the output register when it is free and the skid otherwise, in order. The bypass
@@ -544,8 +546,8 @@ is at its queue's head and egress is idle. There is no spare cycle.
      - first beat valid at ``egr_data``
 
 Beat 1 follows one cycle behind. Two store inputs reach their first register through logic, the
-done through the queue lookup and ``erq`` through the priority select of a west store. Their budgets are in
-`Sizes and margins`_.
+done through the queue lookup and ``erq`` through the priority select of a west store. Their
+budgets are in `Sizes and margins`_.
 
 Order tracker loop and hazards
 ==============================
@@ -558,9 +560,9 @@ Cycle G is the arbitration cycle (cycle 2 above).
    * - Cycle
      - Work
    * - G
-     - Requests are head-done and not held: the order tracker's register of ``read_hold`` (the
-       store's hold one cycle later) is low for the head's processor. Round robin picks a
-       queue, the head slot goes straight to the regfile read address. Grant, slot and
+     - Requests are head-done and not held, which needs the order tracker's register of
+       ``read_hold`` (the store's hold one cycle later) low for the head's processor. Round robin
+       picks a queue, and the head slot goes straight to the regfile read address. Grant, slot and
        ``erq_valid`` are registered at the end of G.
    * - G+1
      - ``grt_*`` and ``erq_*`` come out of flops, the regfile gives the sideband and the link. The
@@ -655,14 +657,13 @@ pulse in cycle x at the end of x, chooses the target in x+1, and accepts beat 0 
    * - c8
      - next beat 0 accepted with this credit
 
-The unblocked loop is L0 = 8 cycles (7 for a near store), one cycle longer than when the slots
-were loaded from the pins. Every cycle that a beat waits adds one. A header can lose its pair for
-at most W = 12 cycles: 4 lost cycles before ``read_hold`` rises, 2
-cycles for an egress read granted in the cycle before the arbiter saw ``read_hold``, 2 cycles for
-the order tracker's register on ``read_hold``, and 2 cycles for each of two dones that wait with two
-counted requests each. It can also wait for the write-data bus while at most two older headers of
-other processors are written, which takes 4 cycles. So the loop is at most L = L0 + W + 4 = 24
-cycles.
+The unblocked loop is L0 = 8 cycles (7 for a near store), one cycle longer than when the slots were
+loaded from the pins. Every cycle that a beat waits adds one. A header can lose its pair for at most
+W = 12 cycles: 4 lost cycles before ``read_hold`` rises, 2 cycles for an egress read granted in the
+cycle before the arbiter saw ``read_hold``, 2 cycles for the order tracker's register on
+``read_hold``, and 2 cycles for each of two dones that wait with two counted requests each. It can
+also wait for the write-data bus while at most two older headers of other processors are written,
+which takes 4 cycles. So the loop is at most L = L0 + W + 4 = 24 cycles.
 
 At full rate a store receives one header every 8 cycles and its four processors take turns, so a
 header never waits behind another header of the same processor. With N buffer headers the credit of
@@ -795,9 +796,8 @@ Placed timing
 
 Our goal at global placement is a WNS of -56 ps or better, about 5% of the period. All figures
 below are at SS after global placement, or after the resize stage that follows it where the table
-says so, with ideal clocks, placement parasitics and typical-only
-SRAM views, and the top reads the partition through its placed views, so every figure is an
-estimate.
+says so, with ideal clocks, placement parasitics and typical-only SRAM views, and the top reads the
+partition through its placed views, so every figure is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -888,7 +888,7 @@ adder map, at 16 contexts.
    :header-rows: 1
 
    * - Level
-     - Plan's first estimate
+     - First estimate
      - Planned
      - Locked ceiling
      - Measured
@@ -903,7 +903,7 @@ adder map, at 16 contexts.
      - 34,000
      - 40,684 (synthesis of ``torgau_rob`` placement 4)
 
-Both levels came out above the plan's first estimates, at 32 contexts (34,335 and 46,859) and at 16
+Both levels came out above the first estimates, at 32 contexts (34,335 and 46,859) and at 16
 (31,701 and 40,143), as given in the run record *First synthesis and CONTEXTS*. With the stock
 adder map the first counts at 32 contexts were 44,613 and 50,813. Sixteen contexts come nearest
 the estimates, so we set ``CONTEXTS`` there and carry the measured sizes as the planned ones. The
@@ -925,8 +925,8 @@ Static IR drop
 The limit is 3% per rail at 1.25 times the power of the sustained full-rate workload. Static drop
 scales with current, so that is 2.4% at the workload's power. The levels' drops add, so we share
 it out as 1.6% for the top and 0.8% for each partition. Each SRAM and regfile counts 4 mW, which is
-160 mW for the 40 macros. Both shares are first estimates from the plan until the workload run
-gives the activity and the grid is analyzed.
+160 mW for the 40 macros. Both shares are first estimates until the workload run gives the
+activity and the grid is analyzed.
 
 Other targets
 -------------
@@ -1026,20 +1026,19 @@ A run goes as follows:
 #. When all six report done, the fail bits are loaded, done rises, and busy and the dispatch hold
    fall.
 
-With the dispatcher already idle a run takes 1 + 4 + 1 + 1 + 1,281 + 1 = 1,289 core cycles
-(1.432 us), set by the link regfiles (N = 128) behind the east-band start register. The SRAM
-engines take 641 cycles. A drain adds the time until
-every allocated context has left egress. With egress blocked the run waits until the traffic
-manager takes the headers, or until a core reset.
+With the dispatcher already idle a run takes 1 + 4 + 1 + 1 + 1,281 + 1 = 1,289 core cycles (1.432
+us), set by the link regfiles (N = 128) behind the east-band start register. The SRAM engines take
+641 cycles. A drain adds the time until every allocated context has left egress. With egress blocked
+the run waits until the traffic manager takes the headers, or until a core reset.
 
 Scan shift and BIST must also pass in simulation on the final netlist.
 
 Protocol models
 ===============
 
-Two Murphi models check the ordering protocol, run by ``make model`` with rumur outside CI. Each
-model has a drain: traffic stops at any point and every later step is taken as early as possible, so
-a drain that stops moving with a context still allocated is a deadlock.
+Two Murphi models check the ordering protocol, run by ``make model`` with rumur outside CI. In
+each model's drain, traffic stops at any point and every later step is taken as early as possible.
+A drain that stops moving with a context still allocated is a deadlock.
 
 .. list-table::
    :header-rows: 1
@@ -1076,9 +1075,9 @@ What the models decided:
 * A done counts every request of its processor accepted up to and including its own cycle. Without
   that rule both models fail: a write is performed after its completion was sent, or a header leaves
   without the processor's write.
-* The plan's stalls and bypasses are not enough for the stale link read. With an append one cycle
-  before the grant of its old tail, the grant reads the self link and the head advance skips the
-  appended header. The link notes were added for this.
+* The stalls and bypasses of the first architecture are not enough for the stale link read. With
+  an append one cycle before the grant of its old tail, the grant reads the self link and the head
+  advance skips the appended header. The link notes were added for this.
 * Setting the new head's marker at the head advance is what makes a completion in the lookup cycle
   safe. Set with the lookup, that completion is lost and the queue deadlocks.
 * A completion may reach the tracker before its append, and the tracker must accept it.
