@@ -337,6 +337,15 @@ estimates. Hold, overflow and DRC are given only where the stage computes them.
      - 0
      - 7,542 router violations, 522 LVS shorts
      - hold buffers 7.8%, SLVT 9.6% (not used)
+   * - :doc:`context_store_route_12`, global route
+     - floorplan variants with a return band between each SRAM pair, at the platform's adjustment
+       of 0.25
+     - -64.3 (placed, best variant)
+     -
+     -
+     - 1,024 (trial 10 at 0.25), 1,640 and 2,602 (variants), after 5 iterations
+     -
+     - not used, trial 10's floorplan kept
    * - :doc:`torgau_rob_route_2`, tree
      - clock tree with hold repair only, global route stopped in pin access
      - -485.5
