@@ -126,13 +126,31 @@ if {!$test_inputs_held} {
 }
 
 # ASYNCHRONOUS INPUTS
-# The raw reset is asynchronous to core_clk. It reaches the synchronizer's clear pins, and in
-# shift and capture every register, so it is bounded to one period and has no hold check. Its
-# input delay only marks the port as driven, and is given against the clock's edge at the port,
-# not against the registers' mean arrival: -ignore_clock_latency leaves the reference pin's
-# arrival in the input delay, so with the tree built the bound lost the whole insertion delay
-# (the routed partition of routing trial 6 missed it by 190 ps in shift and capture).
+# In func and bist the raw reset is asynchronous to core_clk and reaches only the synchronizer's
+# clear pins, so it is bounded to one period and has no hold check. Its input delay only marks the
+# port as driven, and is given against the clock's edge at the port, not against the registers'
+# mean arrival: -ignore_clock_latency leaves the reference pin's arrival in the input delay, so
+# with the tree built the bound lost the whole insertion delay (the routed partition of routing
+# trial 6 missed it by 190 ps in shift and capture).
 set reset_port [ports_matching core_rst_n]
-set_input_delay -clock core_clk 0 $reset_port
-set_max_delay 1111 -ignore_clock_latency -from $reset_port
-set_false_path -hold -from $reset_port
+if {$mode in {shift capture}} {
+  # Test mode passes the raw reset around the synchronizer to every register and to the ready
+  # and start outputs. The tester drives it on the 10 ns test clock, so it is timed against
+  # core_clk with its hold checked. The top gives it 222 ps at its port and takes up to 332 ps
+  # more to the east stores (routing trial 7 at SS), so the bus inputs' 610 ps covers it. It
+  # passes the top's port buffer, so it has the processor inputs' least delay of 12 ps.
+  set_input_delay {*}$core_outside -max 610 $reset_port
+  set_input_delay {*}$core_outside -min 12 $reset_port
+  set synchronizer_clears [get_pins -quiet {u_reset.stage*/RESETN}]
+  if {[llength $synchronizer_clears] != 2} {
+    error "context_store.sdc: the reset synchronizer does not have two clear pins"
+  }
+  # The synchronizer's output is bypassed, so the cycle in which its own stages release changes
+  # nothing. Removal at its clear pins is not checked, and recovery stays timed.
+  # The unit bench reset_sync_tb holds rst_n to rst_n_raw whenever test_mode is set.
+  set_false_path -hold -from $reset_port -to $synchronizer_clears
+} else {
+  set_input_delay -clock core_clk 0 $reset_port
+  set_max_delay 1111 -ignore_clock_latency -from $reset_port
+  set_false_path -hold -from $reset_port
+}

@@ -160,17 +160,41 @@ if {!$test_inputs_held} {
 }
 
 # ASYNCHRONOUS RESETS
-# Each raw reset is asynchronous to every clock. It reaches its synchronizer's clear pins, the
-# TAP's own clear pins, and in shift and capture every register, so it is bounded to one core
-# period and has no hold check. The input delays only mark the ports as driven, and are given
-# against each clock's edge at its port, not against the registers' mean arrival:
-# -ignore_clock_latency leaves the reference pin's arrival in the input delay, so with the tree
-# built the bound lost the whole insertion delay (routing trial 1: the core reset synchronizer,
-# 26 ps of wire from the port, missed it by 158.5 ps, the east one by 562.8 ps).
-set_input_delay -clock core_clk 0 [ports_matching core_rst_n]
-set_input_delay -clock axi_clk 0 [ports_matching axi_rst_n]
-set_input_delay -clock tck 0 [ports_matching trst_n]
-set reset_ports [ports_matching {core_rst_n axi_rst_n trst_n}]
+# In func and bist each raw reset is asynchronous to every clock. It reaches its synchronizer's
+# clear pins and the TAP's own clear pins, so it is bounded to one core period and has no hold
+# check. The input delays only mark the ports as driven, and are given against each clock's edge
+# at its port, not against the registers' mean arrival: -ignore_clock_latency leaves the reference
+# pin's arrival in the input delay, so with the tree built the bound lost the whole insertion
+# delay (routing trial 1: the core reset synchronizer, 26 ps of wire from the port, missed it by
+# 158.5 ps, the east one by 562.8 ps).
+set core_reset [ports_matching core_rst_n]
+set axi_reset [ports_matching axi_rst_n]
+set tap_reset [ports_matching trst_n]
+if {$mode in {shift capture}} {
+  # Test mode passes core_rst_n and axi_rst_n around their synchronizers to every register of
+  # their domain and to the ready outputs and egr_valid. The tester drives them on the 10 ns test
+  # clocks, so they are timed as inputs of core_clk and axi_clk with the scan inputs' budget, and
+  # their hold is checked at every register.
+  set_input_delay {*}$core_outside -max 222 $core_reset
+  set_input_delay {*}$core_outside -min 0 $core_reset
+  set_input_delay {*}$axi_outside -max 222 $axi_reset
+  set_input_delay {*}$axi_outside -min 0 $axi_reset
+  set synchronizer_clears [get_pins -quiet {u_core_reset.stage*/RESETN u_east_reset.stage*/RESETN u_axi_reset.stage*/RESETN}]
+  if {[llength $synchronizer_clears] != 6} {
+    error "torgau_rob.sdc: the reset synchronizers do not have six clear pins"
+  }
+  # The synchronizers' outputs are bypassed, so the cycle in which their own stages release
+  # changes nothing. Removal at their clear pins is not checked, and recovery stays timed.
+  # The unit bench reset_sync_tb holds rst_n to rst_n_raw whenever test_mode is set.
+  set_false_path -hold -from [concat $core_reset $axi_reset] -to $synchronizer_clears
+  # trst_n stays asynchronous, because asserting it clears test_mode and ends the test.
+  set reset_ports $tap_reset
+} else {
+  set_input_delay -clock core_clk 0 $core_reset
+  set_input_delay -clock axi_clk 0 $axi_reset
+  set reset_ports [concat $core_reset $axi_reset $tap_reset]
+}
+set_input_delay -clock tck 0 $tap_reset
 set_max_delay 1111 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 

@@ -1,0 +1,61 @@
+Closure findings
+================
+
+The review of the landed layouts named twelve findings for closing both levels. This note gives,
+for each, the run or test that answers it so far and what is still open. None of them changed the
+design's RTL, so none is in the table of *Design review*. Neither level is signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Run or test
+     - State
+   * - 1, global routing does not predict detailed routing
+     - :doc:`context_store_route_12`: trial 10's floorplan at the platform's adjustment of 0.25
+       overflows 1,024 times after 5 congestion iterations
+     - open, the partition still routes at 0.10 with detailed routing capped after iteration 2
+   * - 2, partition SRAM pin windows
+     - :doc:`context_store_route_12`: return band between B (MX) and A (R0), rows cut beside the
+       windows, last column off the east edge. 1,640 and 2,602 overflow, and a 30 um band diverged
+       in placement
+     - open, trial 10's floorplan kept
+   * - 3, partition bus pins
+     - :doc:`context_store_route_12`: 1,047 pins a side on 1,845 M4 tracks, down to 60 um above the
+       processor edge (5 um clear of the keep-out in the mirrored row)
+     - open with finding 2, the top was not built on it
+   * - 4, top east band
+     - no run
+     - open
+   * - 5, clock trees
+     - no run
+     - open
+   * - 6, top IR drop
+     - :doc:`torgau_rob_ir_trace`: 59 of 105 mV lie in M9 between bump and M8 strap. M8 pairs at
+       10 um pitch in the flow, estimated 8.56% on VDD and 6.32% on VSS on trial 7's database
+     - open, not yet built by the flow, and above the 1.6% share
+   * - 7, raw resets in shift and capture
+     - in shift and capture the raw resets are inputs of the 10 ns test clocks with min and max
+       input delays and hold checked, except removal at the synchronizers' own clear pins, whose
+       output test mode bypasses (unit bench ``reset_sync_tb``, which fails on a bypass that lets
+       the stages through). ``signoff run --only slack,sdc,constrained,exceptions`` on trial 7's
+       database: shift and capture setup +721.8 ps at SS (was -238.0 and -356.6 ps), hold
+       unchanged at -53.4 ps (SS) and -84.9 ps (FF) on the scan path of finding 5. The partition's
+       test modes are rerun with ``--only slack`` on trial 10
+     - closed at the top for setup, crossings not run again
+   * - 8, post-route ECO
+     - :doc:`context_store_eco_1`
+     - see that record
+   * - 9, unbuffered ports
+     - no run
+     - open, 15 scan outputs of trial 7 unbuffered
+   * - 10, whole runs side by side
+     - ``make signoff`` runs the partition's whole run before the top's, into the default folders;
+       every ``--only`` run of this trial had its own ``--out``
+     - procedure
+   * - 11, partition return chain
+     - no run, the floorplans of finding 2 did not reach timing after the tree
+     - open, setup -98.0 ps at SS (trial 10)
+   * - 12, README
+     - README shortened to about 7,100 characters with one picture of trial 7
+     - closed
