@@ -16,7 +16,8 @@ stand on the east edge, the link regfiles along the south edge.*
 
 See the [Torgau-ROB specification](doc/specification.rst), the
 [Torgau-ROB interface](doc/interface.rst), the [Torgau-ROB integration notes](doc/integration.rst),
-the [Design review](doc/design_review.rst) and the [Runs](runs/runs.rst).
+the [Design review](doc/design_review.rst), [Test access](doc/test_access.rst) and the
+[Runs](runs/runs.rst).
 
 ## Status
 
@@ -42,7 +43,7 @@ Timing uses typical-only SRAM views and is an estimate.
 | Top channels | at most 12 um | 11.982 and 12.0 um | top 5, floorplan check |
 | Scan chains | 16 a level, lengths within 2% | partition 0.19%, top 0.22% | partition 10, top 7 |
 | Scan wire | under 5 um a connection, routed | partition 3.47 um, top 3.90 um | partition 10, top 7 |
-| Setup and hold, every mode, SS and FF | closed | partition setup -98.0 ps, hold -10.3 ps at SS. Top setup -235.9 ps in `func`, -356.6 ps in `shift` and `capture` (raw reset), hold -84.9 ps at FF. Flat -356.6 and -84.9 ps | partition 10, top 7, `make flat-timing` |
+| Setup and hold, every mode, SS and FF | closed | partition setup -98.0 ps, hold -10.3 ps at SS. Top setup -235.9 ps in `func`, `shift` and `capture` met (+721.8 ps at SS with the raw resets timed on the test clocks), hold -84.9 ps at FF. Flat -356.6 and -84.9 ps before the test-clock reset constraints | partition 10, top 7 (`--only slack` at 3034514), `make flat-timing` |
 | Clock slew, port skew | 60 ps at TT, 55.6 ps on `core_clk` | partition 184.8 ps on 3 pins, skew 55.2 ps. Top 116.9 ps on 15 pins, skew 237.7 ps | partition 10, top 7 |
 | SLVT share | at most 35% of cells | partition 9.3%, top 6.1% | partition 10, top 7 |
 | Hold buffers | under 10% of cell area | partition 7.6%, top 9.3% | partition 10, top 7 |
@@ -60,8 +61,10 @@ netlists.
 Open, each with its figure in [signoff/pending](signoff/pending) and its cause in the run records:
 
 - The partition's router leaves its violations around the SRAMs' pin columns, so its LVS shorts
-  and timing are not the design's own. The post-route repair of trial 11 routed the whole die
-  again, made things worse and is not used.
+  and timing are not the design's own. At the platform's routing adjustment its floorplan
+  overflows 1,024 times in global routing, and the return-band floorplans of trial 12 did no
+  better ([runs/closure_findings.rst](runs/closure_findings.rst) maps the closure findings to
+  their runs). The post-route repair of trial 11 routed the whole die again and is not used.
 - 80% of the top's router violations lie in the east band, where the buses meet the staging
   SRAMs' pins.
 - The top's worst setup is `egr_ready` into staging clock gates clocked 309 ps early. Hold misses
