@@ -17,20 +17,22 @@ FLOW_DONT_USE_LATE := *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HAxp*_ASAP7*
 # Four threads each by default, so that two runs share the machine. A run repeats exactly only at
 # the same thread count, so a record names it.
 FLOW_THREADS ?= 4
+# Each design's ORFS work folder is flow-NAME under FLOW_WORK, which a run on a copy moves.
+FLOW_WORK ?= $(FLOW_REPO)/build
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_REPO)/flow/$(1)/config.mk \
-  WORK_HOME=$(FLOW_REPO)/build/flow-$(1) \
+  WORK_HOME=$(FLOW_WORK)/flow-$(1) \
   NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 # The stages from the clock tree on, each started after the one before is complete
 orfs_late = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_REPO)/flow/$(1)/config.mk \
-  WORK_HOME=$(FLOW_REPO)/build/flow-$(1) \
+  WORK_HOME=$(FLOW_WORK)/flow-$(1) \
   NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE_LATE)"
 
-results = $(FLOW_REPO)/build/flow-$(1)/results/asap7/$(1)/base
-STORE_RESULTS := $(FLOW_REPO)/build/flow-context_store/results/asap7/context_store/base
+results = $(FLOW_WORK)/flow-$(1)/results/asap7/$(1)/base
+STORE_RESULTS := $(FLOW_WORK)/flow-context_store/results/asap7/context_store/base
 # CI describes the partition by its placed database, a release by its routed one. A top trial may
 # start from the partition's global-route database (5_1_grt), whose clock tree is built, while the
 # partition's detailed routing runs; its sign-off then reads the routed views.
@@ -84,6 +86,10 @@ $(FINAL_TARGETS): final-%: route-%
 # eco-NAME repairs the routed database with the parasitics of a sign-off run of its final database
 # (ECO_SIGNOFF, that run's --out folder), keeps the router's database as 5_route_pre_eco.odb, and
 # runs the final stage again on the repaired one. A second ECO starts again from the router's.
+# Only the nets on cells that the repair added, resized, moved or reconnected are routed again, and
+# every other wire is kept. With FLOW_WORK it runs on a copy of the work folder. The final stage
+# runs without make's dependency checks, because with any source newer than the routed database
+# 'finish' rebuilt the partition from synthesis over the repair.
 ECO_SIGNOFF ?=
 ECO_DRT_END_ITER ?= 1
 ECO_TARGETS := $(addprefix eco-,$(FLOW_DESIGNS))
@@ -98,7 +104,7 @@ $(ECO_TARGETS): eco-%:
 	  ECO_SPEF_FAST=$(firstword $(wildcard $(ECO_SIGNOFF)/parasitics/FF.spef)) \
 	  ECO_DRT_END_ITER=$(ECO_DRT_END_ITER)
 	cp -p $(call results,$*)/5_4_eco.odb $(call results,$*)/5_route.odb
-	$(call orfs_late,$*) finish
+	$(call orfs_late,$*) do-finish do-gds
 
 $(CHECK_TARGETS): check-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(FLOW_REPO)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
@@ -120,4 +126,4 @@ $(STORE_VIEWS) &: $(STORE_RESULTS)/$(STORE_VIEW_STAGE).odb $(FLOW_REPO)/constrai
 synth-torgau_rob floorplan-torgau_rob place-torgau_rob: views-context_store
 
 $(CLEAN_TARGETS): clean-%:
-	rm -rf $(FLOW_REPO)/build/flow-$*
+	rm -rf $(FLOW_WORK)/flow-$*

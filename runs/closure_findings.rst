@@ -44,8 +44,9 @@ design's RTL, so none is in the table of *Design review*. Neither level is signe
        test modes are rerun with ``--only slack`` on trial 10
      - closed at the top for setup, crossings not run again
    * - 8, post-route ECO
-     - :doc:`context_store_eco_1`
-     - see that record
+     - :doc:`context_store_eco_1`: 522 nets touched and routed again, 45,376 wires kept, 314
+       existing nets with changed wires and 196 new, setup -86.3 to -56.7 ps at SS, hold +4.5 ps
+     - stage incremental, its router violations (6,814) still above trial 10's
    * - 9, unbuffered ports
      - no run
      - open, 15 scan outputs of trial 7 unbuffered

@@ -49,10 +49,12 @@ The router did not keep the rest of the routing: its iteration 0 went over the w
 spacing 1,658, shorts 1,591, end-of-line spacing 741, cut spacing 424, cut shorts 69, corner
 spacing 1 and 8 to recheck; routed wire length 1,037,483 um. The router's log shows that it read
 531,631 guides and assigned tracks to 224,229 vertical and 178,130 horizontal wires, as many as
-the first detailed route of the same floorplan (527,423 guides, 222,872 and 176,948 wires), so it
-routed every net from its guide and not only the 775 whose wires the stage had taken off. A
-repair stage that leaves the router's earlier work in place needs the nets' guides and the
-router's incremental mode, which this run did not reach.
+the first detailed route of the same floorplan (527,423 guides, 222,872 and 176,948 wires). That
+was read as a reroute of every net. A later comparison of each net's wire shapes (run record
+*context_store post-route repair, run 1*) showed that 44,654 of 45,702 nets kept their wires and
+1,048 changed: guides and track assignment cover every net, but the router's first iterations
+route only nets without a wire. The setup loss came from the repair, which judged the nets it
+created with no wire (``EST-0027``).
 
 The project's own scripts on the new final database::
 

@@ -337,6 +337,14 @@ estimates. Hold, overflow and DRC are given only where the stage computes them.
      - 0
      - 7,542 router violations, 522 LVS shorts
      - hold buffers 7.8%, SLVT 9.6% (not used)
+   * - :doc:`context_store_eco_1`, routed
+     - post-route repair on a copy of trial 10, only the touched nets routed again
+     - -56.7 (flow SPEF, SS)
+     - -1,099.8
+     - +4.5 (SS), +3.5 (FF)
+     -
+     - 6,814 router violations
+     - 314 nets with changed wires, 196 new
    * - :doc:`context_store_route_12`, global route
      - floorplan variants with a return band between each SRAM pair, at the platform's adjustment
        of 0.25

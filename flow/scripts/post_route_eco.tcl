@@ -1,7 +1,8 @@
 # POST-ROUTE REPAIR (ECO)
 # Repairs slew, setup and hold on the routed database with the sign-off's own parasitics, one SPEF
-# for each flow corner, then legalizes only the new and resized cells, takes the wires off every net
-# whose pins were added, resized or moved, and routes those nets again. The global-route estimate
+# for each flow corner, then legalizes only the new and resized cells, takes the wires off the nets
+# whose pins were added, resized, moved or reconnected, and routes only those nets again. Every
+# other wire is kept, so that the sign-off's parasitics stay true for it. The global-route estimate
 # that the earlier repairs saw was shorter than the routed wire on the partition's data nets, so
 # slew and hold missed only after detailed routing (routing trial 10: 260 pins over the slew limit
 # at SS, hold -10.3 ps at SS, after +15.0 ps at global route).
@@ -25,10 +26,16 @@ foreach name {ECO_SOURCE ECO_SPEF_SLOW ECO_SPEF_FAST} {
 read_db $::env(ECO_SOURCE)
 set block [ord::get_db_block]
 
+# TIMING
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] ../../constraints/$::env(DESIGN_NAME).sdc]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+
+# Every net gets a placement estimate first, which the sign-off's SPEF then replaces on the nets it
+# holds. A net that the repairs create or reconnect is estimated again; without the estimate it has
+# no wire at all, and in routing trial 11 a long-wire buffer chosen so drove 58 fF.
+estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
@@ -44,30 +51,77 @@ proc eco_report {label} {
     $label $setup $hold $slew $cap]
 }
 eco_report "before"
+remove_fillers
 
-# Every placed cell as it stands, so that new, resized and moved cells can be told apart
+# CELLS AS ROUTED
+# Master, place and the net on each pin, so that new, resized, moved and reconnected cells can be
+# told apart after the repairs
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
-    [$inst getOrient]]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  dict set before [$inst getName] \
+    [list [$inst getMaster] [$inst getLocation] [$inst getOrient] $nets]
 }
 
-remove_fillers
+# A cell swapped for another threshold voltage keeps its outline and pin shapes, so its wires stay.
+proc pin_shapes {mterm} {
+  set shapes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  return $shapes
+}
+proc same_footprint {old new} {
+  if {$old eq $new} {
+    return 1
+  }
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]
+      || [llength [$old getMTerms]] != [llength [$new getMTerms]]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set other [$new findMTerm [$mterm getName]]
+    if {$other eq "NULL" || [pin_shapes $mterm] ne [pin_shapes $other]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc kept_in_place {inst} {
+  set name [$inst getName]
+  if {![dict exists $::before $name]} {
+    return 0
+  }
+  lassign [dict get $::before $name] master location orient
+  expr {[same_footprint $master [$inst getMaster]] && [$inst getLocation] eq $location
+    && [$inst getOrient] eq $orient}
+}
+
 global_route -start_incremental
 
+# REPAIRS
 # Slew and capacitance first, then setup, then hold with a small margin: the parasitics are the
 # sign-off's, so the flow's margin of 15 ps for global-route estimates is not needed here.
+# Buffers are not removed: the global router then merges the two nets' routes and stopped on the
+# routed database with GRT-0703 (no segment at the pin position).
 repair_design
-repair_timing -setup -repair_tns 100 -max_buffer_percent 5
+repair_timing -setup -repair_tns 100 -max_buffer_percent 5 -skip_buffer_removal
 repair_timing -hold -hold_margin 3 -max_buffer_percent 5
 eco_report "after repair, nets changed since the SPEF estimated"
 
-# Only new and resized cells move: every other placed cell is locked around legalization.
+# LEGALIZATION
+# Every cell that kept its place and outline is locked, so that only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [kept_in_place $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -78,24 +132,78 @@ foreach inst $locked {
 }
 check_placement
 
-# The wires of every net that touches a new, resized or moved cell are taken off, so that the
-# router connects the new pins.
+# TOUCHED NETS
+# Every net on a new, resized or moved cell, and both the old and the new net of a pin that the
+# repairs reconnected (pin swaps, split loads, removed buffers)
 set touched {}
 set changed 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+  set kept [kept_in_place $inst]
+  set nets {}
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location orient nets
   }
-  incr changed
+  if {!$kept} {
+    incr changed
+  } elseif {$master ne [$inst getMaster]} {
+    incr swapped
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set old [expr {[dict exists $nets $pin] ? [dict get $nets $pin] : ""}]
+    if {$kept && $old eq [$net getName]} {
+      continue
+    }
+    dict set touched [$net getName] $net
+    if {$old ne "" && [$block findNet $old] ne "NULL"} {
+      dict set touched $old [$block findNet $old]
     }
   }
 }
+dict for {name cell} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr changed
+    foreach old [dict values [lindex $cell 3]] {
+      set old_net [$block findNet $old]
+      if {$old_net ne "NULL"} {
+        dict set touched $old $old_net
+      }
+    }
+  }
+}
+puts "ECO: $changed new, removed, resized or moved cells, $swapped swapped in place,\
+  [dict size $touched] nets touched"
+if {$changed + $swapped == 0} {
+  error "post_route_eco: the repairs changed no cell"
+}
+
+# INCREMENTAL ROUTE
+# The global router takes the wire off every net that the repairs visited, also where a trial move
+# was undone (routing trial 11: 378 nets besides the touched ones, mostly at hold endpoints), and
+# frees its room. Every other wire is detached across -end_incremental and attached again after it,
+# and congestion is allowed, because the router cannot free room by ripping up a detached net. With
+# the touched wires destroyed first and without -allow_congestion, it was still maze routing after
+# 20 minutes.
+set held {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && ![dict exists $touched [$net getName]]} {
+    $wire detach
+    lappend held $wire $net
+  }
+}
+global_route -end_incremental -allow_congestion
+foreach {wire net} $held {
+  $wire attach $net
+}
+
+# Touched nets whose pins the global router saw unchanged still have their wires.
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -104,13 +212,21 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-puts "ECO: $changed new, resized or moved cells, wires taken off $destroyed of [dict size $touched] nets"
-if {$changed == 0} {
-  error "post_route_eco: the repairs changed no cell"
+set open 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+    incr open
+  }
+}
+puts "ECO: $open nets to route ($destroyed wires taken off after global routing),\
+  [expr {[llength $held] / 2}] wires kept"
+if {$open > [dict size $touched]} {
+  error "post_route_eco: $open nets lost their wires, more than the [dict size $touched] touched"
 }
 
-global_route -end_incremental
-# The route stage's own router settings (flow's detail_route.tcl), with the ECO's cap
+# The route stage's own router settings (flow's detail_route.tcl), with the ECO's cap. On a
+# database with wires the router keeps them in its first three iterations and routes only the nets
+# without one.
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 append_env_var drt_args dbProcessNode -db_process_node 1
 append_env_var drt_args OR_SEED -or_seed 1

@@ -64,7 +64,9 @@ Open, each with its figure in [signoff/pending](signoff/pending) and its cause i
   and timing are not the design's own. At the platform's routing adjustment its floorplan
   overflows 1,024 times in global routing, and the return-band floorplans of trial 12 did no
   better ([runs/closure_findings.rst](runs/closure_findings.rst) maps the closure findings to
-  their runs). The post-route repair of trial 11 routed the whole die again and is not used.
+  their runs). The post-route repair now routes only the nets it touched (314 changed and 196 new of 45,898, setup
+  -86.3 to -56.7 ps at SS on trial 10's copy), but its router violations rose to 6,814 and it is not
+  in the signed flow yet.
 - 80% of the top's router violations lie in the east band, where the buses meet the staging
   SRAMs' pins.
 - The top's worst setup is `egr_ready` into staging clock gates clocked 309 ps early. Hold misses
