@@ -74,8 +74,8 @@ environment. Every variant has the same structure:
 The overflow of trial 10 and ``highband`` is from a global route of the clock-tree database with
 ``-congestion_iterations 5 -allow_congestion``. The figure of ``lowband`` is the congestion report
 of the flow's own global route after its fifth iteration (``congestion-5.rpt``). After its 25th iteration the
-same report counted 1,113, and the route went on into a second round of iterations, which had not
-ended when this record was written.
+same report counted 1,113, and the route went on into a second round of iterations. It was stopped
+after about three and a half hours without a final figure.
 
 Where the overflow lies
 -----------------------
