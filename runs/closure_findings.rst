@@ -41,7 +41,8 @@ design's RTL, so none is in the table of *Design review*. Neither level is signe
        the stages through). ``signoff run --only slack,sdc,constrained,exceptions`` on trial 7's
        database: shift and capture setup +721.8 ps at SS (was -238.0 and -356.6 ps), hold
        unchanged at -53.4 ps (SS) and -84.9 ps (FF) on the scan path of finding 5. The partition's
-       test modes are rerun with ``--only slack`` on trial 10
+       ``--only slack`` run on trial 10 with its new constraints: shift and capture setup +55.5 ps
+       at SS, hold -10.3 ps at SS as before, ``func`` unchanged at -98.0 ps
      - closed at the top for setup, crossings not run again
    * - 8, post-route ECO
      - :doc:`context_store_eco_1`: 522 nets touched and routed again, 45,376 wires kept, 314
