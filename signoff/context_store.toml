@@ -55,7 +55,7 @@ reason = "asserted asynchronously, released through the store's two-stage reset 
 scheme = "other"
 from = ["core_rst_n"]
 modes = ["capture"]
-reason = "test mode bypasses the reset synchronizer in capture; the tester changes the raw reset only with the clocks stopped"
+reason = "test mode bypasses the reset synchronizer in capture, and the constraints time the raw reset there as an input of the 10 ns test clock"
 
 # store_id and ret_east are tied to constants at each of the top's four instances.
 [[crossing]]

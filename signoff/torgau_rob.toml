@@ -87,7 +87,7 @@ load_ff = 8
 scheme = "other"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["capture"]
-reason = "test mode bypasses the reset synchronizers in capture; the tester changes the raw resets only with the clocks stopped"
+reason = "test mode bypasses the reset synchronizers in capture, and the constraints time the raw resets there as inputs of the 10 ns test clocks"
 
 # Each partition takes the raw reset at its own pin and releases it through its own two-stage
 # synchronizer, which the partition's sign-off lists.
