@@ -12,8 +12,8 @@ provide at each edge of the block and what it may expect there.
 Figures of the top come from routing trial 7 (RTL at commit 184eda8, sign-off record at commit
 8b6e753), and figures of the partition from routing trial 10 (sign-off record at commit 46bd114).
 Pin, keep-out and supply positions were read from the final database of top routing trial 7, the
-same database that its sign-off record judged. Neither level is signed off yet (see `Open
-items`_).
+same database that its sign-off record judged, except the scan pins. Neither level is signed off
+yet (see `Open items`_).
 
 Outline and layers
 ==================
@@ -30,7 +30,7 @@ Every signal pin is a fixed rectangle at the die edge, 0.4 um deep, 24 nm wide o
 32 nm wide on M6. On the west and east edges the pins of a group take M4 and M6 tracks in turn, in
 bus order. Positions are the pin centres, measured along the edge from the south-west corner.
 
-.. list-table:: Signal pins (top routing trial 7, final database)
+.. list-table:: Signal pins
    :header-rows: 1
 
    * - Edge
@@ -59,20 +59,40 @@ bus order. Positions are the pin centres, measured along the edge from the south
      - y 166.0, 168.0, 170.0, 172.0
      - 4
    * - west
-     - ``scan_in[65:64]``, ``scan_out[65:64]``, ``scan_en``
+     - ``scan_in[63:32]``
      - M4, M6
-     - y 190.0 to 194.2
-     - 5
+     - y 176.0 to 182.5
+     - 32
    * - west
-     - ``scan_in[63:0]``
+     - ``scan_out[63:32]``
      - M4, M6
-     - y 195.3 to 262.5
-     - 64
+     - y 182.7 to 189.3
+     - 32
    * - west
-     - ``scan_out[63:0]``
+     - ``scan_en``
+     - M4
+     - y 189.5
+     - 1
+   * - west
+     - ``scan_in[31:0]``
      - M4, M6
-     - y 263.6 to 330.9
-     - 64
+     - y 189.7 to 196.2
+     - 32
+   * - west
+     - ``scan_out[31:0]``
+     - M4, M6
+     - y 196.5 to 203.0
+     - 32
+   * - west
+     - ``scan_in[79:64]``
+     - M4, M6
+     - y 203.2 to 206.4
+     - 16
+   * - west
+     - ``scan_out[79:64]``
+     - M4, M6
+     - y 206.6 to 209.8
+     - 16
    * - north
      - processors 0 to 7 (``proc_*``)
      - M5
@@ -84,23 +104,16 @@ bus order. Positions are the pin centres, measured along the edge from the south
      - x 27.0 to 511.0
      - 4,296
    * - east
-     - ``scan_in[79:66]``
-     - M4, M6
-     - y 4.0 to 17.9
-     - 14
-   * - east
-     - ``scan_out[79:66]``
-     - M4, M6
-     - y 19.0 to 32.9
-     - 14
-   * - east
      - egress (``egr_*``)
      - M4, M6
      - y 40.0 to 251.6
      - 567
 
-That is 10,002 signal pins, with ``VDD`` and ``VSS`` 10,004 ports in all. Each processor has 537
-pins, placed straight across from the partition pins that they feed, so the processors of one
+The 161 scan ports form one group from 6 to 40 um above the middle of the west edge
+(y 169.965 um), just above the clock and reset pins. From the bottom it holds the south
+partitions' chains, ``scan_en``, the north partitions' chains and the top's own chains. That is
+10,002 signal pins, with ``VDD`` and ``VSS`` 10,004 ports in all. Each processor has 537 pins,
+placed straight across from the partition pins that they feed, so the processors of one
 partition sit side by side over its width:
 
 .. list-table:: Processor pins (top routing trial 7, final database)
@@ -211,11 +224,13 @@ Resets
      - west, M4, y 166.0 um
      - six two-stage synchronizers on ``core_clk`` (west band, east band and one in each store),
        which can release one cycle apart
-     - ``prs_ready`` rises 6 or more cycles after release
+     - with dispatch enabled, ``prs_ready`` rises 8 core cycles after release, or 6 while
+       ``test_mode`` is set
    * - ``axi_rst_n``
      - west, M4, y 168.0 um
      - one two-stage synchronizer on ``axi_clk``
-     - in the first ``axi_clk`` cycle after release
+     - AW, W and AR are taken at the third ``axi_clk`` rising edge after ``axi_rst_n`` rises, and
+       at the first while ``test_mode`` is set
    * - ``trst_n``
      - west, M6, y 77.4 um
      - none, the TAP flops clear and release directly
@@ -437,7 +452,7 @@ Full scan with clock gating uses 80 chains, 16 in each partition and 16 at the t
      - torgau_rob routing trial 7
    * - 66 to 79
      - top, east band
-     - east edge
+     - west edge
      - 460 to 461
      - one at the end of each
      - torgau_rob routing trial 7
@@ -535,6 +550,10 @@ items bear on the block's edges:
 * Static IR drop is 15.0% on ``VDD`` and 11.2% on ``VSS`` at the top against its 1.6% share (see
   `Static IR drop`_).
 * The abstract obstructs the keep-out (see `Keep-out`_).
+* The scan pin positions in `Pins`_ are those of the flow's pin placement, and the partition's
+  scan pins stand at the west end of its inner edge (*Torgau-ROB specification*, section
+  Floorplan). The databases of top routing trial 7 and partition routing trial 10, and so the
+  current hand-off views, do not carry these positions.
 
 Inside the block, the top (routing trial 7) also misses hold by 84.9 ps at FF on a scan path,
 has 229 pins over the slew limit at SS and clock slew of 116.9 ps on 15 pins at TT. Detailed

@@ -176,8 +176,10 @@ Parser
   ``prs_last`` must be low on beat 0 and high on beat 1.
 * The sideband is taken on beat 0 only.
 * ``prs_ready`` for beat 0 is high only when a processor with a free context has been chosen, its
-  store can take a header, and dispatch is enabled and not held for BIST. At full rate the block
-  takes one header every two cycles.
+  store can take a header, and dispatch is enabled and not held for BIST. Beat 0 can still be taken
+  one core cycle after a CONTROL write that clears DISPATCH_ENABLE takes effect, and two cycles
+  after one that starts BIST, and none later. At full rate the block takes one header every two
+  cycles.
 * Headers are dealt to processors in the order given in the specification (Units and data flow,
   Dispatcher). A processor with a free context is skipped while its store has no write-buffer
   credit, which can happen when most processors are full.
@@ -187,8 +189,9 @@ Processors
 
 * **Start.** The block offers each context it deals on the start channel, in dispatch order per
   processor, once the whole header is in the context. The processor owns the context from the
-  start transfer until its done transfer. Each processor has 16 contexts (0 to 15). The context
-  fields are 5 bits wide so that the block can also be built with up to 32.
+  start transfer until its done transfer. A request or the done for the context may come in the
+  cycle of its start transfer. Each processor has 16 contexts (0 to 15). The context fields are 5
+  bits wide so that the block can also be built with up to 32.
 * **Requests.** A write replaces one 256-bit word of the context. A read returns the word on
   ``proc_rsp_valid`` at least 4 cycles after acceptance, and responses come in request order per
   processor. Reads see every earlier write of the same processor. The request queue holds two
@@ -293,13 +296,14 @@ Protocol rules:
 * One write and one read may be outstanding, independently. AW and W may come in any order. The
   write takes effect in the cycle after both are held, and BVALID follows one cycle later. AWREADY
   and WREADY return in the cycle after the B transfer, so back-to-back writes take 3 ``axi_clk``
-  cycles with BREADY high. A read takes 3 cycles with RREADY high.
+  cycles with BREADY high. With AR taken at ``axi_clk`` edge e, RVALID is high at edge e+2, and
+  ARREADY is high again in the cycle after the R transfer.
 * Every mapped address answers OKAY, including writes to RO registers, which are ignored. Any other
   address answers SLVERR, and a read returns 0. A write with ``wstrb`` = 0 answers OKAY and changes
   nothing.
-* The counters are read straight from the core domain. They show an event 2 core cycles after it.
-  COUNTER_CLEAR zeroes all three, and events in the cycle before and during the clear are not
-  counted.
+* The counters are read straight from the core domain. A read includes every event up to one core
+  cycle before the AR transfer, and none later. COUNTER_CLEAR zeroes all three. It drops every
+  event up to the core edge at which the CONTROL write takes effect, and counts every later one.
 
 TAP
 ===
@@ -369,12 +373,13 @@ Resets
    * - ``core_rst_n``
      - every header and context, queues, staging, counters, BIST state
      - AXI slave (reads of core values return reset values), TAP
-     - ``prs_ready`` rises once the stores return credits, 6 cycles or more after release.
-       Processors must drop every context they held.
+     - With dispatch enabled, ``prs_ready`` rises 8 core cycles after release, or 6 while
+       ``test_mode`` is set. Processors must drop every context they held.
    * - ``axi_rst_n``
      - AXI slave, CONTROL (dispatch enabled), SCRATCH. A transaction in progress gets no response
      - core traffic, TAP
-     - accepted in the first ``axi_clk`` cycle after release
+     - AW, W and AR are taken at the third ``axi_clk`` rising edge after ``axi_rst_n`` rises, and
+       at the first while ``test_mode`` is set
    * - ``trst_n``
      - TAP state, IR (IDCODE), ``test_mode``, BIST request, TDO, with or without ``tck``
      - core and AXI, and a BIST run in progress

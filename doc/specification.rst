@@ -174,24 +174,28 @@ after the partition pins, which lines the partitions' registers up with the top'
    * - Edge
      - Ports
    * - west
-     - parser, AXI, TAP, scan enable, the partitions' scan chains and the top's chains 64 and 65,
-       clocks and resets
+     - parser, AXI, TAP, clocks and resets, every scan port
    * - north
      - processors 0 to 7
    * - south
      - processors 8 to 15
    * - east
-     - egress, and below it the top's scan chains 66 to 79
+     - egress
 
-Fourteen of the top's sixteen chains lie in the east band, so their ports stand on the east edge
-below the staging column. From the west edge they ran 550 um there and back, 5.21 um a connection
-against the target of 5 um (run record *torgau_rob placements 6 to 8*). The reset synchronizers of
-the core and the east band are fixed before placement beside the parser pins and the egress logic,
-because the raw reset, which also reaches the partitions, pulled them into the channels.
+The scan ports form one group on the west edge, from 6 to 40 um above its middle, just above the
+clock and reset pins and level with the channel between the partition rows. The top's own chains
+have their ports there with every other scan port, and fourteen of them cross to the east band
+along that channel. The reset synchronizers of the core and the east band are fixed before placement
+beside the parser pins and the egress logic, because the raw reset, which also reaches the
+partitions, pulled them into the channels.
 
 In the partition's own frame the processor pins are on the south edge, the completion, egress
 request and test pins on the north (inner) edge, and the dispatch and return buses enter on the
-west edge and leave on the east edge, within 70 um of the inner edge. A 512-bit bus can't cross a
+west edge and leave on the east edge, within 70 um of the inner edge. The scan pins (``scan_en``,
+``scan_in[15:0]``, ``scan_out[15:0]``) take the west end of the inner edge, x 3 to 17 um on M5,
+because that end is nearest the top's scan ports in every placement. The other control and test
+pins (``core_rst_n``, ``test_mode``, ``store_id``, ``ret_east``, ``bist_start``, ``bist_done``,
+``bist_fail``) follow from x 20 um to 4 um short of the edge's middle. A 512-bit bus can't cross a
 12 um channel, so the wide buses go through the partitions: the west band feeds the dispatch bus
 into ``u_store0`` and ``u_store2``, which forward it registered to their east neighbours, and the
 return bus runs from each west store through its east neighbour to the east band. The feedthrough
@@ -233,11 +237,11 @@ drives nothing else, ANDed with the reset. It is high for beat 0 only when a tar
 processor has a free context, its store has a credit, and dispatch is neither held nor disabled. For
 beat 1 it is high while beat 1 of the current header is due. The target is the next processor after
 the last one in the dealing order 0, 4, 8, 12, 1, 5, 9, 13, 2, 6, 10, 14, 3, 7, 11, 15, among
-processors with a free context whose store has a credit. Busy processors are masked as in the
-output-busy lines of iRGRR/PM (*iRGRR/PM: a new high-speed crossbar packet scheduling scheme*,
-section 3). While every processor has a free context, the order gives each store one header every 8
-cycles at full rate, so its three write-buffer credits cover a credit loop of up to 24 cycles
-(`Write-buffer depth`_).
+processors with a free context whose store has a credit. After reset the search starts at
+processor 0. Busy processors are masked as in the output-busy lines of iRGRR/PM (*iRGRR/PM: a new
+high-speed crossbar packet scheduling scheme*, section 3). While every processor has a free
+context, the order gives each store one header every 8 cycles at full rate, so its three
+write-buffer credits cover a credit loop of up to 24 cycles (`Write-buffer depth`_).
 
 The beat-0 accept is registered in the take register (``take_q``) together with the target's
 position, processor and context. The allocation map, the credit counts and the round-robin
@@ -272,7 +276,7 @@ every cycle. The append registers load from these registers and from the header 
 target, and ``app_valid`` follows the append's take register. The append then crosses the block
 in a cycle of its own into a register at the tracker's inputs (in ``torgau_rob``, on
 ``u_east_reset``), so it reaches the tracker three cycles after beat 0 is accepted. This is safe
-because the completion of that header comes at least three cycles later (see `Order tracker loop
+because the completion of that header comes at least four cycles later (see `Order tracker loop
 and hazards`_).
 
 Context store
@@ -600,9 +604,9 @@ Hazards and how each is handled:
   queue looks the bit up in A+1, and a completion in A+1 hits the marker set at the end of A. In
   this design the race can't happen, but the tracker handles it. With beat 0 accepted in cycle t,
   the append reaches the tracker in t+3. Beat 0 is on ``dsp_in`` of the near store in t+1, beat 1
-  issues to the SRAMs in t+3 at the earliest, and the start is valid in t+5. Even a done in the
-  cycle of its start is in the completion lane register at the end of t+5 and reaches the tracker
-  in t+6, three cycles after the append.
+  issues to the SRAMs in t+4 at the earliest, and the start is valid in t+6. Even a done in the
+  cycle of its start is in the completion lane register at the end of t+6 and reaches the tracker
+  in t+7, four cycles after the append.
 * **Append to a queue whose only header is being granted.** In G the append links the old tail and
   the head advance takes the link from a link note (below). In G+1 the head advance sees the self
   link and takes the appended slot as the new head at once. In G+2 the queue is already empty and

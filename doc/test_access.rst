@@ -530,13 +530,14 @@ BIST from the TAP and AXI at the same time
   and one in the done cycle gave two.
 
 BIST started during traffic
-  The start raises busy and holds dispatch at once. The parser port closes after the header in
-  progress, and after the guard the controller waits until the dispatcher is idle, which needs
-  every processor to finish its contexts and egress to take every header. Processor requests
-  and dones go on normally during that drain. Only then do the engines take the macros through
-  their BIST muxes. Done releases the hold and dispatch resumes. The macros lose their contents,
-  but no header does. A blocked egress, or a processor that never finishes, holds the run in its
-  drain until a core reset, which clears the controller and the engines.
+  The start raises busy and holds dispatch, and the last beat 0 that can still be taken after a
+  start from AXI is given in the *Torgau-ROB interface* (section Handshakes, Parser). The parser
+  port closes after the header in progress, and after the guard the controller waits until the
+  dispatcher is idle, which needs every processor to finish its contexts and egress to take every
+  header. Processor requests and dones go on normally during that drain. Only then do the engines
+  take the macros through their BIST muxes. Done releases the hold and dispatch resumes. The macros
+  lose their contents, but no header does. A blocked egress, or a processor that never finishes,
+  holds the run in its drain until a core reset, which clears the controller and the engines.
 
   In simulation, with the parser at full rate and processors finishing each context 20 to 170
   cycles after its start, a start from AXI with 76 headers in the block kept busy high for 1,444

@@ -272,10 +272,6 @@ foreach bterm [$block getBTerms] {
         set wanted [expr {$processor < 8 ? "north" : "south"}]
       }
       egr_*   { set wanted east }
-      scan_in* - scan_out* {
-        regexp {\[(\d+)\]$} $name -> index
-        set wanted [expr {$index >= 66 ? "east" : "west"}]
-      }
       default { set wanted west }
     }
   }

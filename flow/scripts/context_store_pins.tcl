@@ -72,12 +72,20 @@ foreach base {cmp_valid cmp_context cmp_queue read_hold dsp_credit} {
   lappend lanes {*}[bus_bits $base]
 }
 set control {}
-foreach base {core_rst_n test_mode store_id ret_east bist_start bist_done bist_fail scan_en scan_in scan_out} {
+foreach base {core_rst_n test_mode store_id ret_east bist_start bist_done bist_fail} {
   lappend control {*}[bus_bits $base]
 }
 place_edge_pins $requests top [expr {$width / 2 + 1}] [expr {$width / 2 + 4}] {M5}
 place_edge_pins $lanes top [expr {$width / 2 + 8}] [expr {$width - 20}] {M5}
 place_edge_pins $control top 20 [expr {$width / 2 - 4}] {M5}
+
+# Scan ports take the west end of the edge, the end nearest the top's scan ports on the west edge
+# in every placement of the partition, because the top routes each of the 32 chain ends from there.
+set scan {}
+foreach base {scan_en scan_in scan_out} {
+  lappend scan {*}[bus_bits $base]
+}
+place_edge_pins $scan top 3 17 {M5}
 
 # Every port must have a place by now.
 foreach bterm [$block getBTerms] {

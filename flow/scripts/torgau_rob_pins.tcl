@@ -37,9 +37,10 @@ puts "Processor pins: $placed placed across from their partition pins"
 
 # WEST EDGE
 # Parser beside the dispatcher between the two partition rows' dispatch inputs, AXI and TAP
-# below, scan above, clocks and resets in between. The west band holds two chains' worth of the
-# top's flops, so two of its chains have their ports here, next to the channel between the
-# partition rows. The partitions' scan ports follow.
+# below, clocks and resets level with the channel between the partition rows, and scan just above
+# them. Every chain end that the top routes leaves through that channel, the partitions' scan pins
+# stand at the west end of their inner edges, and the top's own chains cross to the east band
+# along it.
 set parser {}
 foreach base {prs_valid prs_ready prs_last prs_source prs_length prs_meta prs_data} {
   lappend parser {*}[bus_bits $base]
@@ -56,13 +57,13 @@ foreach base {core_rst_n axi_rst_n core_clk axi_clk} {
 }
 set scan_inputs [bus_bits scan_in]
 set scan_outputs [bus_bits scan_out]
-set scan [concat [lrange $scan_inputs 64 65] [lrange $scan_outputs 64 65] [bus_bits scan_en] \
-  [lrange $scan_inputs 0 63] [lrange $scan_outputs 0 63]]
+set scan [concat [lrange $scan_inputs 32 63] [lrange $scan_outputs 32 63] [bus_bits scan_en] \
+  [lrange $scan_inputs 0 31] [lrange $scan_outputs 0 31] [lrange $scan_inputs 64 79] [lrange $scan_outputs 64 79]]
 set middle [expr {$die_height / 2}]
 place_edge_pins $control left 8 80 {M4 M6}
 place_edge_pins $parser left 95 [expr {$middle - 8}] {M4 M6}
 place_edge_pins $clocks left [expr {$middle - 4}] [expr {$middle + 4}] {M4}
-place_edge_pins $scan left [expr {$middle + 20}] [expr {$die_height - 8}] {M4 M6}
+place_edge_pins $scan left [expr {$middle + 6}] [expr {$middle + 40}] {M4 M6}
 
 # EAST EDGE
 # Egress leaves below the keep-out, level with the staging SRAMs.
@@ -71,12 +72,6 @@ foreach base {egr_valid egr_ready egr_last egr_source egr_length egr_meta egr_da
   lappend egress {*}[bus_bits $base]
 }
 place_edge_pins $egress right 40 [expr {$keepout_y - 20}] {M4 M6}
-
-# The other fourteen chains of the top's own flops lie in the east band. With their ports on the
-# west edge each ran 550 um there and back, 5.21 um a connection in all (placement 7), so their
-# ports stand on the east edge below the staging column.
-set east_scan [concat [lrange $scan_inputs 66 79] [lrange $scan_outputs 66 79]]
-place_edge_pins $east_scan right 4 34 {M4 M6}
 
 foreach bterm [$block getBTerms] {
   if {![llength [$bterm getBPins]]} {
