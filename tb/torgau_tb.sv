@@ -245,6 +245,7 @@ module torgau_tb;
   int             core_reset_edges;
   int             axi_reset_edges;
   int             power_on_edges;
+  int             reset_status_reads;     // STATUS reads made while core_rst_n was low
 
   // Falling-edge requests for writes that go with their done
   bit             late_hook;
@@ -811,6 +812,46 @@ module torgau_tb;
     u_axi.expect_read(REG_BIST_FAIL1, 32'h0, 32'hFF);
   endtask
 
+  // STATUS IN A CORE RESET
+  // core_rst_n leaves the AXI slave running, so every read is answered with the core's reset
+  // values: IDLE set and no BIST result.
+  task automatic axi_check_reset_status(string where, longint fell);
+    bit [31:0] status;
+    int        into;
+    into = int'(cycle - fell);
+    axi_read_value(REG_STATUS, status);
+    reset_status_reads++;
+    if (status != 32'h8)
+      board.error($sformatf("%s core reset: STATUS %h %0d cycles in, expected 00000008", where, status, into));
+  endtask
+
+  // Reads stop starting 24 cycles before the release, because a response can be held back for
+  // several cycles. The read at release still finds nothing allocated, since prs_ready stays low
+  // for at least 6 cycles after it.
+  task automatic axi_status_through_reset(string where, longint fell, int cycles);
+    bit [31:0] status;
+    while (cycle - fell < cycles - 24)
+      axi_check_reset_status(where, fell);
+
+    wait (core_rst_n);
+    axi_read_value(REG_STATUS, status);
+    if (status != 32'h8)
+      board.error($sformatf("%s core reset: STATUS %h in the first read after release, expected 00000008", where,
+                            status));
+  endtask
+
+  task automatic axi_expect_idle(string where);
+    bit [31:0] status;
+    int        waited;
+    waited = 0;
+    do begin
+      axi_read_value(REG_STATUS, status);
+      waited++;
+    end while (!status[3] && waited < 20);
+    if (status != 32'h8)
+      board.error($sformatf("%s: STATUS %h with every header gone, expected 00000008", where, status));
+  endtask
+
   // Longest time from beat 0 to the start of a header taken at or after first_cycle.
   function automatic int start_delay_max(longint first_cycle);
     int worst;
@@ -1273,8 +1314,11 @@ module torgau_tb;
 
   // RESETS
   task automatic test_resets();
-    int taken_before;
-    int left_before;
+    int        taken_before;
+    int        left_before;
+    int        waited;
+    longint    reset_fell;
+    bit [31:0] status;
 
     agents_policy(4, 2, 2, 40, 90);
     parser_rate = 90;
@@ -1343,11 +1387,23 @@ module torgau_tb;
     fork
       core_reset(120);
       begin
-        wait_cycles(12);
+        @(negedge core_rst_n);
+        reset_fell = cycle;
+        axi_check_reset_status("mid-traffic", reset_fell);
         u_axi.expect_read(REG_ID, ID_VALUE);
         u_axi.expect_read(REG_HEADERS_IN, 32'h0);
         u_axi.expect_read(REG_HEADERS_OUT, 32'h0);
         u_axi.expect_read(REG_SCRATCH, 32'hCAFE_0001);
+        axi_status_through_reset("mid-traffic", reset_fell, 120);
+
+        // IDLE follows the dispatcher again once traffic returns
+        waited = 0;
+        do begin
+          axi_read_value(REG_STATUS, status);
+          waited++;
+        end while (status[3] && waited < 40);
+        if (status[3])
+          board.error("core reset: STATUS.IDLE stayed high with traffic back after the release");
       end
       tap_check_bypass("across a core reset");
     join
@@ -1358,6 +1414,19 @@ module torgau_tb;
     end_traffic(6000, "resets");
     u_axi.expect_read(REG_HEADERS_IN, bench_headers_in);
     u_axi.expect_read(REG_HEADERS_OUT, egress_headers);
+    axi_expect_idle("resets");
+
+    // Core reset with the block idle
+    fork
+      core_reset(120);
+      begin
+        @(negedge core_rst_n);
+        axi_status_through_reset("idle", cycle, 120);
+      end
+    join
+    $display("resets: %0d STATUS reads during core resets", reset_status_reads);
+    end_traffic(2000, "resets after the idle core reset");
+    axi_expect_idle("resets after the idle core reset");
   endtask
 
   // BACKPRESSURE

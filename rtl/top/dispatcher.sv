@@ -429,7 +429,7 @@ module dispatcher
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      idle_q <= 1'b0;
+      idle_q <= 1'b1;
     end else begin
       idle_q <= ~any_allocated & ~second_due & ~second_due_next;
     end
