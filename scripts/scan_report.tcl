@@ -249,6 +249,49 @@ proc routed_wire {net driver load} {
   return [list miss "wire of net [$net getName] is open between [pin_name $driver] and [pin_name $load]"]
 }
 
+# One end of a partition chain routed at this level: the single scan sink of a net, with the
+# straight line between the two pins and the routed wire summed over the buffered hops. Returns
+# {sink straight routed}, routed empty where the wire is missing, or an empty list after a fault.
+proc chain_end {name net driver} {
+  global wire_mode
+  set next {}
+  foreach sink [sinks $net $driver] {
+    lassign $sink kind object pin
+    if {$kind eq "PORT"} {
+      set scan [string match scan_out* $pin]
+    } else {
+      set master [$object getMaster]
+      set scan [expr {($pin eq "SI" && [string match SDFH* [$master getName]]) ||
+                      ($pin eq "D" && [string match DLL* [$master getName]]) ||
+                      ([$master isBlock] && [string match scan_in* $pin])}]
+    }
+    if {$scan} {
+      lappend next $sink
+    }
+  }
+  if {[llength $next] != 1} {
+    fail "$name [expr {[llength $next] ? "forks to [llength $next] scan sinks" : "reaches no scan sink"}]"
+    return {}
+  }
+
+  set sink [lindex $next 0]
+  set hops [lindex $sink 4]
+  set straight [distance [center $driver] [center [lindex $hops end 2]]]
+  set routed 0
+  foreach hop $hops {
+    lassign [routed_wire {*}$hop] status value
+    if {$status ne "ok"} {
+      set routed ""
+      if {$wire_mode eq "routed"} {
+        fail "$name: $value"
+      }
+      break
+    }
+    incr routed $value
+  }
+  return [list $sink $straight $routed]
+}
+
 # Clock port behind a clock pin, through buffers, inverters and clock gates
 proc clock_root {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -286,9 +329,12 @@ if {$wire_mode ni {straight routed}} {
 
 # TRACE
 # Each free scan input is followed from pin to pin to a scan output. Scan inputs that feed a
-# partition belong to that partition's own chains.
+# partition belong to that partition's own chains, and only the two connections that this level
+# routes for such a chain are measured, from scan_in[i] to the partition and from the partition to
+# scan_out[i].
 set chains {}
 set passed_through 0
+set chain_ends {}
 foreach bterm [lsort -dictionary [lmap port [$block getBTerms] {$port getName}]] {
   if {![regexp {^scan_in\[(\d+)\]$} $bterm -> index]} {
     continue
@@ -306,6 +352,47 @@ foreach bterm [lsort -dictionary [lmap port [$block getBTerms] {$port getName}]]
   }
   if {$into_block} {
     incr passed_through
+
+    # Partition scan input
+    set end [chain_end $bterm $net [$block findBTerm $bterm]]
+    if {![llength $end]} {
+      continue
+    }
+    lassign $end sink straight routed
+    lassign $sink kind object pin
+    if {$kind ne "INST" || ![[$object getMaster] isBlock] || ![regexp {^scan_in\[(\d+)\]$} $pin -> partition_index]} {
+      fail "$bterm reaches [pin_name [lindex $sink 4 end 2]], not a partition scan input"
+      continue
+    }
+    lappend chain_ends [list $straight $routed]
+
+    # Partition scan output
+    set driver [$object findITerm "scan_out\[$partition_index\]"]
+    set name "[$object getName]/scan_out\[$partition_index\]"
+    if {$driver eq "NULL" || [$driver getNet] eq "NULL"} {
+      fail "$name has no net"
+      continue
+    }
+    set end [chain_end $name [$driver getNet] $driver]
+    if {![llength $end]} {
+      continue
+    }
+    lassign $end sink straight routed
+    lassign $sink kind object pin
+    if {$kind ne "PORT" || $pin ne "scan_out\[$index\]"} {
+      fail "$name reaches [pin_name [lindex $sink 4 end 2]], not scan_out\[$index\]"
+      continue
+    }
+    set drivers 0
+    foreach iterm [[$object getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr drivers
+      }
+    }
+    if {$drivers != 1} {
+      fail "$pin has $drivers drivers"
+    }
+    lappend chain_ends [list $straight $routed]
     continue
   }
 
@@ -501,6 +588,36 @@ if {$chained != $scan_flops} {
   fail "[expr {$scan_flops - $chained}] of $scan_flops scan flops are on no chain"
 }
 puts "$passed_through scan inputs feed partition chains"
+
+# Partition chain ends
+# Their connections count with this level's own in the averages below, because this level routes
+# them.
+if {[llength $chain_ends]} {
+  set end_wire 0
+  set end_routed 0
+  set end_measured 0
+  foreach connection $chain_ends {
+    lassign $connection straight routed
+    incr end_wire $straight
+    if {$routed ne ""} {
+      incr end_routed $routed
+      incr end_measured
+    }
+  }
+  if {$end_measured} {
+    set routed_note [format "%.1f um routed, %.2f um a connection over %d" [ord::dbu_to_microns $end_routed] \
+      [expr {[ord::dbu_to_microns $end_routed] / $end_measured}] $end_measured]
+  } else {
+    set routed_note "no routed wire"
+  }
+  puts [format "partition chain ends: %d connections, %.1f um straight-line, %.2f um a connection, %s" [llength $chain_ends] \
+    [ord::dbu_to_microns $end_wire] [expr {[ord::dbu_to_microns $end_wire] / [llength $chain_ends]}] $routed_note]
+  incr total_wire $end_wire
+  incr connections [llength $chain_ends]
+  incr total_routed $end_routed
+  incr routed_connections $end_measured
+}
+
 if {[dict size $chains] != $wanted_chains} {
   fail "[dict size $chains] chains traced, not $wanted_chains"
 }
@@ -515,8 +632,9 @@ if {[llength $lengths]} {
   } else {
     set routed_note "no routed wire"
   }
-  puts [format "scan_report %s: %d chains, %d to %d flops, spread %.2f%%, %.2f um a connection straight-line over %d, %s, %d lockup latches" \
-    $design [dict size $chains] $shortest $longest $spread $average $connections $routed_note $latches]
+  set ends_note [expr {[llength $chain_ends] ? " ([llength $chain_ends] at partition chain ends)" : ""}]
+  puts [format "scan_report %s: %d chains, %d to %d flops, spread %.2f%%, %.2f um a connection straight-line over %d%s, %s, %d lockup latches" \
+    $design [dict size $chains] $shortest $longest $spread $average $connections $ends_note $routed_note $latches]
   if {$spread > 2.0} {
     fail [format "chain lengths spread %.2f%%, more than 2%%" $spread]
   }
