@@ -354,6 +354,15 @@ estimates. Hold, overflow and DRC are given only where the stage computes them.
      - 1,024 (trial 10 at 0.25), 1,640 and 2,602 (variants), after 5 iterations
      -
      - not used, trial 10's floorplan kept
+   * - :doc:`context_store_route_13`, detailed route and final
+     - trial 10's floorplan, scan pins at the west end of the inner edge, detailed route capped
+       after iteration 2, whole sign-off run (recorded)
+     - -70.1 (sign-off, ``func``, SS)
+     -
+     - -6.2 (sign-off, FF)
+     - 0
+     - 8,017 router violations, 1,221 shorts in the routing check, 10 DRC rules, 467 LVS shorts
+     - utilization 54.7%, IR drop 0.54% at 69.7 mW
    * - :doc:`torgau_rob_route_2`, tree
      - clock tree with hold repair only, global route stopped in pin access
      - -485.5
@@ -490,3 +499,12 @@ estimates. Hold, overflow and DRC are given only where the stage computes them.
      - 0
      - 7,329 router violations, 1,045 shorts in the routing check, 12 DRC rules, 517 LVS shorts
      - SLVT 6.1%, hold buffers 9.3% of cell area, IR drop 15.0% at 373.9 mW with the partitions, port skew 237.7 ps
+   * - :doc:`torgau_rob_route_8`, global route
+     - every scan port on the west edge, stopped in the incremental global route after 4 hours 20
+       minutes
+     -
+     -
+     -
+     - 14,896 after 20 iterations (1,558 after 5)
+     -
+     - scan wire 8.21 um a connection straight-line with the partitions' chain ends

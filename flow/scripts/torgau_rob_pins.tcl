@@ -37,10 +37,11 @@ puts "Processor pins: $placed placed across from their partition pins"
 
 # WEST EDGE
 # Parser beside the dispatcher between the two partition rows' dispatch inputs, AXI and TAP
-# below, clocks and resets level with the channel between the partition rows, and scan just above
-# them. Every chain end that the top routes leaves through that channel, the partitions' scan pins
-# stand at the west end of their inner edges, and the top's own chains cross to the east band
-# along it.
+# below, clocks and resets level with the channel between the partition rows, and the partitions'
+# scan ports just above them, since their chain ends stand at the west end of the partitions'
+# inner edges. The top's own chains have their ports at the south corner, below AXI, and fourteen
+# of them cross to the east band along the strip under the south partitions. Along the channel
+# they overflowed global routing beside the crossing of the two channels.
 set parser {}
 foreach base {prs_valid prs_ready prs_last prs_source prs_length prs_meta prs_data} {
   lappend parser {*}[bus_bits $base]
@@ -58,12 +59,14 @@ foreach base {core_rst_n axi_rst_n core_clk axi_clk} {
 set scan_inputs [bus_bits scan_in]
 set scan_outputs [bus_bits scan_out]
 set scan [concat [lrange $scan_inputs 32 63] [lrange $scan_outputs 32 63] [bus_bits scan_en] \
-  [lrange $scan_inputs 0 31] [lrange $scan_outputs 0 31] [lrange $scan_inputs 64 79] [lrange $scan_outputs 64 79]]
+  [lrange $scan_inputs 0 31] [lrange $scan_outputs 0 31]]
+set top_scan [concat [lrange $scan_inputs 64 79] [lrange $scan_outputs 64 79]]
 set middle [expr {$die_height / 2}]
 place_edge_pins $control left 8 80 {M4 M6}
 place_edge_pins $parser left 95 [expr {$middle - 8}] {M4 M6}
 place_edge_pins $clocks left [expr {$middle - 4}] [expr {$middle + 4}] {M4}
-place_edge_pins $scan left [expr {$middle + 6}] [expr {$middle + 40}] {M4 M6}
+place_edge_pins $scan left [expr {$middle + 6}] [expr {$middle + 32}] {M4 M6}
+place_edge_pins $top_scan left 1.5 7 {M4 M6}
 
 # EAST EDGE
 # Egress leaves below the keep-out, level with the staging SRAMs.
