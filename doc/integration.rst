@@ -61,37 +61,37 @@ bus order. Positions are the pin centres, measured along the edge from the south
    * - west
      - ``scan_in[63:32]``
      - M4, M6
-     - y 176.0 to 182.5
+     - y 176.0 to 182.2
      - 32
    * - west
      - ``scan_out[63:32]``
      - M4, M6
-     - y 182.7 to 189.3
+     - y 182.4 to 188.7
      - 32
    * - west
      - ``scan_en``
      - M4
-     - y 189.5
+     - y 188.9
      - 1
    * - west
      - ``scan_in[31:0]``
      - M4, M6
-     - y 189.7 to 196.2
+     - y 189.1 to 195.3
      - 32
    * - west
      - ``scan_out[31:0]``
      - M4, M6
-     - y 196.5 to 203.0
+     - y 195.5 to 201.8
      - 32
    * - west
      - ``scan_in[79:64]``
      - M4, M6
-     - y 203.2 to 206.4
+     - y 1.5 to 4.1
      - 16
    * - west
      - ``scan_out[79:64]``
      - M4, M6
-     - y 206.6 to 209.8
+     - y 4.2 to 6.8
      - 16
    * - north
      - processors 0 to 7 (``proc_*``)
@@ -109,9 +109,10 @@ bus order. Positions are the pin centres, measured along the edge from the south
      - y 40.0 to 251.6
      - 567
 
-The 161 scan ports form one group from 6 to 40 um above the middle of the west edge
-(y 169.965 um), just above the clock and reset pins. From the bottom it holds the south
-partitions' chains, ``scan_en``, the north partitions' chains and the top's own chains. That is
+The partitions' 128 scan ports and ``scan_en`` form one group from 6 to 32 um above the middle
+of the west edge (y 169.965 um), just above the clock and reset pins. From the bottom it holds the
+south partitions' chains, ``scan_en`` and the north partitions' chains. The top's own chains have
+their 32 ports at the south corner of the west edge, below AXI. That is
 10,002 signal pins, with ``VDD`` and ``VSS`` 10,004 ports in all. Each processor has 537 pins,
 placed straight across from the partition pins that they feed, so the processors of one
 partition sit side by side over its width:

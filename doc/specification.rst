@@ -182,10 +182,12 @@ after the partition pins, which lines the partitions' registers up with the top'
    * - east
      - egress
 
-The scan ports form one group on the west edge, from 6 to 40 um above its middle, just above the
-clock and reset pins and level with the channel between the partition rows. The top's own chains
-have their ports there with every other scan port, and fourteen of them cross to the east band
-along that channel. The reset synchronizers of the core and the east band are fixed before placement
+The partitions' scan ports and ``scan_en`` form one group on the west edge, from 6 to 32 um above
+its middle, just above the clock and reset pins and level with the channel between the partition
+rows, where the partitions' chain ends stand. The top's own chains have their ports at the south
+corner of the west edge (y 1.5 to 7 um), and fourteen of them cross to the east band along the
+strip under the south partitions, because along the channel they overflowed global routing
+beside the crossing of the two channels. The reset synchronizers of the core and the east band are fixed before placement
 beside the parser pins and the egress logic, because the raw reset, which also reaches the
 partitions, pulled them into the channels.
 

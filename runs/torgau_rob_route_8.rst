@@ -61,4 +61,5 @@ Routing trial 9 moves the top's own chain ports to the south corner of the west 
 keeps the partitions' chain ends level with the channel. It was started from synthesis on the
 same RTL and had not reached global routing when this record was written.
 Its placement check passes, and its stitch reads 5.59 um a connection over the top's own chains
-(2.98 um between flops), against 5.26 um here.
+(2.98 um between flops), against 5.26 um here. ``scripts/scan_report.tcl`` on its placed database
+reads 8.52 um a connection straight-line with the partition chain ends (178.23 um each).
