@@ -43,7 +43,7 @@ carry router violations into sign-off. Timing uses typical-only SRAM views and i
 | Partition utilization | 52% | 54.7% routed, floorplan check passes | partition 13 |
 | Top channels | at most 12 um | 11.982 and 12.0 um | top 5, floorplan check |
 | Scan chains | 16 a level, lengths within 2% | partition 0.19%, top 0.22% | partition 13, top 8 |
-| Scan wire | under 5 um a connection, routed | partition 3.55 um straight-line at placement. Top **8.21 um** straight-line at placement with the 128 partition chain ends that it routes (5.26 um without them), not routed, missed | partition 13, top 8 |
+| Scan wire | under 5 um a connection, routed | partition 3.55 um straight-line at placement. Top **8.21 um** (trial 8) and **8.52 um** (trial 9) straight-line at placement with the 128 partition chain ends that it routes (5.26 and 5.59 um without them), not routed, missed | partition 13, top 8 and 9 |
 | Setup and hold, every mode, SS and FF | closed | partition setup -70.1 ps, hold -6.2 ps at FF. Top setup -235.9 ps in `func`, `shift` and `capture` met (+721.8 ps at SS with the raw resets timed on the test clocks), hold -84.9 ps at FF. Flat -356.6 and -84.9 ps before the test-clock reset constraints | partition 13, top 7 (`--only slack` at 3034514), `make flat-timing` on partition 10 and top 7 |
 | Clock slew, port skew | 60 ps at TT, 55.6 ps on `core_clk` | partition 192.4 ps on 4 pins, skew 66.4 ps. Top 116.9 ps on 15 pins, skew 237.7 ps | partition 13, top 7 |
 | SLVT share | at most 35% of cells | partition 9.3%, top 6.1% | partition 10, top 7 |
