@@ -31,7 +31,8 @@ Sign-off
 
 ``signoff run signoff/context_store.toml`` (whole run, 31 minutes) ends in SIGNOFF FAIL, whose only
 failure outside the pending list is the record (the figures of trial 10 were still in
-``runs/signoff.csv``); the run was then repeated with ``--record``.
+``runs/signoff.csv``). Run again with ``--record``, it ends in SIGNOFF OPEN with 22 checks passing,
+and every failure on the pending list.
 
 .. list-table::
    :header-rows: 1

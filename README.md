@@ -26,8 +26,8 @@ column names the trial. Partition trial 13 and top trial 8 are built at commit 6
 resets the dispatcher's idle register to 1 (STATUS reads 0x00000008 during a core reset) and puts
 every scan port on the west edge. Top trial 8 stopped in global routing, so the top's routed
 figures are still those of trial 7 (RTL of commit 184eda8, before both changes), recorded at commit
-8b6e753 at 373.9 mW with the partitions' power. The partition's whole sign-off run of trial 13 is
-recorded in [runs/signoff.csv](runs/signoff.csv). Detailed routing was capped, so both layouts
+8b6e753 at 373.9 mW with the partitions' power. The partition's whole sign-off run of trial 13 ends in
+SIGNOFF OPEN and is recorded in [runs/signoff.csv](runs/signoff.csv). Detailed routing was capped, so both layouts
 carry router violations into sign-off. Timing uses typical-only SRAM views and is an estimate.
 
 | Target | Limit | Measured | Run |
