@@ -508,3 +508,12 @@ estimates. Hold, overflow and DRC are given only where the stage computes them.
      - 14,896 after 20 iterations (1,558 after 5)
      -
      - scan wire 8.21 um a connection straight-line with the partitions' chain ends
+   * - :doc:`torgau_rob_route_8`, trial 9, global route
+     - the top's own chain ports at the south corner of the west edge, global route and its hold
+       repair
+     -
+     -
+     - +11.8 (repair margin 15)
+     - 0 after 3 extra iterations
+     -
+     - scan wire 8.52 um a connection straight-line with the partitions' chain ends, 886 hold buffers

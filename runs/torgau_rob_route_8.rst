@@ -58,8 +58,14 @@ Next
 
 Routing trial 9 moves the top's own chain ports to the south corner of the west edge (y 1.5 to
 7 um, below AXI), so that their crossings run along the strip under the south partitions, and
-keeps the partitions' chain ends level with the channel. It was started from synthesis on the
-same RTL and had not reached global routing when this record was written.
+keeps the partitions' chain ends level with the channel. It was built from synthesis on the same
+RTL (seven threads, ``FLOW_WORK`` apart, commit e2b4b36's pins). Its global route converged after
+three extra iterations, as trial 7's did::
+
+    Total         10481459       1742042           16.62%             0 /  0 /  0
+
+and the hold repair after it ended at +11.8 ps against the 15 ps margin with 886 buffers. Trial 9
+was not routed in detail in this session.
 Its placement check passes, and its stitch reads 5.59 um a connection over the top's own chains
 (2.98 um between flops), against 5.26 um here. ``scripts/scan_report.tcl`` on its placed database
 reads 8.52 um a connection straight-line with the partition chain ends (178.23 um each).

@@ -48,7 +48,7 @@ carry router violations into sign-off. Timing uses typical-only SRAM views and i
 | Clock slew, port skew | 60 ps at TT, 55.6 ps on `core_clk` | partition 192.4 ps on 4 pins, skew 66.4 ps. Top 116.9 ps on 15 pins, skew 237.7 ps | partition 13, top 7 |
 | SLVT share | at most 35% of cells | partition 9.3%, top 6.1% | partition 10, top 7 |
 | Hold buffers | under 10% of cell area | partition 7.6%, top 9.3% | partition 10, top 7 |
-| Global routing | no overflow | partition 0. Top 0 in trial 7, 14,896 in trial 8 | partition 13, top 7 and 8 |
+| Global routing | no overflow | partition 0. Top 0 in trials 7 and 9, 14,896 in trial 8 | partition 13, top 7, 8 and 9 |
 | Static IR drop | 3% at 1.25 times workload power (shares 0.8% and 1.6%) | partition 0.54% at 69.7 mW, top 15.0% on VDD at 373.9 mW | partition 13, top 7 |
 | DRC, LVS | clean | partition 8,017 router violations, 10 DRC rules in the windows checked, 467 LVS shorts. Top 7,329 router violations, 12 DRC rules in 442 of 2,210 windows, 517 LVS shorts, no open | partition 13, top 7 |
 
@@ -71,7 +71,7 @@ Open, each with its figure in [signoff/pending](signoff/pending) and its cause i
 - The top has no routed layout of the current RTL and pins. In trial 8 global routing overflowed
   14,896 times where the top's own fourteen east-band chains crossed from the west edge along the
   channel between the partition rows. Trial 9, with those chains' ports at the south corner of the
-  west edge, was started and not judged.
+  west edge, global-routed without overflow and was not routed in detail.
 - The top's scan wire misses 5 um (8.21 um a connection at placement). Every scan port is on the
   west edge, and the chain ends of the east partitions and the crossings of the top's chains to the
   east band alone take about 4 um a connection, so no chain order in this floorplan meets it. Two
