@@ -446,6 +446,26 @@ foreach index $free_inputs {
   lappend lengths $flop_total
 }
 close $chain_stream
+
+# PORT BUFFERS
+# The flow buffers the ports before the chains reach them, and the stitch removes the buffers
+# behind the ties, so every chain's ports get a buffer of their own beside the pin. The stitch
+# changed the netlist under the placement's parasitics, which are estimated again first.
+estimate_parasitics -placement
+set port_buffers 0
+foreach index $free_inputs {
+  foreach port [list scan_in\[$index\] scan_out\[$index\]] {
+    set bterm [$block findBTerm $port]
+    set nets [get_nets [[$bterm getNet] getName]]
+    if {[llength $nets] != 1} {
+      error "$port: its net is not found once"
+    }
+    set center [scan_center $bterm]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $nets -buffer_name scan_port_buffer_ \
+      -location [list [ord::dbu_to_microns [lindex $center 0]] [ord::dbu_to_microns [lindex $center 1]]]
+    incr port_buffers
+  }
+}
 global_connect
 
 # REPORT
@@ -456,6 +476,7 @@ set average [ord::dbu_to_microns [expr {$total_wire / $connections}]]
 set flop_average [ord::dbu_to_microns [expr {$flop_wire / $flop_connections}]]
 puts "Scan stitch: [llength $lengths] chains of $shortest to $longest flops (spread [format %.2f $spread]%), $latches lockup latches"
 puts [format "Scan stitch: %.2f um a connection over %d connections, %.2f um between flops" $average $connections $flop_average]
+puts "Scan stitch: $port_buffers scan port buffers"
 puts "Scan stitch: chains written to $chain_file"
 # The wire target is judged on routed wire, so a miss here is reported and the flow goes on.
 if {$average >= 5.0} {
