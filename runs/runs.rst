@@ -508,12 +508,30 @@ estimates. Hold, overflow and DRC are given only where the stage computes them.
      - 14,896 after 20 iterations (1,558 after 5)
      -
      - scan wire 8.21 um a connection straight-line with the partitions' chain ends
-   * - :doc:`torgau_rob_route_8`, trial 9, global route
-     - the top's own chain ports at the south corner of the west edge, global route and its hold
-       repair
+   * - :doc:`torgau_rob_route_9`, tree
+     - the top's own chain ports at the south corner of the west edge, partition trial 13's routed
+       views, hold repair only
+     - -435.7
+     - -108,695.7
+     - met (15 ps margin)
+     -
+     -
+     - 2,603 hold buffers, scan wire 8.52 um a connection straight-line with the partitions' chain
+       ends
+   * - :doc:`torgau_rob_route_9`, global route
+     - global route, hold repair on it
      -
      -
      - +11.8 (repair margin 15)
      - 0 after 3 extra iterations
      -
-     - scan wire 8.52 um a connection straight-line with the partitions' chain ends, 886 hold buffers
+     - 886 hold buffers more
+   * - :doc:`torgau_rob_route_9`, detailed route and final
+     - detailed route capped after iteration 1, fill, GDS, whole sign-off run (recorded)
+     - -518.5 (sign-off, ``func``, SS)
+     - -229,800 (sign-off, ``func``, SS)
+     - -77.6 (sign-off, FF)
+     - 0
+     - 7,207 router violations, 947 shorts in the routing check, 14 DRC rules, 465 LVS shorts
+     - SLVT 5.5%, hold buffers 6.5% of cell area, IR drop 8.51% at 373.7 mW with the partitions,
+       port skew 197.7 ps, scan wire 8.92 um routed with the partitions' chain ends

@@ -65,7 +65,7 @@ three extra iterations, as trial 7's did::
     Total         10481459       1742042           16.62%             0 /  0 /  0
 
 and the hold repair after it ended at +11.8 ps against the 15 ps margin with 886 buffers. Trial 9
-was not routed in detail in this session.
+was routed in detail and taken through the whole sign-off run in :doc:`torgau_rob_route_9`.
 Its placement check passes, and its stitch reads 5.59 um a connection over the top's own chains
 (2.98 um between flops), against 5.26 um here. ``scripts/scan_report.tcl`` on its placed database
 reads 8.52 um a connection straight-line with the partition chain ends (178.23 um each).
