@@ -9,11 +9,12 @@ and the egress output. The protocol at the ports is given in *Torgau-ROB interfa
 floorplan and clocking in *Torgau-ROB specification*. These notes cover what the chip must
 provide at each edge of the block and what it may expect there.
 
-Figures of the top come from routing trial 7 (RTL at commit 184eda8, sign-off record at commit
-8b6e753), and figures of the partition from routing trial 10 (sign-off record at commit 46bd114).
-Pin, keep-out and supply positions were read from the final database of top routing trial 7, the
-same database that its sign-off record judged, except the scan pins. Neither level is signed off
-yet (see `Open items`_).
+Figures of the top come from routing trial 9 and figures of the partition from routing trial 13,
+both on the RTL of commit 60dcf99 and both judged by a recorded whole sign-off run. Pin, keep-out
+and supply positions were read from the final database of top routing trial 7. Trial 9 places
+its pins with the same script apart from the scan ports, and the ends of every pin group and of
+the processor pins read the same in its final database. The scan pins were read from trial 9.
+Neither level is signed off yet (see `Open items`_).
 
 Outline and layers
 ==================
@@ -198,15 +199,14 @@ synchronizers. The chip must therefore bring ``axi_clk`` to its pin with its ris
 to those of ``core_clk``, and clock the AXI master with ``axi_clk`` itself. The constraints set no
 latency between the two clock pins, so any skew that the chip leaves between them comes out of the
 clock uncertainty (33 ps for setup and 8 ps for hold, on every clock). Inside the block the
-``axi_clk`` tree is balanced to ``core_clk``, with register medians of 757.5 ps and 749.9 ps after
-the tree (top routing trial 7, tree stage, placement parasitics). Every crossing from ``tck`` ends
+``axi_clk`` tree is balanced to ``core_clk``, with register medians of 831.5 ps and 784.3 ps after
+the tree (top routing trial 9, tree stage, placement parasitics). Every crossing from ``tck`` ends
 in a two-flop synchronizer, so ``tck`` needs no relation to the other clocks.
 
 The port budgets below count from the mean clock arrival at the block's registers, not from the
-clock pin. At SS the ``core_clk`` port registers are clocked at a mean of 711.9 ps after the pin
-(top routing trial 7, sign-off), and all registers at a median of 749.9 ps after the tree (tree
-stage, placement parasitics). A neighbour uses its budget as given when its own registers are
-clocked at that point. The arrival at TT and FF has not been recorded.
+clock pin. The ``core_clk`` port registers are clocked at a mean of 766.7 ps after the pin at SS, 627.0 ps
+at TT and 548.5 ps at FF (top routing trial 9, sign-off). A neighbour uses its budget as given
+when its own registers are clocked at that point.
 
 Sign-off times the block with 5% on-chip variation on cells and wires, and with 10% on the
 memories, whose views are typical only.
@@ -346,15 +346,16 @@ reaches. That is 85 bumps, 40 on ``VDD`` and 45 on ``VSS``, and none over the ke
 sign-off's IR analysis takes exactly these points as ideal sources, so the drop in the bumps, the
 package and the chip's own distribution is not in its figures.
 
-Below M9 the top grid has M8 straps 1.6 um wide at 25 um pitch in routing trial 7 (10 um in the flow
-since, see run record *torgau_rob IR drop trace*), M7 straps at 10.8 um, M5 and M6 straps at 5.4 um
+Below M9 the top grid has M8 straps 1.6 um wide at 10 um pitch (routing trial 9; 25 um in trial 7,
+see run record *torgau_rob IR drop trace*), M7 straps at 10.8 um, M5 and M6 straps at 5.4 um
 and rails on M1 and M2. Each partition's supply pins are its M6 straps, which the top's M7 straps
 join.
 
-At the sustained full-rate header workload, the heaviest, the block takes 373.9 mW, of which
-95.1 mW is the top's own and 69.7 mW each partition's (top routing trial 7, third whole sign-off
-run, with the partition's power from its routing trial 10 record). Every SRAM and regfile is
-counted at 4 mW, an estimate. The IR limit applies at 1.25 times this power (467.4 mW).
+At the sustained full-rate header workload, the heaviest, the block takes 373.7 mW, of which
+94.9 mW is the top's own and 69.7 mW each partition's (top routing trial 9, whole sign-off run,
+with the partition's power from its routing trial 13 run). The top's own figure is the total less
+the four partitions'. Every SRAM and regfile is
+counted at 4 mW, an estimate. The IR limit applies at 1.25 times this power (467.1 mW).
 
 Static IR drop
 ==============
@@ -376,34 +377,27 @@ the top's drop at the partition's M6 pins plus the partition's own. Drops are gi
      - Share
      - Result
    * - ``context_store``
-     - routing trial 10, recorded sign-off run (commit 46bd114)
+     - routing trial 13, recorded whole sign-off run
      - 69.7 mW
-     - 0.41% (2.9 mV)
-     - 0.37% (2.6 mV)
+     - 0.54% (3.8 mV)
+     - 0.43% (3.0 mV)
      - 0.8%
      - within its share
    * - ``torgau_rob``
-     - routing trial 7, third whole sign-off run (commit 8b6e753)
-     - 373.9 mW, with the four partitions
-     - 15.0% (105 mV)
-     - 11.2% (78.4 mV)
+     - routing trial 9, recorded whole sign-off run
+     - 373.7 mW, with the four partitions
+     - 8.51% (59.6 mV)
+     - 6.29% (44.1 mV)
      - 1.6%
      - open
-   * - ``torgau_rob``
-     - routing trial 7, first whole sign-off run (commit 46bd114)
-     - 95.1 mW, the partitions' power missing
-     - 13.6%
-     - 10.7%
-     - 1.6%
-     - superseded
 
 The partition's analysis feeds its grid at its own M6 pins, and the top's at the 85 bump points.
 The top's worst drop lies at the four link regfiles along the south edge of the east band (on
-``VDD`` at x 540.5 um, y 18.1 um, on ``VSS`` at the regfile of store 2). The regfiles have had M5
+``VDD`` at x 540.5 um, y 18.1 um, on ``VSS`` at the regfile of link 2). The regfiles have had M5
 straps of their own at 1.8 um pitch since routing trial 6, which did not cure it, and where the
 drop builds up between the bumps and the regfiles has not been found. The sum of the two levels'
 drops at a partition's cells has not been measured. Neither level's IR drop is signed off, and the
-top's is more than nine times its share.
+top's is more than five times its share.
 
 Test mode
 =========
@@ -444,19 +438,19 @@ Full scan with clock gating uses 80 chains, 16 in each partition and 16 at the t
      - west edge
      - 526 to 527
      - one at the end of each
-     - context_store routing trial 10
-   * - 64, 65
-     - top, west band
-     - west edge
-     - 460 to 461
-     - 2 on chain 64 (``axi_clk`` to ``core_clk``), 1 on chain 65
-     - torgau_rob routing trial 7
-   * - 66 to 79
-     - top, east band
-     - west edge
+     - context_store routing trial 13
+   * - 64 to 78
+     - top
+     - west edge, south corner
      - 460 to 461
      - one at the end of each
-     - torgau_rob routing trial 7
+     - torgau_rob routing trial 9
+   * - 79
+     - top, with the ``axi_clk`` registers
+     - west edge, south corner
+     - 461
+     - 2 (``axi_clk`` to ``core_clk``, and at the end)
+     - torgau_rob routing trial 9
 
 The longest chain has 527 flops. Every chain ends in a DLLx1 lockup latch that is transparent
 while its clock is low, so ``scan_out`` changes half a cycle after the last flop's edge. The latch
@@ -466,8 +460,8 @@ what was shifted in. The chain definitions flag those chains (the last field of 
 line) and list every cell in shift order with its clock and position. The reset synchronizers and
 the TAP are not in the chains.
 
-A shift simulation of the two final netlists passes through all 80 chains (top routing trial 7,
-partition routing trial 10).
+A shift simulation of the two final netlists passes through all 80 chains (top routing trial 9,
+partition routing trial 13).
 
 BIST
 ----
@@ -480,7 +474,7 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views of both levels from their final databases (now
-``context_store`` routing trial 10 and ``torgau_rob`` routing trial 7) into
+``context_store`` routing trial 13 and ``torgau_rob`` routing trial 9) into
 ``build/handoff/<level>/``. It fails when a database lacks its GDS, netlist or SPEF, or when one of
 them is older than the database.
 
@@ -533,33 +527,32 @@ Open items
 ==========
 
 Neither level is signed off. Both latest sign-off runs end in SIGNOFF OPEN, and every failure
-stands in the sign-off's pending list with its figure. The top's run (routing trial 7, commit
-8b6e753) passes 21 checks and the partition's (routing trial 10, commit 9c057b8) 22. These open
+stands in the sign-off's pending list with its figure. The top's run (routing trial 9, commit
+87a78cb) passes 21 checks and the partition's (routing trial 13, commit 2e1c780) 22. These open
 items bear on the block's edges:
 
-* Port skew on ``core_clk`` is 237.7 ps at SS against 55.6 ps (top routing trial 7). The
-  dispatcher's output registers in the west band and the egress output registers in the east band
-  are each balanced, but about 100 ps apart. Until it closes, the port budgets hold only at the
+* Port skew on ``core_clk`` is 197.7 ps at SS against 55.6 ps (top routing trial 9), with 355 of
+  1,173 port registers outside the window, the earliest the dispatcher's ``allocated`` registers
+  at 568.9 ps against the mean of 766.7 ps. Until it closes, the port budgets hold only at the
   mean.
-* Setup misses by 235.9 ps at SS in ``func`` and ``bist`` from ``egr_ready`` into the staging
-  clock gates (top routing trial 7). Until it closes, ``egr_ready`` must arrive by 374.1 ps
-  instead of 610 ps.
-* In ``shift`` and ``capture``, ``core_rst_n`` misses the 1,111 ps bound by 238.0 ps into
-  registers and by 356.6 ps to ``egr_valid`` at SS (top routing trial 7).
-* 15 top scan outputs (``scan_out[64]``, ``scan_out[66]`` to ``scan_out[69]`` and 10 more) are
-  driven by their gates without a port buffer (top routing trial 7).
-* Static IR drop is 15.0% on ``VDD`` and 11.2% on ``VSS`` at the top against its 1.6% share (see
+* ``egr_ready`` misses setup into the staging clock gates by 187.4 ps at SS in a probe of top
+  routing trial 9's final database with the flow's own parasitics, which is not the sign-off's
+  extraction. Until it closes, ``egr_ready`` must arrive by 422.6 ps instead of 610 ps.
+* Output hold misses by up to 27.8 ps at FF on 405 processor response outputs, which pass from
+  the partitions to the pins (``u_store2/proc_rsp_data[79]`` to ``proc_rsp_data[2127]``, top
+  routing trial 9). Until it closes, a processor needs 27.8 ps more hold margin on those inputs.
+* ``scan_out[78]`` and ``scan_out[79]`` are driven by their gates without a port buffer (top
+  routing trial 9).
+* Static IR drop is 8.51% on ``VDD`` and 6.29% on ``VSS`` at the top against its 1.6% share (see
   `Static IR drop`_).
 * The abstract obstructs the keep-out (see `Keep-out`_).
-* The scan pin positions in `Pins`_ are those of the flow's pin placement, and the partition's
-  scan pins stand at the west end of its inner edge (*Torgau-ROB specification*, section
-  Floorplan). The databases of top routing trial 7 and partition routing trial 10, and so the
-  current hand-off views, do not carry these positions.
 
-Inside the block, the top (routing trial 7) also misses hold by 84.9 ps at FF on a scan path,
-has 229 pins over the slew limit at SS and clock slew of 116.9 ps on 15 pins at TT. Detailed
-routing left 7,329 violations, the routing check finds 1,045 shorts, LVS 517 shorts and no open
-(the partitions traced to their pins only), and DRC breaks 12 rules with 982 markers in 442 of
-2,210 windows. The partition (routing trial 10) misses setup by 98.0 ps and hold by 10.3 ps at
-SS, with 6,596 router violations, 448 LVS shorts and 8 DRC rules broken. Timing across both
-levels, flat, fails in every mode, with setup -356.6 ps at SS and hold -84.9 ps at FF.
+Inside the block, the top (routing trial 9) also misses setup by 518.5 ps at SS from the order
+tracker's ``read_hold_q`` registers into the link regfiles and hold by 77.6 ps at FF from
+``u_axi.bist_start``, has 246 pins over the slew limit at SS and clock slew of 91.0 ps on 6 pins
+at TT. Detailed routing left 7,207 violations, the routing check finds 947 shorts, LVS 465 shorts
+and no open (the partitions traced to their pins only), and DRC breaks 14 rules with 915 markers
+in 442 of 2,210 windows. The partition (routing trial 13) misses setup by 70.1 ps at SS and hold
+by 6.2 ps at FF, with 8,017 router violations, 467 LVS shorts and 10 DRC rules broken. Timing
+across both levels, flat, fails in every mode, with setup -518.5 ps at SS in ``func`` and
+``bist`` and hold -77.6 ps at FF.
