@@ -131,8 +131,12 @@ Against trial 7:
   The worst paths start at the order tracker's ``read_hold_q`` registers and end at the link
   regfiles' read enable and address. Each carries three HB4xp67 hold buffers (176.5, 182.8 and
   135.6 ps on the worst one) that the tree's hold repair inserted, where trial 7's tree probe found
-  these registers meeting setup by 562.2 ps or more. Why the repair put them on this path has not
-  been found.
+  these registers meeting setup by 562.2 ps or more. In the flat timing of the worst path the
+  launching register is clocked at 778.6 ps and the regfile's ``rclk`` at 667.7 ps, through six
+  ``delaybuf`` cells of the register tree, so the regfile captures 110.9 ps early, and the first
+  hold buffer sits on the register's own output, ahead of every load. Without the three hold
+  buffers the path would still miss by about 24 ps. Which hold endpoint made the repair buffer
+  this output has not been read.
 - **Hold** at FF is -77.6 ps (trial 7: -84.9) on a new path, ``u_axi.bist_start`` into
   ``u_bist.dispatch_hold``, and 405 partition outputs miss output hold by up to 27.8 ps at FF.
 - **Port skew** fell from 237.7 to 197.7 ps and clock slew from 116.9 to 91.0 ps. Both still miss.
