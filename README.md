@@ -75,8 +75,10 @@ Open, each with its figure in [signoff/pending](signoff/pending) and its cause i
   that the top routes). Every scan port is on the west edge, and the chain ends of the east
   partitions and the crossings of the top's chains to the east band alone take about 4 um a
   connection, so no chain order in this floorplan meets it. Three attempts were made: the scan
-  ports grouped level with the channel, the partition's scan pins at the west end of its inner
-  edge, and the top's own chain ports at the south corner of the west edge (trial 9).
+  ports grouped level with the channel and the partition's scan pins at the west end of its inner
+  edge (trial 8, 8.21 um straight-line at placement, stopped in global routing), and the top's own
+  chain ports at the south corner of the west edge (trial 9, 8.52 um at placement, 8.92 um
+  routed).
 - The partition's 17 scan ports and the top's `scan_out[78]` and `scan_out[79]` meet logic with no
   buffer. The stitch now buffers every chain's ports (commit 8addddd), which neither signed
   layout has; partition routing trial 14 was built with it and not signed off. The partition's
