@@ -74,6 +74,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(STORE_REPO)/flow/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(STORE_REPO)/flow/scripts/cts_repair.tcl
+# Registers more than 40 um from their clock leaf get a buffer of their own (clock_leaf_reach.tcl),
+# and port registers are held within 35 ps of the clock's mean (port_window.tcl), after the tree.
+export CLOCK_LEAF_SPLIT = 1
+export PORT_WINDOW = 1
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(STORE_REPO)/flow/scripts/context_store_grt.tcl

@@ -224,8 +224,146 @@ proc detour_path {from to} {
   return $corners
 }
 
+
+# 3. SOURCE OF A CLOCK DETOUR
+# A detour around a partition is far longer than the straight connection that the builder balanced,
+# and its registers then arrive late. In routing trial 9 one branch ran 456 um around the north-east
+# partition, and the 460 registers below it (the egress arbiter's among them) were clocked about
+# 460 ps after their neighbours; the tree's hold repair then put three delay cells on each path
+# into them, the order tracker's read-hold registers' shared outputs included, and those paths
+# missed setup into the link regfiles by 518 ps. A clock detour is therefore fed from the tree
+# buffer whose arrival, plus the detour's delay, brings the registers below it back to the tree's
+# register median: the buffer of the same gating (behind the same clock gate, or none) that comes
+# nearest to that target. The detour's delay is estimated at CLOCK_DETOUR_PS_PER_UM (0.85 ps/um at
+# the slow corner, read from trial 9's detour of BUFx12f every 200 um) and measured after.
+set detour_ps_per_um [expr {[info exists ::env(CLOCK_DETOUR_PS_PER_UM)] ? $::env(CLOCK_DETOUR_PS_PER_UM) : 0.85}]
+
+proc detour_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc detour_is_buffer {inst} {
+  regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]
+}
+
+# The first cell above a clock net that is not a buffer (a clock gate), or the clock port's net
+proc detour_gating_root {net} {
+  while {1} {
+    set driver [detour_net_driver $net]
+    if {$driver eq ""} {
+      return "net [$net getName]"
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {![detour_is_buffer $inst] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      return "inst [$inst getName]"
+    }
+    set net [$input getNet]
+  }
+}
+
+# The clock port's net above a clock net, through buffers and clock gates
+proc detour_clock_root {net} {
+  while {1} {
+    set driver [detour_net_driver $net]
+    if {$driver eq ""} {
+      return $net
+    }
+    set inst [$driver getInst]
+    set next ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq ""} {
+      return $net
+    }
+    set net $next
+  }
+}
+
+# Clock nets below a net, through every cell whose output is a clock net, and the registers' clock
+# pins on them
+proc detour_tree_below {net} {
+  set nets [list $net]
+  set registers {}
+  for {set k 0} {$k < [llength $nets]} {incr k} {
+    foreach iterm [[lindex $nets $k] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers "[$inst getName]/CLK"
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  list $nets $registers
+}
+
+proc detour_arrival {pin} {
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  expr {$arrival eq "" || $arrival eq "INF" ? "" : $arrival}
+}
+
+proc detour_mean {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [detour_arrival $pin]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  expr {$count ? $sum / $count : ""}
+}
+
+proc detour_median {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [detour_arrival $pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    return ""
+  }
+  lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]
+}
+
+# Length of a grid path from a point through corner cells to a point
+proc detour_length {grid from_x from_y corners to_x to_y} {
+  set length 0
+  set last [list $from_x $from_y]
+  foreach corner $corners {
+    lassign $corner i j
+    set point [list [expr {$i * $grid + $grid / 2}] [expr {$j * $grid + $grid / 2}]]
+    incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+    set last $point
+  }
+  incr length [expr {abs($to_x - [lindex $last 0]) + abs($to_y - [lindex $last 1])}]
+  return $length
+}
+
 set detours 0
 set signal_detours 0
+set clock_sources {}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 foreach net [$block getNets] {
   set sig_type [$net getSigType]
   if {$sig_type ni {CLOCK SIGNAL} || [$net isSpecial]} {
@@ -263,10 +401,78 @@ foreach net [$block getNets] {
     if {[detour_inside $blocked $sx $sy] || ![detour_needed $blocked $dx $dy $sx $sy]} {
       continue
     }
-    set from [list [expr {$dx / $grid}] [expr {$dy / $grid}]]
+    set source_net $net
+    set source_name [[$driver getInst] getName]
     set to [list [expr {$sx / $grid}] [expr {$sy / $grid}]]
+    if {$sig_type eq "CLOCK"} {
+      # The target arrival at the detour's end: the registers below it at the tree's median
+      lassign [detour_tree_below [detour_clock_root $net]] clock_nets clock_registers
+      set sink_net [expr {[detour_is_buffer [$iterm getInst]] ? [[[$iterm getInst] findITerm Y] getNet] : ""}]
+      if {$sink_net eq "" || $sink_net eq "NULL"} {
+        error "detours: clock connection to [[$iterm getInst] getName], which is not a buffer"
+      }
+      lassign [detour_tree_below $sink_net] below_nets below_registers
+      set median [detour_median $clock_registers]
+      set below_mean [detour_mean $below_registers]
+      set sink_now [detour_arrival "[[$iterm getInst] getName]/A"]
+      if {$median eq "" || $below_mean eq "" || $sink_now eq ""} {
+        error "detours: no clock arrival at [[$iterm getInst] getName] or its registers"
+      }
+      set target [expr {$sink_now + $median - $below_mean}]
+      # Candidate sources: tree buffers of the same gating, outside the branch being moved
+      set root [detour_gating_root $net]
+      set excluded [dict create]
+      foreach below $below_nets {
+        dict set excluded [$below getName] 1
+      }
+      set ranked {}
+      foreach candidate_net $clock_nets {
+        if {[dict exists $excluded [$candidate_net getName]]} {
+          continue
+        }
+        set candidate [detour_net_driver $candidate_net]
+        if {$candidate eq "" || ![detour_is_buffer [$candidate getInst]] ||
+            [regexp {^(clock_detour|partition_clock|macro_clock_tap|clkload)} [[$candidate getInst] getName]] ||
+            [detour_gating_root $candidate_net] ne $root} {
+          continue
+        }
+        lassign [detour_center $candidate] cx cy
+        if {[detour_inside $blocked $cx $cy]} {
+          continue
+        }
+        set arrival [detour_arrival "[[$candidate getInst] getName]/Y"]
+        if {$arrival eq ""} {
+          continue
+        }
+        set straight [expr {abs($sx - $cx) + abs($sy - $cy)}]
+        set estimate [expr {$arrival + $detour_ps_per_um * [ord::dbu_to_microns $straight]}]
+        lappend ranked [list [expr {abs($estimate - $target)}] $candidate_net $candidate $cx $cy $arrival]
+      }
+      # The twelve nearest the target by straight distance are measured along their grid path
+      set best ""
+      foreach entry [lrange [lsort -real -index 0 $ranked] 0 11] {
+        lassign $entry - candidate_net candidate cx cy arrival
+        set path [detour_path [list [expr {$cx / $grid}] [expr {$cy / $grid}]] $to]
+        if {![llength $path] && [detour_needed $blocked $cx $cy $sx $sy]} {
+          continue
+        }
+        set length [detour_length $grid $cx $cy $path $sx $sy]
+        set estimate [expr {$arrival + $detour_ps_per_um * [ord::dbu_to_microns $length]}]
+        if {$best eq "" || abs($estimate - $target) < [lindex $best 0]} {
+          set best [list [expr {abs($estimate - $target)}] $candidate_net $candidate $cx $cy $estimate]
+        }
+      }
+      if {$best ne ""} {
+        lassign $best - source_net candidate dx dy estimate
+        set source_name [[$candidate getInst] getName]
+        puts [format "Clock detours: %s fed from %s, estimated %.1f ps at its input against the target %.1f ps (registers below at %.1f ps, median %.1f ps)" \
+          [[$iterm getInst] getName] $source_name $estimate $target $below_mean $median]
+      }
+      set clock_entry [list [$iterm getInst] $below_registers $median $net]
+    }
+    set from [list [expr {$dx / $grid}] [expr {$dy / $grid}]]
     set corners [detour_path $from $to]
-    if {![llength $corners]} {
+    if {![llength $corners] && [detour_needed $blocked $dx $dy $sx $sy]} {
       error "detours: no path around the blocked areas from [[$driver getInst] getName] to [[$iterm getInst] getName]"
     }
     # A corner within three grid steps of either end needs no buffer of its own
@@ -299,7 +505,7 @@ foreach net [$block getNets] {
       set last $point
     }
     $iterm disconnect
-    set input $net
+    set input $source_net
     set route "([detour_um $dx], [detour_um $dy])"
     foreach point $points {
       lassign $point px py
@@ -317,9 +523,77 @@ foreach net [$block getNets] {
       append route " -> ([detour_um $px], [detour_um $py])"
     }
     $iterm connect $input
+    if {$sig_type eq "CLOCK"} {
+      # The first cell behind the source, before which pad buffers may go
+      set first [expr {[llength $points] ? "${prefix}[expr {$detours - [llength $points] + 1}]" : [[$iterm getInst] getName]}]
+      lappend clock_sources [concat $clock_entry [list $first]]
+    }
     append route " -> ([detour_um $sx], [detour_um $sy])"
-    puts "$label: [$net getName] to [[$iterm getInst] getName]/[[$iterm getMTerm] getName] around the blocked areas, [llength $points] buffers: $route"
+    puts "$label: [$net getName] to [[$iterm getInst] getName]/[[$iterm getMTerm] getName] around the blocked areas from $source_name, [llength $points] buffers: $route"
   }
 }
-puts "Clock detours: $moved leaf buffers moved to their registers, $detours detour buffers"
+
+# Tree buffers that a moved branch left without loads are removed, up to the first that still
+# drives something.
+set removed 0
+foreach entry $clock_sources {
+  set net [lindex $entry 3]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [detour_net_driver $net]
+    if {$driver eq "" || ![detour_is_buffer [$driver getInst]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set above [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $above
+  }
+}
+# The estimate per micron is coarse: in the first run with it the moved branch of trial 9 came
+# out 77 ps early. Pad buffers go in ahead of the detour's first cell until the registers below
+# are within 15 ps of the median.
+set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set pads 0
+foreach entry $clock_sources {
+  lassign $entry sink registers median net first
+  set first [$block findInst $first]
+  set count 1
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set mean [detour_mean $registers]
+    if {$mean >= $median - 15} {
+      break
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      set input [[$first findITerm A] getNet]
+      set pad [odb::dbInst_create $block $pad_master clock_detour_pad_[incr pads]]
+      lassign [$first getLocation] fx fy
+      $pad setLocation $fx $fy
+      $pad setPlacementStatus PLACED
+      [$pad findITerm A] connect $input
+      set pad_net [odb::dbNet_create $block [$pad getName]_clk]
+      $pad_net setSigType CLOCK
+      [$pad findITerm Y] connect $pad_net
+      [$first findITerm A] disconnect
+      [$first findITerm A] connect $pad_net
+    }
+    estimate_parasitics -placement
+    set step [expr {([detour_mean $registers] - $mean) / $count}]
+    if {$step <= 1} {
+      error "detours: a pad buffer added [format %.1f $step] ps"
+    }
+    set count [expr {max(1, int(($median - [detour_mean $registers]) / $step + 0.5))}]
+  }
+}
+if {[llength $clock_sources]} {
+  estimate_parasitics -placement
+  foreach entry $clock_sources {
+    lassign $entry sink registers median
+    puts [format "Clock detours: %s at %.1f ps, its %d registers at a mean of %.1f ps against the median %.1f ps; %d tree buffers left without loads removed" \
+      [$sink getName] [detour_arrival "[$sink getName]/A"] [llength $registers] [detour_mean $registers] $median $removed]
+  }
+}
+puts "Clock detours: $moved leaf buffers moved to their registers, $detours detour buffers, $pads pad buffers"
 puts "Signal detours: $signal_detours detour buffers"

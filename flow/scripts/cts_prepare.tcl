@@ -6,14 +6,16 @@ set_wire_rc -clock -layer M5
 # MACRO CLOCK PINS
 # The tree builder puts SRAM clock pins on a macro tree of their own, which it balances against the
 # registers coarsely. They are taken off the clock net here and tapped from the register tree after
-# it is built (cts_repair.tcl).
+# it is built (cts_repair.tcl). The regfiles' read clocks are among them: left to the builder in
+# routing trial 9, they arrived 110.9 ps before the registers that launch the read address and
+# enable.
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
     continue
   }
-  foreach pin {clk wclk} {
+  foreach pin {clk wclk rclk} {
     set iterm [$inst findITerm $pin]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       lappend ::macro_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]

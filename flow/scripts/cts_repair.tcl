@@ -6,7 +6,11 @@
 # them launch new values, which covers their 50 ps of hold without hold buffers, while their read
 # data still reach the next registers after those registers' clock.
 set block [ord::get_db_block]
-set macro_early [expr {[info exists ::env(MACRO_CLOCK_EARLY_PS)] ? $::env(MACRO_CLOCK_EARLY_PS) : 170}]
+# A regfile's read clock (rclk) aims MACRO_READ_CLOCK_EARLY_PS before the median instead, since
+# its read address and enable come from registers through logic and its data leave 218 ps after
+# the edge: just early enough for the 50 ps of hold on address and enable.
+set macro_early_default [expr {[info exists ::env(MACRO_CLOCK_EARLY_PS)] ? $::env(MACRO_CLOCK_EARLY_PS) : 170}]
+set macro_read_early [expr {[info exists ::env(MACRO_READ_CLOCK_EARLY_PS)] ? $::env(MACRO_READ_CLOCK_EARLY_PS) : 40}]
 set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set_propagated_clock [all_clocks]
@@ -21,6 +25,13 @@ proc tap_arrival {pin} {
 source [file join [file dirname [info script]] clock_detours.tcl]
 estimate_parasitics -placement
 
+# Registers far from their clock leaf get a buffer of their own (clock_leaf_reach.tcl), where
+# CLOCK_LEAF_SPLIT is set.
+if {[info exists ::env(CLOCK_LEAF_SPLIT)] && $::env(CLOCK_LEAF_SPLIT)} {
+  source [file join [file dirname [info script]] clock_leaf_reach.tcl]
+  estimate_parasitics -placement
+}
+
 if {[info exists ::partition_clock_pins] && [llength $::partition_clock_pins]} {
   source [file join [file dirname [info script]] partition_clock_spine.tcl]
 }
@@ -33,11 +44,12 @@ foreach entry [expr {[info exists ::macro_clock_pins] ? $::macro_clock_pins : {}
   # (routing trial 5), the tap's wire along the 190 um column took 69 to 186 ps, against the 30 ps
   # that MACRO_CLOCK_EARLY_PS allows for the tap, and clocked the staging SRAMs 41 to 158 ps after
   # their target.
-  dict lappend columns [list $net_name [$box xMin] $inst_name] $entry
+  dict lappend columns [list $net_name [$box xMin] $inst_name $pin_name] $entry
 }
 
 dict for {column entries} $columns {
-  lassign $column net_name column_x macro_name
+  lassign $column net_name column_x macro_name column_pin
+  set macro_early [expr {$column_pin eq "rclk" ? $macro_read_early : $macro_early_default}]
   set root [$block findNet $net_name]
 
   # Tree buffers behind the root through buffers and inverters only, so never behind a gate
@@ -154,6 +166,13 @@ foreach entry [expr {[info exists ::macro_clock_pins] ? $::macro_clock_pins : {}
 # median (clock_balance.tcl), before the port budgets are measured against the tree.
 if {[info exists ::env(CLOCK_BALANCE)]} {
   source [file join [file dirname [info script]] clock_balance.tcl]
+}
+
+# PORT REGISTER WINDOW
+# Port registers outside the specification's window around their clock's mean are moved to a
+# nearer leaf (port_window.tcl), where PORT_WINDOW is set.
+if {[info exists ::env(PORT_WINDOW)] && $::env(PORT_WINDOW)} {
+  source [file join [file dirname [info script]] port_window.tcl]
 }
 
 # PORT BUDGETS AFTER THE TREE

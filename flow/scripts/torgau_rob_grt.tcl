@@ -13,9 +13,35 @@ set ::env(SKIP_LAST_GASP) 1
 
 # HOLD-ONLY REPAIR
 # With REPAIR_HOLD_ONLY this stage's timing repair fixes hold alone, and repair_design still runs.
+#
+# OUTPUT HOLD MARGIN
+# The processor outputs that the partitions drive (proc_*) are repaired here against an external
+# hold requirement OUTPUT_HOLD_MARGIN_PS larger than the specification's, counted from the mean
+# register arrival at this stage. Between this repair and sign-off those outputs lost about 40 ps
+# of hold in routing trial 9 (+11.8 ps at global route, -14.1 ps in the flow's routed timing,
+# -27.8 ps at FF in sign-off), because the routed clock tree moves the top's mean arrival later
+# than the global-route estimate while the partitions' short clock spine barely moves, and because
+# the flow's reference register (the one nearest the mean after the tree) drifts from the mean.
+# The margin stands in this stage's constraints only; sign-off reads the specification's.
+set ::output_hold_margin [expr {[info exists ::env(OUTPUT_HOLD_MARGIN_PS)] ? $::env(OUTPUT_HOLD_MARGIN_PS) : 0}]
+proc ::output_hold_margin {margin} {
+  if {$margin <= 0} {
+    return
+  }
+  source /opt/signoff/sdc.tcl
+  set ports [get_ports -quiet -filter "direction == output" proc_*]
+  if {![llength $ports]} {
+    error "output hold margin: no processor output ports"
+  }
+  set outside [at_mean_arrival core_clk]
+  set_output_delay {*}$outside -min -add_delay [expr {-$margin}] $ports
+  puts [format "Output hold margin: %d processor outputs repaired against %.0f ps of external hold from %s" \
+    [llength $ports] $margin [get_full_name [lindex $outside end]]]
+}
 if {[info exists ::env(REPAIR_HOLD_ONLY)] && $::env(REPAIR_HOLD_ONLY)} {
   rename ::repair_timing_helper ::repair_timing_helper_both
   proc ::repair_timing_helper {args} {
+    ::output_hold_margin $::output_hold_margin
     ::repair_timing_helper_both -hold {*}$args
   }
 }

@@ -93,6 +93,9 @@ export TNS_END_PERCENT = 20
 # address, and 50 minutes of setup repair moved the worst of them from -303.4 to -302.1 ps
 # (routing trial 2).
 export REPAIR_HOLD_ONLY = 1
+# Processor outputs are repaired at global route against 35 ps more external hold than the
+# specification's, which routing takes back (torgau_rob_grt.tcl).
+export OUTPUT_HOLD_MARGIN_PS = 35
 
 # CLOCK TREE
 # Repair after the tree is left to the hook, which reads the SDC again so that the port delays
