@@ -363,6 +363,15 @@ estimates. Hold, overflow and DRC are given only where the stage computes them.
      - 0
      - 8,017 router violations, 1,221 shorts in the routing check, 10 DRC rules, 467 LVS shorts
      - utilization 54.7%, IR drop 0.54% at 69.7 mW
+   * - :doc:`context_store_route_15`, detailed route and final
+     - trial 14's placement (scan ports buffered), clock leaves split and port registers moved
+       after the tree, detailed route capped after iteration 2, whole sign-off run (recorded)
+     - -112.3 (sign-off, ``func``, SS)
+     - -15,830 (sign-off, ``func``, SS)
+     - -2.0 (sign-off, FF)
+     - 0
+     - 6,828 router violations, 1,061 shorts in the routing check, 7 DRC rules, 432 LVS shorts
+     - utilization 54.5%, IR drop 0.49% at 69.8 mW, port skew 65.8 ps, clock slew 87.7 ps
    * - :doc:`torgau_rob_route_2`, tree
      - clock tree with hold repair only, global route stopped in pin access
      - -485.5

@@ -228,14 +228,16 @@ proc detour_path {from to} {
 # 3. SOURCE OF A CLOCK DETOUR
 # A detour around a partition is far longer than the straight connection that the builder balanced,
 # and its registers then arrive late. In routing trial 9 one branch ran 456 um around the north-east
-# partition, and the 460 registers below it (the egress arbiter's among them) were clocked about
-# 460 ps after their neighbours; the tree's hold repair then put three delay cells on each path
-# into them, the order tracker's read-hold registers' shared outputs included, and those paths
-# missed setup into the link regfiles by 518 ps. A clock detour is therefore fed from the tree
+# partition, and the registers below it (the egress arbiter's among them) were clocked about 300 ps
+# after the order tracker's read-hold registers at SS; the tree's hold repair then put delay cells
+# on the paths into them where they shared a driver, the read-hold registers' outputs included,
+# and the paths from there into the link regfiles missed setup by 518 ps. A clock detour is therefore fed from the tree
 # buffer whose arrival, plus the detour's delay, brings the registers below it back to the tree's
 # register median: the buffer of the same gating (behind the same clock gate, or none) that comes
 # nearest to that target. The detour's delay is estimated at CLOCK_DETOUR_PS_PER_UM (0.85 ps/um at
-# the slow corner, read from trial 9's detour of BUFx12f every 200 um) and measured after.
+# the slow corner, read from trial 9's detour of BUFx12f every 200 um with the platform's own clock
+# wire; with the clock wire on M5, as the flow times it, that detour took about 0.52 ps/um), then
+# measured, and pad buffers make up what the estimate misses (below).
 set detour_ps_per_um [expr {[info exists ::env(CLOCK_DETOUR_PS_PER_UM)] ? $::env(CLOCK_DETOUR_PS_PER_UM) : 0.85}]
 
 proc detour_net_driver {net} {
@@ -551,7 +553,7 @@ foreach entry $clock_sources {
     set net $above
   }
 }
-# The estimate per micron is coarse: in the first run with it the moved branch of trial 9 came
+# The estimate per micron is coarse: without pads the moved branch of top trial 10 came
 # out 77 ps early. Pad buffers go in ahead of the detour's first cell until the registers below
 # are within 15 ps of the median.
 set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
