@@ -9,11 +9,12 @@ and the egress output. The protocol at the ports is given in *Torgau-ROB interfa
 floorplan and clocking in *Torgau-ROB specification*. These notes cover what the chip must
 provide at each edge of the block and what it may expect there.
 
-Figures of the top come from routing trial 9 and figures of the partition from routing trial 13,
+Figures of the top come from routing trial 10 and figures of the partition from routing trial 15,
 both on the RTL of commit 60dcf99 and both judged by a recorded whole sign-off run. Pin, keep-out
-and supply positions were read from the final database of top routing trial 7. Trial 9 places
-its pins with the same script apart from the scan ports, and the ends of every pin group and of
-the processor pins read the same in its final database. The scan pins were read from trial 9.
+and supply positions were read from the final database of top routing trial 7. Trial 10 carries
+trial 9's placement and pins. Trial 9 places its pins with the same script apart from the scan
+ports, and the ends of every pin group and of the processor pins read the same in its final
+database. The scan pins were read from trial 9.
 Neither level is signed off yet (see `Open items`_).
 
 Outline and layers
@@ -199,13 +200,13 @@ synchronizers. The chip must therefore bring ``axi_clk`` to its pin with its ris
 to those of ``core_clk``, and clock the AXI master with ``axi_clk`` itself. The constraints set no
 latency between the two clock pins, so any skew that the chip leaves between them comes out of the
 clock uncertainty (33 ps for setup and 8 ps for hold, on every clock). Inside the block the
-``axi_clk`` tree is balanced to ``core_clk``, with register medians of 831.5 ps and 784.3 ps after
-the tree (top routing trial 9, tree stage, placement parasitics). Every crossing from ``tck`` ends
+``axi_clk`` tree is balanced to ``core_clk``, with register medians of 701.8 ps and 710.1 ps after
+the tree (top routing trial 10, tree stage, placement parasitics). Every crossing from ``tck`` ends
 in a two-flop synchronizer, so ``tck`` needs no relation to the other clocks.
 
 The port budgets below count from the mean clock arrival at the block's registers, not from the
-clock pin. The ``core_clk`` port registers are clocked at a mean of 766.7 ps after the pin at SS, 627.0 ps
-at TT and 548.5 ps at FF (top routing trial 9, sign-off). A neighbour uses its budget as given
+clock pin. The ``core_clk`` port registers are clocked at a mean of 716.3 ps after the pin at SS, 583.2 ps
+at TT and 508.6 ps at FF (top routing trial 10, sign-off). A neighbour uses its budget as given
 when its own registers are clocked at that point.
 
 Sign-off times the block with 5% on-chip variation on cells and wires, and with 10% on the
@@ -346,14 +347,14 @@ reaches. That is 85 bumps, 40 on ``VDD`` and 45 on ``VSS``, and none over the ke
 sign-off's IR analysis takes exactly these points as ideal sources, so the drop in the bumps, the
 package and the chip's own distribution is not in its figures.
 
-Below M9 the top grid has M8 straps 1.6 um wide at 10 um pitch (routing trial 9; 25 um in trial 7,
+Below M9 the top grid has M8 straps 1.6 um wide at 10 um pitch (routing trials 9 and 10; 25 um in trial 7,
 see run record *torgau_rob IR drop trace*), M7 straps at 10.8 um, M5 and M6 straps at 5.4 um
 and rails on M1 and M2. Each partition's supply pins are its M6 straps, which the top's M7 straps
 join.
 
-At the sustained full-rate header workload, the heaviest, the block takes 373.7 mW, of which
-94.9 mW is the top's own and 69.7 mW each partition's (top routing trial 9, whole sign-off run,
-with the partition's power from its routing trial 13 run). The top's own figure is the total less
+At the sustained full-rate header workload, the heaviest, the block takes 373.5 mW, of which
+94.5 mW is the top's own and 69.8 mW each partition's (top routing trial 10, whole sign-off run,
+with the partition's power from its routing trial 15 run). The top's own figure is the total less
 the four partitions'. Every SRAM and regfile is
 counted at 4 mW, an estimate. The IR limit applies at 1.25 times this power (467.1 mW).
 
@@ -377,23 +378,24 @@ the top's drop at the partition's M6 pins plus the partition's own. Drops are gi
      - Share
      - Result
    * - ``context_store``
-     - routing trial 13, recorded whole sign-off run
-     - 69.7 mW
-     - 0.54% (3.8 mV)
-     - 0.43% (3.0 mV)
+     - routing trial 15, recorded whole sign-off run
+     - 69.8 mW
+     - 0.49% (3.5 mV)
+     - 0.40% (2.8 mV)
      - 0.8%
      - within its share
    * - ``torgau_rob``
-     - routing trial 9, recorded whole sign-off run
-     - 373.7 mW, with the four partitions
-     - 8.51% (59.6 mV)
-     - 6.29% (44.1 mV)
+     - routing trial 10, recorded whole sign-off run
+     - 373.5 mW, with the four partitions
+     - 8.54% (59.7 mV)
+     - 6.45% (45.2 mV)
      - 1.6%
      - open
 
 The partition's analysis feeds its grid at its own M6 pins, and the top's at the 85 bump points.
 The top's worst drop lies at the four link regfiles along the south edge of the east band (on
-``VDD`` at x 540.5 um, y 18.1 um, on ``VSS`` at the regfile of link 2). The regfiles have had M5
+``VDD`` at x 540.5 um, y 17.6 um, on ``VSS`` at x 577.2 um, y 17.8 um, both at the regfiles'
+clock taps). The regfiles have had M5
 straps of their own at 1.8 um pitch since routing trial 6, which did not cure it, and where the
 drop builds up between the bumps and the regfiles has not been found. The sum of the two levels'
 drops at a partition's cells has not been measured. Neither level's IR drop is signed off, and the
@@ -438,19 +440,19 @@ Full scan with clock gating uses 80 chains, 16 in each partition and 16 at the t
      - west edge
      - 526 to 527
      - one at the end of each
-     - context_store routing trial 13
+     - context_store routing trial 15
    * - 64 to 78
      - top
      - west edge, south corner
      - 460 to 461
      - one at the end of each
-     - torgau_rob routing trial 9
+     - torgau_rob routing trial 10
    * - 79
      - top, with the ``axi_clk`` registers
      - west edge, south corner
      - 461
      - 2 (``axi_clk`` to ``core_clk``, and at the end)
-     - torgau_rob routing trial 9
+     - torgau_rob routing trial 10
 
 The longest chain has 527 flops. Every chain ends in a DLLx1 lockup latch that is transparent
 while its clock is low, so ``scan_out`` changes half a cycle after the last flop's edge. The latch
@@ -460,8 +462,8 @@ what was shifted in. The chain definitions flag those chains (the last field of 
 line) and list every cell in shift order with its clock and position. The reset synchronizers and
 the TAP are not in the chains.
 
-A shift simulation of the two final netlists passes through all 80 chains (top routing trial 9,
-partition routing trial 13).
+A shift simulation of the two final netlists passes through all 80 chains (top routing trial 10,
+partition routing trial 15).
 
 BIST
 ----
@@ -474,7 +476,7 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views of both levels from their final databases (now
-``context_store`` routing trial 13 and ``torgau_rob`` routing trial 9) into
+``context_store`` routing trial 15 and ``torgau_rob`` routing trial 10) into
 ``build/handoff/<level>/``. It fails when a database lacks its GDS, netlist or SPEF, or when one of
 them is older than the database.
 
@@ -527,32 +529,34 @@ Open items
 ==========
 
 Neither level is signed off. Both latest sign-off runs end in SIGNOFF OPEN, and every failure
-stands in the sign-off's pending list with its figure. The top's run (routing trial 9, commit
-87a78cb) passes 21 checks and the partition's (routing trial 13, commit 2e1c780) 22. These open
-items bear on the block's edges:
+stands in the sign-off's pending list with its figure. The top's run (routing trial 10) passes 21
+checks and the partition's (routing trial 15, commit 65cb9cc) 22. These open items bear on the
+block's edges:
 
-* Port skew on ``core_clk`` is 197.7 ps at SS against 55.6 ps (top routing trial 9), with 355 of
+* Port skew on ``core_clk`` is 171.1 ps at SS against 55.6 ps (top routing trial 10), with 31 of
   1,173 port registers outside the window, the earliest the dispatcher's ``allocated`` registers
-  at 568.9 ps against the mean of 766.7 ps. Until it closes, the port budgets hold only at the
+  at 545.2 ps against the mean of 716.3 ps. Until it closes, the port budgets hold only at the
   mean.
-* ``egr_ready`` misses setup into the staging clock gates by 187.4 ps at SS in a probe of top
-  routing trial 9's final database with the flow's own parasitics, which is not the sign-off's
-  extraction. Until it closes, ``egr_ready`` must arrive by 422.6 ps instead of 610 ps.
-* Output hold misses by up to 27.8 ps at FF on 405 processor response outputs, which pass from
-  the partitions to the pins (``u_store2/proc_rsp_data[79]`` to ``proc_rsp_data[2127]``, top
-  routing trial 9). Until it closes, a processor needs 27.8 ps more hold margin on those inputs.
+* ``egr_ready`` misses setup into the staging clock gates by 55.6 ps at TT, the worst path at that
+  corner (top routing trial 10, sign-off); its miss at SS, among the 1,348 endpoints that fail
+  there, was not read. Until it closes, ``egr_ready`` must arrive at least 55.6 ps earlier than
+  its 610 ps budget.
+* Output hold misses by up to 27.4 ps at FF on 121 processor response outputs, which pass from
+  the partitions to the pins (``u_store2/proc_rsp_data[940]`` to ``proc_rsp_data[2988]``, top
+  routing trial 10). Until it closes, a processor needs 27.4 ps more hold margin on those inputs.
 * ``scan_out[78]`` and ``scan_out[79]`` are driven by their gates without a port buffer (top
-  routing trial 9).
-* Static IR drop is 8.51% on ``VDD`` and 6.29% on ``VSS`` at the top against its 1.6% share (see
+  routing trial 10).
+* Static IR drop is 8.54% on ``VDD`` and 6.45% on ``VSS`` at the top against its 1.6% share (see
   `Static IR drop`_).
 * The abstract obstructs the keep-out (see `Keep-out`_).
 
-Inside the block, the top (routing trial 9) also misses setup by 518.5 ps at SS from the order
-tracker's ``read_hold_q`` registers into the link regfiles and hold by 77.6 ps at FF from
-``u_axi.bist_start``, has 246 pins over the slew limit at SS and clock slew of 91.0 ps on 6 pins
-at TT. Detailed routing left 7,207 violations, the routing check finds 947 shorts, LVS 465 shorts
-and no open (the partitions traced to their pins only), and DRC breaks 14 rules with 915 markers
-in 442 of 2,210 windows. The partition (routing trial 13) misses setup by 70.1 ps at SS and hold
-by 6.2 ps at FF, with 8,017 router violations, 467 LVS shorts and 10 DRC rules broken. Timing
-across both levels, flat, fails in every mode, with setup -518.5 ps at SS in ``func`` and
-``bist`` and hold -77.6 ps at FF.
+Inside the block, the top (routing trial 10) also misses setup by 372.9 ps at SS from the order
+tracker's read logic into the link regfiles' read address and hold by 54.7 ps at FF from the
+partitions' return outputs into the staging registers, has 203 pins over the slew limit at SS, one
+pin over the capacitance limit and clock slew of 93.0 ps on 5 pins at TT. Detailed routing left
+6,459 violations, the routing check finds 833 shorts, LVS 431 shorts and no open (the partitions
+traced to their pins only), and DRC breaks 10 rules with 693 markers in 442 of 2,210 windows. The
+partition (routing trial 15) misses setup by 112.3 ps at SS and hold by 2.0 ps at FF, with port
+skew of 65.8 ps at SS and 72.5 ps at FF, 6,828 router violations, 432 LVS shorts and 7 DRC rules
+broken. Timing across both levels, flat, fails in every mode, with setup -372.9 ps at SS in
+``func`` and ``bist`` and hold -97.3 ps at FF.

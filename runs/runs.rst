@@ -544,3 +544,30 @@ estimates. Hold, overflow and DRC are given only where the stage computes them.
      - 7,207 router violations, 947 shorts in the routing check, 14 DRC rules, 465 LVS shorts
      - SLVT 5.5%, hold buffers 6.5% of cell area, IR drop 8.51% at 373.7 mW with the partitions,
        port skew 197.7 ps, scan wire 8.92 um routed with the partitions' chain ends
+   * - :doc:`torgau_rob_route_10`, tree
+     - trial 9's placement, clock detour fed from an earlier tree buffer, regfile read clocks
+       tapped, partition trial 13's routed views, hold repair only
+     - -317.4 (``scan_en`` into the partitions; -198.0 on functional paths)
+     - -56,518.0
+     - met (15 ps margin)
+     -
+     -
+     - 3,531 hold buffers
+   * - :doc:`torgau_rob_route_10`, global route
+     - global route, hold repair on it with 35 ps more on the processor outputs
+     -
+     -
+     - not kept (stage log overwritten)
+     - 0
+     -
+     - 2,434 hold buffers more
+   * - :doc:`torgau_rob_route_10`, detailed route and final
+     - detailed route capped after iteration 1, fill, GDS on partition trial 15, whole sign-off
+       run (recorded)
+     - -372.9 (sign-off, ``func``, SS)
+     - -113,100 (sign-off, ``func``, SS)
+     - -54.7 (sign-off, FF)
+     - 0
+     - 6,459 router violations, 833 shorts in the routing check, 10 DRC rules, 431 LVS shorts
+     - SLVT 5.4%, hold buffers 7.5% of cell area, IR drop 8.54% at 373.5 mW with the partitions,
+       port skew 171.1 ps, scan wire 8.91 um routed with the partitions' chain ends

@@ -9,9 +9,9 @@ four times, each copy holding the contexts of four processors in eight SRAMs.
 
 **Neither level is signed off.** The latest sign-off run of each level ends in SIGNOFF OPEN.
 
-![torgau_rob routing trial 9](runs/images/torgau_rob_route_9_small.png)
+![torgau_rob routing trial 10](runs/images/torgau_rob_route_10_small.png)
 
-*The top of routing trial 9, final database without wires, scaled down. The staging SRAMs
+*The top of routing trial 10, final database without wires, scaled down. The staging SRAMs
 stand on the east edge, the link regfiles along the south edge.*
 
 See the [Torgau-ROB specification](doc/specification.rst), the
@@ -21,57 +21,69 @@ the [Design review](doc/design_review.rst), [Test access](doc/test_access.rst) a
 
 ## Status
 
-The figures come from partition routing trial 13 and top routing trial 9, and the Run column
+The figures come from partition routing trial 15 and top routing trial 10, and the Run column
 names the trial. Both are built on the RTL of commit 60dcf99, whose dispatcher resets its idle
 register to 1 (STATUS reads 0x00000008 during a core reset), with every scan port on the west
-edge (top pins of commit e2b4b36). The top reads the partition's routed views. The whole sign-off
-run of each level ends in SIGNOFF OPEN and is recorded in [runs/signoff.csv](runs/signoff.csv)
-(partition at commit 2e1c780, top at 87a78cb). Detailed routing was capped, so both layouts carry router violations into sign-off. Timing uses
-typical-only SRAM views and is an estimate.
+edge (top pins of commit e2b4b36). The top's tree, global and detailed routing read the views of
+partition trial 13, whose pins equal trial 15's, and its final stage and sign-off read trial 15's.
+The whole sign-off run of each level ends in SIGNOFF OPEN and is recorded in
+[runs/signoff.csv](runs/signoff.csv) (partition at commit 65cb9cc, top at the commit that adds
+[runs/torgau_rob_route_10.rst](runs/torgau_rob_route_10.rst)). Detailed routing was capped, so both
+layouts carry router violations into sign-off. Timing uses typical-only SRAM views and is an
+estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 402 headers/us | 449.7 headers/us | testbench `workload`, CONTEXTS 16 |
 | Completion to first egress beat | at most 8 cycles | 8 cycles | testbench `latency` |
-| Coverage, lines and branches | 90% | partition 100% and 100%, top 99.8% and 99.8% | partition 13, top 9 |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 29 and 17, top 29 and 20 | partition 13, top 9 |
-| Core clock, partition | 1.111 ns, WNS no worse than -56 ps at placement | -33.5 ps at global route, -70.1 ps routed at SS | partition 13 |
-| Core clock, top | as above | -518.5 ps routed at SS (trial 7: -235.9), -435.7 ps after the tree, where setup is not repaired | top 9 |
+| Coverage, lines and branches | 90% | partition 100% and 100%, top 99.8% and 99.8% | partition 15, top 10 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 29 and 17, top 29 and 20 | partition 15, top 10 |
+| Core clock, partition | 1.111 ns, WNS no worse than -56 ps at placement | -27.3 ps at global route, -112.3 ps routed at SS | partition 15 |
+| Core clock, top | as above | -372.9 ps routed at SS, -55.6 ps at TT; setup is not repaired after the tree | top 10 |
 | Cells, partition | 25,000 planned, 50,000 ceiling | 29,739 | partition 3 |
-| Cells, top | 17,000 planned, 34,000 ceiling (51,000 at synthesis) | 41,930 at synthesis, 61,860 placed with buffers | top 9 |
-| Partition utilization | 52% | 54.7% routed, floorplan check passes | partition 13 |
+| Cells, top | 17,000 planned, 34,000 ceiling (51,000 at synthesis) | 41,930 at synthesis, 61,599 routed with buffers | top 10 |
+| Partition utilization | 52% | 54.5% routed, floorplan check passes | partition 15 |
 | Top channels | at most 12 um | 11.982 and 12.0 um | top 5, floorplan check |
-| Scan chains | 16 a level, lengths within 2% | partition 0.19%, top 0.22% | partition 13, top 9 |
-| Scan wire | under 5 um a connection, routed | partition 3.69 um routed. Top **8.92 um** routed with the 128 partition chain ends that it routes (5.88 um without them), missed. Over the whole block 4.64 um | partition 13, top 9 (`make scan-report`) |
-| Setup and hold, every mode, SS and FF | closed | partition setup -70.1 ps, hold -6.2 ps at FF. Top setup -518.5 ps at SS in `func` and `bist`, `shift` and `capture` met (+728.3 ps), hold -77.6 ps at FF. Flat the same, -518.5 and -77.6 ps | partition 13, top 9, `make flat-timing` on both |
-| Clock slew, port skew | 60 ps at TT, 55.6 ps on `core_clk` | partition 192.4 ps on 4 pins, skew 66.4 ps. Top 91.0 ps on 6 pins, skew 197.7 ps | partition 13, top 9 |
-| SLVT share | at most 35% of cells | partition 9.3%, top 5.5% | partition 13, top 9 |
-| Hold buffers | under 10% of cell area | partition 8.2%, top 6.5% | partition 13, top 9 |
-| Global routing | no overflow | partition 0. Top 0 in trials 7 and 9, 14,896 in trial 8 | partition 13, top 7, 8 and 9 |
-| Static IR drop | 3% at 1.25 times workload power (shares 0.8% and 1.6%) | partition 0.54% at 69.7 mW, top 8.51% on VDD at 373.7 mW | partition 13, top 9 |
-| DRC, LVS | clean | partition 8,017 router violations, 10 DRC rules in the windows checked, 467 LVS shorts. Top 7,207 router violations, 14 DRC rules in 442 of 2,210 windows, 465 LVS shorts, no open | partition 13, top 9 |
+| Scan chains | 16 a level, lengths within 2% | partition 0.19%, top 0.22% | partition 15, top 10 |
+| Scan wire | under 5 um a connection, routed | partition 3.68 um routed. Top **8.91 um** routed with the 128 partition chain ends that it routes (about 5.87 um without them), missed. Over the whole block about 4.63 um | partition 15, top 10 (`make scan-report`) |
+| Setup and hold, every mode, SS and FF | closed | partition setup -112.3 ps, hold -2.0 ps at FF. Top setup -372.9 ps at SS in `func` and `bist`, `shift` and `capture` met, hold -54.7 ps at FF, output hold -27.4 ps at FF on 121 processor outputs. Flat -372.9 and -97.3 ps | partition 15, top 10, `make flat-timing` on both |
+| Clock slew, port skew | 60 ps at TT, 55.6 ps on `core_clk` | partition 87.7 ps on 2 pins, skew 65.8 ps at SS (72.5 ps at FF). Top 93.0 ps on 5 pins, skew 171.1 ps at SS | partition 15, top 10 |
+| SLVT share | at most 35% of cells | partition 9.6%, top 5.4% | partition 15, top 10 |
+| Hold buffers | under 10% of cell area | partition 7.4%, top 7.5% | partition 15, top 10 |
+| Global routing | no overflow | partition 0, top 0 | partition 15, top 10 |
+| Static IR drop | 3% at 1.25 times workload power (shares 0.8% and 1.6%) | partition 0.49% at 69.8 mW, top 8.54% on VDD at 373.5 mW | partition 15, top 10 |
+| DRC, LVS | clean | partition 6,828 router violations, 7 DRC rules in the windows checked, 432 LVS shorts. Top 6,459 router violations, 10 DRC rules in 442 of 2,210 windows, 431 LVS shorts, no open | partition 15, top 10 |
 
 ## Closed and open
 
-Throughput, latency, coverage, mutants, cells, channels, chain lengths, the SLVT and
-hold-buffer shares, the partition's scan wire and the partition's IR drop meet their targets.
-Scan shift through all 80 chains, the four-state check and BIST of all 40 macros pass on the
-final netlists of partition trial 13 and top trial 9.
+Throughput, latency, coverage, mutants, cells, channels, chain lengths, global routing, the SLVT
+and hold-buffer shares, the partition's scan wire and the partition's IR drop meet their targets.
+Every scan port of the partition meets a buffer. Scan shift through all 80 chains, the four-state
+check and BIST of all 40 macros pass on the final netlists of partition trial 15 and top trial 10.
 
 Open, each with its figure in [signoff/pending](signoff/pending) and its cause in the run records:
 
-- The partition's router leaves its violations around the SRAMs' pin columns, so its LVS shorts
+- The top misses setup by 372.9 ps at SS in `func` and `bist`, from the order tracker through
+  long logic into the link regfiles' read address (`u_tracker.head[15]` to `raddr_in[3]`), and by
+  55.6 ps at TT from `egr_ready` into the staging clock gates. Setup is not repaired after the
+  top's tree. No branch of the top's tree is delayed by a detour any more, and the regfiles' read
+  clocks arrive 5 to 60 ps before the register median.
+- The top misses hold by 54.7 ps at FF on 1,609 endpoints, from the partitions' return outputs
+  into the staging registers (`u_store1/ret_out_data[441]` to `u_staging.write_data[441]`), and
+  output hold by 27.4 ps at FF on 121 processor response outputs. The top's hold repair read the
+  views of partition trial 13, and sign-off reads trial 15's.
+- The partition misses setup by 112.3 ps at SS on routed wire from the write buffer to the SRAM
+  write data. Its slew is over the limit on 299 pins at SS.
+- Port skew on `core_clk` is 65.8 ps at SS and 72.5 ps at FF in the partition, whose latest port
+  registers sit behind the banks' response clock gates, and 171.1 ps at SS at the top (the dispatcher's `allocated` registers early), against 55.6 ps.
+- The partition's router leaves 6,828 violations around the SRAMs' pin columns, so its LVS shorts
   and timing are not the design's own. At the platform's routing adjustment its floorplan
   overflows 1,024 times in global routing, and the return-band floorplans of trial 12 did no
   better ([runs/closure_findings.rst](runs/closure_findings.rst) maps the closure findings to
-  their runs). The post-route repair now routes only the nets it touched (314 changed and 196 new of 45,898, setup
-  -86.3 to -56.7 ps at SS on trial 10's copy), but its router violations rose to 6,814 and it is not
-  in the signed flow yet.
-- The top's worst setup is -518.5 ps, from the order tracker's `read_hold_q` registers into the
-  link regfiles' read enable and address, through three hold buffers that the tree's hold repair
-  inserted on each path (trial 7 met these paths). Hold misses by 77.6 ps at FF from
-  `u_axi.bist_start`, and `core_clk`'s port registers spread 197.7 ps.
-- The top's scan wire misses 5 um (8.92 um a connection routed, with the 128 partition chain ends
+  their runs).
+- The top's router leaves 6,459 violations, 5,202 of them east of x 500 um, where the buses meet
+  the staging SRAMs' pins, and 939 along the channel between the partition rows.
+- The top's scan wire misses 5 um (8.91 um a connection routed, with the 128 partition chain ends
   that the top routes). Every scan port is on the west edge, and the chain ends of the east
   partitions and the crossings of the top's chains to the east band alone take about 4 um a
   connection, so no chain order in this floorplan meets it. Three attempts were made: the scan
@@ -79,16 +91,14 @@ Open, each with its figure in [signoff/pending](signoff/pending) and its cause i
   edge (trial 8, 8.21 um straight-line at placement, stopped in global routing), and the top's own
   chain ports at the south corner of the west edge (trial 9, 8.52 um at placement, 8.92 um
   routed).
-- The partition's 17 scan ports and the top's `scan_out[78]` and `scan_out[79]` meet logic with no
-  buffer. The stitch now buffers every chain's ports (commit 8addddd), which neither signed
-  layout has; partition routing trial 14 was built with it and not signed off. The partition's
-  port skew is 66.4 ps against 55.6 ps.
-- 81% of the top's router violations (5,811 of 7,207) lie east of x 500 um, where the buses meet
-  the staging SRAMs' pins, and 1,050 along the channel between the partition rows.
-- The top's IR drop is 8.51% against its 1.6% share, with the M8 straps under every bump row.
+- The top's `scan_out[78]` and `scan_out[79]` meet logic with no buffer, since top trial 10
+  carries trial 9's placement, made before the stitch buffered every chain's ports.
+- The top's IR drop is 8.54% against its 1.6% share, with the M8 straps under every bump row.
 - The top's LVS traces the partitions only to their pins, and its level check stays open while
   the partition is.
-- Flat timing across both levels fails in `func` and `bist` setup and in hold in every mode.
+- Flat timing across both levels fails in `func` and `bist` setup (-372.9 ps) and in hold in
+  every mode (-97.3 ps at FF, on parser inputs against a mean that the partitions' registers, early
+  at FF, pull down).
 - Five surviving mutants are argued, not proved, to change no port value.
 
 ## Commands
@@ -111,7 +121,9 @@ and commit. The views come from databases that are not signed off.
 
 Two pieces of the flow stay outside `make signoff` and CI. `make eco-context_store
 ECO_SIGNOFF=<sign-off folder>` (`flow/scripts/post_route_eco.tcl`) repairs a routed database on the
-sign-off's parasitics, last run at commit 61ba6e2 on a copy of partition trial 10. The partition
+sign-off's parasitics. It last ran at commit 65cb9cc on a copy of partition trial 15, where its
+repair took setup at SS from -112.3 to -57.7 ps and hold at FF from -2.0 to +3.8 ps before
+rerouting; that copy was not signed off. The partition
 floorplan variants in `flow/context_store_band` were judged at commit 4cf4e46 (routing trial 12).
 
 ## Tools
