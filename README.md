@@ -66,8 +66,8 @@ Open, each with its figure in [signoff/pending](signoff/pending) and its cause i
 - The top misses setup by 372.9 ps at SS in `func` and `bist`, from the order tracker through
   long logic into the link regfiles' read address (`u_tracker.head[15]` to `raddr_in[3]`), and by
   55.6 ps at TT from `egr_ready` into the staging clock gates. Setup is not repaired after the
-  top's tree. No branch of the top's tree is delayed by a detour any more, and the regfiles' read
-  clocks arrive 5 to 60 ps before the register median.
+  top's tree. The registers behind the tree's detour around a partition arrive within 6 ps of the
+  register median after the tree, and the regfiles' read clocks 5 to 60 ps before it.
 - The top misses hold by 54.7 ps at FF on 1,609 endpoints, from the partitions' return outputs
   into the staging registers (`u_store1/ret_out_data[441]` to `u_staging.write_data[441]`), and
   output hold by 27.4 ps at FF on 121 processor response outputs. The top's hold repair read the
