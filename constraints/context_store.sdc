@@ -130,15 +130,14 @@ if {!$test_inputs_held} {
 # clear pins, so it is bounded to one period and has no hold check. Its input delay only marks the
 # port as driven, and is given against the clock's edge at the port, not against the registers'
 # mean arrival: -ignore_clock_latency leaves the reference pin's arrival in the input delay, so
-# with the tree built the bound lost the whole insertion delay (the routed partition of routing
-# trial 6 missed it by 190 ps in shift and capture).
+# with the tree built the bound would lose the whole insertion delay.
 set reset_port [ports_matching core_rst_n]
 if {$mode in {shift capture}} {
   # Test mode passes the raw reset around the synchronizer to every register and to the ready
   # and start outputs. The tester drives it on the 10 ns test clock, so it is timed against
   # core_clk with its hold checked. The top gives it 222 ps at its port and takes up to 332 ps
-  # more to the east stores (routing trial 7 at SS), so the bus inputs' 610 ps covers it. It
-  # passes the top's port buffer, so it has the processor inputs' least delay of 12 ps.
+  # more to the east stores at SS, so the bus inputs' 610 ps covers it. It passes the top's port
+  # buffer, so it has the processor inputs' least delay of 12 ps.
   set_input_delay {*}$core_outside -max 610 $reset_port
   set_input_delay {*}$core_outside -min 12 $reset_port
   set synchronizer_clears [get_pins -quiet {u_reset.stage*/RESETN}]

@@ -164,9 +164,8 @@ if {!$test_inputs_held} {
 # clear pins and the TAP's own clear pins, so it is bounded to one core period and has no hold
 # check. The input delays only mark the ports as driven, and are given against each clock's edge
 # at its port, not against the registers' mean arrival: -ignore_clock_latency leaves the reference
-# pin's arrival in the input delay, so with the tree built the bound lost the whole insertion
-# delay (routing trial 1: the core reset synchronizer, 26 ps of wire from the port, missed it by
-# 158.5 ps, the east one by 562.8 ps).
+# pin's arrival in the input delay, so with the tree built the bound would lose the whole
+# insertion delay.
 set core_reset [ports_matching core_rst_n]
 set axi_reset [ports_matching axi_rst_n]
 set tap_reset [ports_matching trst_n]

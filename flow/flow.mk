@@ -6,10 +6,8 @@ FLOW_DESIGNS := context_store torgau_rob
 # line. DFFHQx4 has no scan twin, and every flop must become an SDFHx1.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # From the clock tree on, the HB delay cells are free for hold repair, and every other *xp* cell
-# stays barred. With BUFx2 chains half of the partition's hold buffers stood in the 10 um band of
-# its processor pins (routing trial 6: 5,477 of 11,392), where detailed routing left 722
-# violations; with the delay cells the tree's repair inserted 4,101 hold buffers instead of 7,264
-# (6.5% of cell area against 8.1%).
+# stays barred. Hold repair with BUFx2 chains needs far more buffers and crowds them into the
+# 10 um band of the partition's processor pins, where detailed routing cannot clear them.
 FLOW_DONT_USE_LATE := *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* \
   MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1I*xp*_ASAP7* OAI*xp*_ASAP7* XNOR2xp*_ASAP7* \
   XOR2xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -33,9 +31,9 @@ orfs_late = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME
 
 results = $(FLOW_WORK)/flow-$(1)/results/asap7/$(1)/base
 STORE_RESULTS := $(FLOW_WORK)/flow-context_store/results/asap7/context_store/base
-# CI describes the partition by its placed database, a release by its routed one. A top trial may
+# CI describes the partition by its placed database, a release by its routed one. The top can also
 # start from the partition's global-route database (5_1_grt), whose clock tree is built, while the
-# partition's detailed routing runs; its sign-off then reads the routed views.
+# partition's detailed routing goes on, and its sign-off then reads the routed views.
 STORE_VIEW_STAGE ?= 3_3_place_gp
 STORE_VIEWS := $(STORE_RESULTS)/context_store.lef $(STORE_RESULTS)/context_store_slow.lib \
   $(STORE_RESULTS)/context_store_typical.lib $(STORE_RESULTS)/context_store_fast.lib
@@ -89,7 +87,7 @@ $(FINAL_TARGETS): final-%: route-%
 # Only the nets on cells that the repair added, resized, moved or reconnected are routed again, and
 # every other wire is kept. With FLOW_WORK it runs on a copy of the work folder. The final stage
 # runs without make's dependency checks, because with any source newer than the routed database
-# 'finish' rebuilt the partition from synthesis over the repair.
+# 'finish' would rebuild the partition from synthesis over the repair.
 ECO_SIGNOFF ?=
 ECO_DRT_END_ITER ?= 1
 ECO_TARGETS := $(addprefix eco-,$(FLOW_DESIGNS))

@@ -67,7 +67,7 @@ export TNS_END_PERCENT = 100
 # CLOCK TREE
 # Repair after the tree is left to the hook, which reads the SDC again so that the port delays
 # follow the built tree.
-# Clusters of at most 12 flops within 25 um and balanced levels narrowed the spread of register
+# Clusters of at most 12 flops within 25 um and balanced levels narrow the spread of register
 # clock arrival, which sets the hold repair of the shift paths.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 12 \
   -sink_clustering_max_diameter 25 -balance_levels
@@ -83,8 +83,7 @@ export PORT_WINDOW = 1
 export PRE_GLOBAL_ROUTE_TCL = $(STORE_REPO)/flow/scripts/context_store_grt.tcl
 
 # DETAILED ROUTE
-# Two search-and-repair iterations after the first: in routing trial 9 iteration 0 left 29,859
-# violations and iteration 1 8,015, and each later iteration takes about 40 minutes at ten
-# threads for a few hundred fewer. The routed database is dirty by this cap, and its DRC count is
-# listed, not hidden.
+# Two search-and-repair iterations after the first, because each later iteration takes long and
+# clears few violations. The routed database is dirty by this cap, and its DRC count is listed,
+# not hidden.
 export DETAILED_ROUTE_END_ITERATION ?= 2

@@ -1,10 +1,10 @@
 # CLOCK BALANCE
 # axi_clk is divided from core_clk outside the block with its rising edges aligned, and paths
-# between the two are timed as they stand. The tree builder builds each clock's tree on its own.
-# At the top, core_clk reached its registers after 1,078 ps (median), balanced against the
-# partitions' own trees, and axi_clk far sooner, so that hold between the domains missed by up to
-# 854 ps (top routing trial 1). Each clock named in CLOCK_BALANCE gets a chain of delay cells at its
-# root, as long as brings the median of its registers' clock arrival to that of CLOCK_REFERENCE.
+# between the two are timed as they stand. The tree builder builds each clock's tree on its own,
+# and at the top core_clk is balanced against the partitions' own trees, so axi_clk reaches its
+# registers far sooner and hold between the domains fails. Each clock named in CLOCK_BALANCE gets
+# a chain of delay cells at its root, as long as brings the median of its registers' clock
+# arrival to that of CLOCK_REFERENCE.
 set block [ord::get_db_block]
 set reference [expr {[info exists ::env(CLOCK_REFERENCE)] ? $::env(CLOCK_REFERENCE) : "core_clk"}]
 set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]

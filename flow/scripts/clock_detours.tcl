@@ -1,12 +1,10 @@
 # CLOCK DETOURS
 # The tree builder places its buffers by straight-line distance and does not see that a partition
-# blocks every routing layer, nor the keep-out. In routing trial 4 it left two kinds of clock net
-# that global routing could not route without overflow (284 over 489 gcells, and each of the
-# stage's incremental routes ran all its congestion iterations on them). One was a leaf buffer put
-# over the keep-out, which legalization then moved to the nearest free site, 110 um from its
-# registers on the far side of a partition (clknet_leaf_81_core_clk_regs, and the net feeding it,
-# net28848). The other was a branch from the channel between the partition rows straight across a
-# partition to the processor strip below it (net28841).
+# blocks every routing layer, nor the keep-out. Two kinds of clock net then overflow in global
+# routing, and every incremental route of the stage runs all its congestion iterations on them. One
+# is a leaf buffer put over the keep-out, which legalization moves to the nearest free site, on the
+# far side of a partition from its registers. The other is a branch from the channel between the
+# partition rows straight across a partition to the processor strip below it.
 # This runs on the built tree, before the partition spine, the macro taps and the hold repair, so
 # that they all see the final tree. The final legalization of the stage then puts the moved and new
 # cells on free sites.
@@ -86,8 +84,8 @@ proc detour_um {value} {
 # 1. LEAF BUFFERS FAR FROM THEIR REGISTERS
 # A clock buffer whose loads are registers only (a leaf), whose distance from their centroid
 # exceeds CLOCK_LEAF_REACH_UM and whose way to them crosses a blocked area goes to that centroid,
-# with its dummy loads. Without the crossing condition 123 leaves of the gated clocks would move,
-# which the builder had balanced where they stand.
+# with its dummy loads. The crossing condition keeps in place the many leaves of the gated clocks
+# that the builder balances where they stand.
 set moved 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -140,10 +138,9 @@ foreach net [$block getNets] {
 # A clock net connection whose two L-shaped routes both cross a blocked area (a partition or the
 # keep-out) gets buffers at the corners of the shortest path around it, found on a 4 um grid.
 # Signal nets between two standard cells get the same, because placement's repair buffers them by
-# straight-line distance too. In routing trial 5, 8 signal nets (10 connections) crossed a
-# partition or the keep-out that way, and the router took them around unbuffered, among them
-# _22571_, a NOR2x1 output 506 um long across both south partitions (2.439 ns of slew at SS).
-# Their detour buffers are BUFx6f, with one more wherever a leg is longer than 120 um.
+# straight-line distance too, and the router takes such nets around the blocked area unbuffered,
+# with slews of nanoseconds at SS. Their detour buffers are BUFx6f, with one more wherever a leg is
+# longer than 120 um.
 set die [$block getDieArea]
 set columns [expr {[$die dx] / $grid + 1}]
 set rows [expr {[$die dy] / $grid + 1}]
@@ -227,17 +224,15 @@ proc detour_path {from to} {
 
 # 3. SOURCE OF A CLOCK DETOUR
 # A detour around a partition is far longer than the straight connection that the builder balanced,
-# and its registers then arrive late. In routing trial 9 one branch ran 456 um around the north-east
-# partition, and the registers below it (the egress arbiter's among them) were clocked about 300 ps
-# after the order tracker's read-hold registers at SS; the tree's hold repair then put delay cells
-# on the paths into them where they shared a driver, the read-hold registers' outputs included,
-# and the paths from there into the link regfiles missed setup by 518 ps. A clock detour is therefore fed from the tree
-# buffer whose arrival, plus the detour's delay, brings the registers below it back to the tree's
-# register median: the buffer of the same gating (behind the same clock gate, or none) that comes
-# nearest to that target. The detour's delay is estimated at CLOCK_DETOUR_PS_PER_UM (0.85 ps/um at
-# the slow corner, read from trial 9's detour of BUFx12f every 200 um with the platform's own clock
-# wire; with the clock wire on M5, as the flow times it, that detour took about 0.52 ps/um), then
-# measured, and pad buffers make up what the estimate misses (below).
+# and the registers below it (the egress arbiter's among them) are then clocked late. The tree's
+# hold repair puts delay cells on the paths into them where they share a driver, the order
+# tracker's read-hold register outputs included, and the paths from there into the link regfiles
+# miss setup. A clock detour is therefore fed from the tree buffer whose arrival, plus the
+# detour's delay, brings the registers below it back to the tree's register median: the buffer of
+# the same gating (behind the same clock gate, or none) that comes nearest to that target. The
+# detour's delay is estimated at CLOCK_DETOUR_PS_PER_UM (0.85 ps/um at the slow corner for BUFx12f
+# every 200 um on the platform's own clock wire, about 0.52 ps/um with the clock wire on M5, as the
+# flow times it), then measured, and pad buffers make up what the estimate misses (below).
 set detour_ps_per_um [expr {[info exists ::env(CLOCK_DETOUR_PS_PER_UM)] ? $::env(CLOCK_DETOUR_PS_PER_UM) : 0.85}]
 
 proc detour_net_driver {net} {
@@ -553,9 +548,8 @@ foreach entry $clock_sources {
     set net $above
   }
 }
-# The estimate per micron is coarse: without pads the moved branch of top trial 10 came
-# out 77 ps early. Pad buffers go in ahead of the detour's first cell until the registers below
-# are within 15 ps of the median.
+# The estimate per micron is coarse. Pad buffers go in ahead of the detour's first cell until the
+# registers below are within 15 ps of the median.
 set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set pads 0
 foreach entry $clock_sources {

@@ -1,8 +1,6 @@
 # CLOCK LEAF REACH
-# A clock leaf that the tree builder stretched over the SRAMs drives some of its registers from far
-# away. In partition routing trial 13 the leaf of the gated response clock of g_proc[0].u_bank
-# stood 75 um from four of its registers (g_proc[0].u_bank.rsp_data[184] among them), whose clock
-# pins then saw 192.4 ps of slew at TT against the specification's 60 ps.
+# A clock leaf that the tree builder stretches over the SRAMs drives some of its registers from far
+# away, and their clock pins then see far more slew than the specification's 60 ps.
 # Registers further than CLOCK_LEAF_SPLIT_UM from their leaf buffer get a buffer of their own at
 # their centroid, fed from the same leaf net, one for each CLOCK_LEAF_SPLIT_UM square that holds
 # such registers. The buffer is BUFx4f, whose delay about equals the long wire's that it replaces.

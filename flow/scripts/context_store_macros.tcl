@@ -25,11 +25,11 @@ if {[llength $srams] != 8} {
 # face west into the processor's logic, and the dispatch and return buses run in the band above
 # the stacks. A is mirrored about its horizontal axis (MX), which keeps its pins on the west edge
 # but puts its read data (the lowest 12.3 um of the pin edge in R0) at its top, next to the
-# return-chain band, and its clock next to B's. In R0 both SRAMs' 512 read-data wires climbed the
-# channel beside the stack and turned into the band at one corner, where detailed routing of
-# routing trial 6 left 6,389 of its 16,718 violations. The stacks stand 30 rows above the core's south edge, so that processor pins under
-# a stack reach their logic in the channel beneath it on the horizontal layers; with the stacks on
-# the edge, processor and read data crossed them on M6 alone.
+# return-chain band, and its clock next to B's. With both in R0, the pair's 512 read-data wires
+# climb the channel beside the stack and turn into the band at one corner, which detailed routing
+# cannot clear. The stacks stand 30 rows above the core's south edge, so that processor pins under
+# a stack reach their logic in the channel beneath it on the horizontal layers instead of crossing
+# the stack on M6 alone.
 set processors 4
 set span [expr {$width / $processors}]
 set sram_width 33.25
@@ -48,13 +48,13 @@ check_macros {R0 MX}
 
 # RETURN CHAIN REGIONS
 # Each processor's return-chain stage is fenced in the band just above its SRAM pair, so that the
-# 512-bit chain runs west to east where every horizontal layer is free. Left to the placer, the
-# stages sat beside the read pins along the whole stack, and the chain crossed each stack on M6.
+# 512-bit chain runs west to east where every horizontal layer is free. Unfenced, the stages spread
+# beside the read pins along the whole stack, and the chain crosses each stack on M6.
 # The fence's edges lie on the row and site grid, or the detailed placer leaves edge cells outside.
 # The fence reaches 20 um west of the stack, over the channel that the read data climb, and is
-# 40 rows (10.8 um) tall: the stage's 512 AND-OR cells have 2,048 pins, and in a fence of 41 x 5.9
-# um beginning at the stack's west edge (routing trial 6) the read data, the chain's input and its
-# output met there, where most of the router's violations lay.
+# 40 rows (10.8 um) tall, because the stage's 512 AND-OR cells have 2,048 pins. A smaller fence
+# beginning at the stack's west edge brings the read data, the chain's input and its output
+# together at that corner, where detailed routing cannot clear them.
 set core_left [ord::dbu_to_microns [$core xMin]]
 set row_height 0.27
 set site_width 0.054

@@ -30,9 +30,9 @@ for {set processor 0} {$processor < $processors} {incr processor} {
 # West in, east out, in the same order and tracks so that neighbors abut across the channel,
 # and within 70 um of the inner edge so that the return bus passes below the keep-out. They use
 # M4 alone, because a mirrored copy can't bring both M4 and M6 pins onto the top's tracks. The
-# last SRAM column stands against the east edge up to 104.9 um, and pins beside it reach the band
-# over the SRAM on M5 alone (routing trials 4 and 5 overflowed there), so the pins keep to the top
-# 51.66 um, whose 1,055 M4 tracks hold the 1,047 pins.
+# last SRAM column stands against the east edge up to 104.9 um, and pins beside it could reach the
+# band only over the SRAM on M5, which overflows. The pins keep to the top 51.66 um, whose 1,055
+# M4 tracks hold the 1,047 pins.
 set west {}
 set east {}
 foreach {input output} {dsp_in_valid dsp_out_valid dsp_in_last dsp_out_last dsp_in_proc dsp_out_proc
@@ -48,9 +48,9 @@ place_edge_pins $east right [expr {$height - 1}] [expr {$height - 51.66}] {M4}
 # Completion lanes, egress requests, credits, BIST and scan face the channel. The clock and the
 # egress requests enter at the middle of the edge, because each request reaches the SRAM address
 # flops of all four processors in the same cycle.
-# The pin's centre stands on an M5 track. At the middle of the edge it missed the nearest one by
-# 3 nm, which left the top's router no access point to it (DRT-0073, torgau_rob routing trial 1);
-# the top places the partitions on its M5 pitch, so a pin on the partition's track is on the top's.
+# The clock pin's centre is put on the M5 track nearest the middle of the edge, because a pin even
+# a few nanometres off the track leaves the top's router no access point to it (DRT-0073). The top
+# places the partitions on its M5 pitch, so a pin on the partition's track is on the top's.
 set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 set clock_x [ord::microns_to_dbu [expr {$width / 2}]]
 set track_x ""

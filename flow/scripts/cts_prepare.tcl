@@ -6,9 +6,8 @@ set_wire_rc -clock -layer M5
 # MACRO CLOCK PINS
 # The tree builder puts SRAM clock pins on a macro tree of their own, which it balances against the
 # registers coarsely. They are taken off the clock net here and tapped from the register tree after
-# it is built (cts_repair.tcl). The regfiles' read clocks are among them: left to the builder in
-# routing trial 9, they arrived 110.9 ps before the registers that launch the read address and
-# enable.
+# it is built (cts_repair.tcl). The regfiles' read clocks are among them, because on the macro tree
+# they arrive well before the registers that launch the read address and enable.
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -44,9 +43,8 @@ puts "Clock tree: [llength $::partition_clock_pins] partition clock pins held of
 
 # LEGALIZATION REACH
 # The stage's own legalization after the tree takes the configured reach (LEGALIZE_ARGS) when it
-# has one. At the top the tree builder put a leaf buffer and its dummy load on the die's north edge
-# over the keep-out, 68 um from the nearest row, beyond the default reach (DPL-0036, routing
-# trial 4).
+# has one. At the top the tree builder can put a leaf buffer and its dummy load on the die's north
+# edge over the keep-out, farther from the nearest row than the default reach (DPL-0036).
 if {[env_var_or_empty LEGALIZE_ARGS] ne "" && [info commands ::detailed_placement_default] eq ""} {
   rename ::detailed_placement ::detailed_placement_default
   proc ::detailed_placement {args} {

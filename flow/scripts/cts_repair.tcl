@@ -40,10 +40,8 @@ set columns {}
 foreach entry [expr {[info exists ::macro_clock_pins] ? $::macro_clock_pins : {}}] {
   lassign $entry inst_name pin_name net_name
   set box [[$block findInst $inst_name] getBBox]
-  # One tap for each macro, beside its clock pin. With one tap for the whole staging column
-  # (routing trial 5), the tap's wire along the 190 um column took 69 to 186 ps, against the 30 ps
-  # that MACRO_CLOCK_EARLY_PS allows for the tap, and clocked the staging SRAMs 41 to 158 ps after
-  # their target.
+  # One tap for each macro, beside its clock pin, because the wire of a single tap along the 190 um
+  # staging column takes far more than the 30 ps that MACRO_CLOCK_EARLY_PS allows for the tap.
   dict lappend columns [list $net_name [$box xMin] $inst_name $pin_name] $entry
 }
 
@@ -124,9 +122,7 @@ dict for {column entries} $columns {
     [tap_arrival [$best getName]/Y] $median]
 
   # Pad buffers ahead of a tap whose best tree buffer is still more than 20 ps earlier than the
-  # target, which would take that time from the paths into the macros' address and enable. (In
-  # routing trial 4 the partition clock spine had overwritten this script's early setting with the
-  # partition's insertion delay, so every tap aimed 238 ps too early and took the tree's root.)
+  # target, which would take that time from the paths into the macros' address and enable.
   estimate_parasitics -placement
   set macro_pin [lindex $entries 0 0]/[lindex $entries 0 1]
   set pads 0
@@ -184,16 +180,16 @@ read_sdc [file join [file dirname [info script]] ../../constraints/$::env(DESIGN
 estimate_parasitics -placement
 
 # REPAIR
-# Hold repair at the partition's wide inputs needs more buffers than the resizer's default share of
-# 20% of the instances, about 18% in routing trial 5 on top of the other repairs.
+# Hold repair at the partition's wide inputs, on top of the other repairs, needs more buffers than
+# the resizer's default share of 20% of the instances.
 if {[info exists ::env(REPAIR_HOLD_ONLY)] && $::env(REPAIR_HOLD_ONLY)} {
   repair_timing_helper -hold -max_buffer_percent 30
 } else {
   repair_timing_helper -max_buffer_percent 30
 }
 # The legalization after the repair has the configured reach (LEGALIZE_ARGS), wider than the
-# placement stage's. With the default 27 um, 208 to 254 of the top's hold buffers in the strip
-# between the south partitions and the die edge found no free site (DPL-0036, routing trial 3).
+# placement stage's, because with the default 27 um many of the top's hold buffers in the strip
+# between the south partitions and the die edge find no free site (DPL-0036).
 detailed_placement {*}[env_var_or_empty LEGALIZE_ARGS]
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,6 +1,6 @@
 # KEEP-OUT
-# Global placement can leave a few cells over the keep-out (6 in routing trial 4), where no row
-# stands. They are moved down to just below its lower edge, and the detailed placer legalizes them.
+# Global placement can leave a few cells over the keep-out, where no row stands. They are moved
+# down to just below its lower edge, and the detailed placer legalizes them.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set keepout_x [expr {[$die xMax] - [$die dx] / 5}]

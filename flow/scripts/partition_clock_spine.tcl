@@ -1,10 +1,9 @@
 # PARTITION CLOCK SPINE
 # The partitions' clock pins, held off the tree in cts_prepare.tcl, get a buffered spine of their
 # own from the clock port along the channel between the partition rows, where all four pins lie.
-# The tree builder had put them on its leaves behind long unbuffered wires (640 to 724 ps at the
-# slow corner) and then delayed the registers by 19 buffers to balance, so that the registers were
-# clocked at 1,156 ps and the wire-heavy partition branch, which speeds up less at the fast corner
-# than buffers do, left the partitions' inputs 56 to 218 ps short of hold there (routing trial 3).
+# The tree builder would put them on its leaves behind long unbuffered wires and delay the
+# registers by a long buffer chain to balance. That wire-heavy partition branch speeds up less at
+# the fast corner than buffers do, and the partitions' inputs then miss hold there.
 # The spine is then balanced so that the registers' median arrival is the partition's own
 # insertion delay (its slow view's max_clock_tree_path) after the partition pins.
 set block [ord::get_db_block]

@@ -1,11 +1,8 @@
 # STRAY GATES
 # A combinational gate that global placement left far from everything it connects to, with a chain
-# of buffers strung after it back to its loads. In routing trial 6, _70141_ (an OR4x1 of four
-# read-data bits of staging SRAM 2 for its BIST compare) stood in the north strip at (364.7,
-# 327.9) um, 250 um from its four SRAM pins and from its one real load (an OR5x1 beside the SRAM),
-# with 14 buffers between them, 7 of them the detour around u_store1 and the keep-out. The four
-# read-data nets then had no way to it but through the keep-out (613 gcells of overflow in the
-# global route), and the path missed setup by 845.8 ps after the tree.
+# of buffers strung after it back to its loads. Its nets can then reach it only across a partition
+# or through the keep-out, where global routing overflows, and the path misses setup after the
+# tree.
 # Before the global route, each such gate goes to the centroid of its drivers and real loads, its
 # chain of buffers is removed (buffers only, no inverter, so the logic is the same), and the
 # detailed placer legalizes it. The stage's repairs then buffer and repair the nets as they

@@ -2,8 +2,8 @@
 # The placement blockages beside the east partitions' pin edges (torgau_rob_macros.tcl) start at
 # the partition's edge and cover the end caps at the west end of the east band's rows. Global
 # placement keeps cells out of them, but the detailed placer then finds those end caps off the
-# rows (DPL-0004 "Placed in rows check failed" on 915 end caps, DPL-0033, routing trial 6's first
-# detailed placement). Each strip is cut back here to start east of the end caps it covers.
+# rows (DPL-0004 "Placed in rows check failed", DPL-0033). Each strip is cut back here to start
+# east of the end caps it covers.
 set block [ord::get_db_block]
 set trimmed 0
 foreach blockage [$block getBlockages] {

@@ -1,28 +1,26 @@
 # ROUTING RESOURCES
-# The platform keeps a quarter of every layer back from global routing. With that share the
-# channel between the partition rows overflowed where it meets the channel between the columns,
-# mostly by one track a gcell (22,118 in all, routing trial 4). The top keeps a tenth back, as the
-# partition does.
+# The top keeps a tenth of every layer back from global routing, as the partition does, instead
+# of the platform's quarter. With a quarter the channel between the partition rows overflows where
+# it meets the channel between the columns, mostly by one track a gcell.
 set_global_routing_layer_adjustment M2-M7 0.10
 
 # REPAIR EFFORT AT GLOBAL ROUTE
-# The partition's repair at global route took 59 minutes of its 92-minute stage (routing trial 6),
-# most of it on the total slack of endpoints that miss by a few picoseconds. The top repairs its
-# worst fifth of violating endpoints here as after the tree, and skips the last-gasp pass.
+# Most of the repair time at global route goes to the total slack of endpoints that miss by a few
+# picoseconds. The top repairs its worst fifth of violating endpoints here as after the tree, and
+# skips the last-gasp pass.
 set ::env(SKIP_LAST_GASP) 1
 
 # HOLD-ONLY REPAIR
 # With REPAIR_HOLD_ONLY this stage's timing repair fixes hold alone, and repair_design still runs.
 #
 # OUTPUT HOLD MARGIN
-# The processor outputs that the partitions drive (proc_*) are repaired here against an external
-# hold requirement OUTPUT_HOLD_MARGIN_PS larger than the specification's, counted from the mean
-# register arrival at this stage. Between this repair and sign-off those outputs lost about 40 ps
-# of hold in routing trial 9 (+11.8 ps at global route, -14.1 ps in the flow's routed timing,
-# -27.8 ps at FF in sign-off), because the routed clock tree moves the top's mean arrival later
-# than the global-route estimate while the partitions' short clock spine barely moves, and because
-# the flow's reference register (the one nearest the mean after the tree) drifts from the mean.
-# The margin stands in this stage's constraints only; sign-off reads the specification's.
+# In a hold-only repair the processor outputs that the partitions drive (proc_*) are repaired
+# against an external hold requirement OUTPUT_HOLD_MARGIN_PS larger than the specification's,
+# counted from the mean register arrival at this stage. Those outputs lose hold between this
+# repair and sign-off, because the routed clock tree moves the top's mean arrival later than the
+# global-route estimate while the partitions' short clock spine barely moves, and because the
+# flow's reference register (the one nearest the mean after the tree) drifts from the mean. The
+# margin stands in this stage's constraints only, and sign-off reads the specification's.
 set ::output_hold_margin [expr {[info exists ::env(OUTPUT_HOLD_MARGIN_PS)] ? $::env(OUTPUT_HOLD_MARGIN_PS) : 0}]
 proc ::output_hold_margin {margin} {
   if {$margin <= 0} {
@@ -48,9 +46,8 @@ if {[info exists ::env(REPAIR_HOLD_ONLY)] && $::env(REPAIR_HOLD_ONLY)} {
 
 # LEGALIZATION REACH
 # The stage legalizes after each repair with the detailed placer's default reach of 27 um, short
-# of the free rows for the port and hold buffers crowded along the south and east edges (post-tree
-# repair of routing trial 3: 254 cells unplaced, DPL-0036). A call without options gets the
-# configured reach (LEGALIZE_ARGS).
+# of the free rows for the port and hold buffers crowded along the south and east edges
+# (DPL-0036). A call without options gets the configured reach (LEGALIZE_ARGS).
 rename ::detailed_placement ::detailed_placement_default
 proc ::detailed_placement {args} {
   if {[llength $args] == 0} {
@@ -60,10 +57,10 @@ proc ::detailed_placement {args} {
 }
 
 # CLOCK NON-DEFAULT RULES
-# The tree's nets carry the builder's non-default rule of double spacing. In the channel between
-# the partition rows global routing could not fit them, so it dropped the rule of one net at a time
-# and started its 30 congestion iterations again after each (GRT-0273, three rounds in 75 minutes,
-# routing trial 4). The rules are taken off before routing.
+# The tree's nets carry the builder's non-default rule of double spacing, which global routing
+# cannot fit in the channel between the partition rows. It then drops the rule of one net at a
+# time and starts all its congestion iterations again after each (GRT-0273). The rules are taken
+# off before routing.
 set ndr_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {

@@ -27,9 +27,9 @@ set core_bottom [ord::dbu_to_microns [$core yMin]]
 # mirrored so that its processor pins face the north edge and its inner edge faces the channel.
 # Origins are set exactly so that every partition pin lands on a top track: x on the M5 pitch,
 # y on the M4 pitch for the south row, and for the mirrored north row where its pins, mirrored
-# about the partition's height, meet the same tracks. With the north row half an M4 pitch low
-# (routing trial 2), every M4 pin of the mirrored copies lay between tracks (DRT-0418), and one of
-# them had no access point at all (DRT-0073, u_store0/dsp_in_context[0]).
+# about the partition's height, meet the same tracks. With the north row half an M4 pitch off,
+# every M4 pin of the mirrored copies lies between tracks (DRT-0418), and some have no access
+# point at all (DRT-0073).
 set stores [instances_of context_store 4]
 set store_master [[$block findInst [lindex $stores 0]] getMaster]
 set store_width [ord::dbu_to_microns [$store_master getWidth]]
@@ -74,11 +74,10 @@ foreach regfile [instances_of fakeregfile_128x64 4] {
 }
 
 # PIN EDGE STRIPS
-# The east partitions' east edges carry their return and read-data pins into the east band. In
-# routing trial 5 the band's cells stood against those edges behind the rows' halo of 1.08 um, and
-# 1,184 of the router's 5,448 violations lay at x 520 to 540 um, y 120 to 240 um, beside them. A
-# placement blockage 4.32 um wide beyond the halo, as high as each partition, leaves the router
-# room to reach the pins. Routing layers stay free.
+# The east partitions' east edges carry their return and read-data pins into the east band. With
+# the band's cells against those edges behind the rows' halo of 1.08 um, the router's violations
+# gather beside them. A placement blockage 4.32 um wide beyond the halo, as high as each
+# partition, leaves the router room to reach the pins. Routing layers stay free.
 set strip_halo [expr {[info exists ::env(MACRO_ROWS_HALO_X)] ? $::env(MACRO_ROWS_HALO_X) : 1.08}]
 set strip_width 4.32
 foreach store [list [lindex $stores 1] [lindex $stores 3]] {

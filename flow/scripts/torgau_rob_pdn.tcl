@@ -1,9 +1,8 @@
 # ROWS UNDER MACROS
 # The tapcell stage leaves two of the top's rows (152 and 355) whole across the partitions and the
-# staging column. Cut only at placement (row_repair.tcl, after the resize), they had already given
-# the grid followpin rails on M1 and M2 through u_store2, u_store3 and two staging SRAMs, which
-# the sign-off's routing check of routing trial 5 lists first among its 653 shorts (at y 42.12 to 42.39 and
-# 96.93 to 97.20 um). The rows are cut before the grid is built.
+# staging column. Cut only at placement (row_repair.tcl, after the resize), they would already have
+# given the grid followpin rails on M1 and M2 through u_store2, u_store3 and two staging SRAMs,
+# which short in the sign-off's routing check. The rows are cut before the grid is built.
 source [file join [file dirname [info script]] row_repair.tcl]
 
 # SUPPLIES
@@ -23,9 +22,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
 # M8 pairs at 10 um pitch put a VSS strap under every bump row (y 26.07 um and each 50 um up)
-# and a VDD strap 3.6 um north of it. At 25 um pitch a bump reached M8 through up to 8.6 um of
-# thin M9, where routing trial 7 lost 59 of its 105 mV on VDD. The VDD strap goes north, not
-# south, because the sign-off's drop analysis joins a bump to the M8 via north of it.
+# and a VDD strap 3.6 um north of it. At a wider pitch a bump reaches M8 through several microns of
+# thin M9, where most of the VDD drop then lies. The VDD strap goes north, not south, because the
+# sign-off's drop analysis joins a bump to the M8 via north of it.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10 -offset 4.99
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 48.4 -pitch 100 -offset 24.2
 add_pdn_connect -grid core -layers {M1 M2}
@@ -44,11 +43,10 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # MEMORIES
 # Their supply pins are M4 rails, joined by the M5 straps that cross them. The staging SRAMs, 33 um
-# wide, meet six of the core grid's M5 straps a supply. The link regfiles, 8.4 um wide, met only
-# one or two a supply at their 5.4 um pitch (u_tracker.g_links[1]: one each, 44 vias), and the
-# sign-off's drop analysis of routing trial 5 read 14.8% on VDD at that regfile. Their own grid
-# lays M5 straps at a third of that pitch over them and their halo, in place of the core grid's,
-# with five a supply over each regfile, and joins them to the core grid's M6 straps above.
+# wide, meet six of the core grid's M5 straps a supply. The link regfiles, 8.4 um wide, would meet
+# only one or two a supply at the 5.4 um pitch, too few for the specification's drop limit. Their
+# own grid lays M5 straps at a third of that pitch over them and their halo, in place of the core
+# grid's, with five a supply over each regfile, and joins them to the core grid's M6 straps above.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_64x256} \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid memories -layers {M4 M5}

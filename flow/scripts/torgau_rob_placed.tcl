@@ -3,9 +3,9 @@ source [file join [file dirname [info script]] scan_enable_hold.tcl]
 # EGRESS STALL REGISTER
 # The register that samples egr_ready is moved beside the staging column, level with the pin,
 # before the chains are stitched. Its only load is the counters' register in the west band, so a
-# chain of registers costs the same wire wherever it sits, and global placement left it 600 um west
-# of the pin (placement 5). A fence of its own made global placement diverge, so it is moved here
-# with the gate that drives its data input, and the detailed placer legalizes both.
+# chain of registers costs the same wire wherever it sits, and global placement leaves it far west
+# of the pin. A fence of its own makes global placement diverge, so it is moved here with the gate
+# that drives its data input, and the detailed placer legalizes both.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_right [ord::dbu_to_microns [$core xMax]]
@@ -57,12 +57,11 @@ foreach inst $moved {
 
 # PARSER SIDEBAND REGISTERS
 # The dispatcher registers the parser's sideband (source, length, meta: 52 bits) at the pins, and
-# its append stage registers it again for the order tracker in the east band. Global placement put
-# the pin registers next to the append registers. In routing trial 5, u_dispatcher.side_length[2]
-# stood at x 524.7 um, and prs_length[2] reached it from the west edge through 11 buffers in
-# 1,019 ps, the worst setup path of the sign-off's timing (-591.3 ps at SS). Each sideband register
-# goes beside its pin, 8 um into the west band, and the register-to-register path to the append
-# stage gets the whole cycle for the crossing. The detailed placer legalizes them.
+# its append stage registers it again for the order tracker in the east band. Global placement puts
+# the pin registers next to the append registers, and the inputs then reach them from the west
+# edge through long buffer chains that miss setup. Each sideband register goes beside its pin,
+# 8 um into the west band, and the register-to-register path to the append stage gets the whole
+# cycle for the crossing. The detailed placer legalizes them.
 set side_x [ord::microns_to_dbu 8.0]
 set side_moved 0
 foreach inst [$block getInsts] {
@@ -70,9 +69,8 @@ foreach inst [$block getInsts] {
     continue
   }
   # Back from the data input through single-input cells to the pin: the port buffer and the
-  # buffers that timing-driven global placement strung along the way east (seven on
-  # side_length[0] in routing trial 5). Those that drive nothing else go along, and a port
-  # buffer that also serves other loads stays.
+  # buffers that timing-driven global placement strings along the way east. Those that drive
+  # nothing else go along, and a port buffer that also serves other loads stays.
   set along {}
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$depth < 16 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr depth} {

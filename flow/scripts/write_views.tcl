@@ -12,9 +12,8 @@ read_db $::env(VIEW_SOURCE)
 # but not the raw reset's bypass around the reset synchronizer.
 set ::env(SDC_PORT_DRIVERS) 0
 # A database with a clock tree is timed with it. With the tree left ideal, the views' setup and hold
-# arcs carried no internal latency while their clock-tree paths did (270 ps at SS), so the top's
-# tree clocked the partition pins that much early and every processor input missed by up to
-# 242 ps after the top's tree (views of routing trial 6 at global route).
+# arcs carry no internal latency while their clock-tree paths do, so the top's tree clocks the
+# partition pins that much early and the processor inputs miss their budgets.
 set tree_built [expr {![string match *3_* [file tail $::env(VIEW_SOURCE)]]}]
 if {$tree_built} {
   set ::clock_tree_built 1
@@ -23,9 +22,8 @@ read_sdc [file join [file dirname [info script]] ../../constraints/$::env(DESIGN
 unset_timing_derate
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[string match *6_final* $::env(VIEW_SOURCE)]} {
-  # extract_parasitics alone leaves the timer without them, and the first views of a routed
-  # partition carried no wire delay (setup arc of proc_done_context[2] 55.7 ps, clock-tree paths
-  # of ideal wires). The final stage's SPEF of the same database is read instead.
+  # extract_parasitics alone leaves the timer without them, and the views of a routed partition
+  # then carry no wire delay. The final stage's SPEF of the same database is read instead.
   set spef [file rootname $::env(VIEW_SOURCE)].spef
   if {![file exists $spef]} {
     error "no SPEF beside $::env(VIEW_SOURCE)"

@@ -41,10 +41,9 @@ export SKIP_REPORT_METRICS = 1
 # About twice as wide as tall: a 24 um west band, two partitions and a 12 um channel, and an east
 # band of a fifth of the width under a keep-out of a fifth of the width and height. Each partition
 # row has a 12.2 um strip of core between its processor pins and the die edge for the port buffers
-# and the hold buffers of the processor inputs. With 2.6 um (320.76 um high) those cells spread
-# along the strip and global routing did not converge there (routing trial 3). The height keeps
-# the keep-out's lower edge off the row grid, since a row edge there leaves the rail on it without
-# vias (PSM-0069 at 340.2 um).
+# and the hold buffers of the processor inputs. In a narrower strip those cells spread along its
+# length, where global routing does not converge. The height keeps the keep-out's lower edge off
+# the row grid, since a row edge there leaves the rail on it without vias (PSM-0069).
 export DIE_AREA = 0 0 642.654 339.930
 export CORE_AREA = 1.080 1.080 641.574 338.850
 export FOOTPRINT_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_floorplan.tcl
@@ -71,27 +70,24 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_placed.tcl
 export POST_RESIZE_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_resized.tcl
 # The egress port buffers stand at their pins, over the staging column that is flush with the east
 # edge, and the nearest free rows lie 33 um west of it, beyond the detailed placer's default reach
-# of 27 um (57 cells unplaced, DPL-0036).
+# of 27 um (DPL-0036).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {80 40}
 # The flow passes DETAIL_PLACEMENT_ARGS to the placement stage only, so the legalizations after the
 # post-tree and global-route repairs take their reach from LEGALIZE_ARGS. After the tree, the hold
-# buffers of the processor inputs fill the 2.6 um strip between the south partitions and the die
-# edge, whose nearest free rows are the west band and the channel between the partition columns,
-# up to 160 um along the strip (with the default reach of 27 um, 208 to 254 cells unplaced after
-# the post-tree repair, routing trial 3). Cells that find a site nearer keep it, and the reach
-# only sets how far the placer may look.
+# buffers of the processor inputs fill the strip between the south partitions and the die edge,
+# whose nearest free rows are the west band and the channel between the partition columns, up to
+# 160 um along the strip and far beyond the default reach of 27 um. Cells that find a site nearer
+# keep it, and the reach only sets how far the placer may look.
 export LEGALIZE_ARGS = -max_displacement {300 100}
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 15
-# Setup repair works on the worst fifth of the violating endpoints. With all of them the repair
-# after the tree took 95 of the stage's 110 minutes and ended with 628 endpoints open (routing
-# trial 1).
+# Setup repair works on the worst fifth of the violating endpoints, because with all of them the
+# repair after the tree takes most of the stage and still leaves many open.
 export TNS_END_PERCENT = 20
 # After the tree and at global route only hold is repaired. The setup misses after the tree run
 # from the partitions' read_hold outputs through the egress arbiter to the link regfiles' read
-# address, and 50 minutes of setup repair moved the worst of them from -303.4 to -302.1 ps
-# (routing trial 2).
+# address, where setup repair takes long and gains almost nothing.
 export REPAIR_HOLD_ONLY = 1
 # Processor outputs are repaired at global route against 35 ps more external hold than the
 # specification's, which routing takes back (torgau_rob_grt.tcl).
@@ -111,14 +107,13 @@ export CLOCK_BALANCE = axi_clk
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_REPO)/flow/scripts/torgau_rob_grt.tcl
 # A route that keeps overflow after the congestion iterations is written out rather than lost, so
 # that its congestion report can be read before detailed routing starts.
-# Twenty congestion iterations. In routing trial 4 the overflow fell from 7,990 after 5 to 4,651
-# after 15 and 3,293 after 25, about 2 minutes an iteration.
+# Twenty congestion iterations, beyond which the overflow falls only slowly.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # DETAILED ROUTE
-# One search-and-repair iteration after the first. In the partition the later iterations took about
-# 40 minutes each for a few hundred fewer violations. The routed database is dirty by this cap,
-# and its DRC count is listed, not hidden.
+# One search-and-repair iteration after the first, because each later iteration takes long and
+# clears few violations. The routed database is dirty by this cap, and its DRC count is listed,
+# not hidden.
 export DETAILED_ROUTE_END_ITERATION ?= 1
 
 # FINAL REPORT
