@@ -80,17 +80,23 @@ bumps:
 	  BUMP_OUT=signoff/torgau_rob.bumps.toml openroad -no_init -exit scripts/bump_sources.tcl
 
 # FULL SIGN-OFF
-# Hours long, and its failures are the next work. The top is built on the routed partition's views,
-# and the project's own simulations run on both final netlists. Every step runs even where an
+# Hours long, and its failures are the next work. Each level's routed database is repaired on the
+# sign-off's own parasitics of it (eco-NAME), and the top is built on the repaired partition's
+# views. The project's own simulations run on both final netlists. Every step runs even where an
 # earlier one failed, and the target fails if any did.
 STORE_FINAL := build/flow-context_store/results/asap7/context_store/base
 TOP_FINAL := build/flow-torgau_rob/results/asap7/torgau_rob/base
+ECO_PARASITICS := build/signoff-eco
 
 signoff:
 	status=0; \
 	$(FLOW) final-context_store || status=1; \
+	$(SIGNOFF) run signoff/context_store.toml --only parasitics --out $(ECO_PARASITICS)/context_store || status=1; \
+	$(FLOW) eco-context_store ECO_SIGNOFF=$(ECO_PARASITICS)/context_store || status=1; \
 	$(FLOW) views-context_store STORE_VIEW_STAGE=6_final || status=1; \
 	$(FLOW) final-torgau_rob STORE_VIEW_STAGE=6_final || status=1; \
+	$(SIGNOFF) run signoff/torgau_rob.toml --only parasitics --out $(ECO_PARASITICS)/torgau_rob || status=1; \
+	$(FLOW) eco-torgau_rob ECO_SIGNOFF=$(ECO_PARASITICS)/torgau_rob || status=1; \
 	$(SIGNOFF) run signoff/context_store.toml || status=1; \
 	$(SIGNOFF) run signoff/torgau_rob.toml || status=1; \
 	scripts/scan_shift_sim.sh -o build/scan_shift -d $(TOP_FINAL)/6_final.odb -c $(TOP_FINAL)/torgau_rob_scan_chains.txt \

@@ -82,6 +82,13 @@ export PORT_WINDOW = 1
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(STORE_REPO)/flow/scripts/context_store_grt.tcl
 
+# POST-ROUTE REPAIR
+# Port registers more than 48 ps from the clock's mean at either corner move to an earlier tree net
+# (port_window_routed.tcl), and delay cells on paths that miss setup become buffers where hold has
+# 5 ps to spare.
+export ECO_PORT_WINDOW_PS = 48
+export ECO_HOLD_CELL_SPARE_PS = 5
+
 # DETAILED ROUTE
 # Two search-and-repair iterations after the first, because each later iteration takes long and
 # clears few violations. The routed database is dirty by this cap, and its DRC count is listed,

@@ -27,19 +27,38 @@ read_db $::env(ECO_SOURCE)
 set block [ord::get_db_block]
 
 # TIMING
-set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] ../../constraints/$::env(DESIGN_NAME).sdc]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-
 # Every net gets a placement estimate first, which the sign-off's SPEF then replaces on the nets it
-# holds. A net that the repairs create or reconnect is estimated again; without the estimate it has
-# no wire at all, and in routing trial 11 a long-wire buffer chosen so drove 58 fF.
+# holds. A net that the repairs create or reconnect is estimated again, because without the
+# estimate it has no wire at all and a long-wire buffer would be sized for its pins alone. The
+# constraints are read after the parasitics, as sign-off reads them, so that the port budgets count
+# from the same reference register.
+source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
+set ::clock_tree_built 1
+# With ECO_SIGNOFF_MODE the constraints are read in that sign-off mode, with the test inputs held as
+# sign-off holds them, so that setup repair does not chase the scan enable into the partitions,
+# which the flow's own constraints leave free.
+if {[env_var_exists_and_non_empty ECO_SIGNOFF_MODE]} {
+  set ::SIGNOFF_MODE $::env(ECO_SIGNOFF_MODE)
+}
+read_sdc [file join [file dirname [info script]] ../../constraints/$::env(DESIGN_NAME).sdc]
+set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# The timer drops the routed parasitics of a net whose pins change, and the repairs refuse to start
+# on nets changed outside them (EST-0104). After such changes every net is estimated and the SPEF
+# read again, and the changed nets keep their estimate.
+proc eco_reload_parasitics {changed} {
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(ECO_SPEF_FAST)
+  foreach net [lsort -unique $changed] {
+    est::estimate_parasitic_net [get_nets [string map {\\ ""} [$net getName]]]
+  }
 }
 
 proc eco_report {label} {
@@ -105,15 +124,94 @@ proc kept_in_place {inst} {
     && [$inst getOrient] eq $orient}
 }
 
+# DELAY CELLS THAT HOLD NO LONGER NEEDS
+# The repairs before routing put delay cells on paths against estimated clock arrivals. Where the
+# routed clock leaves a delay cell on a path that misses setup with more hold slack after it than
+# the cell's own delay at the fast corner (ECO_HOLD_CELL_SPARE_PS to spare), the cell becomes a
+# plain buffer, unless it drives a scan input, whose hold a sign-off mode may not time here. The
+# hold repair below puts back what an endpoint still needs, at that endpoint. Removing the cell
+# instead would merge two routed nets, on which the global router stops (GRT-0703).
+if {[env_var_exists_and_non_empty ECO_HOLD_CELL_SPARE_PS]} {
+  set delay_cells [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst ne "NULL" && [string match HB* [get_property $inst ref_name]]} {
+        dict set delay_cells [get_name $inst] 1
+      }
+    }
+  }
+  set spare 0
+  foreach name [dict keys $delay_cells] {
+    set input [get_pins $name/A]
+    set output [get_pins $name/Y]
+    set delay 0.0
+    foreach edge {rise fall} {
+      set delay [expr {max($delay, [get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
+    }
+    set slack [get_property $output slack_min]
+    set scan_load 0
+    foreach load [get_pins -of_objects [get_nets -of_objects $output]] {
+      if {[get_property $load lib_pin_name] eq "SI"} {
+        set scan_load 1
+      }
+    }
+    if {$slack ne "INF" && !$scan_load && $slack - $delay >= $::env(ECO_HOLD_CELL_SPARE_PS)} {
+      replace_cell [get_cells $name] BUFx2_ASAP7_75t_R
+      puts [format "ECO: %s made a buffer, %.1f ps of hold after it, %.1f ps its delay at FF" $name $slack $delay]
+      incr spare
+    }
+  }
+  puts "ECO: [dict size $delay_cells] delay cells on paths that miss setup, $spare of them with hold to spare made buffers"
+  eco_reload_parasitics {}
+  eco_report "after the delay cells"
+}
+
 global_route -start_incremental
+
+# PORT REGISTER WINDOW
+if {[env_var_exists_and_non_empty ECO_PORT_WINDOW_PS]} {
+  source [file join [file dirname [info script]] port_window_routed.tcl]
+  eco_reload_parasitics $changed_nets
+  eco_report "after the port register window"
+}
 
 # REPAIRS
 # Slew and capacitance first, then setup, then hold with a small margin: the parasitics are the
 # sign-off's, so the flow's margin of 15 ps for global-route estimates is not needed here.
-# Buffers are not removed: the global router then merges the two nets' routes and stopped on the
-# routed database with GRT-0703 (no segment at the pin position).
+# Buffers are not removed, because the global router then merges the two nets' routes and stops
+# on the routed database with GRT-0703 (no segment at the pin position).
 repair_design
-repair_timing -setup -repair_tns 100 -max_buffer_percent 5 -skip_buffer_removal
+set repair_tns [expr {[env_var_exists_and_non_empty ECO_REPAIR_TNS] ? $::env(ECO_REPAIR_TNS) : 100}]
+repair_timing -setup -repair_tns $repair_tns -max_buffer_percent 5 -skip_buffer_removal
+
+# HOLD MARGIN AT THE PORTS
+# The processor outputs (proc_*) are repaired against ECO_OUTPUT_HOLD_MARGIN_PS more external hold
+# than the specification's. Here the constraints take the register nearest the mean at both
+# corners as reference, sign-off takes the one nearest at its single corner, and the nets routed
+# again move by a few picoseconds. ECO_INPUT_HOLD_MARGIN_PS does the same for the inputs named by
+# ECO_INPUT_HOLD_PORTS. In the whole block's flat timing their hold counts from the mean of both
+# levels' registers, and at FF the partitions' registers come earlier than the top's.
+set hold_ports [dict create]
+if {[env_var_exists_and_non_empty ECO_OUTPUT_HOLD_MARGIN_PS]} {
+  set ports [get_ports -quiet -filter "direction == output" proc_*]
+  if {![llength $ports]} {
+    error "post_route_eco: no processor output ports for ECO_OUTPUT_HOLD_MARGIN_PS"
+  }
+  set_output_delay {*}[at_mean_arrival core_clk] -min -add_delay [expr {-$::env(ECO_OUTPUT_HOLD_MARGIN_PS)}] $ports
+  puts "ECO: [llength $ports] processor outputs repaired against $::env(ECO_OUTPUT_HOLD_MARGIN_PS) ps more external hold"
+}
+if {[env_var_exists_and_non_empty ECO_INPUT_HOLD_MARGIN_PS]} {
+  set ports {}
+  foreach port [get_ports -quiet -filter "direction == input" $::env(ECO_INPUT_HOLD_PORTS)] {
+    lappend ports $port
+  }
+  if {![llength $ports]} {
+    error "post_route_eco: no input ports match ECO_INPUT_HOLD_PORTS"
+  }
+  set_input_delay {*}[at_mean_arrival core_clk] -min -add_delay [expr {-$::env(ECO_INPUT_HOLD_MARGIN_PS)}] $ports
+  puts "ECO: [llength $ports] inputs repaired against $::env(ECO_INPUT_HOLD_MARGIN_PS) ps more hold"
+}
 repair_timing -hold -hold_margin 3 -max_buffer_percent 5
 eco_report "after repair, nets changed since the SPEF estimated"
 
@@ -244,5 +342,4 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 write_db $::env(ECO_OUTPUT)
-write_sdc [file rootname $::env(ECO_OUTPUT)].sdc
 puts "ECO: wrote $::env(ECO_OUTPUT)"
