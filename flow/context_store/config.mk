@@ -83,10 +83,9 @@ export PORT_WINDOW = 1
 export PRE_GLOBAL_ROUTE_TCL = $(STORE_REPO)/flow/scripts/context_store_grt.tcl
 
 # POST-ROUTE REPAIR
-# Port registers more than 48 ps from the clock's mean at either corner move to an earlier tree net
-# (port_window_routed.tcl), and delay cells on paths that miss setup become buffers where hold has
-# 5 ps to spare.
-export ECO_PORT_WINDOW_PS = 48
+# Setup is repaired by sizing alone, so that every net but the hold repair's keeps its routed wire,
+# and delay cells on paths that miss setup become buffers where hold has 5 ps to spare.
+export ECO_SIZE_ONLY = 1
 export ECO_HOLD_CELL_SPARE_PS = 5
 
 # DETAILED ROUTE

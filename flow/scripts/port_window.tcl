@@ -2,15 +2,12 @@
 # The specification's port budgets count from the mean clock arrival at a clock's registers, and
 # every register on a port path must be clocked within 5% of the period of that mean (55.6 ps at
 # core_clk) at every corner. The tree builder balances all registers alike, so a few port
-# registers at the ends of long leaves fall outside: in partition routing trial 13, 20 port
-# registers arrived up to 66.4 ps after the mean at SS (g_proc[3].u_requests.ready_q), after the
-# scan and control pins had moved to the west end of the inner edge.
+# registers at the ends of long leaves fall outside.
 # Each port register further than PORT_WINDOW_PS from its clock's mean at the slow corner is moved
 # to the clock leaf within PORT_WINDOW_REACH_UM whose registers arrive nearest the mean, behind the
 # same clock gate (or none), where that leaf drives fewer than PORT_WINDOW_MAX_FANOUT pins. The
 # window is narrower than the specification's, because routed wire and the other corners move the
-# arrivals later (trial 13: 20 over at SS, 43 at TT). The hold and setup repair that follows sees
-# the new clocking.
+# arrivals later. The hold and setup repair that follows sees the new clocking.
 set block [ord::get_db_block]
 set window [expr {[info exists ::env(PORT_WINDOW_PS)] ? $::env(PORT_WINDOW_PS) : 35}]
 set reach [ord::microns_to_dbu [expr {[info exists ::env(PORT_WINDOW_REACH_UM)] ? $::env(PORT_WINDOW_REACH_UM) : 50}]]
@@ -202,11 +199,8 @@ puts "Port window: $moved port registers moved to another clock leaf, [llength $
 
 # EARLY REGISTERS
 # A port register with no leaf in reach is mostly early: it hangs on a net high in a short gated
-# branch while its neighbours sit one or two buffers further down (held_context[4] of
-# g_proc[0].u_requests.g_entry[0] 57 ps before the mean at the first run of this script in
-# partition routing trial 15, the held_data registers behind the same gate near the mean). Such a
-# register gets its own chain of BUFx4f pad buffers at its clock pin, up to four, until it comes
-# within 10 ps of the mean.
+# branch while its neighbours sit one or two buffers further down. Such a register gets its own
+# chain of BUFx4f pad buffers at its clock pin, up to four, until it comes within 10 ps of the mean.
 set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set pads 0
 set padded 0
@@ -248,7 +242,7 @@ estimate_parasitics -placement
 puts "Port window: $padded early port registers delayed by $pads pad buffers"
 # LATE LEAVES
 # A port register left late sits on a leaf that arrives late, among leaves that are all late
-# within the reach (up to 48 ps after the mean in that run, g_proc[3].u_bank.rsp_valid). The
+# within the reach. The
 # cell that drives the leaf (a tree buffer, or a clock gate that drives registers itself) moves its
 # clock input to a tree net of the same gating within the reach that arrives earlier by as much as
 # brings the leaf's latest register to 15 ps inside the window, where its earliest register stays

@@ -3,9 +3,8 @@
 # for each flow corner, then legalizes only the new and resized cells, takes the wires off the nets
 # whose pins were added, resized, moved or reconnected, and routes only those nets again. Every
 # other wire is kept, so that the sign-off's parasitics stay true for it. The global-route estimate
-# that the earlier repairs saw was shorter than the routed wire on the partition's data nets, so
-# slew and hold missed only after detailed routing (routing trial 10: 260 pins over the slew limit
-# at SS, hold -10.3 ps at SS, after +15.0 ps at global route).
+# that the earlier repairs see is shorter than the routed wire on long data nets, so slew, setup and
+# hold can miss only after detailed routing.
 #
 # Inputs: ECO_SOURCE (the routed and filled database), ECO_SPEF_SLOW and ECO_SPEF_FAST (the
 # sign-off's parasitics of that database), ECO_OUTPUT (the database written).
@@ -181,9 +180,19 @@ if {[env_var_exists_and_non_empty ECO_PORT_WINDOW_PS]} {
 # sign-off's, so the flow's margin of 15 ps for global-route estimates is not needed here.
 # Buffers are not removed, because the global router then merges the two nets' routes and stops
 # on the routed database with GRT-0703 (no segment at the pin position).
-repair_design
-set repair_tns [expr {[env_var_exists_and_non_empty ECO_REPAIR_TNS] ? $::env(ECO_REPAIR_TNS) : 100}]
-repair_timing -setup -repair_tns $repair_tns -max_buffer_percent 5 -skip_buffer_removal
+# With ECO_SIZE_ONLY the slew repair is left out and the setup repair only resizes, swaps threshold
+# voltage and swaps pins. A buffer that the repairs insert on a long net is legalized where the
+# rows have room, and its new net can route far longer than the estimate that chose it.
+# ECO_SETUP_ITERATIONS caps the setup repair's iterations, which on the top take minutes each.
+set setup_args [list -setup -repair_tns [expr {[env_var_exists_and_non_empty ECO_REPAIR_TNS] ? $::env(ECO_REPAIR_TNS) : 100}] \
+  -skip_buffer_removal]
+append_env_var setup_args ECO_SETUP_ITERATIONS -max_iterations 1
+if {[env_var_exists_and_non_empty ECO_SIZE_ONLY] && $::env(ECO_SIZE_ONLY)} {
+  repair_timing {*}$setup_args -skip_buffering -skip_gate_cloning
+} else {
+  repair_design
+  repair_timing {*}$setup_args -max_buffer_percent 5
+}
 
 # HOLD MARGIN AT THE PORTS
 # The processor outputs (proc_*) are repaired against ECO_OUTPUT_HOLD_MARGIN_PS more external hold
@@ -283,11 +292,9 @@ if {$changed + $swapped == 0} {
 
 # INCREMENTAL ROUTE
 # The global router takes the wire off every net that the repairs visited, also where a trial move
-# was undone (routing trial 11: 378 nets besides the touched ones, mostly at hold endpoints), and
-# frees its room. Every other wire is detached across -end_incremental and attached again after it,
-# and congestion is allowed, because the router cannot free room by ripping up a detached net. With
-# the touched wires destroyed first and without -allow_congestion, it was still maze routing after
-# 20 minutes.
+# was undone, and frees its room. Every other wire is detached across -end_incremental and attached
+# again after it, and congestion is allowed, because the router cannot free room by ripping up a
+# detached net, and without -allow_congestion it goes on maze routing for a long time.
 set held {}
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -318,8 +325,10 @@ foreach net [$block getNets] {
 }
 puts "ECO: $open nets to route ($destroyed wires taken off after global routing),\
   [expr {[llength $held] / 2}] wires kept"
-if {$open > [dict size $touched]} {
-  error "post_route_eco: $open nets lost their wires, more than the [dict size $touched] touched"
+# Besides the touched nets, the global router takes the wire off nets that a repair visited and
+# restored. More than a twentieth of the wires lost points to a broken incremental route instead.
+if {$open > max([dict size $touched], [llength $held] / 2 / 20)} {
+  error "post_route_eco: $open nets lost their wires, more than the [dict size $touched] touched and a twentieth of the rest"
 }
 
 # The route stage's own router settings (flow's detail_route.tcl), with the ECO's cap. On a

@@ -126,12 +126,14 @@ export ADDITIONAL_GDS = $(STORE_VIEWS)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # POST-ROUTE REPAIR
-# The repair times the functional mode as sign-off does, and its setup repair takes the worst
-# fifth of the violating endpoints. Delay cells on paths that miss setup become buffers where hold
-# has 5 ps to spare. The processor outputs and the parser inputs are repaired against 10 ps more
-# hold than the specification's.
+# The repair times the functional mode as sign-off does. Its setup repair sizes only, takes the
+# worst fifth of the violating endpoints and is capped at 30 iterations. Delay cells on paths that
+# miss setup become buffers where hold has 5 ps to spare. The processor outputs and the parser
+# inputs are repaired against 10 ps more hold than the specification's.
 export ECO_SIGNOFF_MODE = func
+export ECO_SIZE_ONLY = 1
 export ECO_REPAIR_TNS = 20
+export ECO_SETUP_ITERATIONS = 30
 export ECO_HOLD_CELL_SPARE_PS = 5
 export ECO_OUTPUT_HOLD_MARGIN_PS = 10
 export ECO_INPUT_HOLD_MARGIN_PS = 10
