@@ -372,6 +372,24 @@ estimates. Hold, overflow and DRC are given only where the stage computes them.
      - 0
      - 6,828 router violations, 1,061 shorts in the routing check, 7 DRC rules, 432 LVS shorts
      - utilization 54.5%, IR drop 0.49% at 69.8 mW, port skew 65.8 ps, clock slew 87.7 ps
+   * - :doc:`context_store_route_16`, post-route repair and final
+     - trial 15's routed database repaired on its sign-off parasitics, late leaves moved and a
+       clock repeater, detailed route capped after iteration 1, whole sign-off run, not used
+     - -286.1 (sign-off, ``func``, SS)
+     - -7,365 (sign-off, ``func``, SS)
+     - -5.9 (sign-off, SS)
+     - 0
+     - 6,774 router violations, 1,193 shorts in the routing check, 7 DRC rules, 489 LVS shorts
+     - port skew 78.2 ps, IR drop 0.49% at 69.8 mW
+   * - :doc:`context_store_route_17`, post-route repair and final
+     - trial 15's routed database, setup repaired by sizing alone, detailed route capped after
+       iteration 1, whole sign-off run, not adopted (LVS shorts and router violations)
+     - -91.6 (sign-off, ``func``, SS)
+     - -8,891 (sign-off, ``func``, SS)
+     - met (sign-off)
+     - 0
+     - 6,763 router violations, 1,204 shorts in the routing check, 7 DRC rules, 481 LVS shorts
+     - port skew 64.7 ps, IR drop 0.49% at 69.8 mW
    * - :doc:`torgau_rob_route_2`, tree
      - clock tree with hold repair only, global route stopped in pin access
      - -485.5

@@ -28,8 +28,9 @@ edge (top pins of commit e2b4b36). The top's tree, global and detailed routing r
 partition trial 13, whose pins equal trial 15's, and its final stage and sign-off read trial 15's.
 The whole sign-off run of each level ends in SIGNOFF OPEN and is recorded in
 [runs/signoff.csv](runs/signoff.csv) (partition at commit 65cb9cc, top at the commit that adds
-[runs/torgau_rob_route_10.rst](runs/torgau_rob_route_10.rst)). Detailed routing was capped, so both
-layouts carry router violations into sign-off. Timing uses typical-only SRAM views and is an
+[runs/torgau_rob_route_10.rst](runs/torgau_rob_route_10.rst)). Neither layout carries the
+post-route repair that `make signoff` now runs. Detailed routing was capped, so both layouts carry
+router violations into sign-off. Timing uses typical-only SRAM views and is an
 estimate.
 
 | Target | Limit | Measured | Run |
@@ -73,9 +74,15 @@ Open, each with its figure in [signoff/pending](signoff/pending) and its cause i
   output hold by 27.4 ps at FF on 121 processor response outputs. The top's hold repair read the
   views of partition trial 13, and sign-off reads trial 15's.
 - The partition misses setup by 112.3 ps at SS on routed wire from the write buffer to the SRAM
-  write data. Its slew is over the limit on 299 pins at SS.
-- Port skew on `core_clk` is 65.8 ps at SS and 72.5 ps at FF in the partition, whose latest port
-  registers sit behind the banks' response clock gates, and 171.1 ps at SS at the top (the dispatcher's `allocated` registers early), against 55.6 ps.
+  write data. Its slew is over the limit on 299 pins at SS. The post-route repair by sizing alone
+  took setup to -91.6 ps with hold met (partition routing trial 17, whole sign-off run), but its
+  rerouted nets, capped after one search-and-repair iteration, left 481 LVS shorts and 6,620
+  router violations, so that layout is not adopted.
+- Port skew on `core_clk` is 65.8 ps at SS and 72.5 ps at FF in the partition, and 171.1 ps at SS
+  at the top (the dispatcher's `allocated` registers early), against 55.6 ps. The partition's
+  latest port registers hang on the far leaves of `g_proc[0]`'s response clock, at the end of a
+  long tree net. Moving leaves and adding a repeater on the routed tree made it worse (partition
+  routing trial 16, 78.2 ps at SS).
 - The partition's router leaves 6,828 violations around the SRAMs' pin columns, so its LVS shorts
   and timing are not the design's own. At the platform's routing adjustment its floorplan
   overflows 1,024 times in global routing, and the return-band floorplans of trial 12 did no
@@ -110,8 +117,10 @@ This is what `.ci/run` calls, in about 40 minutes. It runs the unit benches,
 inside the top's bench and by its own unit bench), the partition's flow through global placement
 with the floorplan check, and `signoff run --early` at both levels.
 
-`make signoff` rebuilds both levels to GDS and runs the whole sign-off and the project's own
-scripts on the final databases. It takes hours and runs outside CI.
+`make signoff` rebuilds both levels to GDS, repairs each routed database on the parasitics of a
+partial sign-off run of it (`make eco-NAME ECO_SIGNOFF=<folder>`, `flow/scripts/post_route_eco.tcl`),
+builds the top on the repaired partition's views, and runs the whole sign-off and the project's
+own scripts on the final databases. It takes hours and runs outside CI.
 
 `make handoff` writes the GDS, netlist, abstract, Liberty at SS, TT and FF, SPEF and one SDC a
 mode of both levels under `build/handoff`, with a manifest of each file's hash, source database
@@ -119,11 +128,9 @@ and commit. The views come from databases that are not signed off.
 
 `make model` runs the order protocol models outside CI.
 
-Two pieces of the flow stay outside `make signoff` and CI. `make eco-context_store
-ECO_SIGNOFF=<sign-off folder>` (`flow/scripts/post_route_eco.tcl`) repairs a routed database on the
-sign-off's parasitics. It last ran at commit 65cb9cc on a copy of partition trial 15, where its
-repair took setup at SS from -112.3 to -57.7 ps and hold at FF from -2.0 to +3.8 ps before
-rerouting; that copy was not signed off. The partition
+Two pieces of the flow stay outside `make signoff` and CI. The port register window on the routed
+tree (`flow/scripts/port_window_routed.tcl`, switched on by `ECO_PORT_WINDOW_PS`) ran at commit
+4720734 in partition routing trial 16, where it made port skew worse (78.2 ps at SS). The partition
 floorplan variants in `flow/context_store_band` were judged at commit 4cf4e46 (routing trial 12).
 
 ## Tools
