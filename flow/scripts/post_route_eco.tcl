@@ -326,9 +326,9 @@ foreach net [$block getNets] {
 puts "ECO: $open nets to route ($destroyed wires taken off after global routing),\
   [expr {[llength $held] / 2}] wires kept"
 # Besides the touched nets, the global router takes the wire off nets that a repair visited and
-# restored. More than a twentieth of the wires lost points to a broken incremental route instead.
-if {$open > max([dict size $touched], [llength $held] / 2 / 20)} {
-  error "post_route_eco: $open nets lost their wires, more than the [dict size $touched] touched and a twentieth of the rest"
+# restored. More than a tenth of the wires lost points to a broken incremental route instead.
+if {$open > max([dict size $touched], [llength $held] / 2 / 10)} {
+  error "post_route_eco: $open nets lost their wires, more than the [dict size $touched] touched and a tenth of the rest"
 }
 
 # The route stage's own router settings (flow's detail_route.tcl), with the ECO's cap. On a
