@@ -9,9 +9,10 @@ FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 # their early constraint checks.
 ci: units bench flow-ci early
 
-# Unit benches on Verilator, about two minutes
+# Unit benches on Verilator, about two minutes, and the metal spacing deck on its two test layouts
 units:
 	scripts/unit_benches.sh build/units
+	tests/decks/check_metal_spacing.sh build/deck-test
 
 # Four-state check of the control outputs, and BIST from the TAP and AXI. Both run on the RTL, or on
 # NETLIST and PARTITION when given (a Verilog netlist, or a database to write one from), with the

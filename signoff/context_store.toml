@@ -129,3 +129,9 @@ output_ns = [0.0, 0.78]
 [[timing.port]]
 name = "bist_fail*"
 output_ns = [0.0, 0.78]
+
+# DECKS
+# The flow's deck drops each M1 to M3 spacing marker that touches an edge of 36 nm or less, so
+# this deck measures every such gap, over the whole die.
+[decks]
+own = ["signoff/decks/metal_spacing.drc"]

@@ -121,3 +121,9 @@ reason = "single control bits between tck and core_clk, each through a two-flop 
 scheme = "qualified"
 from = ["u_bist.fail"]
 reason = "held from BIST done until the next start; the TAP captures them only behind done, which a two-flop synchronizer brings into tck"
+
+# DECKS
+# The flow's deck drops each M1 to M3 spacing marker that touches an edge of 36 nm or less, so
+# this deck measures every such gap, over the whole die.
+[decks]
+own = ["signoff/decks/metal_spacing.drc"]
