@@ -88,8 +88,11 @@ $(FINAL_TARGETS): final-%: route-%
 # every other wire is kept. With FLOW_WORK it runs on a copy of the work folder. The final stage
 # runs without make's dependency checks, because with any source newer than the routed database
 # 'finish' would rebuild the partition from synthesis over the repair.
+# The partition's repair is routed until the router has nothing left to repair, as its route stage
+# is, and the top's stops after iteration 1, as its route stage does.
 ECO_SIGNOFF ?=
-ECO_DRT_END_ITER ?= 1
+ECO_DRT_END_ITER_context_store ?=
+ECO_DRT_END_ITER_torgau_rob ?= 1
 ECO_TARGETS := $(addprefix eco-,$(FLOW_DESIGNS))
 .PHONY: $(ECO_TARGETS)
 $(ECO_TARGETS): eco-%:
@@ -100,7 +103,7 @@ $(ECO_TARGETS): eco-%:
 	  ECO_SOURCE=$(call results,$*)/5_route_pre_eco.odb ECO_OUTPUT=$(call results,$*)/5_4_eco.odb \
 	  ECO_SPEF_SLOW=$(firstword $(wildcard $(ECO_SIGNOFF)/parasitics/SS.spef)) \
 	  ECO_SPEF_FAST=$(firstword $(wildcard $(ECO_SIGNOFF)/parasitics/FF.spef)) \
-	  ECO_DRT_END_ITER=$(ECO_DRT_END_ITER)
+	  ECO_DRT_END_ITER=$(ECO_DRT_END_ITER_$*)
 	cp -p $(call results,$*)/5_4_eco.odb $(call results,$*)/5_route.odb
 	$(call orfs_late,$*) do-finish do-gds
 

@@ -87,9 +87,3 @@ export PRE_GLOBAL_ROUTE_TCL = $(STORE_REPO)/flow/scripts/context_store_grt.tcl
 # and delay cells on paths that miss setup become buffers where hold has 5 ps to spare.
 export ECO_SIZE_ONLY = 1
 export ECO_HOLD_CELL_SPARE_PS = 5
-
-# DETAILED ROUTE
-# Two search-and-repair iterations after the first, because each later iteration takes long and
-# clears few violations. The routed database is dirty by this cap, and its DRC count is listed,
-# not hidden.
-export DETAILED_ROUTE_END_ITERATION ?= 2

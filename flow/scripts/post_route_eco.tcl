@@ -8,7 +8,7 @@
 #
 # Inputs: ECO_SOURCE (the routed and filled database), ECO_SPEF_SLOW and ECO_SPEF_FAST (the
 # sign-off's parasitics of that database), ECO_OUTPUT (the database written).
-# ECO_DRT_END_ITER caps the router as DETAILED_ROUTE_END_ITERATION does.
+# ECO_DRT_END_ITER caps the router as DETAILED_ROUTE_END_ITERATION does, and empty leaves it uncapped.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
