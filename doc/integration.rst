@@ -9,8 +9,10 @@ and the egress output. The protocol at the ports is given in *Torgau-ROB interfa
 floorplan and clocking in *Torgau-ROB specification*. These notes cover what the chip must
 provide at each edge of the block and what it may expect there.
 
-Figures of the top come from routing trial 10 and figures of the partition from routing trial 15,
-both on the RTL of commit 60dcf99 and both judged by a recorded whole sign-off run. Pin, keep-out
+Figures of the top come from routing trial 10 and figures of the partition from routing trial 19,
+both on the RTL of commit 60dcf99 and both judged by a recorded whole sign-off run. The top was
+built on the views of partition trial 15, whose placement and clock tree trial 19 repeats, and it
+has not been built on trial 19. Pin, keep-out
 and supply positions were read from the final database of top routing trial 7. Trial 10 carries
 trial 9's placement and pins. Trial 9 places its pins with the same script apart from the scan
 ports, and the ends of every pin group and of the processor pins read the same in its final
@@ -378,7 +380,7 @@ the top's drop at the partition's M6 pins plus the partition's own. Drops are gi
      - Share
      - Result
    * - ``context_store``
-     - routing trial 15, recorded whole sign-off run
+     - routing trial 19, recorded whole sign-off run
      - 69.8 mW
      - 0.49% (3.5 mV)
      - 0.40% (2.8 mV)
@@ -440,7 +442,7 @@ Full scan with clock gating uses 80 chains, 16 in each partition and 16 at the t
      - west edge
      - 526 to 527
      - one at the end of each
-     - context_store routing trial 15
+     - context_store routing trial 19
    * - 64 to 78
      - top
      - west edge, south corner
@@ -463,7 +465,8 @@ line) and list every cell in shift order with its clock and position. The reset 
 the TAP are not in the chains.
 
 A shift simulation of the two final netlists passes through all 80 chains (top routing trial 10,
-partition routing trial 15).
+partition routing trial 15), and one of the partition alone through its 16 chains (partition
+routing trial 19).
 
 BIST
 ----
@@ -476,7 +479,7 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views of both levels from their final databases (now
-``context_store`` routing trial 15 and ``torgau_rob`` routing trial 10) into
+``context_store`` routing trial 19 and ``torgau_rob`` routing trial 10) into
 ``build/handoff/<level>/``. It fails when a database lacks its GDS, netlist or SPEF, or when one of
 them is older than the database.
 
@@ -530,7 +533,7 @@ Open items
 
 Neither level is signed off. Both latest sign-off runs end in SIGNOFF OPEN, and every failure
 stands in the sign-off's pending list with its figure. The top's run (routing trial 10) passes 21
-checks and the partition's (routing trial 15, commit 65cb9cc) 22. These open items bear on the
+checks and the partition's (routing trial 19) 25. These open items bear on the
 block's edges:
 
 * Port skew on ``core_clk`` is 171.1 ps at SS against 55.6 ps (top routing trial 10), with 31 of
@@ -556,7 +559,7 @@ partitions' return outputs into the staging registers, has 203 pins over the sle
 pin over the capacitance limit and clock slew of 93.0 ps on 5 pins at TT. Detailed routing left
 6,459 violations, the routing check finds 833 shorts, LVS 431 shorts and no open (the partitions
 traced to their pins only), and DRC breaks 10 rules with 693 markers in 442 of 2,210 windows. The
-partition (routing trial 15) misses setup by 112.3 ps at SS and hold by 2.0 ps at FF, with port
-skew of 65.8 ps at SS and 72.5 ps at FF, 6,828 router violations, 432 LVS shorts and 7 DRC rules
-broken. Timing across both levels, flat, fails in every mode, with setup -372.9 ps at SS in
-``func`` and ``bist`` and hold -97.3 ps at FF.
+partition (routing trial 19) misses setup by 104.4 ps at SS and hold by 1.1 ps at FF, with port
+skew of 66.0 ps at SS and 72.7 ps at FF, and passes routing, DRC and LVS. Timing across both
+levels, flat, fails in every mode, with setup -372.9 ps at SS in ``func`` and ``bist`` and hold
+-97.3 ps at FF (top routing trial 10 with partition routing trial 15).

@@ -216,7 +216,7 @@ other instruction, or five edges with TMS 1, ends scan mode.
        passes from ``axi_clk`` to ``core_clk``
      - ``core_clk``, and ``axi_clk`` for those 132 flops
 
-The figures come from the final databases of ``context_store`` routing trial 15 and ``torgau_rob``
+The figures come from the final databases of ``context_store`` routing trial 19 and ``torgau_rob``
 routing trial 10. ``make scan-definitions`` traces every chain in a level's final database, from its
 scan-in port through the SI and QN pins and lockup latches to its scan-out port, fails on any break,
 fork or difference from the flow's chain file, and writes the ports, length, lockup latches, clocks
@@ -564,4 +564,5 @@ What was run, on the RTL at commit 66ffae0:
 
 The top testbench's run ``bist`` passes in the whole sign-off run of ``torgau_rob`` routing trial 10.
 BIST from the TAP and from AXI, and scan shift through all 80 chains, pass on the final netlists of
-``torgau_rob`` routing trial 10 and ``context_store`` routing trial 15.
+``torgau_rob`` routing trial 10 and ``context_store`` routing trial 15. On ``context_store`` routing
+trial 19, BIST passes with the top's RTL and the shift passes through the partition's 16 chains.

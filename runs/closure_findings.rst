@@ -14,7 +14,9 @@ design's RTL, so none is in the table of *Design review*. Neither level is signe
    * - 1, global routing does not predict detailed routing
      - :doc:`context_store_route_12`: trial 10's floorplan at the platform's adjustment of 0.25
        overflows 1,024 times after 5 congestion iterations
-     - open, the partition still routes at 0.10 with detailed routing capped after iteration 2
+     - closed at the partition: at 0.10, detailed routing run to its end leaves no violation
+       (:doc:`context_store_route_19`); open at the top, whose detailed routing is capped after
+       iteration 1
    * - 2, partition SRAM pin windows
      - :doc:`context_store_route_12`: return band between B (MX) and A (R0), rows cut beside the
        windows, last column off the east edge. 1,640 and 2,602 overflow, and a 30 um band diverged

@@ -390,6 +390,25 @@ estimates. Hold, overflow and DRC are given only where the stage computes them.
      - 0
      - 6,763 router violations, 1,204 shorts in the routing check, 7 DRC rules, 481 LVS shorts
      - port skew 64.7 ps, IR drop 0.49% at 69.8 mW
+   * - :doc:`context_store_route_18`, detailed route and final
+     - rebuilt from synthesis at 8 threads, repeats trial 15 to global routing, detailed route to
+       iteration 10, layout checks only
+     - -27.3 (global route)
+     -
+     -
+     - 0
+     - 9 router violations (3 shorts), no DRC rule in two draws of windows, 5 metal spacing markers
+       over the whole die, 3 LVS shorts
+     - detailed route 81 minutes
+   * - :doc:`context_store_route_19`, detailed route and final
+     - trial 18's global route, detailed route to the router's end (iteration 14), whole sign-off
+       run (recorded)
+     - -104.4 (sign-off, ``func``, SS)
+     - -16,500 (sign-off, ``func``, SS)
+     - -1.1 (sign-off, FF)
+     - 0
+     - no router violation, no DRC marker, no metal spacing marker over the whole die, no LVS short
+     - utilization 54.5%, IR drop 0.49% at 69.8 mW, port skew 66.0 ps, clock slew 87.8 ps
    * - :doc:`torgau_rob_route_2`, tree
      - clock tree with hold repair only, global route stopped in pin access
      - -485.5

@@ -14,14 +14,14 @@ context_store,core_area_um2,35179.4
 context_store,die_area_um2,36016.5
 context_store,excepted_endpoints,1624
 context_store,exceptions,7
-context_store,hold_slack_ns,-0.002017
+context_store,hold_slack_ns,-0.001145
 context_store,max_delays_ns,1.111
 context_store,period_ns,1.111
-context_store,power_mw,69.7525
-context_store,setup_slack_ns,-0.112308
+context_store,power_mw,69.761
+context_store,setup_slack_ns,-0.104447
 context_store,synth_cells,29731
 context_store,timed_endpoints,84698
-context_store,wire_length_um,1.04189e+06
+context_store,wire_length_um,1.04262e+06
 torgau_rob,bench_completion_latency_cycles,8
 torgau_rob,bench_cycles,3419
 torgau_rob,bench_dealing_deviation,0

@@ -819,3 +819,25 @@ We saw the target fail once on each of three bad inputs, with ``FLAT_MODES=func`
 
 Each run exited with an error and wrote "did not finish" for both corners in ``figures.txt``. The
 check has not yet run on extracted SPEF, and the figures of routed databases are still to come.
+
+Metal spacing deck
+------------------
+
+``signoff/decks/metal_spacing.drc`` marks every pair of M1, M2 or M3 edges closer than 18 nm,
+whatever their lengths, and the sign-off runs it over the whole GDS. ``make units`` runs it on two
+layouts that ``tests/decks/spacing_cases.py`` draws on each layer: a line end 10 nm from the side
+of a long wire and two 30 nm stubs 10 nm apart end to end, then the same at 36 nm. Each rule must
+mark both 10 nm gaps and neither 36 nm gap.
+
+The flow's deck, run on the 10 nm layout, marks the stubs (M2.S.2, M3.S.2 and corner rules) and
+nothing at the line end on any layer. With the flow's filter put back into the project's deck
+(markers that touch an edge of 36 nm or less dropped, ``METAL_SPACING_DECK`` pointing at that copy),
+the test fails::
+
+    FAIL short_gap M1.S.1: 0 markers, expected 2
+    FAIL short_gap M2.S.1: 0 markers, expected 2
+    FAIL short_gap M3.S.1: 0 markers, expected 2
+
+On the partition's GDS of routing trial 18 the deck marked the router's three spacing violations on
+M2 and M3 (five markers), and on routing trial 19's none. It took under two minutes on the whole
+die. Spacing to the SRAMs' own metal is not checked by it, since the SRAMs have no layout.
