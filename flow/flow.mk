@@ -101,8 +101,8 @@ $(ECO_TARGETS): eco-%:
 	test -f $(call results,$*)/5_route_pre_eco.odb || cp -p $(call results,$*)/5_route.odb $(call results,$*)/5_route_pre_eco.odb
 	$(call orfs_late,$*) run RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/post_route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE=$(call results,$*)/5_route_pre_eco.odb ECO_OUTPUT=$(call results,$*)/5_4_eco.odb \
-	  ECO_SPEF_SLOW=$(firstword $(wildcard $(ECO_SIGNOFF)/parasitics/SS.spef)) \
-	  ECO_SPEF_FAST=$(firstword $(wildcard $(ECO_SIGNOFF)/parasitics/FF.spef)) \
+	  ECO_SPEF_SLOW=$(abspath $(firstword $(wildcard $(ECO_SIGNOFF)/parasitics/SS.spef))) \
+	  ECO_SPEF_FAST=$(abspath $(firstword $(wildcard $(ECO_SIGNOFF)/parasitics/FF.spef))) \
 	  ECO_DRT_END_ITER=$(ECO_DRT_END_ITER_$*)
 	cp -p $(call results,$*)/5_4_eco.odb $(call results,$*)/5_route.odb
 	$(call orfs_late,$*) do-finish do-gds
