@@ -49,7 +49,9 @@ design's RTL, so none is in the table of *Design review*. Neither level is signe
    * - 8, post-route ECO
      - :doc:`context_store_eco_1`: 522 nets touched and routed again, 45,376 wires kept, 314
        existing nets with changed wires and 196 new, setup -86.3 to -56.7 ps at SS, hold +4.5 ps
-     - stage incremental, its router violations (6,814) still above trial 10's
+     - stage incremental, its router violations (6,814) still above trial 10's; uncapped on
+       :doc:`context_store_route_19` its router stopped in iteration 0 on a pin without an access
+       point
    * - 9, unbuffered ports
      - no run
      - open, 15 scan outputs of trial 7 unbuffered

@@ -83,6 +83,20 @@ Own checks on the final database: the scan shift passes through the partition's 
 bist-sim`` with ``PARTITION`` set pass with the top's RTL (40 of 40 macros). SLVT cells are 9.6%
 of cells and hold buffers 7.4% of cell area, and the scan wire is 3.69 um a connection routed.
 
-Not run on this database: the post-route repair that ``make signoff`` runs, the top's build and
-sign-off, ``make flat-timing`` and the 80-chain shift through both levels. The timing misses are
-trial 15's, and routing to the end moves them by a few picoseconds.
+Post-route repair
+-----------------
+
+``make eco-context_store`` on a copy of this work folder (12 threads, commit 1975443, on the
+parasitics of a ``--only parasitics`` run) sized 652 cells and added 4 hold buffers, which took
+setup to -74.4 ps and hold to +3.1 ps by the repair's estimate. Its router, now uncapped, stopped
+in iteration 0 of the 1,329 nets to route again::
+
+    ECO: 1329 nets to route (2 wires taken off after global routing), 44357 wires kept
+    [ERROR DRT-1231] Pin u_write_buffer.g_slot\[2\].beat1_data\[144\]$_DFF_P_/SE does not have access point
+
+The repair writes no database when it stops, so ``make signoff`` keeps trial 19's routed database
+and ends with a failure. The cause of the missing access point was not read.
+
+Not run on this database: the top's build and sign-off, ``make flat-timing`` and the 80-chain
+shift through both levels. The timing misses are trial 15's, and routing to the end moves them by
+a few picoseconds.

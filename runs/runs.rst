@@ -409,6 +409,15 @@ estimates. Hold, overflow and DRC are given only where the stage computes them.
      - 0
      - no router violation, no DRC marker, no metal spacing marker over the whole die, no LVS short
      - utilization 54.5%, IR drop 0.49% at 69.8 mW, port skew 66.0 ps, clock slew 87.8 ps
+   * - :doc:`context_store_route_19`, post-route repair
+     - trial 19's routed database repaired on its sign-off parasitics, sizing alone, router
+       uncapped, stopped in detailed routing (DRT-1231), not used
+     - -74.4 (repair's estimate)
+     -
+     - 3.1 (repair's estimate)
+     -
+     -
+     - 652 cells resized, 4 hold buffers, 1,329 nets to route
    * - :doc:`torgau_rob_route_2`, tree
      - clock tree with hold repair only, global route stopped in pin access
      - -485.5

@@ -85,8 +85,9 @@ Open, each with its figure in [signoff/pending](signoff/pending) and its cause i
   write data, output setup by 0.7 ps and hold by 1.1 ps at FF on one endpoint. Its slew is over
   the limit on 254 pins at SS. The post-route repair by sizing alone took trial 15's setup to
   -91.6 ps with hold met (partition routing trial 17), but its rerouted nets were capped after one
-  search-and-repair iteration. The repair now routes to the router's end and has not been run on
-  trial 19.
+  search-and-repair iteration. The repair now routes to the router's end, and on trial 19 its
+  router stopped in iteration 0 on a scan-enable pin without an access point (DRT-1231), so `make
+  signoff` keeps the unrepaired routed database and fails at that step.
 - Port skew on `core_clk` is 66.0 ps at SS and 72.7 ps at FF in the partition, and 171.1 ps at SS
   at the top (the dispatcher's `allocated` registers early), against 55.6 ps. The partition's
   latest port registers hang on the far leaves of `g_proc[0]`'s response clock, at the end of a
